@@ -1,0 +1,145 @@
+==========================
+Portree-VTMP design review
+==========================
+
+Before the design work, the architecture was reviewed by working concrete
+cases through it: area and pins against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. The table
+below is the result. Each finding has the case that fails, its severity, the
+fix that went into the specification (or the reason for none), and the test or
+run that covers it. Bench runs are named by their plusarg. The message
+protocol model is ``model/protocol.m`` and the release pipeline model is
+``model/release_pipeline.m``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - serious
+     - With several advance credits, or a missing response behind a head that
+       is present, beats move ``now`` past a due response whose data is
+       missing. For example, four beats of 10 take ``now`` from 95 past a
+       late stamp of 100.
+     - One advance credit, returned only when neither ring's head is due.
+       Each ring is kept in stamp order (a lower stamp is raised and
+       counted), so no slot behind a head that is not due can be due.
+     - Message protocol model. ``+test=late_missing``, which asserts that
+       ``now`` never passes the stamp of a missing response.
+   * - DR-2
+     - serious
+     - Pseudo-channel 0 has 127 slots in use and four reads to it are already
+       sent on credit. The last three find no slot.
+     - Request credits count ingress buffer entries. An entry leaves only when
+       its ring has a free slot, and its credit returns then.
+     - ``+test=full_ring``, which fills one ring to 128 slots with credits
+       outstanding.
+   * - DR-3
+     - serious
+     - A write to line 503 waits in the framer. A window then slides over line
+       503, and its fill overtakes the write on the link. A later read hits
+       the old data.
+     - Every header enters the link in the order in which ingress accepted
+       the request that caused it, and the host serves one address in link
+       order.
+     - Message protocol model. ``+test=readahead``, with writes just ahead of
+       a window.
+   * - DR-4
+     - serious
+     - Four read-ahead hits due together hold the read-ahead pair for eight
+       cycles, while about 13 fill units arrive for it with nowhere to go.
+       The data is lost.
+     - A write buffer of four units on each macro. A flit leaves the receive
+       buffer, and its credit returns, only when the write buffers can take
+       its units.
+     - ``+test=readahead`` at full receive rate, with an assertion on every
+       write buffer.
+   * - DR-5
+     - serious
+     - One beat makes both heads due. With five release stages, the second
+       response's first beat leaves in cycle 7.
+     - Four release stages, with the due compare inside the select stage.
+     - ``+test=latency``, with both heads due on one beat. Release pipeline
+       model.
+   * - DR-6
+     - serious
+     - A head whose stamp has passed gets an unsigned gap near 2^48 and is
+       never due. A stamp that is late on arrival is never released, its ring
+       fills and the traffic stops.
+     - The gap is signed and saturating, and stamps are ordered by the sign
+       of their 48-bit difference.
+     - ``+test=wrap``, which starts ``now`` near 2^48, with stamps late on
+       arrival.
+   * - DR-7
+     - serious
+     - After a core reset, the host answers host tag 0x000 from before the
+       reset, and the new read in slot 0 is released with the wrong data.
+     - A generation bit in the host tag, changed at every core reset. Old
+       answers are dropped and their credits returned.
+     - ``+test=core_reset``, with host answers in flight across the reset.
+   * - DR-8
+     - serious
+     - A window is taken over while a fill for line 19 is outstanding. The old
+       fill's answer makes line 19 valid for the new stream.
+     - A takeover or slide marks requested lines stale. No new fill goes into
+       a line until its old fill has returned and its last release has read
+       it.
+     - Message protocol model, at one window of two lines. ``+test=readahead``,
+       with takeovers.
+   * - DR-9
+     - serious
+     - After a core reset alone, the core uses the reset value of
+       ``PC_SELECT`` while AHB still reads 12. After a fabric reset alone, the
+       reverse.
+     - The core takes a full configuration transfer before its first credits.
+       The fabric loads the core's copy back after its own reset.
+     - ``+test=core_reset`` and ``+test=fabric_reset``, each in mid-traffic,
+       reading every register back after the reset. ``+test=ahb``.
+   * - DR-10
+     - serious
+     - Back-to-back writes need 2.5 flits for every two beats, so the fifth
+       write's header leaves 7 cycles after its request.
+     - None to the pipeline. Both latency limits are fixed latencies, for a
+       request or response that finds its path idle. The specification
+       bounds the waits behind earlier traffic, and the bench reports them
+       beside the fixed figures.
+     - ``+test=latency`` for the fixed figures. ``+test=workload`` reports the
+       waits under load.
+   * - DR-11
+     - serious
+     - A sequential stream at the link's rate needs 3.2 unit accesses a cycle
+       on the read-ahead pair, which has two, so receive falls to 62.5%.
+     - Fills at most one line every four cycles. Sequential reads beyond that
+       go to the host as demand reads.
+     - ``+test=workload``, with a sequential receive phase, in which
+       ``host_rx_flit_pct`` must reach 100.
+   * - DR-12
+     - serious
+     - A ring pops every other cycle while a read to it arrives every cycle.
+       Allocation writes and head refills need more than one access a cycle on
+       the 128x64 macro, so a latency is missed.
+     - Head refills win the port. Allocations wait in a two-entry buffer that
+       bypasses into the head prefetch, and ingress holds a request while that
+       buffer is full.
+     - ``+test=burst``, with reads every cycle into one ring while it
+       releases. Release pipeline model.
+   * - DR-13
+     - minor
+     - Stamp 48, tag 8, source 8 and a valid bit make 65 bits in a 64-bit
+       word.
+     - Valid is one of the source codes (invalid, demand, or one of 128
+       lines).
+     - The slot metadata table in the specification. Mutants on the source
+       decode.
+   * - DR-14
+     - minor
+     - At 24 streams, 128 lines do not divide into equal windows.
+     - Window lengths from a table: eight windows of 6 lines and sixteen of 5
+       at 24 streams.
+     - Elaboration of the RTL at 8, 16 and 24 streams in CI.

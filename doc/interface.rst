@@ -1,0 +1,829 @@
+====================================
+Portree-VTMP interface specification
+====================================
+
+This document gives everything that is seen at the ports and registers of
+``vtmp``: the ports, the formats and rules of each channel, the registers, what
+a reset does at each port, and what happens wherever two requests can meet on
+one address or resource. The testbench and the reference model are written
+from it.
+
+Conventions
+===========
+
+Every port except the clocks and resets belongs to one clock. Inputs are
+sampled at the rising edge of their clock, and outputs change only after it. A
+transfer happens in a cycle in which its valid is high at the sampling edge.
+The cycle in which a signal is on the pins is the cycle that ends with the edge
+that samples it.
+
+Credits are single-cycle pulses, one credit per pulse. The side that sends
+transfers keeps a count of the credits it holds and sends only while the count
+is above zero.
+
+Byte j of a 256-bit beat or data word is bits ``[8j+7:8j]``. A line is 64
+bytes. Line addresses are byte addresses with the low six bits dropped.
+
+Stamps and emulated time are 48-bit counts that wrap. Two of them are compared
+only through their difference modulo 2^48, read as a signed 48-bit number
+(written ``signed48(a - b)`` below). ``a`` is earlier than ``b`` when
+``signed48(a - b)`` is negative.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 7 7 56
+
+   * - Name
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - none
+     - Core clock, 1.0 GHz.
+   * - ``hclk``
+     - in
+     - 1
+     - north
+     - none
+     - Fabric clock, 250 MHz, asynchronous to ``clk``.
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - Core reset, active low.
+   * - ``hrst_n``
+     - in
+     - 1
+     - north
+     - async
+     - Fabric reset, active low.
+   * - ``emu_req_valid``
+     - in
+     - 1
+     - west
+     - clk
+     - A request beat is on ``emu_req_hdr`` and ``emu_req_data``.
+   * - ``emu_req_hdr``
+     - in
+     - 112
+     - west
+     - clk
+     - Request header (see `Request header`_). Ignored on the second beat of a
+       write.
+   * - ``emu_req_data``
+     - in
+     - 256
+     - west
+     - clk
+     - Write data, bytes 0 to 31 on the first beat and 32 to 63 on the second.
+       Ignored for reads.
+   * - ``emu_req_credit``
+     - out
+     - 1
+     - west
+     - clk
+     - One pulse for each ingress entry freed.
+   * - ``emu_rsp_valid``
+     - out
+     - 1
+     - west
+     - clk
+     - A response beat is on ``emu_rsp_data``, ``emu_rsp_tag`` and
+       ``emu_rsp_last``.
+   * - ``emu_rsp_data``
+     - out
+     - 256
+     - west
+     - clk
+     - Read data, bytes 0 to 31 on beat 0 and 32 to 63 on beat 1.
+   * - ``emu_rsp_tag``
+     - out
+     - 8
+     - west
+     - clk
+     - The read's tag, on both beats.
+   * - ``emu_rsp_last``
+     - out
+     - 1
+     - west
+     - clk
+     - High on beat 1, low on beat 0.
+   * - ``emu_rsp_credit``
+     - in
+     - 1
+     - west
+     - clk
+     - One pulse for each response beat the emulator can take.
+   * - ``emu_adv_valid``
+     - in
+     - 1
+     - west
+     - clk
+     - A time-advance beat is on ``emu_adv_delta``.
+   * - ``emu_adv_delta``
+     - in
+     - 16
+     - west
+     - clk
+     - Emulated cycles to add to ``now``.
+   * - ``emu_adv_credit``
+     - out
+     - 1
+     - west
+     - clk
+     - Pulse that grants or returns the single advance credit.
+   * - ``host_tx_valid``
+     - out
+     - 1
+     - east
+     - clk
+     - A flit is on ``host_tx_flit``.
+   * - ``host_tx_flit``
+     - out
+     - 256
+     - east
+     - clk
+     - Request flit to the host (see `Flits and units`_).
+   * - ``host_tx_credit``
+     - in
+     - 1
+     - east
+     - clk
+     - One pulse for each flit the host can take.
+   * - ``host_rx_valid``
+     - in
+     - 1
+     - east
+     - clk
+     - A flit is on ``host_rx_flit``.
+   * - ``host_rx_flit``
+     - in
+     - 256
+     - east
+     - clk
+     - Response flit from the host.
+   * - ``host_rx_credit``
+     - out
+     - 1
+     - east
+     - clk
+     - One pulse for each receive buffer entry freed.
+   * - ``ahb_sel``
+     - in
+     - 1
+     - north
+     - hclk
+     - AHB-Lite HSEL.
+   * - ``ahb_write``
+     - in
+     - 1
+     - north
+     - hclk
+     - HWRITE.
+   * - ``ahb_ready``
+     - in
+     - 1
+     - north
+     - hclk
+     - HREADY, the bus's ready.
+   * - ``ahb_addr``
+     - in
+     - 12
+     - north
+     - hclk
+     - HADDR. Bits 11:2 select a word register, and bits 1:0 are ignored.
+   * - ``ahb_trans``
+     - in
+     - 2
+     - north
+     - hclk
+     - HTRANS. NONSEQ and SEQ are transfers, IDLE and BUSY are not.
+   * - ``ahb_size``
+     - in
+     - 3
+     - north
+     - hclk
+     - HSIZE. Ignored, every access is a word access.
+   * - ``ahb_wdata``
+     - in
+     - 32
+     - north
+     - hclk
+     - HWDATA, in the data phase.
+   * - ``ahb_readyout``
+     - out
+     - 1
+     - north
+     - hclk
+     - HREADYOUT.
+   * - ``ahb_resp``
+     - out
+     - 1
+     - north
+     - hclk
+     - HRESP, 0 OKAY, 1 ERROR.
+   * - ``ahb_rdata``
+     - out
+     - 32
+     - north
+     - hclk
+     - HRDATA.
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - clk
+     - Scan shift enable, also the test enable of every clock gate. Low in
+       func mode.
+   * - ``scan_in``
+     - in
+     - 8
+     - north
+     - clk
+     - Scan chain inputs, one per chain, used in shift mode.
+   * - ``scan_out``
+     - out
+     - 8
+     - north
+     - clk
+     - Scan chain outputs. Tied to 0 in the RTL and connected when the chains
+       are stitched in the layout.
+
+Request channel
+===============
+
+The emulator sends one beat a cycle at most, and only while it holds a request
+credit. Each beat takes one credit and one entry of the ingress buffer, which
+has eight entries.
+
+Request header
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - address
+     - Byte address. The line is address[47:6]. Bits 5:0 pass to the host
+       unchanged, and every access is a whole 64-byte line.
+   * - 95:48
+     - stamp
+     - Emulated cycle at which the read's response is due.
+   * - 103:96
+     - tag
+     - Returned with the response.
+   * - 111:104
+     - opcode
+     - Bit 0 is 1 for a write and 0 for a read. Bits 7:1 pass to the host
+       unchanged.
+
+Reads and writes
+----------------
+
+A read is one beat, and its data is ignored. It returns two response beats
+with its tag. A write is two beats. The header is taken from the first beat,
+and the second beat's header is ignored. The first beat's data is bytes 0 to 31
+and the second beat's bytes 32 to 63. The second beat must be the next beat on
+the channel, so no other request comes between them, but idle cycles may. A
+write is posted. It takes no slot and gets no response, and the host does not
+answer it. A write's stamp is neither checked nor counted.
+
+The pseudo-channel of a read is address bit ``PC_SELECT`` (reset value 6).
+Software must write ``PC_SELECT`` with a value from 0 to 47, and a larger
+value puts every read on pseudo-channel 0.
+
+Stamp checks
+------------
+
+Each read is checked when it passes allocation, against the value of ``now``
+in that cycle.
+
+* Late. The read is late when ``signed48(stamp - now)`` is less than
+  ``RTT_BUDGET`` (zero-extended). A late read is served as usual and counted
+  in ``LATE_COUNT``. The check uses the stamp as received.
+* Order. The proxy keeps the stamp of the last read of each pseudo-channel.
+  When ``signed48(stamp - last_stamp[pc])`` is negative, the read's stamp is
+  raised to ``last_stamp[pc]`` and the read is counted in ``ORDER_COUNT``. So
+  each ring stays in stamp order. After a core reset, the first read of each
+  pseudo-channel is never an order error.
+
+Acceptance
+----------
+
+An entry leaves the ingress buffer, and its credit returns, in the cycle in
+which it passes allocation. A read passes when its ring has a free slot (of
+128), the ring's allocation buffer has room and the transmit framer has room.
+A write passes when the framer has room. Entries pass in strict acceptance
+order. A request that cannot pass holds every request behind it, including
+requests to the other pseudo-channel. Acceptance order is the order of the
+beats on the channel.
+
+Response channel
+================
+
+The emulator grants response credits by pulses on ``emu_rsp_credit``, one per
+beat. It must not hold more than 255 credits outstanding. The proxy starts a
+response only when it holds at least two credits, and it sends the two beats
+in consecutive cycles, beat 0 first and then beat 1 with ``emu_rsp_last``
+high. Both beats carry the read's tag. The emulator may use one tag for several
+outstanding reads, and the proxy does not check tags.
+
+Within a pseudo-channel, responses leave in ring order, which is the order in
+which the reads were accepted and also stamp order. A response is eligible when
+its head is due, its data is present and two credits are held. Of two eligible
+heads, the one with the earlier stamp goes first. Equal stamps alternate
+between the pseudo-channels, starting with pseudo-channel 0 after a core
+reset. A head that is due but whose data is missing does not hold back the
+other pseudo-channel.
+
+Time advance
+============
+
+Emulated time ``now`` is 48 bits, reset to 0 by the core reset. Each advance
+beat adds its delta to ``now``, modulo 2^48. A delta of 0 is allowed.
+
+A head is due when ``signed48(stamp - now)`` is at most 0, with the beat's
+delta applied. Once a head is due, it stays due until it is released, however
+far ``now`` moves on, because its gap saturates instead of wrapping. A ring is
+clear when it is empty, or when its head is valid and
+not due. A head that is being refilled counts as not clear.
+
+There is exactly one advance credit. The proxy grants it once after the core
+reset, when the core has its configuration. After each beat, it returns the
+credit in the first cycle in which, with the beat applied, both rings are
+clear. The number of cycles from a beat to the return of its credit is not
+fixed, and the emulator must not assume one.
+
+This gives the main property of the proxy. An advance beat is never accepted
+while a head that was allocated before the credit for that beat was returned is
+due. Emulated time therefore passes the stamp of a missing response only when
+that read arrived after the credit was returned, which means it was late on
+arrival.
+
+Flits and units
+===============
+
+Both host links carry 256-bit flits, and each flit holds two 128-bit units.
+Unit 0 (``flit[127:0]``) comes first in the stream, then unit 1
+(``flit[255:128]``). A unit is a header unit or a data unit, and only the
+stream position tells them apart. The four units after a write request header
+or a read response header are data units, whatever their value. Every other
+unit is a header unit, and a header unit of kind 2'b00 is idle.
+
+.. list-table:: Header unit
+   :header-rows: 1
+   :widths: 15 18 67
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 111:0
+     - header
+     - The emulator's request header, as received (see `Request header`_).
+       A fill carries address ``{line, 6'b0}``, stamp 0, tag 0 and opcode 0.
+       Ignored by the proxy in a response header.
+   * - 120:112
+     - host tag
+     - See `Host tag`_.
+   * - 121
+     - generation
+     - The proxy's generation bit when the request was sent. A response
+       carries its request's bit back.
+   * - 123:122
+     - kind
+     - 2'b00 idle, 2'b01 read request, 2'b10 write request, 2'b11 read
+       response.
+   * - 127:124
+     - zero
+     - Sent as 0, ignored on receive.
+
+An idle unit is all zeros. Read requests (demand and fill) and write requests
+travel from the proxy to the host, and read responses from the host to the
+proxy. Every write request header and every read response header is followed
+by four data units, and a read request has none.
+
+Host tag
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Request
+     - Host tag [8:0]
+   * - demand read
+     - ``{1'b0, pc, slot[6:0]}``
+   * - read-ahead fill
+     - ``{1'b1, 1'b0, line[6:0]}``, where line is the physical buffer line
+       0 to 127
+   * - write
+     - 0
+
+Data units
+----------
+
+Data unit k holds bytes 16k to 16k + 15 of the line. For a write, units 0 and 1
+are the first beat's data[127:0] and data[255:128], and units 2 and 3 the
+second beat's. For a read response, units 0 and 1 become beat 0 of the
+response and units 2 and 3 beat 1.
+
+Host transmit link
+==================
+
+The proxy sends one flit a cycle at most, with ``host_tx_valid``, and only
+while it holds a transmit credit. The host grants credits by pulses on
+``host_tx_credit``, one per flit, and must not have more than 255
+outstanding.
+
+The units of one request may straddle flits, and a write's five units always
+follow one another with nothing between them. A flit never starts with an
+idle unit, and a flit leaves with an idle unit 1 only when no further unit is
+queued in that cycle.
+
+Every header (demand read, write or fill) enters the link in the order in
+which ingress accepted the request that caused it. A fill is issued only after
+the read that caused it, in a later cycle, and it takes the framer's input
+ahead of the ingress request of its cycle, which waits one cycle.
+
+Host receive link
+=================
+
+The proxy grants receive credits by pulses on ``host_rx_credit``, one per flit
+of its receive buffer, which has eight flits. The host sends one flit a cycle
+at most, with ``host_rx_valid``, and only while it holds a credit. A flit's
+credit returns when the flit leaves the receive buffer, which it does only when
+the write buffers can take its data units.
+
+The host sends only idle units and read responses. Where a header is expected,
+an idle unit is skipped. A response's host tag selects the slot (demand) or the
+buffer line (fill), and its four data units are written there. When the
+response's generation bit differs from the proxy's current bit, the header and
+its four data units are dropped, and their credits still return.
+
+The host must answer every read request (demand and fill) exactly once, and it
+may answer in any order. A read returns the data of its line as of its
+position in link order. Every write ahead of it on the link is included, and
+none behind it. The host must have answered or abandoned every request from
+before a core reset by the end of the next core reset. A response for a
+request that is not outstanding is a protocol error of the host, and its
+outcome is undefined.
+
+Generation
+----------
+
+The generation bit is cleared while both resets are asserted together
+(power-up). It toggles at the end of every core reset during which the fabric
+stays out of reset. So after a core reset alone, every answer to an
+earlier request is dropped, as long as the host obeys the rule above. When
+both resets are asserted at the same time, even briefly, the bit is cleared
+and may match old answers again, so the host must treat that reset as a
+power-up and abandon every request it holds.
+
+Read-ahead buffer
+=================
+
+The read-ahead buffer is seen at the ports through hits (reads that the host
+never sees, counted in ``HIT_COUNT``) and through fills on the transmit link.
+The buffer has 128 lines in ``STREAMS`` windows. The specification, section
+Read-ahead windows, gives the window lengths and a worked example.
+
+Window w has a valid bit, a base line ``B`` (42 bits), a length ``L`` and a
+rotate pointer ``h`` (0 to ``L`` - 1). Line ``y`` with ``0 <= y - B < L``
+lives in entry ``e = (h + (y - B)) mod L``, which is buffer line ``F_w + e``.
+Each entry has a state (empty, requested, valid or stale) and a 9-bit hold
+count of reads in slots not yet released.
+
+Lookup of reads
+---------------
+
+When ``READAHEAD_ENABLE`` is 1, every read that passes allocation is looked up
+against all windows at once, with ``y`` its line:
+
+* If ``y`` is in ``[B, B + L)`` of a valid window and its entry is valid, the
+  read is a hit. Its slot names the buffer line, the entry's hold count goes up
+  by one, ``HIT_COUNT`` goes up by one, and no host request is sent.
+* Otherwise the read is a miss and goes to the host as a demand read.
+* If ``y`` is in ``[B, B + L]`` of a valid window (in it, or one line past),
+  the window slides so that its new base is ``y + 1``. The ``d = y + 1 - B``
+  lines that leave go from valid to empty and from requested to stale, and
+  other states stay. ``h`` becomes ``(h + d) mod L``. With ``d = L + 1`` every
+  entry leaves. The window becomes the most recently used.
+* If ``y`` matches no window, the least recently used window is taken over
+  (invalid windows first, the lowest index among them). Its base becomes
+  ``y + 1``, every valid entry becomes empty, every requested entry becomes
+  stale, ``h`` stays, and the window becomes valid and the most recently used.
+* If two windows match, the lowest index wins. This happens only after
+  overlapping takeovers.
+
+Writes, fills and releases
+--------------------------
+
+* Every write to a line ``y`` in ``[B, B + L)`` of a valid window makes that
+  entry empty if it was valid and stale if it was requested, in every window
+  that holds ``y``. Windows do not move. This holds whatever the value of
+  ``READAHEAD_ENABLE``.
+* An entry of a valid window that is empty with hold 0 needs a fill for its
+  line ``y = B + ((e - h) mod L)``. The fill issuer marks it requested and sends
+  a fill header with host tag ``{1'b1, 1'b0, line}``. At most one fill is
+  issued every four cycles. The proxy issues the lowest buffer line in need
+  first, but the order of issue is not part of the interface, and a check
+  must accept any order.
+* When a fill's answer arrives, its data is written into the buffer line
+  whatever the entry's state. When its last data unit is written, a requested
+  entry becomes valid and a stale entry becomes empty.
+* When a read-ahead response is released, the line's hold count goes down by
+  one.
+
+When ``READAHEAD_ENABLE`` is 0 there are no lookups, hits, slides, takeovers or
+new fills, and writes still invalidate. Fills already issued complete as
+usual. A core reset makes every window invalid and every entry empty with hold
+0.
+
+Registers
+=========
+
+The registers are 32-bit words on the AHB-Lite slave, in the ``hclk`` domain.
+The fabric side keeps a copy of the configuration registers, and the core keeps
+its own copy. Status registers marked "core" are read by a snapshot from the
+core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 11 9 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CONTROL
+     - RW
+     - 0x1
+     - [0] READAHEAD_ENABLE.
+   * - 0x004
+     - PC_SELECT
+     - RW
+     - 0x6
+     - [5:0] address bit that selects the pseudo-channel.
+   * - 0x008
+     - RTT_BUDGET
+     - RW
+     - 0x400
+     - [31:0] host round-trip budget in emulated cycles.
+   * - 0x010
+     - NOW_LO
+     - RO, core
+     - 0
+     - [31:0] ``now[31:0]``. The read takes a fresh snapshot of every status
+       register.
+   * - 0x014
+     - NOW_HI
+     - RO
+     - 0
+     - [15:0] ``now[47:32]`` of the last snapshot. The read takes no snapshot.
+   * - 0x018
+     - LATE_COUNT
+     - RO, core
+     - 0
+     - Reads that arrived late. The read takes a fresh snapshot.
+   * - 0x01C
+     - ORDER_COUNT
+     - RO, core
+     - 0
+     - Stamps raised to keep ring order. The read takes a fresh snapshot.
+   * - 0x020
+     - HIT_COUNT
+     - RO, core
+     - 0
+     - Reads served from the read-ahead buffer. The read takes a fresh
+       snapshot.
+   * - 0x024
+     - WITHHELD_COUNT
+     - RO, core
+     - 0
+     - Core cycles in which a due head's data was missing while the advance
+       credit was withheld. The read takes a fresh snapshot.
+   * - 0x028
+     - STATUS
+     - RO
+     - see fields
+     - [0] core in reset, as seen on ``hclk``. [1] configuration transfer in
+       flight.
+
+Fields not listed read 0. The four counters are 32 bits, saturate at
+0xFFFF_FFFF and clear only with the core reset. To read ``now`` as one value,
+read ``NOW_LO`` and then ``NOW_HI``.
+
+Transfers
+---------
+
+A transfer starts when ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are high
+at an ``hclk`` edge. Its data phase follows, and a write's data is taken from
+``ahb_wdata`` in the data phase.
+
+* Fabric-side registers (CONTROL, PC_SELECT, RTT_BUDGET, NOW_HI, STATUS)
+  answer with zero wait states.
+* A write to a configuration register updates the fabric copy and starts a
+  configuration transfer of all three registers to the core, by a four-phase
+  request and acknowledge handshake with the data held. A write that arrives
+  while a transfer is in flight waits (``ahb_readyout`` low) until that
+  transfer ends.
+* A snapshot read (0x010 and 0x018 to 0x024) waits (``ahb_readyout`` low) for
+  the snapshot handshake with the core, then returns its field.
+* Unmapped offsets read 0 and ignore writes, with an OKAY response. Writes to
+  read-only registers are ignored, with an OKAY response.
+
+After a fabric reset, ``ahb_readyout`` stays low from the reset until the
+fabric has reloaded the core's configuration, so every access made meanwhile
+waits.
+
+Error response
+--------------
+
+A snapshot read while the core is in reset completes with an AHB ERROR and
+``ahb_rdata`` 0. The error takes two cycles: ``ahb_readyout`` 0 with
+``ahb_resp`` 1, then ``ahb_readyout`` 1 with ``ahb_resp`` 1. A snapshot read
+that is waiting when the core enters reset also completes with an ERROR. No
+other access gives an ERROR.
+
+Resets and credits
+==================
+
+Both reset pins are active low and asynchronous at the pin. Each is
+synchronised into its own domain by two flops and used as a synchronous reset,
+so the logic follows the pin within about three edges of its clock. At power-up both
+are asserted together for at least four cycles of each clock. No port accepts
+a transfer while the logic behind it is in reset. While the core is in reset,
+every valid and credit output is low.
+
+After the core leaves reset, it grants no credit until it has received a full
+configuration from the fabric side. Then it grants its initial credits, one
+pulse a cycle on each channel: 8 request credits, 1 advance credit and 8
+receive credits. The credit counters on both sides of every channel reset with
+``rst_n``. Credit pulses into the proxy (``emu_rsp_credit``,
+``host_tx_credit``) are counted from the fourth rising edge of ``clk`` after
+``rst_n`` rises, and the far side must send none earlier.
+
+.. list-table:: Reset behaviour by port
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Ports
+     - During its domain's reset
+     - After the reset ends
+   * - ``emu_req_*``
+     - Beats are ignored. ``emu_req_credit`` is low.
+     - 8 credits, after the configuration has arrived.
+   * - ``emu_rsp_*``
+     - ``emu_rsp_valid`` is low. Credit pulses are ignored.
+     - Credits counted from the fourth ``clk`` edge. Nothing to release until
+       a read has been accepted.
+   * - ``emu_adv_*``
+     - Beats are ignored. ``emu_adv_credit`` is low.
+     - 1 credit, after the configuration has arrived. ``now`` is 0.
+   * - ``host_tx_*``
+     - ``host_tx_valid`` is low. Credit pulses are ignored.
+     - Credits counted from the fourth ``clk`` edge.
+   * - ``host_rx_*``
+     - Flits are ignored. ``host_rx_credit`` is low.
+     - 8 credits, after the configuration has arrived. Answers with the old
+       generation are dropped.
+   * - ``ahb_*``
+     - ``ahb_readyout`` is low and ``ahb_resp`` is 0. No transfer is taken.
+     - ``ahb_readyout`` stays low until the fabric has reloaded the core's
+       configuration, and an access that starts meanwhile waits.
+   * - ``emu_*``, ``host_*`` during a fabric reset alone
+     - Traffic goes on unchanged.
+     - Unchanged.
+   * - ``ahb_*`` during a core reset alone
+     - Fabric-side registers answer. Configuration writes complete OKAY and
+       reach the core when it leaves reset. Snapshot reads give ERROR.
+       STATUS[0] is 1.
+     - The fabric sends a full configuration transfer as soon as it sees the
+       core out of reset.
+
+Where requests meet
+===================
+
+The table lists every case in which two requests, or a request and an event,
+can meet on one address or resource, and its outcome. Where the outcome
+depends on an order that the proxy does not fix, the table says the order is
+free, and a check must accept every order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A write and a read to one line
+     - Acceptance order decides. A read accepted before the write returns the
+       data from before the write, and a read accepted after it returns the
+       written data. This holds for demand reads (the link order follows
+       acceptance order) and for hits (a hit accepted before the write reads
+       the buffer line, which the write does not change, and a read after the
+       write misses).
+   * - Two writes to one line
+     - The later accepted write wins, because the host serves them in link
+       order.
+   * - A write into a read-ahead window
+     - A valid line becomes empty, so the next read of it misses and goes to
+       the host behind the write. A requested line becomes stale, so its
+       fill's answer, which carries the old data, is written but never makes
+       the line valid. Reads that hit the line before the write still release
+       the old data. The window does not move.
+   * - A fill's answer against a slide or takeover
+     - A slide or takeover makes a requested line stale. The answer is
+       written into the buffer line and the entry becomes empty. No new fill
+       is issued into the line until the old answer has arrived and its hold
+       count is 0.
+   * - A read of a line whose fill is outstanding
+     - The read misses and goes to the host as a demand read. The demand
+       answer fills the slot, and the fill's answer fills the buffer line.
+   * - A fill and an ingress request in one cycle
+     - The fill goes first, and the ingress request waits one cycle.
+   * - Several lines needing a fill
+     - The order of issue is free, at most one fill every four cycles.
+   * - Both heads due on one beat
+     - The earlier stamp goes first. Equal stamps alternate between the
+       pseudo-channels, starting with pseudo-channel 0 after a core reset.
+       With both responses' data present and four response credits held, the
+       first beat of the first response is on the pins in cycle 4 after the
+       beat's cycle, and that of the second in cycle 6.
+   * - A due head whose data is missing
+     - The advance credit is withheld and ``WITHHELD_COUNT`` counts each
+       cycle. The other pseudo-channel's due heads are still released.
+   * - The advance credit and due heads
+     - The credit returns only in a cycle in which both rings are clear with
+       the last beat applied. So ``now`` never moves past the stamp of a head
+       allocated before the return until that head has been released.
+   * - A read and an advance beat in one cycle
+     - The late check uses ``now`` of the cycle in which the read passes
+       allocation. Whether a beat that arrives in the same cycle is included
+       is free, so the late outcome is free for a read whose stamp is within
+       one delta of the budget. A read that arrives after the credit was
+       returned may be passed by the next beat.
+   * - A late or out-of-order stamp
+     - A late read is served as usual and counted. A stamp earlier than the
+       last stamp of its pseudo-channel is raised to it and counted, and it
+       is released after the earlier reads of its ring. A read that is due on
+       arrival is released as soon as its data is present and the reads ahead
+       of it in its ring have left.
+   * - A full ring
+     - The read waits at the head of the ingress buffer and keeps its credit.
+       Every request behind it waits, including writes and reads to the other
+       pseudo-channel. It passes when a release frees a slot.
+   * - A full allocation buffer or a full framer
+     - The request at the head of the ingress buffer waits, as for a full
+       ring.
+   * - Credits across a core reset
+     - Every counter on both sides returns to 0 with ``rst_n``. Credits held
+       before the reset are lost, and transfers in flight are lost. Both
+       sides start again from the initial grants.
+   * - AHB access during a core reset
+     - Fabric-side registers answer with zero wait states. A configuration
+       write completes OKAY and reaches the core when it leaves reset.
+       Snapshot reads complete with ERROR.
+   * - Transfers in the first cycles after a core reset ends
+     - The request channel, the advance channel and the receive link carry
+       nothing until the proxy grants its initial credits, after the
+       configuration transfer. A snapshot read in the first
+       ``hclk`` cycles after the core reset ends completes with ERROR if the
+       fabric still sees the core in reset, or with a fresh value otherwise,
+       and which of the two is free. A configuration write at that time
+       completes OKAY, and the core ends with the written values either way.
+   * - AHB access after a fabric reset
+     - An access in the first cycle after the fabric reset ends, or later
+       during the reload, waits (``ahb_readyout`` low) until the fabric has
+       reloaded the core's configuration, then completes with the core's
+       values. If the core is in reset at that time, the fabric keeps its
+       reset values and the core receives them when it leaves reset.
+   * - Configuration changes in mid-traffic
+     - The core takes all three registers together when a transfer arrives.
+       Reads that pass allocation from then on use the new ``PC_SELECT`` and
+       ``RTT_BUDGET``, and earlier reads keep their rings and slots. When
+       ``READAHEAD_ENABLE`` goes to 0, the windows keep their state, fills
+       already issued complete, and hits, slides, takeovers and new fills
+       stop.
+   * - A configuration write while a transfer is in flight
+     - The write waits until the transfer ends, then starts a new transfer
+       with all three registers.
+   * - Answers from before a core reset
+     - They carry the old generation bit and are dropped with their credits
+       returned. This holds for requests from before the last core reset only,
+       so the host must have answered or abandoned them before the next core
+       reset ends.

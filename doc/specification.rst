@@ -1,0 +1,799 @@
+===========================
+Portree-VTMP specification
+===========================
+
+The design
+==========
+
+Portree-VTMP is the virtual-time memory proxy of the emulator transaction
+interface chip. The chip carries four proxies, one per emulated DRAM channel,
+and each proxy serves the two pseudo-channels of its channel. The emulator
+sends memory requests on the west edge, the proxy forwards them to the host as
+256-bit flits on the east edge, and the host's answers come back out of order.
+
+The proxy does not stop the emulator's clocks while the host serves memory.
+Instead, every request carries a 48-bit target stamp in emulated cycles, and
+the proxy holds each read response until emulated time reaches that stamp.
+Emulated time is a 48-bit count (``now``) that moves only when the emulator
+sends a time-advance beat. The proxy returns the single time-advance credit only
+while no response that is due is missing, so the emulator never runs past a
+response that the host has not yet delivered. As long as the host answers
+within the round-trip budget, the emulator never waits.
+
+We build one level, ``vtmp``, hardened flat, on the ASAP7 kit at 1.0 GHz in
+the slow corner. The estimate is about 50,000 cells and eight SRAM macros.
+Everything seen at the ports and registers (formats, credits, ordering and
+reset behaviour) is specified in the interface specification. This document
+covers how the block is built and why its sizes and budgets are what they are.
+
+.. code-block:: text
+
+                 clocks, resets, AHB-Lite and scan (north)
+             +-----------------------------------------------------+
+             |                register block (hclk)                |
+    emu_req  |                                                     |  host_tx
+    -------->|  ingress -----------------------------> tx framer   |-------->
+             |     |   read-ahead lookup and fills                 |
+             |     v                                               |
+             |  response queues <---- arrivals ---- rx steer       |<--------
+    emu_adv  |     |                                   |           |  host_rx
+    -------->|     v                                   v           |
+    <--------|  release <---- bank mux <---- data store (6 macros) |
+    emu_rsp  +-----------------------------------------------------+
+
+Units and pipeline
+==================
+
+Each unit is one module file. The top, ``vtmp``, holds only instances and
+wiring. The sizing parameter is ``STREAMS`` at the top (planned 16, accepted
+from 8 to 24), set after the first synthesis to come nearest the 50,000-cell
+estimate.
+
+Request ingress
+---------------
+
+``vtmp_ingress`` sits at the west edge. It registers every request beat,
+holds up to eight beats in its buffer and returns one request credit for each
+entry that leaves. In its decode stage it checks a read's stamp against
+``now`` and the round-trip budget, selects the pseudo-channel from one address
+bit, presents the line address to the read-ahead lookup and allocates the tail
+slot of that pseudo-channel's ring. An entry leaves only when its ring has a
+free slot, the ring's allocation buffer has room and the transmit framer has
+room for three units. Entries leave in acceptance order, and a request that
+cannot leave blocks every request behind it. The next stage builds the host
+header unit (and, for a write, passes its data units) and pushes up to three
+units a cycle into the framer. Ingress keeps the late and order-error counters.
+
+Host framer, transmit
+---------------------
+
+``vtmp_tx_framer`` queues 128-bit units and packs two to a flit, unit 0 in
+the low half. A flit leaves whenever the proxy holds a transmit credit and at
+least one unit is queued. A half-empty flit (idle unit 1) leaves only when no
+second unit is queued in that cycle, so headers and data share flits and the
+link carries no idle unit while work is waiting. The east output register
+drives the pins.
+
+Host framer, receive
+--------------------
+
+``vtmp_rx_steer`` registers incoming flits into an eight-flit receive buffer
+and returns one receive credit for each flit that leaves it. It parses the
+units, skips idle units, checks the generation bit of each response header and
+steers the four data units of a response by host tag, either to the response
+data macros at the demand slot or to the read-ahead macros at the buffer line.
+A flit leaves the receive buffer only when the write buffers of the macros it
+writes can take its units, so no unit is ever dropped. When the last unit of a
+demand response is in its macro, the slot's arrival bit is set, and when the
+last unit of a fill is in its macro, the read-ahead buffer is told the line is
+filled. ``vtmp_rx_steer`` also keeps the generation bit.
+
+Read-ahead buffer
+-----------------
+
+``vtmp_readahead`` keeps ``STREAMS`` stream windows in flops. Each window is a
+base line address, a rotate pointer and a state per line (empty, requested,
+valid or stale) with a hold count. Every accepted read compares its line
+address against all windows in the decode stage. A hit on a valid line takes
+no host request, and the slot's source names the buffer line. A read in a
+window, or one line past it, slides the window to start just after the read,
+and a read that matches nothing takes over the least recently used window.
+A fill issuer requests the lines that the windows need, at most one every
+four cycles. The section `Read-ahead windows`_ works through an example.
+
+Response queues
+---------------
+
+``vtmp_rspq`` keeps one ring of 128 slots per pseudo-channel. The slot
+metadata (stamp, emulator tag and source) is in one 128x64 macro per ring.
+Each ring prefetches its two oldest slots into head registers, so that the
+release side can pop a head and find the next one ready. Head refills win the
+macro's port. Allocation writes wait in a two-entry buffer per ring, which
+bypasses into the head prefetch, so a slot allocated into a nearly empty ring
+reaches the head registers without waiting for the macro. For each head, ``vtmp_rspq``
+keeps the gap ``stamp - now`` as a signed, saturating 49-bit value and
+subtracts every advance delta from it at the select edge.
+
+Release scheduler
+-----------------
+
+``vtmp_release`` sits at the west edge. It registers the advance beat, adds
+its delta to ``now``, and in its select stage decides which head, if any, is
+released. A head is eligible when it is due, its data is present and the proxy
+holds at least two response credits. Of two eligible heads, the older stamp
+goes first, and equal stamps alternate, starting with pseudo-channel 0. The
+select issues beat 0 and, in the next cycle, beat 1 of the same response. The
+beats are read from the data store and go through the bank mux into the west
+output registers. The scheduler returns the advance credit once neither ring
+has a due head, and it counts the cycles in which a due head's data is missing
+while the credit is withheld.
+
+Register block
+--------------
+
+``vtmp_regs`` is an AHB-Lite slave on ``hclk``. The fabric side holds the
+configuration registers and answers them with zero wait states. Configuration
+crosses to the core by a four-phase request and acknowledge handshake with the
+data held, and status comes back the same way as a snapshot. After a core
+reset, the core grants no credit until it has received a full configuration.
+After a fabric reset, the fabric loads the core's copy back before it answers.
+
+Data store
+----------
+
+``vtmp_data_store`` holds the six 256x128 macros, four for response data and
+two for read-ahead lines. Each macro has a write buffer of four units in flops,
+and reads win the port. It owns the release read port, which reads two macros
+for each beat, and the bank mux, which selects the response-data pair or the
+read-ahead pair into the release output registers. It keeps the arrival bits
+and reports completed fills.
+
+Wrappers
+--------
+
+The RTL reaches every SRAM, clock gate and synchroniser through a wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Wrapper
+     - Contents
+   * - ``vtmp_sram_256x128``
+     - The kit macro ``fakeram_256x128``.
+   * - ``vtmp_sram_128x64``
+     - The kit macro ``fakeram7_128x64``.
+   * - ``vtmp_clock_gate``
+     - ``ICGx2_ASAP7_75t_R``, test enable on ``scan_en``.
+   * - ``vtmp_sync``
+     - Two flops, for a single bit that crosses between the clocks.
+   * - ``vtmp_reset_sync``
+     - Two flops, active-low asynchronous input, active-high synchronous reset
+       output.
+
+Every simulation uses the project's own behavioural models of the two macros
+(``sim/fakeram_256x128.sv`` and ``sim/fakeram7_128x64.sv``), because the kit
+ships only an empty stub for the 128x64. They read first, a write replaces the
+word, and the read data is unknown in any cycle that follows one without a
+read.
+
+Memories and banking
+====================
+
+Every macro has one port. The kit's views of ``fakeram_256x128`` and
+``fakeram7_128x64`` are abstract and typical-only, so every timing figure that
+involves them is an estimate. Read data is valid in the cycle after the read.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 22 10 18 50
+
+   * - Instance
+     - Cell
+     - Size (um)
+     - Contents
+   * - response data 0 to 3
+     - 256x128
+     - 16.72 x 84.0
+     - Macro k holds unit k (bytes 16k to 16k+15) of every demand line, at
+       address {pc, slot}.
+   * - read-ahead 0 and 1
+     - 256x128
+     - 16.72 x 84.0
+     - Macro j holds unit 2b+j of buffer line n, at address {n, b}.
+   * - metadata 0 and 1
+     - 128x64
+     - 16.72 x 21.6
+     - Slot metadata of ring pc, at address slot.
+
+.. list-table:: Response data and read-ahead banking
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Macro
+     - Holds
+     - Read by
+     - Written by
+   * - data 0
+     - beat 0, bits 127:0
+     - beat 0 of a demand release
+     - data unit 0 of a demand answer
+   * - data 1
+     - beat 0, bits 255:128
+     - beat 0 of a demand release
+     - data unit 1 of a demand answer
+   * - data 2
+     - beat 1, bits 127:0
+     - beat 1 of a demand release
+     - data unit 2 of a demand answer
+   * - data 3
+     - beat 1, bits 255:128
+     - beat 1 of a demand release
+     - data unit 3 of a demand answer
+   * - read-ahead 0
+     - bits 127:0 of both beats
+     - both beats of a read-ahead release
+     - data units 0 and 2 of a fill answer
+   * - read-ahead 1
+     - bits 255:128 of both beats
+     - both beats of a read-ahead release
+     - data units 1 and 3 of a fill answer
+
+.. list-table:: Slot metadata word (128x64, one per ring)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - stamp
+     - The read's stamp after raising for ring order.
+   * - 55:48
+     - tag
+     - The emulator's tag, returned on both response beats.
+   * - 63:56
+     - source
+     - 8'h00 invalid, 8'h01 demand data, {1'b1, line[6:0]} read-ahead buffer
+       line.
+
+Valid is one of the source codes, because stamp, tag, source and a separate
+valid bit would need 65 bits.
+
+Stamp arithmetic
+================
+
+Emulated time and stamps are 48-bit counts that wrap, so we do not compare two
+of them directly. Instead, we take their difference modulo 2^48 and read it as a
+signed 48-bit number, so that a stamp up to 2^47 - 1 cycles ahead of another
+counts as later, and one up to 2^47 cycles behind counts as earlier. Three
+places use this: the late check (``stamp - now`` against ``RTT_BUDGET``), the
+order check (``stamp - last_stamp[pc]``) and the release order of two due
+heads (``stamp0 - stamp1``).
+
+A head's gap, ``stamp - now``, starts as that signed 48-bit difference and
+then loses each advance delta. We keep it in 49 bits and let it saturate at
+the most negative value. A gap that has gone negative therefore stays
+negative. With a plain 48-bit gap, a stamp that arrived nearly 2^47 cycles late
+would wrap to a large positive gap after one more advance and would never be
+released (its ring would then fill and stop the traffic). In the select stage,
+a head is due when ``gap <= d``, where ``d`` is the delta in the advance input
+register (0 when there is no beat). That is a 16-bit compare and a flag that
+the gap's upper bits are zero, or the gap's sign.
+
+For example, take ``RTT_BUDGET`` = 1024 and ``now`` = 0xFFFF_FFFF_FF00, just
+before the wrap, with no read since reset.
+
+1. Read A to pseudo-channel 0 has stamp 0x0000_0000_0200. The difference
+   0x200 - 0xFFFF_FFFF_FF00 is 0x300 modulo 2^48, which is +768. A is not due,
+   but 768 is below the budget, so it is late (``LATE_COUNT`` + 1). It is the
+   first read of its ring since reset, so there is no order check. Its gap is
+   768.
+2. Read B to pseudo-channel 0 has stamp 0xFFFF_FFFF_FFF0. Against the ring's
+   last stamp, 0xFFFF_FFFF_FFF0 - 0x200 is 0xFFFF_FFFF_FDF0, which is -528,
+   so B is raised to 0x0000_0000_0200 (``ORDER_COUNT`` + 1). B is also late.
+   The ring now holds A then B, both with stamp 0x200.
+3. An advance beat with delta 512 moves ``now`` to 0x0000_0000_0100 (it
+   wraps). A's gap becomes 256, so A is not due and the advance credit
+   returns.
+4. An advance beat with delta 256 makes A due (256 <= 256). ``now`` becomes
+   0x200. A is released when its data is present, and B, whose gap is now 0,
+   follows it. If A's data is missing, the credit is withheld and
+   ``WITHHELD_COUNT`` counts every cycle until the data arrives.
+
+Read-ahead windows
+==================
+
+The read-ahead buffer has 128 lines, divided among the ``STREAMS`` windows.
+Window w has ``L_w`` lines: ``floor(128 / STREAMS)``, plus one for the first
+``128 mod STREAMS`` windows. So at 8 streams each window has 16 lines, at 16
+streams 8 lines, and at 24 streams windows 0 to 7 have 6 lines and windows 8
+to 23 have 5. Window w's first buffer line ``F_w`` is the sum of the lengths of
+the windows below it.
+
+A window covers the lines ``B`` to ``B + L - 1`` from its base ``B``. No data
+moves when a window slides. Each window has a rotate pointer ``h``, and
+line ``y`` lives in entry ``e = (h + (y - B)) mod L``, which is buffer line
+``F_w + e``. When the base moves up by ``d`` lines, ``h`` moves up by ``d``
+modulo ``L``, so a line that stays in the window keeps its entry, its state and
+its data. The full rules are in the interface specification, section
+Read-ahead buffer. Here we follow one window through a slide, a write and a
+takeover, at 16 streams (``L`` = 8).
+
+Window 3 starts at buffer line ``F_3`` = 24. Say it has base 500 and rotate
+pointer 2. Its fills for lines 500 to 503 have returned, lines 504 and 505 are
+requested, and lines 506 and 507 are empty.
+
+.. list-table:: Window 3 before the slide (B = 500, h = 2)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Line
+     - 500
+     - 501
+     - 502
+     - 503
+     - 504
+     - 505
+     - 506
+     - 507
+   * - Entry
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 0
+     - 1
+   * - Buffer line
+     - 26
+     - 27
+     - 28
+     - 29
+     - 30
+     - 31
+     - 24
+     - 25
+   * - State
+     - valid
+     - valid
+     - valid
+     - valid
+     - requested
+     - requested
+     - empty
+     - empty
+
+**Slide.** A read of line 501 arrives. Entry 3 is valid, so the read is a hit:
+its slot names buffer line 27, the hold count of buffer line 27 becomes 1, and
+no host request is sent. The window then slides so that its base is 502. Two
+lines leave (``d`` = 2), so entries 2 and 3 become empty and ``h`` becomes 4.
+Entry 3 keeps its hold count of 1, and its data stays in the macros until the
+read is released. Lines 502 to 507 keep their entries. The new lines 508 and
+509 map to entries 2 and 3. Entry 2 is empty with hold 0, so the fill issuer
+can request line 508 into buffer line 26. Entry 3 waits until the read of
+line 501 has been released.
+
+.. list-table:: Window 3 after the slide (B = 502, h = 4)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Line
+     - 502
+     - 503
+     - 504
+     - 505
+     - 506
+     - 507
+     - 508
+     - 509
+   * - Entry
+     - 4
+     - 5
+     - 6
+     - 7
+     - 0
+     - 1
+     - 2
+     - 3
+   * - State
+     - valid
+     - valid
+     - requested
+     - requested
+     - empty
+     - empty
+     - empty
+     - empty (hold 1)
+
+**Write into the window.** A write to line 504 is accepted. Entry 6 is
+requested, so it becomes stale. The fill for line 504 is ahead of the write on
+the link, so its answer carries the data from before the write. When that
+answer arrives, it is written into buffer line 30 as usual, but the entry goes
+from stale to empty instead of becoming valid. Only then can a new fill for
+line 504 be issued, and it follows the write on the link, so it returns the
+written data. A write to line 502 (valid) makes entry 4 empty, and the next
+read of line 502 misses and goes to the host behind the write. A read of 502
+that was accepted before the write, and hit, still releases the old data,
+which is right because it came first.
+
+**Takeover.** A read of line 900 matches no window. The least recently used
+window is taken over, say window 9 (``F_9`` = 72) with rotate pointer 5. Its
+base becomes 901, every valid entry becomes empty, every requested entry
+becomes stale, and ``h`` stays 5, so line 901 lives in buffer line 77. The
+read of line 900 itself is a demand read. Fills for lines 901 to 908 are
+issued as their entries become empty with hold 0.
+
+A read of the line just past a window (``y`` = ``B + L``) slides it by
+``L + 1``, so every entry leaves. A read of a requested line in a window is a
+miss and goes to the host as a demand read, and the window slides past it.
+
+Latency budgets
+===============
+
+Both latency limits are fixed latencies, for a request or a response that finds
+its path idle. Cycle numbers below count from the cycle in which the beat is on
+the west pins, which is cycle 0. Stage k is the register written at the end of
+cycle k - 1.
+
+Forward
+-------
+
+The forward latency runs from a request beat on the west pins to the first
+flit that holds its header on the east pins. The limit is 6 cycles, and we use
+5. The sixth is kept for a repeater stage if the crossing of the full block
+width needs one.
+
+.. list-table:: Forward pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - West input register.
+   * - 2
+     - Decode: stamp check, pseudo-channel select, window compare, slot
+       allocation. The entry leaves the ingress buffer.
+   * - 3
+     - Header build (host tag, generation, kind).
+   * - 4
+     - Flit pack.
+   * - 5
+     - East output register. The flit is on the pins in cycle 5.
+
+Release
+-------
+
+The release latency runs from an advance beat on the west pins to the first
+beat, on the west pins, of the response that it makes due, with the data
+present and response credits available. The limit is 6 cycles, and we use 4.
+A fifth stage would push the second of two responses made due by one beat to
+cycle 7, so the due compare sits inside the select stage instead of a stage of
+its own.
+
+.. list-table:: Release pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - Advance input register.
+   * - 2
+     - Select. Due flags from each head's gap against the registered delta,
+       data present, at least two response credits, older stamp first. The
+       choice and the beat-0 macro address are registered while ``now`` and
+       the gaps update.
+   * - 3
+     - Macro read.
+   * - 4
+     - Bank mux into the west output registers. Beat 0 is on the pins in
+       cycle 4.
+
+When one advance beat makes both heads due, the first response's beats are on
+the pins in cycles 4 and 5. The select issues the second response in cycle 3,
+so its first beat is on the pins in cycle 6, within the limit.
+
+The tight path is stage 4, from the macro's clock to the west output
+registers. The read-ahead pair stands farthest from the west edge.
+
+.. list-table:: Stage 4 budget (estimate, typical-only macro view)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock period
+     - 1000
+   * - Macro clock to output, typical view (218 ps) with a 10% derate
+     - 240
+   * - Setup uncertainty
+     - 30
+   * - Output register setup and clock skew
+     - about 80
+   * - Left for the bank mux and the wire to the west output registers
+     - about 650
+
+Waits under load
+----------------
+
+Under load, a request also waits behind earlier traffic, and the testbench
+reports these waits beside the fixed figures. Beyond its five stages, a request
+waits one cycle for each earlier entry in the ingress buffer (at most seven),
+one cycle for each fill issued while it is at the head, half a cycle for every
+unit queued ahead of it in the transmit framer, and every cycle in which the
+proxy holds no transmit credit. For example, in a run of back-to-back writes
+every write needs 2.5 flits for its two beats, so the queue grows by half a
+flit per write, and the fifth write's header leaves 7 cycles after its request.
+Once the ingress buffer is full, the request credits hold the emulator to the
+link's rate, and the wait stops growing.
+
+A response waits two cycles for every response ahead of it on the response
+channel, and every cycle in which the proxy holds fewer than two response
+credits. So the k-th response that one advance beat makes due, in stamp order,
+has its first beat on the pins in cycle 4 + 2(k - 1).
+
+Throughput limits
+=================
+
+The target is one 256-bit flit a cycle each way on the host link, sustained.
+Because every macro has a single port, the memories set the limits below.
+
+**Receive at one flit a cycle.** A demand answer is five units (a header and
+four data units), so at one flit a cycle the link brings at most 1.6 data units
+a cycle and one line every 2.5 cycles. The two units of one flit always go to
+different macros. Two data units in one flit are consecutive units of one line,
+so they are units k and k + 1, which live in different data macros, and in a
+fill they are one unit for each read-ahead macro. No macro takes more than one
+write a cycle from the link.
+
+**Response data banks.** A response's two beats are consecutive, and beat 0
+reads macros 0 and 1 while beat 1 reads macros 2 and 3. So each data macro is
+read at most every other cycle, and at the full response rate it has every
+other cycle free. Two writes to the same data macro are at least five units
+apart on the link, which is two cycles or more. A write that meets a read
+waits one cycle, and the write buffer holds two units at most. The
+data banks therefore take one flit a cycle in and one beat a cycle out at the
+same time.
+
+**Read-ahead pair at one line every four cycles.** A line costs each of the
+two read-ahead macros two writes (the fill) and two reads (the release of a
+hit). That is four port cycles per line on each macro, so the pair serves at
+most one line every four cycles, and the fill issuer is limited to that rate.
+Without the limit, a sequential stream at the link's rate would need 3.2 unit
+accesses a cycle on the pair, which has two, and receive would fall to 62.5%.
+Sequential reads beyond one line every four cycles go to the host as demand
+reads, so a sequential workload still keeps the receive link full.
+
+**Ingress.** Ingress accepts up to one beat a cycle. A fill takes the framer's
+input in its cycle and the ingress request waits, so while fills run at their
+limit ingress accepts three beats in four cycles. A read needs half a flit on
+the transmit link and a write two and a half flits for two beats, so writes
+alone fill the transmit link at 0.8 beats a cycle.
+
+**Metadata macros.** While a ring holds more slots than its two head
+registers, each pop costs a refill read, and refills win the port. Releases
+pop at most one head every two cycles, so a ring that releases at full rate
+still takes an allocation on at least every other cycle. A burst of reads into
+one ring waits in the allocation buffer and then in ingress.
+
+Derived sizes
+=============
+
+The credit round trip of a channel is the number of cycles from a credit
+pulse on the proxy's pins, through the far side, to the pulse that returns the
+same credit. With N credits, a channel carries at most N transfers in every
+round trip, so it sustains one transfer a cycle only while the round trip is N
+cycles or less. The integration notes allow the far side four cycles, from a
+credit on the pins to the transfer that uses it on the pins. A registered
+neighbour needs two. The rest of the loop is the proxy's own share.
+
+**Ingress depth 8.** On the request channel the proxy's share is four cycles:
+the input register, the decode register, allocation with the credit counter,
+and the credit output register. The round trip is at most 4 + 4 = 8 cycles,
+so eight entries sustain one beat a cycle.
+
+**Receive buffer 8 flits.** On the receive link the proxy's share is three
+cycles: the receive buffer's entry, the cycle in which the flit leaves, and
+the credit output register. The round trip is at most 4 + 3 = 7 cycles, so
+eight flits sustain one flit a cycle with one flit to spare, and the spare
+absorbs a cycle in which a write buffer cannot take a unit.
+
+**Write buffer depth 4 units per macro.** For the data macros, two units are
+enough (see `Throughput limits`_). The read-ahead pair is the hard case. Two
+hits due together hold both read-ahead macros for four consecutive cycles,
+while fill answers can arrive at the link's full rate of 0.8 units a cycle per
+macro. That is 3.2 units per macro, so four entries carry two back-to-back
+read-ahead releases at full receive rate without stopping the link. A longer
+run of read-ahead releases fills the write buffers, the receive buffer then
+holds its flits, and the receive credits stop until the macros catch up. No
+unit is lost in either case. We use the same depth on all six macros.
+
+These sizes rest on the proxy's shares of the credit loops, which follow from
+its pipeline, and on the link formats.
+The 0.8 units a cycle of fill answers is an upper bound, because fills are
+issued at one line every four cycles and only bunch up when the host returns
+them together.
+
+Clocking and resets
+===================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - func mode
+     - shift mode
+     - Domain
+   * - core
+     - ``clk``
+     - 1000 ps
+     - 10 ns
+     - everything but the register block
+   * - fabric
+     - ``hclk``
+     - 4 ns, asynchronous to ``clk``
+     - 10 ns, in phase with ``clk``
+     - register block (AHB-Lite side)
+
+Setup is timed at SS, 0.63 V and 100 C with on-chip variation, and hold at SS
+and FF. Setup uncertainty is 30 ps on ``clk`` and 120 ps on ``hclk``, and hold
+uncertainty is 10 ps on both. In func mode the two clocks are asynchronous, so
+only the register block's synchronisers (``vtmp_sync``, two flops) cross
+between them. Every multi-bit value that crosses (configuration and snapshot)
+is held stable by a four-phase handshake while the other side samples it, so
+only the request and acknowledge bits pass through synchronisers. In shift
+mode the tester drives both clock pins from one 100 MHz source, and the two
+clocks are timed together.
+
+Each reset pin (``rst_n`` for the core, ``hrst_n`` for the fabric) is active
+low and asynchronous at the pin. It is synchronised into its own domain by two
+flops (``vtmp_reset_sync``) and then used as a synchronous reset, because the
+kit's scan flops have no asynchronous reset and every flop is on scan. The
+clocks must run while a reset is asserted. The generation bit also sees the
+fabric reset, synchronised into ``clk``.
+
+**Core reset alone.** Every core unit returns to its reset state: the rings and
+their allocation buffers are empty, the arrival bits are clear, every window
+is invalid and every entry empty with hold 0, ``now`` and the counters are 0,
+the last-stamp valid bits are clear and every credit counter is 0. The macros
+are not cleared, because nothing reads a slot or line before it is written
+again. The core's configuration copy becomes invalid. While the core is in
+reset, every valid and credit output is low and no transfer is accepted. The
+generation bit toggles when the reset ends. The fabric side keeps answering
+its own registers, completes configuration writes, and answers snapshot reads
+with an error. When the fabric sees the core out of reset, it sends a full
+configuration transfer, and only then does the core grant its initial
+credits.
+
+**Fabric reset alone.** The AHB slave and the fabric copies return to their
+reset values, and the core is not disturbed, so traffic goes on with the core's
+configuration. When the fabric reset ends, the fabric loads the core's copy
+back by a reload handshake before it answers any access, so that both copies
+agree. If the core is in reset at that time, the fabric keeps its reset values,
+and the core receives them by the usual transfer when it leaves reset.
+
+**Both together (power-up).** Both pins are asserted together for at least
+four cycles of each clock. The generation bit is cleared.
+
+Cell list, Vt and hold buffers
+==============================
+
+The cell decision is made, and we build on the restricted list that the product
+yield review approved. The setup script derives the list from the kit's
+Liberty and LEF by removal only. It removes every cell whose drive is below 1
+(names with ``xp``: the xp2, xp25, xp33, xp5, xp67 and xp75 sizes, which takes
+out the hold buffers HB1 to HB4 and ``FILLERxp5``), and every SLVT flop, latch
+and clock gate. No off-list instance may appear at any stage, including clock
+tree, repair and hold fixing, and the sign-off audit of the final netlist must
+show zero off-list instances.
+
+Without ``FILLERxp5`` a one-site gap cannot be filled, so every legalisation
+runs with one-site gaps disallowed.
+
+.. list-table:: Cell targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Note
+   * - SLVT share
+     - at most 35% of cells
+     - combinational cells only, since no SLVT flop, latch or clock gate is on
+       the list
+   * - Hold buffers
+     - under 8% of cell area
+     - BUFx2 and up do the work of the removed HB cells
+   * - Off-list instances
+     - 0
+     - audited on the final netlist
+
+Clock gating comes from synthesis, with one integrated clock gate per register
+group. Clock gates written in the RTL go through ``vtmp_clock_gate``
+(``ICGx2_ASAP7_75t_R`` with its test enable on ``scan_en``). The clock tree is built from LVT or RVT
+buffers. Without the small drives and the hold buffers, the 256-bit buses load
+harder and hold fixing costs area, so the hold-buffer share is watched from the
+first routed run.
+
+Scan
+====
+
+Every flop is on scan, in eight chains balanced within 5% (the longest chain
+is at most 5% longer than the shortest). The chains are stitched by location
+after global placement, so ``scan_out`` is tied to 0 in the RTL and connected
+in the layout. Where a chain passes from the ``hclk`` domain to the ``clk``
+domain, or back, a lockup latch (``DLLx1``) sits between the two flops. The kit's
+SDFH scan flops give inverted chains, which the shift simulation allows for.
+Shift runs at 100 MHz with both clocks from one source, and ``scan_en`` also
+drives the test enable of every clock gate.
+
+Floorplan
+=========
+
+The outline is a rectangle of aspect 3:2, long side east-west, sized for 52%
+utilisation (cells and macros together) at the floorplan, and frozen at RTL
+freeze. The first synthesis replaces the figures below, and the README's
+results table gives the outline used.
+
+.. list-table:: Outline from the estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Standard cells (50,000 cells, after scan)
+     - about 8,700 um2
+   * - Macros: 6 x 16.72 x 84.0 + 2 x 16.72 x 21.6
+     - 8,427 + 722 = 9,150 um2
+   * - Core area: (8,700 + 9,150) / 0.52
+     - about 34,300 um2
+   * - Core outline at 3:2
+     - about 227 x 151 um
+
+**Pins.** The emulator channels are on the west edge (655 pins), on M4 and M6.
+The host links are on the east edge (516 pins), on M4 and M6. AHB, clocks,
+resets and scan are on the north edge (107 pins), over standard cells and
+not over macros.
+
+**Macro row.** The six 256x128 macros stand upright in a row along the south
+edge of the west two thirds, in data-flow order from the west: the beat-0 data
+pair, the beat-1 data pair, the read-ahead pair. Their signal pins are on M4
+on one vertical edge, so they are placed R0 or MY and never rotated. The two
+macros of a pair stand back to back, pins outward, and every pin edge faces a
+channel of at least 8 um. Six macros and four channels take about 133 um of
+the 151 um of the west two thirds. The two 128x64 metadata macros stand near
+the release scheduler, north-west, pins toward it.
+
+**Regions.** Ingress and release hold the west strip and the area north of the
+macro row. The framer holds the east third, full height. Request data crosses
+the north half going east, and response data crosses the south channels going
+west.
+
+**Power grid.** Standard-cell rails are on M1 and M2. A macro grid on M5 runs
+over the macros' M4 supply pins. Straps on M8 and M9 connect down to the rails
+by via stacks. The block's supply pins are its M9 straps. Static IR drop is at
+most 2.5% per rail, computed with 2.5 mW per 256x128 macro and 1.0 mW per
+128x64 macro (17 mW of macros in all) and the standard cells' power from the
+sustained workload's activity. The integration notes say how this limit is
+shared with the chip level.
+
+**Routing layers.** Signals route on M1 to M7. M8 and M9 carry power only.
+
+Protocol models
+===============
+
+Two Murphi models check the protocol before its RTL is written. The message
+protocol model (``model/protocol.m``) covers requests, fills, writes into
+windows, host answers, response and advance credits, release and core reset,
+at the smallest size at which requests collide. It checks that every response
+carries the data of its position in acceptance order, that each ring stays in
+stamp order, that emulated time never passes a due response whose read arrived
+before the advance credit was returned, and that there is no deadlock. The
+release pipeline model (``model/release_pipeline.m``) steps the select,
+pop, head refill and allocation buffer cycle by cycle, with all their tables
+and only the stalls and bypasses stated here. It checks that no slot is lost
+or released twice, that releases stay in stamp order and that the pipeline
+cannot deadlock. ``make model`` runs both outside CI.

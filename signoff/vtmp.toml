@@ -1,0 +1,23 @@
+include = "signoff/vtmp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/vtmp/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/vtmp/base/6_final.odb"
+gds = "build/flow/results/asap7/vtmp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vtmp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vtmp_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
