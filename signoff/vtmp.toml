@@ -21,3 +21,9 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+
+# Scan ports: the specification times them against the core clock in both modes.
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]

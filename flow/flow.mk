@@ -1,0 +1,135 @@
+# Flow stages under build/flow, each redone when the content of its inputs changes
+STREAMS ?= 16
+FLOW_VARIANT ?= base
+FLOW_WORK := $(abspath build/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/vtmp/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/vtmp/$(FLOW_VARIANT)
+FLOW_DIGESTS := $(FLOW_RESULTS)/digests
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 STREAMS=$(STREAMS)
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_CELLS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+CELL_LIST := build/cells
+AUDIT = tclsh scripts/audit_cells.tcl -list $(CELL_LIST)/approved.txt -macros "$(MACRO_CELLS)"
+CELL_MIX = tclsh scripts/cell_mix.tcl -macros "$(MACRO_CELLS)"
+
+# Inputs of the later stages. A stage's digest also covers the stage before it.
+FLOORPLAN_INPUTS = flow/config.mk constraints/vtmp_func.sdc \
+	$(wildcard flow/floorplan.mk flow/floorplan/*.tcl)
+PLACE_INPUTS = $(FLOORPLAN_INPUTS)
+
+# $(1) digest file, $(2) inputs, $(3) settings, $(4) digest of the stage before.
+# Writes $(1).new and succeeds when it equals $(1), the digest of the last run.
+define same_inputs
+mkdir -p $(dir $(1)) && \
+{ echo "$(3)"; $(if $(4),cat $(4);) sha256sum $(2); } | sha256sum | cut -d' ' -f1 > $(1).new && \
+cmp -s $(1).new $(1)
+endef
+
+.PHONY: cells synth floorplan place audit test-audit cell-mix test-cell-mix elaborate
+
+# Approved cell list
+cells: $(CELL_LIST)/approved.txt
+
+$(CELL_LIST)/approved.txt $(CELL_LIST)/dont_use.tsv: scripts/cell_list.tcl
+	tclsh scripts/cell_list.tcl $(CELL_LIST)
+
+# Synthesis: Yosys, then the database with the constraints
+YOSYS_INPUTS = design.json $(RTL_FILES) flow/config.mk flow/synth.tcl $(CELL_LIST)/dont_use.tsv
+SYNTH_INPUTS = constraints/vtmp_func.sdc
+
+synth: cells
+	@if $(call same_inputs,$(FLOW_DIGESTS)/yosys,$(YOSYS_INPUTS),STREAMS=$(STREAMS)) \
+	    && [ -f $(FLOW_RESULTS)/1_2_yosys.v ]; then \
+	  echo "synth: Yosys inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIGESTS)/yosys && \
+	  $(ORFS) clean_synth clean_floorplan clean_place && \
+	  $(ORFS) do-yosys-canonicalize do-yosys && \
+	  cp $(FLOW_DIGESTS)/yosys.new $(FLOW_DIGESTS)/yosys; \
+	fi
+	@if $(call same_inputs,$(FLOW_DIGESTS)/synth,$(SYNTH_INPUTS),,$(FLOW_DIGESTS)/yosys) \
+	    && [ -f $(FLOW_RESULTS)/1_synth.odb ]; then \
+	  echo "synth: constraints unchanged"; \
+	else \
+	  rm -f $(FLOW_DIGESTS)/synth && \
+	  cp constraints/vtmp_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && \
+	  $(ORFS) do-1_synth && \
+	  cp $(FLOW_DIGESTS)/synth.new $(FLOW_DIGESTS)/synth; \
+	fi
+	$(AUDIT) $(FLOW_RESULTS)/1_2_yosys.v
+	$(CELL_MIX) $(FLOW_RESULTS)/1_2_yosys.v
+
+# Floorplan: outline, pins, power grid, macros and the scan swap
+floorplan: synth
+	@if $(call same_inputs,$(FLOW_DIGESTS)/floorplan,$(FLOORPLAN_INPUTS),,$(FLOW_DIGESTS)/synth) \
+	    && [ -f $(FLOW_RESULTS)/2_floorplan.odb ]; then \
+	  echo "floorplan: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIGESTS)/floorplan && \
+	  $(ORFS) clean_floorplan clean_place && \
+	  $(ORFS) do-floorplan && \
+	  cp $(FLOW_DIGESTS)/floorplan.new $(FLOW_DIGESTS)/floorplan; \
+	fi
+	$(AUDIT) $(FLOW_RESULTS)/2_floorplan.odb
+
+# Global and detailed placement
+place: floorplan
+	@if $(call same_inputs,$(FLOW_DIGESTS)/place,$(PLACE_INPUTS),,$(FLOW_DIGESTS)/floorplan) \
+	    && [ -f $(FLOW_RESULTS)/3_place.odb ]; then \
+	  echo "place: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIGESTS)/place && \
+	  $(ORFS) clean_place && \
+	  $(ORFS) do-place && \
+	  cp $(FLOW_DIGESTS)/place.new $(FLOW_DIGESTS)/place; \
+	fi
+	$(AUDIT) $(FLOW_RESULTS)/3_place.odb
+	$(CELL_MIX) $(FLOW_RESULTS)/3_place.odb
+
+# Cell audit of every netlist the flow has written, or of one: make audit-4_cts.odb
+FLOW_NETLISTS = $(wildcard $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb 6_final.v))
+
+audit: cells
+	@test -n "$(FLOW_NETLISTS)" || { echo "audit: no netlist under $(FLOW_RESULTS)"; exit 2; }
+	$(AUDIT) $(FLOW_NETLISTS)
+
+audit-%: cells
+	$(AUDIT) $(FLOW_RESULTS)/$*
+
+# The audit must fail on a netlist with a fractional-drive buffer and an SLVT flip-flop
+test-audit: cells
+	mkdir -p build/tests
+	! $(AUDIT) tests/cases/audit_offlist.v > build/tests/audit_offlist.log
+	grep -q 'off-list: .* HB1xp67_ASAP7_75t_R' build/tests/audit_offlist.log
+	grep -q 'off-list: .* DFFHQNx1_ASAP7_75t_SL' build/tests/audit_offlist.log
+	@echo "test-audit: the audit fails on both off-list cells, as it must"
+
+# Vt mix and hold-buffer area of a netlist: make cell-mix-5_route.odb
+cell-mix:
+	@test -n "$(FLOW_NETLISTS)" || { echo "cell-mix: no netlist under $(FLOW_RESULTS)"; exit 2; }
+	$(CELL_MIX) $(lastword $(FLOW_NETLISTS))
+
+cell-mix-%:
+	$(CELL_MIX) $(FLOW_RESULTS)/$*
+
+test-cell-mix:
+	mkdir -p build/tests
+	! $(CELL_MIX) tests/cases/cell_mix_excess.v > build/tests/cell_mix_excess.log
+	grep -q 'SLVT share .* over' build/tests/cell_mix_excess.log
+	grep -q 'hold-buffer area .* over' build/tests/cell_mix_excess.log
+	@echo "test-cell-mix: the check fails on too much SLVT and hold-buffer area, as it must"
+
+# Elaboration at the accepted stream counts
+ASAP7_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+elaborate:
+	mkdir -p build/elaborate
+	for streams in 8 16 24; do \
+	  yosys -q -l build/elaborate/streams$$streams.log -p "read_liberty -lib \
+	    $(ASAP7_LIBERTY)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+	    $(ASAP7_LIBERTY)/fakeram_256x128.lib $(ASAP7_LIBERTY)/fakeram7_128x64.lib; \
+	    read_slang -D SYNTHESIS --top vtmp -G STREAMS=$$streams $(RTL_FILES); \
+	    hierarchy -check -top vtmp; stat" || exit 1; \
+	  echo "elaborate: STREAMS=$$streams passed"; \
+	done
