@@ -5,8 +5,13 @@ module vtmp_xcheck_tb;
 
   logic clk = 0;
   logic hclk = 0;
+`ifdef XCHECK_WITHOUT_RESET
+  logic rst_n = 1;
+  logic hrst_n = 1;
+`else
   logic rst_n = 0;
   logic hrst_n = 0;
+`endif
 
   logic emu_req_valid = 0;
   logic [111:0] emu_req_hdr = '0;
@@ -82,10 +87,8 @@ module vtmp_xcheck_tb;
 
   initial begin
     repeat (10) @(posedge hclk);
-`ifndef XCHECK_WITHOUT_RESET
     rst_n = 1;
     hrst_n = 1;
-`endif
     // Far side's credits come no earlier than the fourth edge after reset
     repeat (6) @(posedge clk);
     checking = 1;

@@ -1,0 +1,314 @@
+Protocol models
+===============
+
+Two Murphi models check the proxy's ordering and release rules before the
+release and read-ahead RTL is trusted. The first covers the messages between
+the emulator, the proxy and the host. The second covers the release pipeline
+and the response rings cycle by cycle. Both are checked with rumur, whose C
+output is compiled with ``cc -O2 -mcx16``. ``make model`` (``make -C model
+all``) runs every configuration below and every broken variant, and fails when
+a configuration reports an error or does not finish inside 300 s, or when a
+broken variant does not fail with its expected message. The build goes to
+``build/model``.
+
+Message model
+-------------
+
+``model/protocol.m`` holds one proxy with its rings, one read-ahead window of
+two lines over four line addresses, the host link and the host. Every rule is
+one message or one step of a unit:
+
+* the emulator sends reads (with a stamp at or up to ``AHEAD`` after now) and
+  writes, grants response credits, and sends an advance beat while it holds
+  the single advance credit;
+* ingress takes requests in order, raises a stamp below the ring's last one,
+  looks the line up in the window, slides or takes the window over, and
+  allocates the ring's tail slot; a miss puts a demand header on the link, a
+  write puts a write header on it and invalidates its line in the window;
+* the read-ahead issues a fill for an empty entry whose hold count is zero;
+* the host takes link headers strictly in link order (a write changes its
+  memory, a read or fill captures the data as of that point) and answers the
+  captured reads in any order;
+* the proxy takes an answer (generation compare, then the slot or the buffer
+  line), releases a due head with its data, and returns the advance credit
+  when neither ring has a due head;
+* a core reset clears the proxy and toggles the generation, while headers on
+  the link and answers in flight stay with the host.
+
+A message that the receiving state does not expect is an error: a demand
+answer for a free slot or for a slot that has its data, a fill answer for a
+line that requested none, a response for a tag that the emulator is not
+waiting for.
+
+Each stamp is held as its gap to now, as the ring holds its head gaps, and
+saturates at ``LAG`` behind now. Data is one bit, and only writes to line 0
+change it. The window arithmetic is taken modulo four lines, which makes the
+lines symmetric under rotation, so one watched line stands for all.
+
+Properties
+~~~~~~~~~~
+
+* Ownership: a fill answer never lands on a line whose hold count is not zero,
+  and a fill is never issued while an older fill of the same line and
+  generation is on the link or with the host. Hold counts always equal the
+  slots that name the line.
+* Data: every response carries the line as the emulator's accepted writes left
+  it when the read was accepted. The model records that value at acceptance
+  from the host memory and the writes still on the link.
+* Order: each ring stays in stamp order, and each ring's responses leave in
+  stamp order after raising.
+* DR-1: an advance beat is never applied while a slot that was allocated
+  before the credit returned is due.
+* Deadlock: whenever work is outstanding (a request in ingress, a header on
+  the link, an answer at the host or a read without response), a rule other
+  than a new request is enabled. A liveness form (every read can still
+  complete from every state) is in the file behind ``CHECK_LIVENESS``; its
+  proof did not finish within five minutes, so it is not part of the run.
+
+Configurations and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full model (two slots, read-ahead, timing and reset together) grew past
+170 million states in four minutes, so it runs as two cut-down
+configurations. Each leaves out one side and checks it in the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - size
+     - leaves out
+     - states
+     - time
+   * - ``protocol_timing``
+     - two rings of one slot, two lines, one ingress entry, link of two
+       headers, two host answers, stamps up to 1 ahead and 1 behind, beats of
+       1 or 2, core reset
+     - the read-ahead window (``READAHEAD_ENABLE`` = 0)
+     - 9,143,904
+     - 66 s
+   * - ``protocol_readahead``
+     - one ring of one slot, window of two lines over four lines, one ingress
+       entry, link of two headers, two host answers, core reset
+     - stamps, advance beats and response credits (every read is due on
+       acceptance)
+     - 15,016,080
+     - 72 s
+
+Both runs used four threads and the rumur and cc options of
+``model/Makefile`` (with state packing on) and found no error. Note that no configuration has a
+ring of two slots with read-ahead, so two hits held on one line at once are
+not covered, and a read that hits while an older hit of the same line is
+held is checked only through the hold-count invariant.
+
+Release pipeline model
+----------------------
+
+``model/release_pipeline.m`` has one rule, the core clock edge. Its inputs in
+each cycle are an advance beat (while the emulator holds the credit), a
+response credit pulse, an allocation from ingress into either ring (with a
+stamp at now or one after, raised to the ring's last stamp), and the arrival
+of the data of a ring's oldest missing slot. Time and stamps are counters
+modulo six compared by the sign of their difference, so they wrap as the
+48-bit counters do.
+
+It holds every table of the release side as the contract orders it:
+
+* the advance input register, ``now`` and the select stage with the due flag
+  computed as gap at or below the registered delta, data present, two
+  response credits, the older stamp and alternation on a tie;
+* the issue, macro read and output stages, with beat 1 in the cycle after
+  beat 0 and the pop when beat 1 issues;
+* per ring, the metadata macro with one port and a read that returns in the
+  next cycle, two prefetched head entries with their gaps, the two-entry
+  allocation buffer, head refills that win the port, and the bypass from the
+  allocation buffer into the prefetch;
+* the arrival bits and the advance credit return (ring empty, or head
+  prefetched and not due; a head being refilled is not clear).
+
+Ring 0 has three slots, the smallest size at which the prefetch, the
+allocation buffer and the macro all hold entries at once; ring 1 has one or
+two. The model leaves out read-ahead sources (every slot is a demand read),
+the data path of the response macros, and out-of-order arrival within a ring.
+
+Properties
+~~~~~~~~~~
+
+* A selected head is the oldest allocation of its ring, with its stamp and
+  its allocation's lap bit, so no allocation is lost, duplicated or read
+  stale from the macro (DR-12). The bypass always takes the oldest buffered
+  allocation.
+* No response is selected before its stamp is reached.
+* Across rings, a response never leaves ahead of an older due response whose
+  data is present.
+* Every prefetched gap equals its stamp minus now.
+* DR-1, as in the message model, at the edge that applies each beat.
+* Latency: when a beat finds the pipeline idle, four response credits, nothing
+  due yet, and makes one or two prefetched responses with data due, the first
+  response's beat 0 is on the west pins in cycle 4 and the second's in cycle 6
+  (the beat is on the pins in cycle 0).
+* Bounded waits in place of deadlock: a due head with its data and two credits
+  is selected within four edges, and the advance credit returns within four
+  edges once nothing is due.
+
+Configurations and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - size
+     - leaves out
+     - states
+     - time
+   * - ``release_latency``
+     - ring 0 of two slots, ring 1 of one, four response credits
+     - entries in the macro (with two slots the prefetch holds the whole
+       ring, so the macro port is never used)
+     - 1,717,026
+     - 145 s on two threads
+   * - ``release_allocation``
+     - ring 0 of three slots, ring 1 of one, two response credits, every
+       stamp at now when allocated (then raised), time modulo four
+     - the latency checks (they need four credits) and stamps ahead of now
+     - did not finish (over 41 million states, no error)
+     - cut at 290 s
+
+The latency run used two threads because another model ran beside it.
+The ``release_allocation`` configuration does not finish inside five
+minutes, so ``make model`` fails on it until it is cut down further. Note
+also that even at three slots the collision that DR-12 names (a refill read
+takes the port while the allocation buffer holds an entry and the macro holds
+an unfetched one) is not reachable: it needs four slots in the ring. The
+allocation buffer's behaviour under that collision is therefore not checked
+by the model and rests on the bench burst run.
+
+What the models forced us to decide
+-----------------------------------
+
+These are the questions that the specification left open, with the reading
+that the models use.
+
+#. DR-1 covers reads once they are allocated, not reads waiting in the ingress
+   buffer. A read held in ingress (the framer has no room because the host
+   withholds transmit credits, or the read waits behind a full ring) is
+   invisible to the credit rule, so time can pass its stamp and it is counted
+   late on allocation. Covering it is not possible with strict acceptance
+   order: a due read for one pseudo-channel behind a read for a full ring of
+   the other would hold time, and the full ring's head would never become
+   due. With ``-DCHECK_INGRESS_DR1`` the message model shows the hole (case
+   P5 below).
+#. A read allocated in the same cycle in which the advance credit returns is
+   treated as allocated after the return, so the next beat may pass it.
+#. The ring's clear test for the credit must count entries in the allocation
+   buffer and in a refill read as present. A ring whose only entry is still in
+   the allocation buffer is not empty (case R2).
+#. A head entry loaded into the prefetch at the edge that applies a beat takes
+   its gap against the new now (case R1).
+#. Across rings, the select compares only heads that are due and have their
+   data. A younger due response with data leaves ahead of an older due one
+   whose data is missing, because waiting would delay a response that is
+   already due for one that is already late.
+#. The latency bound of 4 and 6 cycles holds for responses that are
+   allocated and prefetched, with their data, before the beat's cycle. A read
+   that is late on arrival and has the same stamp as the second response
+   takes its turn by the tie rule, so the second response leaves in cycle 8
+   (case R3). A read allocated in the beat's own cycle is still in the
+   allocation buffer and is not covered by the bound (case R4).
+#. After a core reset, the read-ahead may issue a fill into a buffer line
+   whose fill from before the reset is still unanswered. The generation
+   compare drops the old answer before it is written, so this is safe only
+   because the receive side drops the data units too, not only the header
+   (case P6).
+#. The ingress's last stamp per ring is compared by the sign of a 48-bit
+   difference. After 2^47 emulated cycles without a read on a pseudo-channel
+   it appears to be ahead of now and would raise a new stamp by mistake. The
+   models move it up to now when it falls behind; the RTL needs the same rule
+   (clear the valid bit once the stamp is behind now) or a written reason why
+   it cannot happen.
+
+Counterexamples as bench scenarios
+----------------------------------
+
+Every counterexample below came from the model runs. Cycles count from the
+cycle in which the advance beat is on the west pins. Unless stated, ``now``
+starts at 0, every ring is empty, read-ahead is off and the emulator holds
+enough response credits.
+
+P1, generation (broken variant ``protocol_no_generation``). Send a read to
+line 0 (pseudo-channel 0) with stamp 0. Let the host take the demand header
+and hold its answer. Reset the core. Send a new read to line 0, which is
+allocated to the same slot. Then let the host send the answer from before
+the reset. The proxy must drop it and return its receive credit, and the new
+read must receive the data of its own answer. Without the generation compare
+the old answer lands in the new slot (or in a free slot).
+
+P2, credit with a present due head (broken variant
+``protocol_credit_ignores_present``). Send a read with stamp 0 and an advance
+beat of 1 before the read is allocated. Answer the read. Withhold response
+credits. The proxy must not return the advance credit while the head is due,
+even though its data is present. A credit returned here lets the next beat
+pass the response.
+
+P3, stamp raising (broken variant ``protocol_no_raise``). Send a read with
+stamp 1, then a read to the same pseudo-channel with stamp 0. The second
+must be raised to 1 and counted in ``ORDER_COUNT``, and the responses must
+leave in that order.
+
+P4, fill into a stale line (broken variant ``protocol_refill_stale``). With
+read-ahead on, read line 0 (the window moves to lines 1 and 2 and a fill for
+line 1 is issued), then write line 1 before the fill's answer, so the entry
+becomes stale. No new fill for line 1 may be issued until the first fill has
+been answered and dropped. Then read line 1: it must miss, or hit only after
+the new fill, and return the written data.
+
+P5, read held in ingress (switch ``CHECK_INGRESS_DR1``, open point). Withhold
+host transmit credits until the framer is full. Send a read with stamp 1 to
+an empty ring, then advance beats of 1 while the read waits. The proxy
+returns the advance credit after each beat, and ``now`` passes the read's
+stamp before it is allocated. The bench must record this as a late read
+(``LATE_COUNT`` +1), not as a DR-1 failure, unless the specification changes.
+
+P6, fill across a core reset (found while writing the model). Write line 0,
+read line 2 (window moves to lines 3 and 0, fill for line 3 goes to buffer
+line 0), and let the host take both headers without answering. Reset the
+core, then read line 0 (demand; the window moves to lines 1 and 2 and a fill
+for line 1 goes to buffer line 0 again). Answer the old fill, then the new
+one, then read line 1: it must hit and return the data of line 1, never that
+of line 3.
+
+R1, gap of a head loaded at an advance (broken variant
+``release_gap_old_now``). In cycle 0 send a beat of 1 and allocate a read to
+an empty pseudo-channel 0 with stamp 1. The entry reaches the prefetch at the
+edge that applies the beat, and its gap must be 0 (due), not 1. Give it its
+data and credits: it must be released, and the advance credit must stay
+withheld until it is.
+
+R2, credit while a head is in the allocation buffer (broken variant
+``release_clear_ignores_refill``). Send a beat of 1 in cycle 0 and allocate
+a read with stamp equal to the new now in cycle 1, with no data. The credit
+must not return while the entry is only in the allocation buffer. If it
+returns and the emulator sends another beat, time passes a missing response
+that was allocated before the credit returned.
+
+R3, tie with a late read during a double release. Allocate two reads to
+pseudo-channel 0 with stamp 1 and their data, and hold four response credits.
+Send a beat of 1 in cycle 0. In cycle 1 allocate a read to pseudo-channel 1
+with stamp 1 (late on arrival) and deliver its data in cycle 2. The first
+pseudo-channel 0 response leaves in cycle 4, the pseudo-channel 1 response in
+cycle 6 by the tie rule, and the second pseudo-channel 0 response in cycle 8.
+
+R4, read allocated in the beat's cycle. As R3, but allocate the
+pseudo-channel 1 read with stamp 1 in cycle 0 together with the beat, and
+deliver its data in cycle 1. It is due after the beat but not prefetched, and
+the bench must not count it against the 6-cycle limit.
+
+Running the models
+------------------
+
+``make -C model all`` runs the four configurations and then every line of
+the broken-variant list in the test cases (name, model, switches and the
+message that the checker must report). A single configuration runs with
+``make -C model protocol_timing`` and so on. ``THREADS`` (default 4) and
+``LIMIT`` (default 300 s) may be set on the command line.
