@@ -86,17 +86,17 @@ configurations. Each leaves out one side and checks it in the other.
        1 or 2, core reset
      - the read-ahead window (``READAHEAD_ENABLE`` = 0)
      - 9,143,904
-     - 66 s
+     - 57 s
    * - ``protocol_readahead``
      - one ring of one slot, window of two lines over four lines, one ingress
        entry, link of two headers, two host answers, core reset
      - stamps, advance beats and response credits (every read is due on
        acceptance)
      - 15,016,080
-     - 72 s
+     - 61 s
 
-Both runs used four threads and the rumur and cc options of
-``model/Makefile`` (with state packing on) and found no error. Note that no configuration has a
+Both figures come from one ``make model`` run on four threads with the
+options of ``model/Makefile``, which found no error in any configuration. Note that no configuration has a
 ring of two slots with read-ahead, so two hits held on one line at once are
 not covered, and a read that hits while an older hit of the same line is
 held is checked only through the hold-count invariant.
@@ -167,22 +167,23 @@ Configurations and results
      - entries in the macro (with two slots the prefetch holds the whole
        ring, so the macro port is never used)
      - 1,717,026
-     - 145 s on two threads
+     - 71 s on four threads
    * - ``release_allocation``
-     - ring 0 of three slots, ring 1 of one, two response credits, every
-       stamp at now when allocated (then raised), time modulo four
-     - the latency checks (they need four credits) and stamps ahead of now
-     - did not finish (over 41 million states, no error)
-     - cut at 290 s
+     - both rings of two slots, two response credits, every stamp at now
+       when allocated (then raised), time modulo four
+     - the latency checks (they need four credits), stamps ahead of now, and
+       entries in the macro (two slots fit in the prefetch)
+     - 593,212
+     - 19 s on four threads
 
-The latency run used two threads because another model ran beside it.
-The ``release_allocation`` configuration does not finish inside five
-minutes, so ``make model`` fails on it until it is cut down further. Note
-also that even at three slots the collision that DR-12 names (a refill read
-takes the port while the allocation buffer holds an entry and the macro holds
-an unfetched one) is not reachable: it needs four slots in the ring. The
-allocation buffer's behaviour under that collision is therefore not checked
-by the model and rests on the bench burst run.
+With ring 0 at three slots and ring 1 at one, the ``release_allocation``
+configuration passed 41 million states without an error but did not finish
+inside five minutes, so it was cut down to two slots a ring. At that size the
+prefetch holds the whole ring and the metadata macro's port is never contended.
+The collision that DR-12 names (a refill read takes the port while the
+allocation buffer holds an entry and the macro holds an unfetched one) needs
+four slots in a ring, so the model does not check it. The allocation buffer's
+behaviour under that collision rests on the bench burst run.
 
 What the models forced us to decide
 -----------------------------------
