@@ -1,0 +1,319 @@
+// Reference model of the proxy as seen at its ports, used by the top-level scoreboard
+`timescale 1ns/1ps
+package vtmp_model;
+
+  typedef logic [511:0] line_data_t;
+
+  // Signed 48-bit difference a - b
+  function automatic longint signed48(logic [47:0] a, logic [47:0] b);
+    logic [47:0] difference;
+    difference = a - b;
+    return longint'({{16{difference[47]}}, difference});
+  endfunction
+
+  // Contents of a line that no write has touched
+  function automatic line_data_t initial_line(logic [41:0] line);
+    line_data_t data;
+    logic [63:0] x;
+    x = {22'h2A5A5, line} * 64'h9E37_79B9_7F4A_7C15 + 64'h632B_E59B_D9B4_E019;
+    for (int i = 0; i < 8; i++) begin
+      x = x ^ (x >> 29);
+      x = x * 64'hBF58_476D_1CE4_E5B9;
+      x = x ^ (x >> 32);
+      x = x + 64'h94D0_49BB_1331_11EB;
+      data[64*i +: 64] = x;
+    end
+    return data;
+  endfunction
+
+  class vtmp_random;
+    logic [63:0] state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h2545_F491_4F6C_DD1D;
+      if (state == 0) state = 64'h1;
+      repeat (4) void'(next64());
+    endfunction
+
+    function logic [63:0] next64();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    function int unsigned below(int unsigned n);
+      logic [63:0] value;
+      if (n == 0) return 0;
+      value = next64() % 64'(n);
+      return 32'(value);
+    endfunction
+
+    function int unsigned between(int unsigned low, int unsigned high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int unsigned percent);
+      return below(100) < percent;
+    endfunction
+
+    function line_data_t line();
+      line_data_t data;
+      for (int i = 0; i < 8; i++) data[64*i +: 64] = next64();
+      return data;
+    endfunction
+  endclass
+
+  // Memory of 64-byte lines
+  class vtmp_memory;
+    line_data_t lines[logic [41:0]];
+
+    function line_data_t read(logic [41:0] line);
+      if (lines.exists(line)) return lines[line];
+      return initial_line(line);
+    endfunction
+
+    function void write(logic [41:0] line, line_data_t data);
+      lines[line] = data;
+    endfunction
+
+    function void copy_from(vtmp_memory other);
+      lines = other.lines;
+    endfunction
+  endclass
+
+  // One request of the emulator and everything the bench learns about it
+  class vtmp_request;
+    int id;
+    bit is_write;
+    logic [47:0] address;
+    logic [47:0] stamp;
+    logic [47:0] raised_stamp;
+    logic [7:0] tag;
+    logic [7:0] opcode;
+    line_data_t data;
+    bit pc;
+    logic [6:0] slot;
+    bit order_error;
+    bit processed;
+    int epoch;
+    logic [47:0] now_at_send;
+    longint beat_cycle = -1;
+    longint accept_cycle = -1;
+    longint header_cycle = -1;
+    longint answer_cycle = -1;
+    longint release_cycle = -1;
+    longint due_watch_cycle = -1;
+    bit hit;
+    bit seen_on_link;
+    bit released;
+    bit measure_forward;
+    int answer_delay;
+    bit stamp_from_now;
+    logic [47:0] stamp_offset;
+    bit window_hit;
+    bit window_match;
+    bit slow;
+
+    function logic [111:0] header();
+      return {opcode, tag, stamp, address};
+    endfunction
+
+    function logic [41:0] line();
+      return address[47:6];
+    endfunction
+  endclass
+
+  typedef class vtmp_windows;
+
+  // Proxy state that decides what every request must produce
+  class vtmp_reference;
+    vtmp_memory memory;
+    vtmp_windows windows;
+    int pc_select;
+    logic [31:0] rtt_budget;
+    bit readahead_enable;
+    logic [47:0] last_stamp[2];
+    bit last_valid[2];
+    int slot_tail[2];
+    int tag_count[2];
+    longint order_count;
+    longint late_low;
+    longint late_high;
+    longint reads;
+    int next_id;
+
+    function new();
+      memory = new();
+      windows = new(16);
+      pc_select = 6;
+      rtt_budget = 32'h400;
+      readahead_enable = 1;
+      core_reset(null);
+    endfunction
+
+    // Core reset: rings, stamps and counters restart; memory is what reached the host
+    function void core_reset(vtmp_memory host_memory);
+      if (host_memory != null) memory.copy_from(host_memory);
+      if (windows != null) windows.reset();
+      for (int p = 0; p < 2; p++) begin
+        last_stamp[p] = '0;
+        last_valid[p] = 0;
+        slot_tail[p] = 0;
+      end
+      order_count = 0;
+      late_low = 0;
+      late_high = 0;
+      reads = 0;
+    endfunction
+
+    function bit select_pc(logic [47:0] address);
+      return address[pc_select];
+    endfunction
+
+    // A read in channel order: pseudo-channel, raised stamp, slot, tag and data
+    function void process_read(vtmp_request request);
+      bit pc;
+      pc = select_pc(request.address);
+      request.pc = pc;
+      request.raised_stamp = request.stamp;
+      request.order_error = 0;
+      if (last_valid[pc] && signed48(request.stamp, last_stamp[pc]) < 0) begin
+        request.raised_stamp = last_stamp[pc];
+        request.order_error = 1;
+        order_count++;
+      end
+      last_stamp[pc] = request.raised_stamp;
+      last_valid[pc] = 1;
+      request.slot = 7'(slot_tail[pc]);
+      slot_tail[pc] = (slot_tail[pc] + 1) % 128;
+      request.tag = {pc, 7'(tag_count[pc])};
+      tag_count[pc] = (tag_count[pc] + 1) % 128;
+      request.data = memory.read(request.line());
+      if (readahead_enable) windows.lookup(request);
+      request.processed = 1;
+      reads++;
+    endfunction
+
+    function void process_write(vtmp_request request);
+      request.raised_stamp = request.stamp;
+      memory.write(request.line(), request.data);
+      request.processed = 1;
+    endfunction
+
+    function bit is_late(logic [47:0] stamp, logic [47:0] now);
+      return signed48(stamp, now) < longint'({32'b0, rtt_budget});
+    endfunction
+
+    // Lateness uses the stamp as received and now somewhere between send and acceptance
+    function void classify_late(vtmp_request request, logic [47:0] now_low, logic [47:0] now_high);
+      bit late_early;
+      bit late_later;
+      late_early = is_late(request.stamp, now_low);
+      late_later = is_late(request.stamp, now_high);
+      if (late_early && late_later) late_low++;
+      if (late_early || late_later) late_high++;
+    endfunction
+  endclass
+
+  // Read-ahead windows: base, validity and recency follow the read sequence alone
+  class vtmp_windows;
+    int streams;
+    bit valid[];
+    logic [41:0] base[];
+    int length[];
+    longint last_use[];
+    longint clock;
+
+    function new(int stream_count);
+      streams = stream_count;
+      valid = new[streams];
+      base = new[streams];
+      length = new[streams];
+      last_use = new[streams];
+      for (int w = 0; w < streams; w++) length[w] = 128 / streams;
+      reset();
+    endfunction
+
+    function void reset();
+      for (int w = 0; w < streams; w++) begin
+        valid[w] = 0;
+        base[w] = '0;
+        last_use[w] = 0;
+      end
+      clock = 0;
+    endfunction
+
+    // Lookup of an accepted read: a hit needs the line inside a window, and its fill done
+    function void lookup(vtmp_request request);
+      logic [41:0] line;
+      logic [41:0] offset;
+      int match;
+      int victim;
+      line = request.line();
+      match = -1;
+      for (int w = 0; w < streams; w++) begin
+        offset = line - base[w];
+        if (valid[w] && offset <= 42'(length[w])) begin
+          match = w;
+          break;
+        end
+      end
+      clock++;
+      if (match >= 0) begin
+        offset = line - base[match];
+        request.window_match = 1;
+        request.window_hit = offset < 42'(length[match]);
+        base[match] = line + 1;
+        last_use[match] = clock;
+        return;
+      end
+      request.window_match = 0;
+      request.window_hit = 0;
+      victim = -1;
+      for (int w = 0; w < streams; w++)
+        if (!valid[w]) begin
+          victim = w;
+          break;
+        end
+      if (victim < 0) begin
+        victim = 0;
+        for (int w = 1; w < streams; w++) if (last_use[w] < last_use[victim]) victim = w;
+      end
+      valid[victim] = 1;
+      base[victim] = line + 1;
+      last_use[victim] = clock;
+    endfunction
+  endclass
+
+  // One answer of the host on the receive link
+  class vtmp_answer;
+    logic [8:0] host_tag;
+    bit generation;
+    logic [111:0] header;
+    line_data_t data;
+    logic [41:0] line;
+    longint due;
+    longint arrival_order;
+    vtmp_request request;
+
+    function logic [127:0] unit(int index);
+      if (index == 0) return {4'b0, 2'b11, generation, host_tag, header};
+      return data[128*(index-1) +: 128];
+    endfunction
+  endclass
+
+  // One AHB-Lite transfer
+  class vtmp_ahb_transfer;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] write_data;
+    logic [31:0] read_data;
+    bit response;
+    int waits;
+    bit done;
+    bit aborted;
+    bit error_started;
+  endclass
+
+endpackage

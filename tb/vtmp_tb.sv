@@ -1,0 +1,1182 @@
+// Self-checking top-level testbench of the proxy
+`timescale 1ns/1ps
+
+module vtmp_tb;
+  import vtmp_model::*;
+
+  localparam int INGRESS_DEPTH = 8;
+  localparam int RX_DEPTH = 8;
+
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] PC_SELECT = 12'h004;
+  localparam logic [11:0] RTT_BUDGET = 12'h008;
+  localparam logic [11:0] NOW_LO = 12'h010;
+  localparam logic [11:0] NOW_HI = 12'h014;
+  localparam logic [11:0] LATE_COUNT = 12'h018;
+  localparam logic [11:0] ORDER_COUNT = 12'h01C;
+  localparam logic [11:0] HIT_COUNT = 12'h020;
+  localparam logic [11:0] WITHHELD_COUNT = 12'h024;
+  localparam logic [11:0] STATUS = 12'h028;
+
+  // Clocks
+  real period_ns = 0;
+  real clk_half = 0;
+  real hclk_half = 0;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    clk_half = period_ns / 2.0;
+    hclk_half = period_ns * 2.013;
+  end
+
+  initial begin
+    #0.001;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  // hclk runs 0.65% slow of four clk periods, so the phase between the domains drifts
+  initial begin
+    #0.001;
+    #(period_ns * 0.37);
+    forever #(hclk_half) hclk = ~hclk;
+  end
+
+  // Ports
+  logic rst_n = 1'b0;
+  logic hrst_n = 1'b0;
+  logic emu_req_valid = 1'b0;
+  logic [111:0] emu_req_hdr = '0;
+  logic [255:0] emu_req_data = '0;
+  logic emu_req_credit = '0;
+  logic emu_rsp_valid = '0;
+  logic [255:0] emu_rsp_data = '0;
+  logic [7:0] emu_rsp_tag = '0;
+  logic emu_rsp_last = '0;
+  logic emu_rsp_credit = 1'b0;
+  logic emu_adv_valid = 1'b0;
+  logic [15:0] emu_adv_delta = '0;
+  logic emu_adv_credit = '0;
+  logic host_tx_valid = '0;
+  logic [255:0] host_tx_flit = '0;
+  logic host_tx_credit = 1'b0;
+  logic host_rx_valid = 1'b0;
+  logic [255:0] host_rx_flit = '0;
+  logic host_rx_credit = '0;
+  logic ahb_sel = 1'b0;
+  logic [11:0] ahb_addr = '0;
+  logic ahb_write = 1'b0;
+  logic [1:0] ahb_trans = 2'b00;
+  logic [2:0] ahb_size = 3'b010;
+  logic [31:0] ahb_wdata = '0;
+  logic ahb_ready = '0;
+  logic ahb_readyout = '0;
+  logic ahb_resp = '0;
+  logic [31:0] ahb_rdata = '0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out = '0;
+
+  assign ahb_ready = ahb_readyout;
+
+  vtmp dut (
+    .clk(clk),
+    .hclk(hclk),
+    .rst_n(rst_n),
+    .hrst_n(hrst_n),
+    .emu_req_valid(emu_req_valid),
+    .emu_req_hdr(emu_req_hdr),
+    .emu_req_data(emu_req_data),
+    .emu_req_credit(emu_req_credit),
+    .emu_rsp_valid(emu_rsp_valid),
+    .emu_rsp_data(emu_rsp_data),
+    .emu_rsp_tag(emu_rsp_tag),
+    .emu_rsp_last(emu_rsp_last),
+    .emu_rsp_credit(emu_rsp_credit),
+    .emu_adv_valid(emu_adv_valid),
+    .emu_adv_delta(emu_adv_delta),
+    .emu_adv_credit(emu_adv_credit),
+    .host_tx_valid(host_tx_valid),
+    .host_tx_flit(host_tx_flit),
+    .host_tx_credit(host_tx_credit),
+    .host_rx_valid(host_rx_valid),
+    .host_rx_flit(host_rx_flit),
+    .host_rx_credit(host_rx_credit),
+    .ahb_sel(ahb_sel),
+    .ahb_addr(ahb_addr),
+    .ahb_write(ahb_write),
+    .ahb_trans(ahb_trans),
+    .ahb_size(ahb_size),
+    .ahb_wdata(ahb_wdata),
+    .ahb_ready(ahb_ready),
+    .ahb_readyout(ahb_readyout),
+    .ahb_resp(ahb_resp),
+    .ahb_rdata(ahb_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  string test_name;
+  int seed = '0;
+  int errors = '0;
+  bit trace = '0;
+  longint cycle = '0;
+  vtmp_random rng;
+  vtmp_reference model;
+  vtmp_memory host_memory;
+
+  // Reset tracking
+  bit core_up = '0;
+  longint reset_rise_cycle = '0;
+  longint reset_fall_cycle = '0;
+  int core_resets = '0;
+
+  // Emulator request side
+  vtmp_request request_queue[$];
+  vtmp_request accept_queue[$];
+  int accept_beat[$];
+  vtmp_request second_beat;
+  int request_credits = '0;
+  int request_credit_pulses = '0;
+  int request_idle_percent = '0;
+  bit slow_reads = '0;
+  bit fill_spacing_check = '0;
+  longint last_fill_cycle = '0;
+  bit request_enable = '0;
+  longint reads_accepted = '0;
+  longint beats_sent = '0;
+
+  // Emulator time-advance side
+  logic [15:0] advance_queue[$];
+  bit advance_credit = '0;
+  bit advance_credit_granted = '0;
+  longint advance_credit_cycle = '0;
+  logic [47:0] now_sampled = '0;
+  logic [47:0] now_history[1024];
+  longint last_advance_edge = '0;
+  int advance_auto_low = '0;
+  int advance_auto_high = '0;
+  int advance_idle_percent = '0;
+  longint advance_beats = '0;
+  longint advance_credit_wait = '0;
+  longint advance_credit_wait_start = '0;
+
+  // Emulator response side
+  vtmp_request pending[2][$];
+  vtmp_request outstanding[$];
+  vtmp_request watch[$];
+  int response_credits = '0;
+  int response_credit_limit = '0;
+  int response_stall_percent = '0;
+  bit response_second = '0;
+  vtmp_request response_current;
+  longint responses = '0;
+  longint last_response_cycle = '0;
+  longint response_beats = '0;
+  longint response_grants_sampled = '0;
+  longint response_grant_history[16];
+
+  // Host transmit side
+  int tx_outstanding = '0;
+  longint tx_grants_sampled = '0;
+  longint tx_flits_epoch = '0;
+  int tx_busy = '0;
+  int tx_capacity = '0;
+  int tx_stall_percent = '0;
+  int tx_hold_low = '0;
+  int tx_hold_high = '0;
+  longint tx_release[$];
+  vtmp_request host_expect[$];
+  int tx_data_left = '0;
+  line_data_t tx_data_line = '0;
+  vtmp_request tx_write;
+  logic [41:0] tx_write_line = '0;
+  longint tx_flits = '0;
+  longint demand_headers = '0;
+  longint fill_headers = '0;
+  longint write_headers = '0;
+  bit generation_known = '0;
+  bit generation_expected = '0;
+
+  // Host receive side
+  vtmp_answer answers[$];
+  longint line_last_due[logic [41:0]];
+  logic [127:0] rx_units[$];
+  int rx_unit_index[$];
+  vtmp_answer rx_unit_answer[$];
+  int rx_credits = '0;
+  int rx_stall_percent = '0;
+  int rx_idle_percent = '0;
+  int latency_low = '0;
+  int latency_high = '0;
+  longint answer_sequence = '0;
+  longint rx_flits = '0;
+  longint stale_answers = '0;
+  longint fill_delivered[logic [41:0]];
+
+  // Figures
+  int forward_fixed_max = '0;
+  int release_fixed_max = '0;
+  int forward_wait_max = '0;
+  int release_wait_max = '0;
+  longint release_wait_sum = '0;
+  longint release_wait_count = '0;
+
+  // Next values of the inputs, applied at the falling edge
+  logic next_req_valid = '0;
+  logic [111:0] next_req_hdr = '0;
+  logic [255:0] next_req_data = '0;
+  logic next_rsp_credit = '0;
+  logic next_adv_valid = '0;
+  logic [15:0] next_adv_delta = '0;
+  logic next_tx_credit = '0;
+  logic next_rx_valid = '0;
+  logic [255:0] next_rx_flit = '0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors == 40) begin
+      $display("BENCH FAIL stopping after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // The first pulse reaches the fourth edge after rst_n rises; one more edge of margin when rst_n was released on hclk
+  int credit_delay = 2;
+
+  function automatic bit credits_allowed();
+    return core_up && (cycle - reset_rise_cycle >= credit_delay);
+  endfunction
+
+  // Resets
+  function automatic void core_reset_begin();
+    core_up = 0;
+    reset_fall_cycle = cycle;
+    request_credits = 0;
+    request_credit_pulses = 0;
+    advance_credit = 0;
+    advance_credit_granted = 0;
+    advance_queue.delete();
+    response_credits = 0;
+    response_second = 0;
+    second_beat = null;
+    accept_queue.delete();
+    accept_beat.delete();
+    for (int p = 0; p < 2; p++) pending[p].delete();
+    outstanding.delete();
+    watch.delete();
+    tx_outstanding = 0;
+    rx_credits = 0;
+    while (rx_units.size() > 0 && rx_unit_index[0] != 0) begin
+      void'(rx_units.pop_front());
+      void'(rx_unit_index.pop_front());
+      void'(rx_unit_answer.pop_front());
+    end
+  endfunction
+
+  function automatic void core_reset_end();
+    core_up = 1;
+    reset_rise_cycle = cycle;
+    core_resets++;
+    tx_data_left = 0;
+    tx_write = null;
+    host_expect.delete();
+    fill_delivered.delete();
+    model.core_reset(host_memory);
+    now_sampled = '0;
+    for (int i = 0; i < 1024; i++) now_history[i] = '0;
+    if (generation_known && hrst_n) generation_expected = !generation_expected;
+    reads_accepted = 0;
+    response_grants_sampled = 0;
+    response_beats = 0;
+    for (int i = 0; i < 16; i++) response_grant_history[i] = 0;
+    tx_grants_sampled = 0;
+    tx_flits_epoch = 0;
+    demand_headers = 0;
+    fill_headers = 0;
+    write_headers = 0;
+  endfunction
+
+  function automatic void track_resets();
+    if (!rst_n && core_up) core_reset_begin();
+    else if (rst_n && !core_up) core_reset_end();
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (core_up || cycle - reset_fall_cycle < 6) return;
+    if (emu_req_credit !== 1'b0 || emu_rsp_valid !== 1'b0 || emu_adv_credit !== 1'b0 ||
+        host_tx_valid !== 1'b0 || host_rx_credit !== 1'b0)
+      fail("a valid or credit output is not low while the core is in reset");
+  endfunction
+
+  // Request channel
+  function automatic void request_accepted(vtmp_request request, int beat);
+    if (request.is_write || beat != 0) return;
+    request.accept_cycle = cycle;
+    reads_accepted++;
+    model.classify_late(request, request.now_at_send, now_sampled);
+    outstanding.push_back(request);
+  endfunction
+
+  function automatic void sample_request_credit();
+    if (emu_req_credit !== 1'b1) return;
+    request_credits++;
+    request_credit_pulses++;
+    if (request_credits > INGRESS_DEPTH) fail($sformatf("request credits exceed %0d", INGRESS_DEPTH));
+    if (request_credit_pulses > INGRESS_DEPTH) begin
+      if (accept_queue.size() == 0) fail("request credit returned for no beat in the ingress buffer");
+      else begin
+        vtmp_request request;
+        int beat;
+        request = accept_queue.pop_front();
+        beat = accept_beat.pop_front();
+        request_accepted(request, beat);
+      end
+    end
+  endfunction
+
+  function automatic void send_beat(vtmp_request request, int beat);
+    next_req_valid = 1;
+    next_req_hdr = request.header();
+    if (request.is_write) next_req_data = request.data[256*beat +: 256];
+    else next_req_data = {rng.next64(), rng.next64(), rng.next64(), rng.next64()};
+    if (beat == 1) next_req_hdr = {rng.next64(), rng.next64()};
+    request_credits--;
+    beats_sent++;
+    accept_queue.push_back(request);
+    accept_beat.push_back(beat);
+  endfunction
+
+  function automatic void drive_requests();
+    vtmp_request request;
+    next_req_valid = 0;
+    if (!core_up || request_credits == 0) return;
+    if (second_beat != null) begin
+      send_beat(second_beat, 1);
+      second_beat = null;
+      return;
+    end
+    if (!request_enable || request_queue.size() == 0) return;
+    if (rng.chance(request_idle_percent)) return;
+    request = request_queue.pop_front();
+    if (request.stamp_from_now) request.stamp = now_sampled + request.stamp_offset;
+    request.epoch = core_resets;
+    request.beat_cycle = cycle + 1;
+    request.now_at_send = now_sampled;
+    if (request.is_write) begin
+      model.process_write(request);
+      second_beat = request;
+    end else begin
+      model.process_read(request);
+      request.slow = slow_reads;
+      pending[request.pc].push_back(request);
+    end
+    host_expect.push_back(request);
+    send_beat(request, 0);
+  endfunction
+
+  // Time-advance channel
+  function automatic void scan_due_reads();
+    vtmp_request kept[$];
+    foreach (outstanding[i]) begin
+      vtmp_request request;
+      request = outstanding[i];
+      if (request.released) continue;
+      kept.push_back(request);
+      if (request.accept_cycle < 0 || request.accept_cycle >= cycle || request.release_cycle >= 0) continue;
+      if (signed48(request.raised_stamp, now_sampled) <= 0 && request.due_watch_cycle < 0) begin
+        request.due_watch_cycle = cycle + 6;
+        watch.push_back(request);
+      end
+    end
+    outstanding = kept;
+  endfunction
+
+  function automatic void sample_advance_credit();
+    if (emu_adv_credit !== 1'b1) return;
+    if (advance_credit) fail("a second time-advance credit while one is held");
+    advance_credit = 1;
+    advance_credit_granted = 1;
+    advance_credit_cycle = cycle;
+    if (advance_credit_wait_start >= 0) begin
+      advance_credit_wait += cycle - advance_credit_wait_start;
+      advance_credit_wait_start = -1;
+    end
+    scan_due_reads();
+  endfunction
+
+  function automatic void check_watch();
+    vtmp_request kept[$];
+    foreach (watch[i]) begin
+      if (watch[i].release_cycle >= 0 || watch[i].released) continue;
+      if (cycle > watch[i].due_watch_cycle) begin
+        fail($sformatf("DR-1: time-advance credit returned in cycle %0d while read %0d (tag %02h, stamp %0d, now %0d) was due and not released",
+                       watch[i].due_watch_cycle - 6, watch[i].id, watch[i].tag, watch[i].raised_stamp, now_sampled));
+        continue;
+      end
+      kept.push_back(watch[i]);
+    end
+    watch = kept;
+  endfunction
+
+  function automatic void drive_advance();
+    next_adv_valid = 0;
+    if (!core_up || !advance_credit) return;
+    if (advance_queue.size() > 0) next_adv_delta = advance_queue.pop_front();
+    else if (advance_auto_high > 0 && !rng.chance(advance_idle_percent))
+      next_adv_delta = 16'(rng.between(advance_auto_low, advance_auto_high));
+    else return;
+    next_adv_valid = 1;
+    advance_credit = 0;
+    advance_beats++;
+    advance_credit_wait_start = cycle + 1;
+  endfunction
+
+  // Response channel
+  function automatic void sample_response();
+    vtmp_request request;
+    bit pc;
+    if (emu_rsp_valid !== 1'b1) begin
+      if (response_second) begin
+        fail("response beat 1 does not follow beat 0 in the next cycle");
+        response_second = 0;
+      end
+      return;
+    end
+    response_beats++;
+    if (trace) $display("%0d rsp tag %02h last %0d %h", cycle, emu_rsp_tag, emu_rsp_last, emu_rsp_data);
+    if (response_credits < 1) fail("response beat without a response credit");
+    response_credits--;
+    if (!response_second) begin
+      if (response_grant_history[(cycle - 3) % 16] - (response_beats - 1) < 2)
+        fail($sformatf("response started with %0d credits granted by its select cycle",
+                       response_grant_history[(cycle - 3) % 16] - (response_beats - 1)));
+      if (emu_rsp_last !== 1'b0) fail("emu_rsp_last set on beat 0");
+      pc = emu_rsp_tag[7];
+      if (pending[pc].size() == 0) begin
+        fail($sformatf("response with tag %02h matches no outstanding read", emu_rsp_tag));
+        response_current = null;
+      end else begin
+        request = pending[pc][0];
+        response_current = request;
+        if (emu_rsp_tag !== request.tag)
+          fail($sformatf("pc %0d: response tag %02h, expected %02h (read %0d) in ring order", pc, emu_rsp_tag, request.tag, request.id));
+        else if (emu_rsp_data !== request.data[255:0])
+          fail($sformatf("pc %0d read %0d tag %02h line %h: beat 0 data %h, expected %h", pc, request.id, request.tag,
+                         request.line(), emu_rsp_data, request.data[255:0]));
+        if (signed48(request.raised_stamp, now_history[(cycle - 4) % 1024]) > 0)
+          fail($sformatf("read %0d released before now reached its stamp %0d (now %0d four cycles earlier)",
+                         request.id, request.raised_stamp, now_history[(cycle - 4) % 1024]));
+        request.release_cycle = cycle;
+        if (request.answer_cycle >= 0 && signed48(request.raised_stamp, now_history[request.answer_cycle % 1024]) <= 0 &&
+            cycle - request.answer_cycle < 1024) begin
+          int wait_cycles;
+          wait_cycles = int'(cycle - request.answer_cycle);
+          if (wait_cycles > release_wait_max) release_wait_max = wait_cycles;
+          release_wait_sum += wait_cycles;
+          release_wait_count++;
+        end
+      end
+      response_second = 1;
+    end else begin
+      response_second = 0;
+      if (emu_rsp_last !== 1'b1) fail("emu_rsp_last not set on beat 1");
+      request = response_current;
+      if (request != null) begin
+        if (emu_rsp_tag !== request.tag) fail($sformatf("beat 1 tag %02h, expected %02h", emu_rsp_tag, request.tag));
+        else if (emu_rsp_data !== request.data[511:256])
+          fail($sformatf("pc %0d read %0d tag %02h line %h: beat 1 data %h, expected %h", request.pc, request.id, request.tag,
+                         request.line(), emu_rsp_data, request.data[511:256]));
+        request.released = 1;
+        void'(pending[request.pc].pop_front());
+        responses++;
+        last_response_cycle = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void drive_response_credit();
+    next_rsp_credit = 0;
+    if (!credits_allowed() || response_credits >= response_credit_limit) return;
+    if (rng.chance(response_stall_percent)) return;
+    next_rsp_credit = 1;
+    response_credits++;
+  endfunction
+
+  // Host: transmit link
+  function automatic bit transmit_credit_this_edge();
+    return host_tx_credit === 1'b1;
+  endfunction
+
+  function automatic void check_hit(vtmp_request request, bit hit);
+    request.hit = hit;
+    if (trace && hit) $display("%0d hit read %0d line %h", cycle, request.id, request.line());
+    // A hit needs the line's fill data in the buffer before the lookup
+    if (hit && request.accept_cycle >= 0 &&
+        !(fill_delivered.exists(request.line()) && fill_delivered[request.line()] < request.accept_cycle))
+      fail($sformatf("read %0d of line %h hit in the read-ahead buffer before any fill of the line was delivered",
+                     request.id, request.line()));
+    if (hit && !request.window_hit)
+      fail($sformatf("read %0d of line %h hit in the read-ahead buffer, but no window holds the line", request.id,
+                     request.line()));
+    if (!hit && request.window_hit && request.slow)
+      fail($sformatf("read %0d of line %h went to the host, though a window held the line long enough for its fill",
+                     request.id, request.line()));
+  endfunction
+
+  function automatic int find_expected(bit is_write, logic [111:0] header);
+    for (int i = 0; i < host_expect.size(); i++) begin
+      vtmp_request request;
+      request = host_expect[i];
+      if (request.is_write != is_write) continue;
+      if (request.address != header[47:0] || request.tag != header[103:96] || request.opcode != header[111:104]) continue;
+      if (is_write && request.stamp != header[95:48]) continue;
+      if (!is_write && request.stamp != header[95:48]) continue;
+      return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic vtmp_request match_header(bit is_write, logic [111:0] header);
+    int index;
+    vtmp_request request;
+    index = find_expected(is_write, header);
+    if (index < 0) begin
+      fail($sformatf("%s header %h on the host link matches no request in acceptance order",
+                     is_write ? "write" : "read", header));
+      return null;
+    end
+    for (int i = 0; i < index; i++) begin
+      request = host_expect.pop_front();
+      if (request.is_write) fail($sformatf("write %0d to line %h overtaken on the host link", request.id, request.line()));
+      else check_hit(request, 1);
+    end
+    request = host_expect.pop_front();
+    if (!is_write) check_hit(request, 0);
+    request.seen_on_link = 1;
+    request.header_cycle = cycle;
+    if (cycle - request.beat_cycle > forward_wait_max) forward_wait_max = int'(cycle - request.beat_cycle);
+    if (request.measure_forward && cycle - request.beat_cycle > forward_fixed_max)
+      forward_fixed_max = int'(cycle - request.beat_cycle);
+    return request;
+  endfunction
+
+  function automatic void schedule_answer(logic [127:0] header_unit, vtmp_request request);
+    vtmp_answer answer;
+    longint due;
+    int position;
+    answer = new();
+    answer.header = header_unit[111:0];
+    answer.host_tag = header_unit[120:112];
+    answer.generation = header_unit[121];
+    answer.line = header_unit[47:6];
+    answer.data = host_memory.read(answer.line);
+    answer.request = request;
+    answer.arrival_order = answer_sequence++;
+    due = cycle + rng.between(latency_low, latency_high);
+    if (request != null) due += request.answer_delay;
+    if (line_last_due.exists(answer.line) && line_last_due[answer.line] >= due) due = line_last_due[answer.line] + 1;
+    line_last_due[answer.line] = due;
+    answer.due = due;
+    position = answers.size();
+    while (position > 0 && answers[position-1].due > due) position--;
+    answers.insert(position, answer);
+  endfunction
+
+  function automatic void check_generation(bit generation);
+    if (!generation_known) begin
+      generation_known = 1;
+      generation_expected = generation;
+    end else if (generation != generation_expected)
+      fail($sformatf("host header generation %0d, expected %0d", generation, generation_expected));
+  endfunction
+
+  function automatic void parse_unit(logic [127:0] unit, int position);
+    logic [1:0] kind;
+    logic [8:0] host_tag;
+    vtmp_request request;
+    if (tx_data_left > 0) begin
+      tx_data_line[128*(4-tx_data_left) +: 128] = unit;
+      tx_data_left--;
+      if (tx_data_left == 0) begin
+        if (tx_write != null && tx_data_line !== tx_write.data)
+          fail($sformatf("write %0d to line %h: data on the link %h, expected %h", tx_write.id, tx_write_line,
+                         tx_data_line, tx_write.data));
+        host_memory.write(tx_write_line, tx_data_line);
+        tx_write = null;
+      end
+      return;
+    end
+    kind = unit[123:122];
+    if (kind == 2'b00) begin
+      if (unit != '0) fail($sformatf("idle unit %h is not all zero", unit));
+      if (position == 0) fail("transmit flit starts with an idle unit");
+      return;
+    end
+    if (unit[127:124] != 4'b0) fail($sformatf("header unit %h has bits 127:124 set", unit));
+    check_generation(unit[121]);
+    host_tag = unit[120:112];
+    case (kind)
+      2'b01: begin
+        if (host_tag[8]) begin
+          fill_headers++;
+          // One cycle of slack: a header unit ahead of a fill in the framer can delay it by a cycle
+          if (fill_spacing_check && cycle - last_fill_cycle < 3)
+            fail($sformatf("fills %0d cycles apart, at most one every four cycles", cycle - last_fill_cycle));
+          last_fill_cycle = cycle;
+          if (unit[111:48] != '0 || unit[5:0] != '0) fail($sformatf("fill header %h: stamp, tag, opcode or offset not zero", unit));
+          schedule_answer(unit, null);
+        end else begin
+          request = match_header(0, unit[111:0]);
+          demand_headers++;
+          if (request != null) begin
+            if (host_tag[7] != request.pc || host_tag[6:0] != request.slot)
+              fail($sformatf("read %0d: host tag %03h, expected pc %0d slot %0d", request.id, host_tag, request.pc, request.slot));
+            if (host_memory.read(request.line()) !== request.data)
+              fail($sformatf("read %0d of line %h is out of acceptance order on the host link", request.id, request.line()));
+          end
+          schedule_answer(unit, request);
+        end
+      end
+      2'b10: begin
+        write_headers++;
+        if (host_tag != '0) fail($sformatf("write header with host tag %03h", host_tag));
+        request = match_header(1, unit[111:0]);
+        tx_write = request;
+        tx_write_line = unit[47:6];
+        tx_data_left = 4;
+      end
+      default: fail($sformatf("unit %h of kind 3 on the transmit link", unit));
+    endcase
+  endfunction
+
+  function automatic void sample_host_transmit();
+    if (!core_up && core_resets == 0) return;
+    if (host_tx_valid === 1'b1) begin
+      if (core_up) begin
+        if (tx_outstanding == 0) fail("transmit flit without a host credit");
+        else tx_outstanding--;
+        if (tx_grants_sampled - (transmit_credit_this_edge() ? 1 : 0) - tx_flits_epoch < 1)
+          fail("transmit flit without a host credit granted before its cycle");
+        tx_flits_epoch++;
+      end
+      tx_flits++;
+      if (trace) $display("%0d tx %h %h", cycle, host_tx_flit[255:128], host_tx_flit[127:0]);
+      tx_busy++;
+      tx_release.push_back(cycle + ((tx_hold_high > 0) ? rng.between(tx_hold_low, tx_hold_high) : 0));
+      parse_unit(host_tx_flit[127:0], 0);
+      parse_unit(host_tx_flit[255:128], 1);
+    end
+    for (int i = tx_release.size() - 1; i >= 0; i--)
+      if (tx_release[i] <= cycle) begin
+        tx_release.delete(i);
+        tx_busy--;
+      end
+  endfunction
+
+  function automatic void drive_host_transmit_credit();
+    next_tx_credit = 0;
+    if (!credits_allowed() || tx_outstanding + tx_busy >= tx_capacity) return;
+    if (rng.chance(tx_stall_percent)) return;
+    next_tx_credit = 1;
+    tx_outstanding++;
+  endfunction
+
+  // Host: receive link
+  function automatic void drive_host_receive();
+    logic [255:0] flit;
+    bit idle_first;
+    if (core_up && host_rx_credit === 1'b1) begin
+      rx_credits++;
+      if (rx_credits > RX_DEPTH) fail($sformatf("receive credits exceed %0d", RX_DEPTH));
+    end
+    while (answers.size() > 0 && answers[0].due <= cycle) begin
+      vtmp_answer answer;
+      answer = answers.pop_front();
+      if (trace) $display("%0d answer tag %03h line %h data %h", cycle, answer.host_tag, answer.line, answer.data);
+      for (int k = 0; k < 5; k++) begin
+        logic [127:0] unit;
+        unit = answer.unit(k);
+        if (trace) $display("%0d unit %0d %h", cycle, k, unit);
+        rx_units.push_back(unit);
+        rx_unit_index.push_back(k);
+        rx_unit_answer.push_back(answer);
+      end
+    end
+    next_rx_valid = 0;
+    if (!core_up || rx_credits == 0 || rx_units.size() == 0) return;
+    if (rng.chance(rx_stall_percent)) return;
+    idle_first = rx_unit_index[0] == 0 && rng.chance(rx_idle_percent);
+    for (int position = 0; position < 2; position++) begin
+      logic [127:0] unit;
+      unit = '0;
+      if (!(position == 0 && idle_first) && rx_units.size() > 0) begin
+        vtmp_answer answer;
+        int index;
+        unit = rx_units.pop_front();
+        index = rx_unit_index.pop_front();
+        answer = rx_unit_answer.pop_front();
+        if (index == 4 && answer.request != null) answer.request.answer_cycle = cycle + 1;
+        if (index == 4 && answer.host_tag[8] && !(generation_known && answer.generation != generation_expected))
+          fill_delivered[answer.line] = cycle + 1;
+        if (index == 0 && generation_known && answer.generation != generation_expected) stale_answers++;
+      end
+      flit[128*position +: 128] = unit;
+    end
+    next_rx_valid = 1;
+    next_rx_flit = flit;
+    if (trace) $display("%0d rx %h %h", cycle + 1, flit[255:128], flit[127:0]);
+    rx_credits--;
+    rx_flits++;
+  endfunction
+
+  // Core clock: sample at the edge, decide the next inputs
+  always @(posedge clk) begin
+    cycle++;
+    if (core_up && emu_adv_valid) begin
+      now_sampled = now_sampled + 48'(emu_adv_delta);
+      last_advance_edge = cycle;
+    end
+    now_history[cycle % 1024] = now_sampled;
+    track_resets();
+    if (core_up && emu_rsp_credit) response_grants_sampled++;
+    response_grant_history[cycle % 16] = response_grants_sampled;
+    if (core_up && host_tx_credit) tx_grants_sampled++;
+    if (core_up) begin
+      sample_request_credit();
+      sample_advance_credit();
+      sample_response();
+    end
+    sample_host_transmit();
+    check_watch();
+    check_reset_outputs();
+    drive_requests();
+    drive_advance();
+    drive_response_credit();
+    drive_host_transmit_credit();
+    drive_host_receive();
+  end
+
+  always @(negedge clk) begin
+    emu_req_valid <= next_req_valid;
+    if (next_req_valid) begin
+      emu_req_hdr <= next_req_hdr;
+      emu_req_data <= next_req_data;
+    end
+    emu_rsp_credit <= next_rsp_credit;
+    emu_adv_valid <= next_adv_valid;
+    if (next_adv_valid) emu_adv_delta <= next_adv_delta;
+    host_tx_credit <= next_tx_credit;
+    host_rx_valid <= next_rx_valid;
+    if (next_rx_valid) host_rx_flit <= next_rx_flit;
+  end
+
+  // AHB-Lite master on hclk
+  vtmp_ahb_transfer ahb_queue[$];
+  vtmp_ahb_transfer ahb_address_phase;
+  vtmp_ahb_transfer ahb_data_phase;
+  bit ahb_arm_in_reset = '0;
+
+  always @(posedge hclk) begin
+    if (!hrst_n) begin
+      if (ahb_data_phase != null) begin
+        ahb_data_phase.aborted = 1;
+        ahb_data_phase.done = 1;
+        ahb_data_phase = null;
+      end
+      if (ahb_address_phase == null && ahb_arm_in_reset && ahb_queue.size() > 0) begin
+        ahb_address_phase = ahb_queue.pop_front();
+        ahb_arm_in_reset = 0;
+      end
+    end else begin
+      logic ready;
+      ready = ahb_readyout;
+      if (ahb_data_phase != null) begin
+        if (ready === 1'b1) begin
+          if (ahb_data_phase.error_started && ahb_resp !== 1'b1) fail("AHB ERROR response lost its second cycle");
+          if (!ahb_data_phase.error_started && ahb_resp === 1'b1) fail("AHB ERROR response without its first cycle");
+          ahb_data_phase.read_data = ahb_rdata;
+          ahb_data_phase.response = ahb_resp;
+          ahb_data_phase.done = 1;
+          ahb_data_phase = null;
+        end else begin
+          ahb_data_phase.waits++;
+          if (ahb_resp === 1'b1) begin
+            if (ahb_data_phase.error_started) fail("AHB ERROR response longer than two cycles");
+            ahb_data_phase.error_started = 1;
+          end else if (ahb_data_phase.error_started) fail("AHB ERROR response first cycle not followed by the second");
+        end
+      end else if (ahb_address_phase != null && ready !== 1'b1) ahb_address_phase.waits++;
+      if (ready === 1'b1) begin
+        if (ahb_address_phase != null) begin
+          ahb_data_phase = ahb_address_phase;
+          ahb_address_phase = null;
+        end
+        if (ahb_queue.size() > 0) ahb_address_phase = ahb_queue.pop_front();
+      end
+    end
+  end
+
+  always @(negedge hclk) begin
+    ahb_sel <= (ahb_address_phase != null);
+    ahb_trans <= (ahb_address_phase != null) ? 2'b10 : 2'b00;
+    ahb_size <= 3'b010;
+    if (ahb_address_phase != null) begin
+      ahb_addr <= ahb_address_phase.address;
+      ahb_write <= ahb_address_phase.write;
+    end else begin
+      ahb_addr <= '0;
+      ahb_write <= 1'b0;
+    end
+    ahb_wdata <= (ahb_data_phase != null && ahb_data_phase.write) ? ahb_data_phase.write_data : '0;
+  end
+
+  // Watchdog
+  longint watchdog_cycles = '0;
+  initial begin
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 60000;
+    #1;
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run did not finish in %0d cycles", watchdog_cycles));
+    finish_run();
+  end
+
+  // Test helpers
+  task automatic finish_run();
+    $display("summary: %0d responses, %0d request beats, %0d advance beats, %0d transmit flits (%0d demand, %0d fill, %0d write headers), %0d receive flits, %0d core resets, %0d answers of an earlier generation",
+             responses, beats_sent, advance_beats, tx_flits, demand_headers, fill_headers, write_headers, rx_flits, core_resets, stale_answers);
+    $display("FIGURE run_cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic vtmp_request new_read(logic [47:0] address, logic [47:0] stamp);
+    vtmp_request request;
+    request = new();
+    request.id = model.next_id++;
+    request.is_write = 0;
+    request.address = address;
+    request.stamp = stamp;
+    request.opcode = {7'(rng.below(128)), 1'b0};
+    request_queue.push_back(request);
+    return request;
+  endfunction
+
+  function automatic vtmp_request new_read_from_now(logic [47:0] address, logic [47:0] offset);
+    vtmp_request request;
+    request = new_read(address, '0);
+    request.stamp_from_now = 1;
+    request.stamp_offset = offset;
+    return request;
+  endfunction
+
+  function automatic vtmp_request new_write(logic [47:0] address);
+    vtmp_request request;
+    request = new();
+    request.id = model.next_id++;
+    request.is_write = 1;
+    request.address = address;
+    request.stamp = {16'(rng.below(65536)), rng.next64()} >> 16;
+    request.tag = 8'(rng.below(256));
+    request.opcode = {7'(rng.below(128)), 1'b1};
+    request.data = rng.line();
+    request_queue.push_back(request);
+    return request;
+  endfunction
+
+  // Line address whose pseudo-channel is pc under the model's PC_SELECT
+  function automatic logic [47:0] address_for(logic [41:0] line, bit pc);
+    logic [47:0] address;
+    address = {line, 6'(rng.below(64))};
+    address[model.pc_select] = pc;
+    return address;
+  endfunction
+
+  function automatic logic [47:0] random_address();
+    return {4'b0, 38'(rng.next64()), 6'(rng.below(64))};
+  endfunction
+
+  function automatic int pending_reads();
+    return pending[0].size() + pending[1].size();
+  endfunction
+
+  task automatic wait_until_accepted(int limit);
+    longint start;
+    start = cycle;
+    while (request_queue.size() > 0 || second_beat != null || accept_queue.size() > 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("requests not accepted within %0d cycles (%0d queued, %0d in the buffer)", limit,
+                       request_queue.size(), accept_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_link_quiet(int quiet);
+    longint last_flits;
+    int still;
+    last_flits = tx_flits;
+    still = 0;
+    while (still < quiet) begin
+      @(negedge clk);
+      if (tx_flits != last_flits || answers.size() > 0 || rx_units.size() > 0) begin
+        still = 0;
+        last_flits = tx_flits;
+      end else still++;
+    end
+  endtask
+
+  // Advance time until every outstanding read has been released
+  task automatic drain(int limit);
+    longint start;
+    start = cycle;
+    while (pending_reads() > 0 || request_queue.size() > 0 || accept_queue.size() > 0 || second_beat != null) begin
+      if (advance_queue.size() == 0 && advance_credit && advance_auto_high == 0) begin
+        longint furthest;
+        furthest = 1000;
+        for (int p = 0; p < 2; p++)
+          foreach (pending[p][i]) begin
+            longint gap;
+            gap = signed48(pending[p][i].raised_stamp, now_sampled);
+            if (gap > furthest) furthest = gap;
+          end
+        advance_queue.push_back(16'((furthest > 65535) ? 65535 : furthest));
+      end
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("drain: %0d reads not released within %0d cycles", pending_reads(), limit));
+        return;
+      end
+    end
+    if (advance_auto_high == 0) advance_queue.delete();
+    wait_cycles(3);
+  endtask
+
+  task automatic advance_and_wait(logic [15:0] delta, output longint beat_edge);
+    longint start;
+    start = cycle;
+    while (!advance_credit) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail("time-advance credit not returned");
+        beat_edge = cycle;
+        return;
+      end
+    end
+    advance_queue.push_back(delta);
+    @(negedge clk);
+    @(negedge clk);
+    beat_edge = last_advance_edge;
+  endtask
+
+  // AHB access from the test sequence
+  task automatic ahb_access(bit write, logic [11:0] address, logic [31:0] write_data, output vtmp_ahb_transfer transfer);
+    longint start;
+    transfer = new();
+    transfer.write = write;
+    transfer.address = address;
+    transfer.write_data = write_data;
+    ahb_queue.push_back(transfer);
+    start = cycle;
+    while (!transfer.done) begin
+      @(negedge clk);
+      if (cycle - start > 4000) begin
+        fail($sformatf("AHB %s of %03h did not complete", write ? "write" : "read", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic ahb_read_expect(logic [11:0] address, logic [31:0] expected, string what);
+    vtmp_ahb_transfer transfer;
+    ahb_access(0, address, '0, transfer);
+    if (transfer.response !== 1'b0) fail($sformatf("%s: AHB read of %03h answered ERROR", what, address));
+    else if (transfer.read_data !== expected)
+      fail($sformatf("%s: register %03h reads %h, expected %h", what, address, transfer.read_data, expected));
+  endtask
+
+  logic [31:0] fabric_control = '0;
+  logic [31:0] fabric_pc_select = '0;
+  logic [31:0] fabric_rtt_budget = '0;
+
+  task automatic wait_transfer_done();
+    vtmp_ahb_transfer transfer;
+    longint start;
+    start = cycle;
+    do begin
+      ahb_access(0, STATUS, '0, transfer);
+      if (cycle - start > 4000) begin
+        fail("configuration transfer never completes");
+        return;
+      end
+    end while (transfer.read_data[1] !== 1'b0 || transfer.read_data[0] !== 1'b0);
+  endtask
+
+  // Write one configuration register and wait until the core holds it
+  task automatic configure(logic [11:0] address, logic [31:0] value);
+    vtmp_ahb_transfer transfer;
+    ahb_access(1, address, value, transfer);
+    if (transfer.response !== 1'b0) fail($sformatf("configuration write of %03h answered ERROR", address));
+    case (address)
+      CONTROL: fabric_control = value & 32'h1;
+      PC_SELECT: fabric_pc_select = value & 32'h3F;
+      RTT_BUDGET: fabric_rtt_budget = value;
+      default: ;
+    endcase
+    wait_transfer_done();
+    model.readahead_enable = fabric_control[0];
+    model.pc_select = int'(fabric_pc_select);
+    model.rtt_budget = fabric_rtt_budget;
+  endtask
+
+  task automatic check_configuration(string what);
+    ahb_read_expect(CONTROL, fabric_control, what);
+    ahb_read_expect(PC_SELECT, fabric_pc_select, what);
+    ahb_read_expect(RTT_BUDGET, fabric_rtt_budget, what);
+  endtask
+
+  // Counters through AHB, with the proxy quiet
+  task automatic check_counters(string what, longint withheld_low);
+    vtmp_ahb_transfer transfer;
+    logic [31:0] now_low;
+    logic [47:0] now_read;
+    longint hits;
+    ahb_access(0, NOW_LO, '0, transfer);
+    now_low = transfer.read_data;
+    ahb_access(0, NOW_HI, '0, transfer);
+    now_read = {transfer.read_data[15:0], now_low};
+    if (transfer.read_data[31:16] != '0) fail($sformatf("%s: NOW_HI upper bits %h", what, transfer.read_data));
+    if (now_read !== now_sampled) fail($sformatf("%s: NOW reads %0d, expected %0d", what, now_read, now_sampled));
+    ahb_access(0, LATE_COUNT, '0, transfer);
+    if (transfer.read_data < model.late_low || transfer.read_data > model.late_high)
+      fail($sformatf("%s: LATE_COUNT %0d, expected %0d to %0d", what, transfer.read_data, model.late_low, model.late_high));
+    $display("%s: LATE_COUNT %0d (expected %0d to %0d)", what, transfer.read_data, model.late_low, model.late_high);
+    ahb_access(0, ORDER_COUNT, '0, transfer);
+    if (transfer.read_data != model.order_count)
+      fail($sformatf("%s: ORDER_COUNT %0d, expected %0d", what, transfer.read_data, model.order_count));
+    foreach (host_expect[i]) begin
+      if (host_expect[i].is_write) fail($sformatf("%s: write %0d to line %h never reached the host", what, host_expect[i].id,
+                                                  host_expect[i].line()));
+      else check_hit(host_expect[i], 1);
+    end
+    host_expect.delete();
+    ahb_access(0, HIT_COUNT, '0, transfer);
+    hits = reads_accepted - demand_headers;
+    if (transfer.read_data != hits)
+      fail($sformatf("%s: HIT_COUNT %0d, expected %0d (%0d reads accepted, %0d sent to the host)", what,
+                     transfer.read_data, hits, reads_accepted, demand_headers));
+    $display("%s: HIT_COUNT %0d, ORDER_COUNT %0d, NOW %0d", what, hits, model.order_count, now_sampled);
+    ahb_access(0, WITHHELD_COUNT, '0, transfer);
+    if (transfer.read_data < withheld_low || transfer.read_data > cycle - reset_rise_cycle)
+      fail($sformatf("%s: WITHHELD_COUNT %0d, expected at least %0d", what, transfer.read_data, withheld_low));
+    $display("%s: WITHHELD_COUNT %0d", what, transfer.read_data);
+  endtask
+
+  task automatic quiesce(string what, longint withheld_low);
+    drain(20000);
+    wait_until_accepted(4000);
+    wait_link_quiet(40);
+    drain(20000);
+    wait_cycles(20);
+    check_counters(what, withheld_low);
+    if (request_credits != INGRESS_DEPTH || rx_credits != RX_DEPTH)
+      fail($sformatf("%s: %0d request and %0d receive credits held with the proxy quiet, expected %0d and %0d", what,
+                     request_credits, rx_credits, INGRESS_DEPTH, RX_DEPTH));
+    if (advance_auto_high == 0 && !advance_credit) fail($sformatf("%s: advance credit not returned with the proxy quiet", what));
+  endtask
+
+  task automatic wait_credits(int limit);
+    longint start;
+    start = cycle;
+    while (!(core_up && request_credit_pulses >= INGRESS_DEPTH && advance_credit_granted && rx_credits >= RX_DEPTH)) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("initial credits not granted within %0d cycles (request %0d, advance %0d, receive %0d)",
+                       limit, request_credits, advance_credit, rx_credits));
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    hrst_n = 0;
+    wait_cycles(24);
+    rst_n = 1;
+    hrst_n = 1;
+    wait_credits(600);
+    wait_cycles(16);
+    if (request_credits != INGRESS_DEPTH || rx_credits != RX_DEPTH || !advance_credit)
+      fail($sformatf("after power-up %0d request, %0d receive and %0d advance credits, expected %0d, %0d and 1",
+                     request_credits, rx_credits, advance_credit, INGRESS_DEPTH, RX_DEPTH));
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    credit_delay = 2;
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(length);
+    rst_n = 1;
+  endtask
+
+  // Power-up or both resets together: the host abandons every request it holds
+  function automatic void host_abandon();
+    answers.delete();
+    rx_units.delete();
+    rx_unit_index.delete();
+    rx_unit_answer.delete();
+    line_last_due.delete();
+    generation_known = 0;
+  endfunction
+
+  function automatic void host_defaults();
+    latency_low = 10;
+    latency_high = 40;
+    rx_stall_percent = 0;
+    rx_idle_percent = 0;
+    tx_stall_percent = 0;
+    tx_hold_low = 0;
+    tx_hold_high = 0;
+    tx_capacity = 16;
+    response_credit_limit = 16;
+    response_stall_percent = 0;
+    request_idle_percent = 0;
+    request_enable = 1;
+    advance_auto_low = 0;
+    advance_auto_high = 0;
+    advance_idle_percent = 0;
+  endfunction
+
+  `include "vtmp_tests.svh"
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    rng = new(longint'(seed) * 1000003 + longint'(test_name.len()) * 7919 + longint'(test_name[0]));
+    model = new();
+    host_memory = new();
+    for (int i = 0; i < 1024; i++) now_history[i] = '0;
+    fabric_control = 32'h1;
+    fabric_pc_select = 32'h6;
+    fabric_rtt_budget = 32'h400;
+    advance_credit_wait_start = -1;
+    reset_fall_cycle = 0;
+    for (int i = 0; i < 16; i++) response_grant_history[i] = 0;
+    host_defaults();
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    run_test();
+    finish_run();
+  end
+
+endmodule

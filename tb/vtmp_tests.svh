@@ -1,0 +1,980 @@
+// Test sequences of vtmp_tb, included inside the module
+
+  function automatic logic [47:0] line_address(logic [41:0] line);
+    return {line, 6'(rng.below(64))};
+  endfunction
+
+  function automatic logic [41:0] random_line();
+    return {4'b0, 38'(rng.next64())};
+  endfunction
+
+  task automatic wait_answered(vtmp_request request, int limit);
+    longint start;
+    start = cycle;
+    while (request.answer_cycle < 0 && !request.hit) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("read %0d not answered by the host within %0d cycles", request.id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_released(vtmp_request request, int limit);
+    longint start;
+    start = cycle;
+    while (request.release_cycle < 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("read %0d not released within %0d cycles", request.id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_queue_below(int size, int limit);
+    longint start;
+    start = cycle;
+    while (request_queue.size() > size) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("request queue stuck at %0d", request_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_advancing();
+    advance_auto_high = 0;
+    advance_auto_low = 0;
+    advance_idle_percent = 0;
+  endtask
+
+  // Reads accepted minus reads seen on the host link, with the link quiet
+  function automatic longint hits_so_far();
+    return reads_accepted - demand_headers;
+  endfunction
+
+  task automatic smoke_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      if (rng.chance(30)) void'(new_write(random_address()));
+      else void'(new_read_from_now(random_address(), 48'(rng.between(0, 4000))));
+    end
+  endtask
+
+  // Latency run: fixed forward and release latencies on an idle path
+  task automatic test_latency();
+    vtmp_ahb_transfer reads[6];
+    logic [11:0] addresses[6];
+    logic [31:0] expected[6];
+    longint beat_edge;
+    int latency;
+    latency_low = 6;
+    latency_high = 6;
+    power_up();
+
+    // Zero-wait reads, back to back
+    addresses = '{CONTROL, PC_SELECT, RTT_BUDGET, NOW_HI, STATUS, 12'h100};
+    expected = '{32'h1, 32'h6, 32'h400, 32'h0, 32'h0, 32'h0};
+    for (int i = 0; i < 6; i++) begin
+      reads[i] = new();
+      reads[i].address = addresses[i];
+      ahb_queue.push_back(reads[i]);
+    end
+    while (!reads[5].done) @(negedge clk);
+    for (int i = 0; i < 6; i++) begin
+      if (reads[i].waits != 0) fail($sformatf("fabric register %03h read took %0d wait states", addresses[i], reads[i].waits));
+      if (reads[i].response !== 1'b0 || reads[i].read_data !== expected[i])
+        fail($sformatf("register %03h reads %h resp %0d, expected %h", addresses[i], reads[i].read_data,
+                       reads[i].response, expected[i]));
+    end
+
+    // A tie goes to the pseudo-channel that the previous release did not use, pc 0 first after reset
+    for (int tie = 0; tie < 3; tie++) begin
+      vtmp_request a;
+      vtmp_request b;
+      bit expected_first;
+      expected_first = (tie == 2);
+      if (tie == 2) begin
+        a = new_read(address_for(random_line(), 0), now_sampled + 48'd1000);
+        wait_answered(a, 500);
+        wait_cycles(30);
+        advance_and_wait(16'd1000, beat_edge);
+        wait_released(a, 200);
+      end
+      a = new_read(address_for(random_line(), 0), now_sampled + 48'd2000);
+      b = new_read(address_for(random_line(), 1), now_sampled + 48'd2000);
+      wait_answered(a, 500);
+      wait_answered(b, 500);
+      wait_cycles(30);
+      advance_and_wait(16'd2000, beat_edge);
+      wait_released(a, 200);
+      wait_released(b, 200);
+      if ((a.release_cycle > b.release_cycle) != expected_first)
+        fail($sformatf("tie %0d: pc %0d released first, expected pc %0d", tie, (a.release_cycle < b.release_cycle) ? 0 : 1,
+                       expected_first));
+    end
+    wait_link_quiet(60);
+
+    // Forward latency, one request at a time
+    for (int i = 0; i < 8; i++) begin
+      vtmp_request request;
+      if (i % 4 == 3) request = new_write(address_for(random_line(), i % 2));
+      else request = new_read(address_for(random_line(), i % 2), now_sampled + 48'd100000);
+      request.measure_forward = 1;
+      wait_cycles(90);
+      if (!request.seen_on_link) fail($sformatf("request %0d never reached the host link", request.id));
+      else begin
+        $display("forward latency %s pc %0d: %0d cycles", request.is_write ? "write" : "read", request.pc,
+                 request.header_cycle - request.beat_cycle);
+        if (request.header_cycle - request.beat_cycle != 5)
+          fail($sformatf("idle forward latency %0d cycles, the pipeline has five stages", request.header_cycle - request.beat_cycle));
+      end
+    end
+    drain(4000);
+    wait_link_quiet(60);
+
+    // Release latency, one response made due by one beat
+    for (int pc = 0; pc < 2; pc++) begin
+      vtmp_request request;
+      request = new_read(address_for(random_line(), pc), now_sampled + 48'd3000);
+      wait_answered(request, 500);
+      wait_cycles(30);
+      advance_and_wait(16'd3000, beat_edge);
+      wait_released(request, 200);
+      latency = int'(request.release_cycle - beat_edge);
+      $display("release latency demand pc %0d: %0d cycles", pc, latency);
+      if (latency != 4) fail($sformatf("idle release latency %0d cycles, the pipeline has four stages", latency));
+      if (latency > release_fixed_max) release_fixed_max = latency;
+    end
+
+    // Release latency from the read-ahead buffer
+    begin
+      vtmp_request first;
+      vtmp_request request;
+      logic [41:0] line;
+      line = random_line();
+      first = new_read(line_address(line), now_sampled + 48'd10);
+      drain(2000);
+      wait_link_quiet(80);
+      request = new_read(line_address(line + 1), now_sampled + 48'd3000);
+      wait_cycles(40);
+      if (request.seen_on_link) fail("a sequential read after a completed fill went to the host");
+      advance_and_wait(16'd3000, beat_edge);
+      wait_released(request, 200);
+      latency = int'(request.release_cycle - beat_edge);
+      $display("release latency read-ahead hit: %0d cycles", latency);
+      if (latency != 4) fail($sformatf("idle read-ahead release latency %0d cycles, the pipeline has four stages", latency));
+      if (latency > release_fixed_max) release_fixed_max = latency;
+    end
+    wait_link_quiet(60);
+
+    // Both heads made due by one beat
+    for (int order = 0; order < 3; order++) begin
+      vtmp_request a;
+      vtmp_request b;
+      vtmp_request second;
+      logic [47:0] base;
+      base = now_sampled;
+      a = new_read(address_for(random_line(), 0), base + ((order == 2) ? 48'd2990 : 48'd3000));
+      b = new_read(address_for(random_line(), 1), base + ((order == 1) ? 48'd2990 : 48'd3000));
+      wait_answered(a, 500);
+      wait_answered(b, 500);
+      wait_cycles(30);
+      advance_and_wait(16'd3000, beat_edge);
+      wait_released(a, 200);
+      wait_released(b, 200);
+      second = (a.release_cycle > b.release_cycle) ? a : b;
+      latency = int'(second.release_cycle - beat_edge);
+      $display("release latency both heads due: %0d and %0d cycles", a.release_cycle - beat_edge, b.release_cycle - beat_edge);
+      if (latency > release_fixed_max) release_fixed_max = latency;
+      if (latency != 6) fail($sformatf("second of two responses due on one beat left in cycle %0d, expected 6", latency));
+      if ((a.release_cycle - b.release_cycle != 2) && (b.release_cycle - a.release_cycle != 2))
+        fail("two responses made due by one beat are not released back to back");
+      if (order == 1 && a.release_cycle < b.release_cycle) fail("pc 1 holds the older stamp but pc 0 was released first");
+      if (order == 2 && b.release_cycle < a.release_cycle) fail("pc 0 holds the older stamp but pc 1 was released first");
+    end
+
+    if (forward_fixed_max > 6) fail($sformatf("forward latency %0d exceeds 6 cycles", forward_fixed_max));
+    if (release_fixed_max > 6) fail($sformatf("release latency %0d exceeds 6 cycles", release_fixed_max));
+    $display("FIGURE forward_latency_cycles %0d", forward_fixed_max);
+    $display("FIGURE release_latency_cycles %0d", release_fixed_max);
+    quiesce("latency", 0);
+  endtask
+
+  // Sustained workload: writes for transmit, random and sequential reads for receive
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_flits;
+    real tx_percent;
+    real rx_random_percent;
+    real rx_sequential_percent;
+    logic [41:0] bases[4];
+    latency_low = 20;
+    latency_high = 80;
+    tx_capacity = 24;
+    response_credit_limit = 32;
+    power_up();
+
+    // Transmit window
+    for (int i = 0; i < 560; i++) void'(new_write(random_address()));
+    wait_queue_below(500, 4000);
+    start_cycle = cycle;
+    start_flits = tx_flits;
+    wait_queue_below(0, 4000);
+    tx_percent = 100.0 * real'(tx_flits - start_flits) / real'(cycle - start_cycle);
+    $display("transmit window %0d cycles: %0.2f%% flits", cycle - start_cycle, tx_percent);
+
+    // Receive window, random reads
+    advance_auto_low = 300;
+    advance_auto_high = 800;
+    for (int i = 0; i < 600; i++) void'(new_read_from_now(random_address(), 48'd2000));
+    wait_queue_below(350, 6000);
+    start_cycle = cycle;
+    start_flits = rx_flits;
+    wait_queue_below(0, 6000);
+    rx_random_percent = 100.0 * real'(rx_flits - start_flits) / real'(cycle - start_cycle);
+    $display("receive window, random reads, %0d cycles: %0.2f%% flits", cycle - start_cycle, rx_random_percent);
+
+    // Receive window, sequential reads
+    foreach (bases[s]) bases[s] = random_line();
+    for (int k = 0; k < 110; k++)
+      foreach (bases[s]) void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd2000));
+    wait_queue_below(340, 6000);
+    start_cycle = cycle;
+    start_flits = rx_flits;
+    wait_queue_below(0, 6000);
+    rx_sequential_percent = 100.0 * real'(rx_flits - start_flits) / real'(cycle - start_cycle);
+    $display("receive window, sequential reads, %0d cycles: %0.2f%% flits", cycle - start_cycle, rx_sequential_percent);
+
+    // Mixed traffic to the end
+    for (int i = 0; i < 300; i++) begin
+      if (rng.chance(40)) void'(new_write(random_address()));
+      else void'(new_read_from_now(random_address(), 48'd2000));
+    end
+    wait_queue_below(0, 6000);
+    drain(8000);
+    stop_advancing();
+
+    $display("FIGURE host_tx_flit_pct %0.2f", tx_percent);
+    $display("FIGURE host_rx_flit_pct %0.2f", (rx_random_percent < rx_sequential_percent) ? rx_random_percent : rx_sequential_percent);
+    $display("FIGURE forward_wait_max_cycles %0d", forward_wait_max);
+    $display("FIGURE release_wait_max_cycles %0d", release_wait_max);
+    if (release_wait_count > 0) $display("FIGURE release_wait_mean_cycles %0.2f", real'(release_wait_sum) / real'(release_wait_count));
+    $display("FIGURE cycles %0d", cycle);
+    quiesce("workload", 0);
+  endtask
+
+  // Late, early, reordered and missing responses
+  task automatic test_late();
+    logic [47:0] base;
+    vtmp_request missing;
+    vtmp_request head;
+    vtmp_request behind;
+    latency_low = 20;
+    latency_high = 60;
+    power_up();
+
+    // Stamps above 2^47 while now is 0 are in the past
+    for (int i = 0; i < 6; i++) void'(new_read(address_for(random_line(), i % 2), 48'hFFFF_FFFF_FFFF - 48'(rng.below(5000))));
+    wait_until_accepted(2000);
+    drain(3000);
+    for (int i = 0; i < 3; i++) advance_queue.push_back(16'd60000);
+    wait_cycles(40);
+
+    // Every kind of stamp, accepted with time standing still
+    base = now_sampled;
+    for (int i = 0; i < 150; i++) begin
+      bit pc;
+      logic [47:0] stamp;
+      pc = rng.below(2);
+      case (rng.below(7))
+        0: stamp = base + 48'(fabric_rtt_budget) + 48'(rng.between(100, 3000));
+        1: stamp = base + 48'(rng.below(1024));
+        2: stamp = base - 48'(rng.between(1, 50000));
+        3: stamp = base - 48'h4000_0000_0000 - 48'(rng.below(1000));
+        4: stamp = model.last_stamp[pc] - 48'(rng.between(1, 500));
+        5: stamp = base + 48'(fabric_rtt_budget) - 48'(rng.below(2));
+        default: stamp = base + 48'(rng.between(0, 6000));
+      endcase
+      void'(new_read(address_for(random_line(), pc), stamp));
+    end
+    wait_until_accepted(4000);
+    $display("late phase: order errors %0d, late %0d to %0d", model.order_count, model.late_low, model.late_high);
+    if (model.late_low != model.late_high) fail("bench: late count not exact with time standing still");
+
+    // Release in small steps
+    for (int i = 0; i < 60; i++) advance_queue.push_back(16'(rng.between(1, 200)));
+    drain(6000);
+    quiesce("late stamps", 0);
+
+    // A missing response, with now 95 before a stamp 100 and beats of 10
+    base = now_sampled + 48'd5;
+    head = new_read(address_for(random_line(), 1), base + 48'd50);
+    missing = new_read(address_for(random_line(), 0), base + 48'd100);
+    missing.answer_delay = 500;
+    behind = new_read(address_for(random_line(), 1), base + 48'd60);
+    behind.answer_delay = 300;
+    wait_until_accepted(1000);
+    wait_answered(head, 500);
+    for (int i = 0; i < 20; i++) advance_queue.push_back(16'd10);
+    while (missing.release_cycle < 0) begin
+      @(negedge clk);
+      if (signed48(now_sampled, base + 48'd100) >= 10)
+        fail($sformatf("now %0d passed the stamp %0d of a missing response", now_sampled, base + 48'd100));
+      if (cycle > 200000) break;
+    end
+    wait_released(missing, 2000);
+    if (missing.release_cycle < missing.answer_cycle) fail("missing response released before its data");
+    drain(3000);
+
+    // Every slot of both rings due before its data arrives, while other answers land
+    latency_low = 40;
+    latency_high = 200;
+    for (int i = 0; i < 272; i++) void'(new_read_from_now(address_for(random_line(), i % 2), -48'd500));
+    wait_queue_below(0, 6000);
+    drain(6000);
+    latency_low = 20;
+    latency_high = 60;
+
+    // Random mix with slow answers while time runs
+    advance_auto_low = 1;
+    advance_auto_high = 400;
+    advance_idle_percent = 30;
+    for (int i = 0; i < 300; i++) begin
+      vtmp_request request;
+      bit pc;
+      pc = rng.below(2);
+      case (rng.below(5))
+        0: request = new_read_from_now(address_for(random_line(), pc), -48'(rng.between(0, 3000)));
+        1: request = new_read_from_now(address_for(random_line(), pc), 48'(rng.between(0, 1500)));
+        default: request = new_read_from_now(address_for(random_line(), pc), 48'(rng.between(1000, 6000)));
+      endcase
+      if (rng.chance(5)) request.answer_delay = int'(rng.between(100, 400));
+    end
+    wait_queue_below(0, 20000);
+    drain(10000);
+    stop_advancing();
+    quiesce("late and missing", 300);
+  endtask
+
+  // One ring filled to 128 with credits outstanding, then released while reads arrive every cycle
+  task automatic test_ring();
+    logic [47:0] base;
+    vtmp_request first[$];
+    bit gaps;
+    latency_low = 10;
+    latency_high = 60;
+    response_credit_limit = 64;
+    power_up();
+
+    base = now_sampled;
+    for (int i = 0; i < 128; i++) first.push_back(new_read(address_for(random_line(), 0), base + 48'd10000 + 48'(i)));
+    for (int i = 0; i < 8; i++) void'(new_read(address_for(random_line(), 0), base + 48'd20000 + 48'(i)));
+    for (int i = 0; i < 8; i++) void'(new_read(address_for(random_line(), 1), base + 48'd20000 + 48'(i)));
+    wait_cycles(600);
+    if (reads_accepted != 128) fail($sformatf("full ring: %0d reads accepted, expected 128", reads_accepted));
+    if (request_credits != 0 || accept_queue.size() != INGRESS_DEPTH)
+      fail($sformatf("full ring: %0d credits held, %0d beats in the buffer", request_credits, accept_queue.size()));
+    if (request_queue.size() != 8) fail($sformatf("full ring: %0d requests left to send, expected 8", request_queue.size()));
+    foreach (first[i]) wait_answered(first[i], 2000);
+    wait_cycles(40);
+
+    // Burst into the same ring while it releases
+    for (int i = 0; i < 120; i++) void'(new_read(address_for(random_line(), 0), base + 48'd30000 + 48'(i)));
+    advance_queue.push_back(16'd10200);
+    wait_released(first[127], 3000);
+    gaps = 0;
+    for (int i = 1; i < 128; i++)
+      if (first[i].release_cycle - first[i-1].release_cycle != 2) gaps = 1;
+    if (gaps) fail($sformatf("release of 128 present responses took %0d cycles, expected 254 (DR-12)",
+                             first[127].release_cycle - first[0].release_cycle));
+    $display("FIGURE full_ring_release_cycles %0d", first[127].release_cycle - first[0].release_cycle);
+    drain(8000);
+    wait_link_quiet(60);
+
+    // Half a ring present and due, and a read into the same ring every cycle while it releases
+    for (int pc = 0; pc < 2; pc++) begin
+      first.delete();
+      base = now_sampled;
+      for (int i = 0; i < 64; i++) first.push_back(new_read(address_for(random_line(), pc), base + 48'd1000));
+      foreach (first[i]) wait_answered(first[i], 2000);
+      wait_cycles(40);
+      for (int i = 0; i < 60; i++) void'(new_read(address_for(random_line(), pc), base + 48'd20000 + 48'(i)));
+      advance_queue.push_back(16'd1000);
+      wait_released(first[63], 3000);
+      gaps = 0;
+      for (int i = 1; i < 64; i++)
+        if (first[i].release_cycle - first[i-1].release_cycle != 2) begin
+          gaps = 1;
+          if (trace) $display("gap before read %0d slot %0d: answered %0d, released %0d", first[i].id, first[i].slot,
+                              first[i].answer_cycle, first[i].release_cycle);
+        end
+      if (gaps) fail($sformatf("pc %0d: release of 64 present responses during a burst of reads took %0d cycles, expected 126 (DR-12)",
+                               pc, first[63].release_cycle - first[0].release_cycle));
+      drain(8000);
+    end
+    quiesce("ring", 0);
+  endtask
+
+  // Read-ahead streams, writes ahead of windows, takeovers
+  task automatic test_readahead();
+    logic [41:0] line;
+    logic [41:0] bases[17];
+    longint hits_before;
+    longint fills_before;
+    latency_low = 8;
+    latency_high = 20;
+    power_up();
+
+    // One stream, spaced and released at once: every read after the first hits
+    advance_auto_low = 50;
+    advance_auto_high = 100;
+    advance_idle_percent = 50;
+    line = random_line();
+    hits_before = hits_so_far();
+    for (int k = 0; k < 24; k++) begin
+      void'(new_read_from_now(line_address(line + 42'(k)), 48'd200));
+      wait_cycles(60);
+    end
+    drain(3000);
+    wait_link_quiet(40);
+    $display("sequential stream: %0d hits of 23", hits_so_far() - hits_before);
+    if (hits_so_far() - hits_before < 23) fail($sformatf("sequential stream: %0d hits, expected 23", hits_so_far() - hits_before));
+
+    // Writes just ahead of a window and one line past it, with the link backed up
+    tx_stall_percent = 60;
+    for (int round = 0; round < 6; round++) begin
+      line = random_line();
+      void'(new_read_from_now(line_address(line), 48'd100));
+      if (round % 2 == 1) wait_cycles(60);
+      void'(new_write(line_address(line + 3)));
+      void'(new_write(line_address(line + 9)));
+      void'(new_read_from_now(line_address(line + 1), 48'd100));
+      void'(new_write(line_address(line + 10)));
+      void'(new_read_from_now(line_address(line + 2), 48'd100));
+      wait_cycles(80);
+      for (int k = 3; k <= 10; k++) void'(new_read_from_now(line_address(line + 42'(k)), 48'd100));
+      void'(new_write(line_address(line + 12)));
+      void'(new_read_from_now(line_address(line + 12), 48'd100));
+      wait_cycles(40);
+    end
+    tx_stall_percent = 0;
+    drain(4000);
+    wait_link_quiet(60);
+
+    // Seventeen streams round robin take over every window, with fills still outstanding
+    latency_low = 100;
+    latency_high = 150;
+    foreach (bases[s]) bases[s] = random_line() + 42'(s) * 42'd4096;
+    hits_before = hits_so_far();
+    for (int k = 0; k < 3; k++)
+      for (int s = 0; s < 17; s++) begin
+        void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd300));
+        wait_cycles(3);
+      end
+    drain(6000);
+    wait_link_quiet(200);
+    if (hits_so_far() != hits_before) fail($sformatf("seventeen streams: %0d hits, expected none", hits_so_far() - hits_before));
+    latency_low = 8;
+    latency_high = 20;
+    for (int k = 3; k < 8; k++)
+      for (int s = 0; s < 16; s++) begin
+        void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd300));
+        if (rng.chance(20)) void'(new_write(line_address(bases[s] + 42'(k) + 42'(rng.between(1, 9)))));
+        wait_cycles(4);
+      end
+    drain(6000);
+    wait_link_quiet(60);
+
+    // Every window taken over, then every line read while its fill is still outstanding
+    for (int pass = 0; pass < 2; pass++) begin
+      latency_low = (pass == 0) ? 1100 : 200;
+      latency_high = (pass == 0) ? 1200 : 1400;
+      advance_auto_low = 50;
+      advance_auto_high = 100;
+      advance_idle_percent = 0;
+      foreach (bases[s]) if (s < 16) begin
+        bases[s] = random_line() + 42'(s) * 42'd4096;
+        void'(new_read_from_now(line_address(bases[s]), 48'd100));
+        wait_cycles(2);
+      end
+      wait_cycles(850);
+      if (trace) $display("%0d reading every window line with fills outstanding", cycle);
+      for (int k = 1; k <= 8; k++)
+        for (int s = 0; s < 16; s++) void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd100));
+      wait_queue_below(0, 2000);
+      drain(6000);
+      wait_link_quiet(100);
+    end
+
+    // Sixteen streams round robin, each crossing a 32-line boundary, every read after the first round a hit
+    latency_low = 8;
+    latency_high = 20;
+    advance_auto_low = 50;
+    advance_auto_high = 100;
+    advance_idle_percent = 0;
+    foreach (bases[s]) if (s < 16) begin
+      bases[s] = ((random_line() + 42'(s) * 42'd65536) | 42'h1F) - 42'(rng.below(4));
+      void'(new_read_from_now(line_address(bases[s]), 48'd100));
+      wait_cycles(4);
+    end
+    wait_cycles(600);
+    slow_reads = 1;
+    for (int k = 1; k <= 5; k++)
+      for (int s = 0; s < 16; s++) begin
+        void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd100));
+        wait_cycles(12);
+      end
+    drain(3000);
+    wait_link_quiet(60);
+    slow_reads = 0;
+
+    // Twenty streams in random order, slow enough that every line inside a window has its fill
+    latency_low = 8;
+    latency_high = 20;
+    advance_auto_low = 50;
+    advance_auto_high = 100;
+    advance_idle_percent = 50;
+    begin
+      logic [41:0] next_line[20];
+      foreach (next_line[s]) next_line[s] = ((random_line() + 42'(s) * 42'd65536) | 42'h1F) - 42'(rng.below(3));
+      slow_reads = 1;
+      fill_spacing_check = 1;
+      for (int i = 0; i < 60; i++) begin
+        int s;
+        s = (i < 20) ? i : int'(rng.below((i % 3 == 0) ? 20 : 12));
+        void'(new_read_from_now(line_address(next_line[s]), 48'd150));
+        next_line[s] = next_line[s] + ((rng.chance(15)) ? 42'd2 : 42'd1);
+        wait_cycles(70);
+      end
+      drain(3000);
+      wait_link_quiet(60);
+      slow_reads = 0;
+      fill_spacing_check = 0;
+    end
+
+    // Read-ahead disabled: no fills and no hits
+    stop_advancing();
+    configure(CONTROL, 32'h0);
+    hits_before = hits_so_far();
+    fills_before = fill_headers;
+    advance_auto_low = 50;
+    advance_auto_high = 100;
+    line = random_line();
+    for (int k = 0; k < 12; k++) begin
+      void'(new_read_from_now(line_address(line + 42'(k)), 48'd200));
+      if (k == 6) void'(new_write(line_address(line + 42'(k) + 2)));
+      wait_cycles(40);
+    end
+    drain(3000);
+    wait_link_quiet(40);
+    if (fill_headers != fills_before) fail($sformatf("%0d fills with read-ahead disabled", fill_headers - fills_before));
+    if (hits_so_far() != hits_before) fail($sformatf("%0d hits with read-ahead disabled", hits_so_far() - hits_before));
+    stop_advancing();
+    configure(CONTROL, 32'h1);
+    for (int k = 12; k < 20; k++) void'(new_read_from_now(line_address(line + 42'(k)), 48'd200));
+    quiesce("readahead", 0);
+  endtask
+
+  // Read-ahead hits held in one ring while the other ring's streams release, refill and hit;
+  // then hits released together while fills and demand data arrive at full rate
+  task automatic test_readahead_full();
+    logic [41:0] bases[16];
+    vtmp_request hits[$];
+    logic [47:0] base;
+    int missed;
+    latency_low = 10;
+    latency_high = 30;
+    response_credit_limit = 64;
+    power_up();
+
+    // Pseudo-channel from address bit 47, the top line bit: streams 0-7 on pc 0, 8-15 on pc 1
+    configure(PC_SELECT, 32'd47);
+    advance_auto_low = 100;
+    advance_auto_high = 200;
+    foreach (bases[s]) begin
+      bases[s] = {(s >= 8), 41'(rng.next64())};
+      void'(new_read_from_now(line_address(bases[s]), 48'd100));
+      wait_cycles(2);
+    end
+    drain(3000);
+    stop_advancing();
+    wait_link_quiet(100);
+
+    for (int round = 0; round < 2; round++) begin
+      vtmp_request held[$];
+      base = now_sampled;
+      for (int k = 1; k <= 8; k++)
+        for (int s = 8 * round; s < 8 * round + 8; s++)
+          held.push_back(new_read(line_address(bases[s] + 42'(k)), base + 48'd60000));
+      wait_until_accepted(2000);
+      latency_low = 40;
+      latency_high = 90;
+      advance_auto_low = 5;
+      advance_auto_high = 20;
+      for (int k = 1; k <= 30; k++) begin
+        for (int s = 8 * (1 - round); s < 8 * (1 - round) + 8; s++)
+          void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd10));
+        wait_cycles(8);
+      end
+      wait_queue_below(0, 4000);
+      for (int s = 8 * (1 - round); s < 8 * (1 - round) + 8; s++) bases[s] = bases[s] + 42'd30;
+      for (int s = 8 * round; s < 8 * round + 8; s++) bases[s] = bases[s] + 42'd8;
+      stop_advancing();
+      wait_link_quiet(150);
+      missed = 0;
+      foreach (held[i]) if (held[i].seen_on_link) missed++;
+      $display("held read-ahead hits, round %0d: %0d of %0d", round, held.size() - missed, held.size());
+      latency_low = 10;
+      latency_high = 30;
+      drain(4000);
+      wait_link_quiet(100);
+    end
+
+    // Refill the windows, then hold hits and release them together under full receive traffic
+    configure(PC_SELECT, 32'd6);
+    advance_auto_low = 100;
+    advance_auto_high = 200;
+    foreach (bases[s]) begin
+      bases[s] = random_line() + 42'(s) * 42'd8192;
+      void'(new_read_from_now(line_address(bases[s]), 48'd100));
+      wait_cycles(2);
+    end
+    drain(3000);
+    stop_advancing();
+    wait_link_quiet(100);
+
+    base = now_sampled;
+    for (int k = 1; k < 8; k++)
+      foreach (bases[s]) hits.push_back(new_read(line_address(bases[s] + 42'(k)), base + 48'd5000));
+    for (int i = 0; i < 50; i++) begin
+      vtmp_request request;
+      request = new_read(random_address(), base + 48'd5000 + 48'(i));
+      request.answer_delay = 150;
+    end
+    wait_until_accepted(3000);
+    wait_cycles(30);
+    missed = 0;
+    foreach (hits[i]) if (hits[i].seen_on_link) missed++;
+    $display("read-ahead burst: %0d of %0d reads hit", hits.size() - missed, hits.size());
+    if (missed > 4) fail($sformatf("read-ahead burst: %0d of %0d reads missed", missed, hits.size()));
+    wait_cycles(60);
+    advance_queue.push_back(16'd6000);
+    for (int k = 8; k < 12; k++)
+      foreach (bases[s]) void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd100));
+    for (int i = 0; i < 40; i++) void'(new_read_from_now(random_address(), 48'd100));
+    advance_auto_low = 100;
+    advance_auto_high = 300;
+    drain(8000);
+    stop_advancing();
+    quiesce("readahead full", 0);
+  endtask
+
+  // Core reset alone in mid-traffic, with host answers in flight across it
+  task automatic test_core_reset();
+    vtmp_ahb_transfer transfer;
+    vtmp_ahb_transfer first_access;
+    longint stale_before;
+    latency_low = 60;
+    latency_high = 160;
+    power_up();
+    configure(PC_SELECT, 32'd8);
+    configure(RTT_BUDGET, 32'h800);
+
+    for (int round = 0; round < 2; round++) begin
+      advance_auto_low = 100;
+      advance_auto_high = 400;
+      if (round == 1) tx_stall_percent = 50;
+      smoke_traffic(200);
+      wait_cycles(500 + 37 * round);
+
+      if (round == 1) begin
+        // A snapshot read waiting when the core enters reset still completes
+        first_access = new();
+        first_access.address = LATE_COUNT;
+        ahb_queue.push_back(first_access);
+        while (ahb_data_phase != first_access) @(negedge clk);
+      end
+      @(negedge clk);
+      rst_n = 0;
+      if (round == 1) begin
+        while (!first_access.done) @(negedge clk);
+        $display("snapshot read waiting at a core reset: resp %0d data %h", first_access.response, first_access.read_data);
+        if (first_access.response === 1'b1 && first_access.read_data !== '0) fail("ERROR response with data not zero");
+      end
+      wait_cycles(12);
+      ahb_access(0, STATUS, '0, transfer);
+      if (transfer.read_data[0] !== 1'b1) fail($sformatf("STATUS %h during a core reset", transfer.read_data));
+      ahb_access(0, LATE_COUNT, '0, transfer);
+      if (transfer.response !== 1'b1 || transfer.read_data !== '0 || transfer.waits != 1)
+        fail($sformatf("snapshot read during a core reset: resp %0d data %h waits %0d, expected a two-cycle ERROR",
+                       transfer.response, transfer.read_data, transfer.waits));
+      ahb_access(1, RTT_BUDGET, 32'h900 + 32'(round), transfer);
+      if (transfer.response !== 1'b0) fail("configuration write during a core reset answered ERROR");
+      fabric_rtt_budget = 32'h900 + 32'(round);
+      model.rtt_budget = fabric_rtt_budget;
+      tx_stall_percent = 0;
+
+      stale_before = stale_answers;
+
+      // Snapshot read in the first fabric cycle after the reset ends
+      first_access = new();
+      first_access.address = NOW_LO;
+      ahb_queue.push_back(first_access);
+      while (ahb_address_phase != first_access) @(negedge clk);
+      @(negedge hclk);
+      credit_delay = 3;
+      rst_n = 1;
+      while (!first_access.done) @(negedge clk);
+      if (first_access.response === 1'b0 && first_access.read_data !== '0)
+        fail($sformatf("NOW_LO right after a core reset reads %h", first_access.read_data));
+      $display("first access after core reset: resp %0d", first_access.response);
+
+      // Reads due at once, so that a stale answer would be released
+      for (int i = 0; i < 40; i++) void'(new_read_from_now(address_for(random_line(), i % 2), 48'd0));
+      wait_credits(1000);
+      check_configuration("after core reset");
+      wait_queue_below(0, 6000);
+      drain(8000);
+      stop_advancing();
+      $display("answers of an earlier generation sent after the reset: %0d", stale_answers - stale_before);
+      if (stale_answers == stale_before) fail("bench: no answer from before the core reset reached the proxy after it");
+      quiesce("core reset", 0);
+    end
+  endtask
+
+  // Fabric reset alone in mid-traffic, and a fabric reset while the core is in reset
+  task automatic test_fabric_reset();
+    vtmp_ahb_transfer transfer;
+    int readyout_low_in_fabric_reset;
+    latency_low = 20;
+    latency_high = 80;
+    power_up();
+    configure(PC_SELECT, 32'd9);
+    configure(RTT_BUDGET, 32'h700);
+
+    advance_auto_low = 100;
+    advance_auto_high = 400;
+    smoke_traffic(250);
+    wait_cycles(300);
+    @(negedge hclk);
+    hrst_n = 0;
+    repeat (4) @(negedge hclk);
+    readyout_low_in_fabric_reset = 1;
+    repeat (8) begin
+      @(negedge hclk);
+      if (ahb_readyout !== 1'b0) readyout_low_in_fabric_reset = 2;
+    end
+    transfer = new();
+    transfer.address = PC_SELECT;
+    ahb_queue.push_back(transfer);
+    ahb_arm_in_reset = 1;
+    @(negedge hclk);
+    hrst_n = 1;
+    while (!transfer.done) @(negedge clk);
+    if (transfer.response !== 1'b0 || transfer.read_data !== 32'd9)
+      fail($sformatf("PC_SELECT in the first cycle after a fabric reset: %h resp %0d, expected 9", transfer.read_data,
+                     transfer.response));
+    $display("first access after fabric reset: %0d wait states", transfer.waits);
+    if (transfer.waits == 0) fail("the first access after a fabric reset did not wait for the reload");
+    if (readyout_low_in_fabric_reset != 1) fail("ahb_readyout was high during a fabric reset");
+    check_configuration("after fabric reset");
+    ahb_read_expect(STATUS, 32'h0, "after fabric reset");
+    smoke_traffic(100);
+    wait_queue_below(0, 6000);
+    drain(8000);
+    stop_advancing();
+    quiesce("fabric reset", 0);
+
+    // Fabric reset inside a core reset: both copies return to reset values
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(10);
+    @(negedge hclk);
+    hrst_n = 0;
+    repeat (8) @(negedge hclk);
+    hrst_n = 1;
+    credit_delay = 3;
+    host_abandon();
+    fabric_control = 32'h1;
+    fabric_pc_select = 32'h6;
+    fabric_rtt_budget = 32'h400;
+    check_configuration("fabric reset during core reset");
+    rst_n = 1;
+    model.pc_select = 6;
+    model.rtt_budget = 32'h400;
+    model.readahead_enable = 1;
+    wait_credits(1000);
+    advance_auto_low = 100;
+    advance_auto_high = 400;
+    smoke_traffic(150);
+    wait_queue_below(0, 6000);
+    drain(8000);
+    stop_advancing();
+    check_configuration("after both resets");
+    quiesce("both resets", 0);
+  endtask
+
+  // Register block: waits, read-only and unmapped offsets, configuration in use
+  task automatic test_ahb();
+    vtmp_ahb_transfer status;
+    vtmp_ahb_transfer first;
+    vtmp_ahb_transfer second;
+    vtmp_ahb_transfer third;
+    vtmp_ahb_transfer transfer;
+    logic [47:0] base;
+    power_up();
+
+    // A write while the transfer of the previous one is in flight waits
+    first = new();
+    first.write = 1;
+    first.address = CONTROL;
+    first.write_data = 32'hFFFF_FFFF;
+    second = new();
+    second.write = 1;
+    second.address = PC_SELECT;
+    second.write_data = 32'h0000_00CA;
+    third = new();
+    third.address = PC_SELECT;
+    wait_transfer_done();
+    status = new();
+    status.address = STATUS;
+    ahb_queue.push_back(first);
+    ahb_queue.push_back(status);
+    while (!status.done) @(negedge clk);
+    if (status.read_data !== 32'h2) fail($sformatf("STATUS %h right after a configuration write, expected 2", status.read_data));
+    @(negedge hclk);
+    ahb_queue.push_back(second);
+    ahb_queue.push_back(third);
+    while (!third.done) @(negedge clk);
+    if (first.waits != 0) fail($sformatf("first configuration write took %0d wait states", first.waits));
+    if (second.waits == 0) fail("a write during a configuration transfer did not wait");
+    if (third.read_data !== 32'h0A) fail($sformatf("PC_SELECT reads %h after writing CA, expected 0A", third.read_data));
+    if (third.waits != 0) fail($sformatf("PC_SELECT read took %0d wait states", third.waits));
+    $display("configuration write behind a transfer: %0d wait states", second.waits);
+    fabric_control = 32'h1;
+    fabric_pc_select = 32'h0A;
+    wait_transfer_done();
+    model.pc_select = 10;
+
+    // Read-only and unmapped offsets
+    ahb_access(1, NOW_HI, 32'hFFFF_FFFF, transfer);
+    ahb_access(1, LATE_COUNT, 32'h1234, transfer);
+    ahb_access(1, STATUS, 32'h3, transfer);
+    ahb_access(1, 12'h100, 32'hDEAD_BEEF, transfer);
+    if (transfer.response !== 1'b0) fail("write to an unmapped offset answered ERROR");
+    ahb_read_expect(12'h100, 32'h0, "unmapped");
+    ahb_read_expect(12'hFFC, 32'h0, "unmapped");
+    ahb_read_expect(12'h02C, 32'h0, "unmapped");
+    ahb_read_expect(STATUS, 32'h0, "status");
+    ahb_access(0, HIT_COUNT, '0, transfer);
+    if (transfer.waits == 0) fail("a snapshot read completed without waiting for the core");
+    if (transfer.read_data !== 32'h0) fail($sformatf("HIT_COUNT %h after a write to it", transfer.read_data));
+    check_configuration("register block");
+
+    // Traffic under PC_SELECT 10 and a late boundary at the new budget
+    configure(RTT_BUDGET, 32'd5000);
+    base = now_sampled;
+    for (int i = 0; i < 60; i++) begin
+      bit pc;
+      pc = rng.below(2);
+      void'(new_read(address_for(random_line(), pc), base + 48'd4998 + 48'(i / 15)));
+    end
+    wait_until_accepted(2000);
+    if (model.late_low != 30 || model.late_high != 30) fail("bench: late boundary count not exact");
+    drain(4000);
+    quiesce("ahb budget", 0);
+
+    // Snapshot reads while traffic runs
+    advance_auto_low = 100;
+    advance_auto_high = 300;
+    smoke_traffic(200);
+    for (int i = 0; i < 20; i++) begin
+      ahb_access(0, NOW_LO, '0, transfer);
+      if (transfer.response !== 1'b0) fail("snapshot read answered ERROR with the core running");
+      ahb_read_expect(CONTROL, 32'h1, "during traffic");
+    end
+    wait_queue_below(0, 6000);
+    drain(6000);
+    stop_advancing();
+    configure(CONTROL, 32'h0);
+    configure(PC_SELECT, 32'd7);
+    smoke_traffic(80);
+    drain(6000);
+    check_configuration("register block end");
+    quiesce("ahb", 0);
+  endtask
+
+  // Random traffic with back-pressure everywhere
+  task automatic test_random();
+    logic [41:0] hot[24];
+    latency_low = rng.between(4, 30);
+    latency_high = latency_low + rng.between(0, 200);
+    rx_stall_percent = rng.between(0, 30);
+    rx_idle_percent = rng.between(0, 20);
+    tx_stall_percent = rng.between(0, 30);
+    tx_hold_low = 0;
+    tx_hold_high = rng.between(0, 6);
+    tx_capacity = rng.between(2, 16);
+    response_credit_limit = rng.between(2, 24);
+    response_stall_percent = rng.between(0, 40);
+    request_idle_percent = rng.between(0, 40);
+    void'($value$plusargs("rsp_credits=%d", response_credit_limit));
+    $display("random: latency %0d-%0d rx stall %0d idle %0d tx stall %0d hold %0d capacity %0d rsp credits %0d stall %0d",
+             latency_low, latency_high, rx_stall_percent, rx_idle_percent, tx_stall_percent, tx_hold_high, tx_capacity,
+             response_credit_limit, response_stall_percent);
+    power_up();
+    if (rng.chance(50)) configure(PC_SELECT, 32'(rng.between(6, 12)));
+    if (rng.chance(50)) configure(RTT_BUDGET, 32'(rng.between(0, 4000)));
+    foreach (hot[i]) hot[i] = random_line() + ((i % 3 == 0) ? 42'd0 : 42'(i));
+    advance_auto_low = 1;
+    advance_auto_high = rng.between(50, 1500);
+    advance_idle_percent = rng.between(0, 60);
+    for (int i = 0; i < 900; i++) begin
+      logic [41:0] line;
+      vtmp_request request;
+      case (rng.below(4))
+        0: line = random_line();
+        1: line = hot[rng.below(24)];
+        default: line = hot[rng.below(8)] + 42'(rng.below(12));
+      endcase
+      if (rng.chance(30)) void'(new_write(line_address(line)));
+      else begin
+        request = new_read_from_now(line_address(line), 48'(rng.between(0, 5000)) - 48'd1000);
+        if (rng.chance(3)) request.answer_delay = int'(rng.between(50, 300));
+      end
+      if (request_queue.size() > 40) wait_queue_below(20, 8000);
+    end
+    wait_queue_below(0, 8000);
+    drain(10000);
+    stop_advancing();
+    quiesce("random", 0);
+  endtask
+
+  task automatic test_smoke();
+    power_up();
+    advance_auto_low = 100;
+    advance_auto_high = 300;
+    smoke_traffic(100);
+    wait_queue_below(0, 4000);
+    drain(4000);
+    stop_advancing();
+    quiesce("smoke", 0);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "latency": test_latency();
+      "workload": test_workload();
+      "late": test_late();
+      "ring": test_ring();
+      "readahead": test_readahead();
+      "readahead_full": test_readahead_full();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "ahb": test_ahb();
+      "random": test_random();
+      default: test_smoke();
+    endcase
+  endtask
