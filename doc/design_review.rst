@@ -30,7 +30,7 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
      - One advance credit, returned only when neither ring's head is due.
        Each ring is kept in stamp order (a lower stamp is raised and
        counted), so no slot behind a head that is not due can be due.
-     - Message protocol model. ``+test=late_missing``, which asserts that
+     - Message protocol model. ``+test=late``, which asserts that
        ``now`` never passes the stamp of a missing response.
    * - DR-2
      - serious
@@ -38,7 +38,7 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
        sent on credit. The last three find no slot.
      - Request credits count ingress buffer entries. An entry leaves only when
        its ring has a free slot, and its credit returns then.
-     - ``+test=full_ring``, which fills one ring to 128 slots with credits
+     - ``+test=ring``, which fills one ring to 128 slots with credits
        outstanding.
    * - DR-3
      - serious
@@ -58,8 +58,8 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
      - A write buffer of four units on each macro. A flit leaves the receive
        buffer, and its credit returns, only when the write buffers can take
        its units.
-     - ``+test=readahead`` at full receive rate, with an assertion on every
-       write buffer.
+     - ``+test=readahead_full``, with hits released together while fills and
+       demand data arrive at full receive rate.
    * - DR-5
      - serious
      - One beat makes both heads due. With five release stages, the second
@@ -74,8 +74,11 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
        fills and the traffic stops.
      - The gap is signed and saturating, and stamps are ordered by the sign
        of their 48-bit difference.
-     - ``+test=wrap``, which starts ``now`` near 2^48, with stamps late on
-       arrival.
+     - ``+test=late``, with stamps far behind and far ahead of ``now``, so
+       that an unsigned gap would lie near 2^48. Note that ``now`` itself
+       cannot be brought near 2^48 through the ports in a short run (about
+       4.3 billion beats of the largest delta), so the wrap of ``now`` is
+       checked only by the release pipeline model.
    * - DR-7
      - serious
      - After a core reset, the host answers host tag 0x000 from before the
@@ -127,8 +130,10 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
      - Head refills win the port. Allocations wait in a two-entry buffer that
        bypasses into the head prefetch, and ingress holds a request while that
        buffer is full.
-     - ``+test=burst``, with reads every cycle into one ring while it
-       releases. Release pipeline model.
+     - ``+test=ring``, with reads every cycle into one ring while it
+       releases. The release pipeline model checks allocation and pop at two
+       slots a ring, where the macro port is not contended (see the protocol
+       models document).
    * - DR-13
      - minor
      - Stamp 48, tag 8, source 8 and a valid bit make 65 bits in a 64-bit
