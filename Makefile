@@ -8,10 +8,10 @@ MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram7_128x64.sv
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIGNOFF_CORES ?= 12
 
-.PHONY: help test bench mutants xcheck test-xcheck model signoff early check-floorplan
+.PHONY: help test bench mutants xcheck test-xcheck model signoff early check-floorplan test-check-floorplan
 
 help:
-	@echo "make test        the checks that CI runs"
+	@echo "make test        the checks that CI runs (about 45 minutes)"
 	@echo "make bench       testbench runs through signoff (lock, design, bench)"
 	@echo "make xcheck      four-state simulation: no unknown control output after reset"
 	@echo "make model       Murphi models of the protocol and the release pipeline"
@@ -47,3 +47,29 @@ test-xcheck:
 # Protocol models
 model:
 	$(MAKE) -C model all
+
+# Placed design against the floorplan and scan targets
+RESULTS := build/flow/results/asap7/vtmp/base
+FLOORPLAN_SETTINGS := flow/config.mk flow/floorplan.mk
+SCAN_CHAINS ?= none
+
+check-floorplan:
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb \
+	  SETTINGS="$(FLOORPLAN_SETTINGS)" CHAINS=$(SCAN_CHAINS) \
+	  openroad -no_init -exit signoff/check_floorplan.tcl
+
+# The same check with signals allowed on M8 and eight chains expected must fail.
+test-check-floorplan:
+	mkdir -p build/tests
+	! FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb \
+	  SETTINGS="$(FLOORPLAN_SETTINGS) tests/cases/floorplan_signals_on_m8.mk" CHAINS=8 \
+	  openroad -no_init -exit signoff/check_floorplan.tcl > build/tests/check_floorplan_bad.log 2>&1
+	grep -q '^FAIL signal_layers' build/tests/check_floorplan_bad.log
+	@echo "test-check-floorplan: the check fails on signals above M7, as it must"
+
+# Constraints and taps of the placed design, before routing
+early:
+	signoff run signoff/vtmp.toml -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
+
+# What CI runs on every landing
+test: bench xcheck test-xcheck test-audit test-cell-mix elaborate place check-floorplan test-check-floorplan early

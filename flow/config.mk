@@ -8,9 +8,7 @@ export PLATFORM = asap7
 export NUM_CORES = 8
 
 # Sources and constraints
-STREAMS ?= 16
 export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_HOME)/design.json))
-export VERILOG_TOP_PARAMS = STREAMS $(STREAMS)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_HOME)/constraints/vtmp_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000

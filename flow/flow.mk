@@ -1,12 +1,11 @@
 # Flow stages under build/flow, each redone when the content of its inputs changes
-STREAMS ?= 16
 FLOW_VARIANT ?= base
 FLOW_WORK := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/vtmp/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/vtmp/$(FLOW_VARIANT)
 FLOW_DIGESTS := $(FLOW_RESULTS)/digests
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 STREAMS=$(STREAMS)
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MACRO_CELLS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
@@ -40,7 +39,7 @@ YOSYS_INPUTS = design.json $(RTL_FILES) flow/config.mk flow/synth.tcl $(CELL_LIS
 SYNTH_INPUTS = constraints/vtmp_func.sdc
 
 synth: cells
-	@if $(call same_inputs,$(FLOW_DIGESTS)/yosys,$(YOSYS_INPUTS),STREAMS=$(STREAMS)) \
+	@if $(call same_inputs,$(FLOW_DIGESTS)/yosys,$(YOSYS_INPUTS),) \
 	    && [ -f $(FLOW_RESULTS)/1_2_yosys.v ]; then \
 	  echo "synth: Yosys inputs unchanged"; \
 	else \
