@@ -1,0 +1,47 @@
+# Boxes of a placed database by unit, for scripts/layout_picture.py
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set units {ingress readahead rspq data_store release_scheduler tx_framer rx_steer regs}
+set out [open $::env(BOXES) w]
+
+# Outline
+set die [$block getDieArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+
+# Cells by the unit of their hierarchical name
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+    continue
+  }
+  if {[$master isBlock]} {
+    set kind macro
+  } else {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set kind [lindex [split [string map {\\ ""} [$inst getName]] .] 0]
+    if {$kind ni $units} {
+      set kind other
+    }
+  }
+  set box [$inst getBBox]
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+# Placement blockages and signal pins
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $out "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+}
+close $out
