@@ -1,6 +1,6 @@
 // Portree-VTMP virtual-time memory proxy
 module vtmp #(
-  parameter int STREAMS = 16
+  parameter int STREAMS = 8
 ) (
   input  logic         clk,
   input  logic         hclk,
@@ -87,6 +87,7 @@ module vtmp #(
   logic        lookup_valid;
   logic        lookup_write;
   logic [41:0] lookup_line;
+  logic        lookup_advance;
   logic        lookup_accept;
   logic        lookup_hit;
   logic [6:0]  lookup_buffer_line;
@@ -186,6 +187,7 @@ module vtmp #(
     .lookup_valid       (lookup_valid),
     .lookup_write       (lookup_write),
     .lookup_line        (lookup_line),
+    .lookup_advance     (lookup_advance),
     .lookup_accept      (lookup_accept),
     .lookup_hit         (lookup_hit),
     .lookup_buffer_line (lookup_buffer_line),
@@ -215,6 +217,7 @@ module vtmp #(
     .lookup_valid            (lookup_valid),
     .lookup_write            (lookup_write),
     .lookup_line             (lookup_line),
+    .lookup_advance          (lookup_advance),
     .lookup_accept           (lookup_accept),
     .lookup_hit              (lookup_hit),
     .lookup_buffer_line      (lookup_buffer_line),

@@ -1,9 +1,10 @@
 // Request ingress. Beats from the emulator pass an input register into an
-// eight-entry buffer, which the decode stage drains in acceptance order: the decode
-// stage checks the stamp, selects the pseudo-channel, looks the line up in the
-// read-ahead buffer and takes the tail slot of its ring. Accepted requests and
-// read-ahead fills meet in the header-build register, which pushes header and
-// data units to the framer; a fill wins the register over the request of that cycle.
+// eight-entry buffer and stay there until their request leaves ingress. The
+// header moves through two stages in acceptance order: the compare stage checks
+// the stamp, selects the pseudo-channel and compares the line against the
+// read-ahead windows; the decision stage takes the tail slot of its ring and
+// loads the header-build register, which pushes header and data units to the
+// framer. A fill wins the header-build register over the request of that cycle.
 module vtmp_ingress (
   input  logic         clk,
   input  logic         reset,
@@ -25,6 +26,7 @@ module vtmp_ingress (
   output logic         lookup_valid,
   output logic         lookup_write,
   output logic [41:0]  lookup_line,
+  output logic         lookup_advance,
   output logic         lookup_accept,
   input  logic         lookup_hit,
   input  logic [6:0]   lookup_buffer_line,
@@ -55,6 +57,29 @@ module vtmp_ingress (
   localparam logic [1:0] KIND_WRITE_HEADER = 2'd1;
   localparam logic [1:0] KIND_WRITE_DATA = 2'd2;
   localparam logic [1:0] KIND_FILL = 2'd3;
+
+  // Sum a + b + carry_in as a Sklansky parallel-prefix adder, so that 48-bit arithmetic stays
+  // at logarithmic depth whatever adder the synthesis script picks.
+  function automatic logic [48:0] prefix_add(input logic [48:0] a, input logic [48:0] b, input logic carry_in);
+    logic [48:0] generate_bits;
+    logic [48:0] propagate_bits;
+    logic [48:0] half_sum;
+    logic [5:0]  j;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | propagate_bits[0] & carry_in;
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 49; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          j = 6'(((i >> (level + 1)) << (level + 1)) + (1 << level) - 1);
+          generate_bits[i] = generate_bits[i] | propagate_bits[i] & generate_bits[j];
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
+        end
+      end
+    end
+    prefix_add = half_sum ^ {generate_bits[47:0], carry_in};
+  endfunction
 
   // Input register
   logic         input_valid;
@@ -87,12 +112,15 @@ module vtmp_ingress (
 
   assign input_entry = {expect_second_beat, input_data, input_hdr};
 
-  // Ingress buffer
-  logic [2:0] buffer_write_pointer;
-  logic [2:0] buffer_read_pointer;
-  logic [3:0] buffer_count;
-  logic       buffer_push;
-  logic       buffer_pop;
+  // Ingress buffer. Every beat is written, also one that goes straight on to the compare
+  // stage, and its entry is freed when the request leaves the decision stage. The credits
+  // bound the beats from the input register to the decision stage to eight, so the
+  // buffer never overflows and header build reads the data from it.
+  logic [2:0] write_pointer;
+  logic [2:0] fetch_pointer;
+  logic [2:0] leave_pointer;
+  logic [3:0] fetch_count;
+  logic       fetch;
   logic [BUFFER_DEPTH-1:0][ENTRY_WIDTH-1:0] buffer_entries;
 
   for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_buffer
@@ -100,7 +128,7 @@ module vtmp_ingress (
     logic                   entry_clock;
     logic [ENTRY_WIDTH-1:0] entry;
 
-    assign load = buffer_push && (buffer_write_pointer == 3'(i));
+    assign load = input_valid && (write_pointer == 3'(i));
 
     vtmp_clock_gate entry_gate (
       .clk       (clk),
@@ -116,93 +144,143 @@ module vtmp_ingress (
     assign buffer_entries[i] = entry;
   end
 
+  // Compare stage register
+  logic         compare_valid;
+  logic         compare_second;
+  logic [111:0] compare_hdr;
+  logic         compare_free;
+  logic         compare_advance;
+  logic         fetch_from_buffer;
+  logic [ENTRY_WIDTH-1:0] fetch_entry;
+
+  assign compare_free = !compare_valid || compare_advance;
+  assign fetch_from_buffer = fetch_count != 4'd0;
+  assign fetch = compare_free && (fetch_from_buffer || input_valid);
+  assign fetch_entry = buffer_entries[fetch_pointer];
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      buffer_write_pointer <= '0;
-      buffer_read_pointer <= '0;
-      buffer_count <= '0;
+      write_pointer <= '0;
+      fetch_pointer <= '0;
+      fetch_count <= '0;
+      compare_valid <= 1'b0;
     end else begin
-      if (buffer_push) begin
-        buffer_write_pointer <= buffer_write_pointer + 3'd1;
+      if (input_valid) begin
+        write_pointer <= write_pointer + 3'd1;
       end
-      if (buffer_pop) begin
-        buffer_read_pointer <= buffer_read_pointer + 3'd1;
+      if (fetch) begin
+        fetch_pointer <= fetch_pointer + 3'd1;
       end
-      buffer_count <= buffer_count + {3'b0, buffer_push} - {3'b0, buffer_pop};
-    end
-  end
-
-  // Decode register
-  logic         decode_valid;
-  logic         decode_second;
-  logic [111:0] decode_hdr;
-  logic [255:0] decode_data;
-  logic         decode_free;
-  logic         decode_accept;
-  logic         load_from_buffer;
-  logic         load_from_input;
-
-  assign decode_free = !decode_valid || decode_accept;
-  assign load_from_buffer = decode_free && (buffer_count != 4'd0);
-  assign load_from_input = decode_free && (buffer_count == 4'd0) && input_valid;
-  assign buffer_push = input_valid && !load_from_input;
-  assign buffer_pop = load_from_buffer;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      decode_valid <= 1'b0;
-    end else if (decode_free) begin
-      decode_valid <= load_from_buffer || load_from_input;
+      fetch_count <= fetch_count + {3'b0, input_valid} - {3'b0, fetch};
+      if (compare_free) begin
+        compare_valid <= fetch_from_buffer || input_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_from_buffer) begin
-      {decode_second, decode_data, decode_hdr} <= buffer_entries[buffer_read_pointer];
-    end else if (load_from_input) begin
-      {decode_second, decode_data, decode_hdr} <= input_entry;
+    if (compare_free) begin
+      if (fetch_from_buffer) begin
+        compare_second <= fetch_entry[ENTRY_WIDTH-1];
+        compare_hdr <= fetch_entry[111:0];
+      end else begin
+        compare_second <= expect_second_beat;
+        compare_hdr <= input_hdr;
+      end
     end
   end
 
-  // Decode fields
-  logic        decode_read;
-  logic        decode_write_header;
-  logic [47:0] decode_stamp;
-  logic        decode_pc;
-  logic [6:0]  decode_slot;
-  logic [63:0] decode_address;
+  // Compare stage fields
+  logic        compare_read;
+  logic [47:0] compare_stamp;
+  logic [63:0] compare_address;
+  logic        compare_pc;
 
-  assign decode_read = !decode_second && !decode_hdr[104];
-  assign decode_write_header = !decode_second && decode_hdr[104];
-  assign decode_stamp = decode_hdr[95:48];
-  assign decode_address = {16'b0, decode_hdr[47:0]};
-  assign decode_pc = decode_address[config_pc_select];
-  assign decode_slot = decode_pc ? ring_tail[13:7] : ring_tail[6:0];
+  assign compare_read = !compare_second && !compare_hdr[104];
+  assign compare_stamp = compare_hdr[95:48];
+  assign compare_address = {16'b0, compare_hdr[47:0]};
+  assign compare_pc = compare_address[config_pc_select];
 
-  // Late check: signed (stamp - now) below the budget
+  // Late check: signed (stamp - now) below the budget, with now of the compare cycle. The
+  // margin stamp + ~now + ~budget + 2 goes through a carry-save stage, so that both
+  // differences take one adder each.
   logic [47:0] stamp_lead;
   logic [47:0] stamp_margin;
-  logic        decode_late;
+  logic [47:0] budget_inverted;
+  logic [47:0] margin_sum;
+  logic [47:0] margin_carry;
+  logic        compare_late;
 
-  assign stamp_lead = decode_stamp - now;
-  assign stamp_margin = decode_stamp - now - {16'b0, config_rtt_budget};
-  assign decode_late = stamp_lead[47] || stamp_margin[47];
+  assign budget_inverted = ~{16'b0, config_rtt_budget};
+  assign margin_sum = compare_stamp ^ ~now ^ budget_inverted;
+  assign margin_carry = (compare_stamp & ~now) | (compare_stamp & budget_inverted) | (~now & budget_inverted);
+  assign stamp_lead = 48'(prefix_add({1'b0, compare_stamp}, {1'b0, ~now}, 1'b1));
+  assign stamp_margin = 48'(prefix_add({1'b0, margin_sum}, {1'b0, margin_carry[46:0], 1'b1}, 1'b1));
+  assign compare_late = stamp_lead[47] || stamp_margin[47];
 
-  // Order check against both rings at once, then pick
+  // Order check against both rings at once, then pick. A last stamp more than 2^46 behind
+  // now no longer counts, so that a wrapped difference never raises a stamp after a long
+  // quiet spell on its pseudo-channel.
   logic [1:0][47:0] last_stamp;
   logic [1:0]       last_stamp_valid;
+  logic [1:0]       last_stamp_stale;
   logic [1:0]       below_last;
-  logic             decode_raise;
-  logic [47:0]      decode_raised_stamp;
+  logic             compare_raise;
+  logic [47:0]      compare_raised_stamp;
 
   for (genvar p = 0; p < 2; p++) begin : g_order
     logic [47:0] difference;
-    assign difference = decode_stamp - last_stamp[p];
-    assign below_last[p] = last_stamp_valid[p] && difference[47];
+    logic [47:0] behind;
+    assign difference = 48'(prefix_add({1'b0, compare_stamp}, {1'b0, ~last_stamp[p]}, 1'b1));
+    assign behind = 48'(prefix_add({1'b0, now}, {1'b0, ~last_stamp[p]}, 1'b1));
+    assign last_stamp_stale[p] = !behind[47] && behind[46] && (behind[45:0] != 46'd0);
+    assign below_last[p] = last_stamp_valid[p] && !last_stamp_stale[p] && difference[47];
   end
 
-  assign decode_raise = below_last[decode_pc];
-  assign decode_raised_stamp = decode_raise ? last_stamp[decode_pc] : decode_stamp;
+  assign compare_raise = below_last[compare_pc];
+  assign compare_raised_stamp = compare_raise ? last_stamp[compare_pc] : compare_stamp;
+
+  // Decision stage register
+  logic         decide_valid;
+  logic         decide_second;
+  logic [111:0] decide_hdr;
+  logic         decide_pc;
+  logic         decide_late;
+  logic         decide_raise;
+  logic [47:0]  decide_stamp;
+  logic         decide_read;
+  logic         decide_write_header;
+  logic [6:0]   decide_slot;
+  logic         decide_accept;
+
+  // A read in the decision stage may move a window or the last stamp, so the next request
+  // stays in the compare stage until the read has left: reads pass at most every other cycle.
+  assign compare_advance = compare_valid && (!decide_valid || (decide_accept && !decide_read));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decide_valid <= 1'b0;
+    end else if (compare_advance) begin
+      decide_valid <= 1'b1;
+    end else if (decide_accept) begin
+      decide_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_advance) begin
+      decide_second <= compare_second;
+      decide_hdr <= compare_hdr;
+      decide_pc <= compare_pc;
+      decide_late <= compare_late;
+      decide_raise <= compare_raise;
+      decide_stamp <= compare_raised_stamp;
+    end
+  end
+
+  assign decide_read = !decide_second && !decide_hdr[104];
+  assign decide_write_header = !decide_second && decide_hdr[104];
+  assign decide_slot = decide_pc ? ring_tail[13:7] : ring_tail[6:0];
 
   // Header-build register and write framing
   logic         build_valid;
@@ -214,44 +292,71 @@ module vtmp_ingress (
   // A fill never splits a write from its data units
   assign fill_taken = fill_valid && build_free && !write_open;
 
-  assign decode_accept = decode_valid && build_free && !fill_taken && (!decode_read || ring_ready[decode_pc]);
-
-  // Read-ahead lookup
-  assign lookup_valid = decode_valid && !decode_second;
-  assign lookup_write = decode_hdr[104];
-  assign lookup_line = decode_hdr[47:6];
-  assign lookup_accept = decode_accept && !decode_second;
-
-  // Slot allocation
-  assign alloc_valid = decode_accept && decode_read;
-  assign alloc_pc = decode_pc;
-  assign alloc_stamp = decode_raised_stamp;
-  assign alloc_tag = decode_hdr[103:96];
-  assign alloc_source = lookup_hit ? {1'b1, lookup_buffer_line} : 8'h01;
+  // Ring readiness a cycle old keeps the rings' counters off the acceptance path. It is
+  // safe because only an allocation takes readiness away, and after a read has allocated
+  // the next read reaches the decision stage two cycles later at the earliest.
+  logic [1:0] ring_ready_registered;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      last_stamp_valid <= '0;
-    end else if (alloc_valid) begin
-      last_stamp_valid[decode_pc] <= 1'b1;
+      ring_ready_registered <= '0;
+    end else begin
+      ring_ready_registered <= ring_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      last_stamp[decode_pc] <= decode_raised_stamp;
+  assign decide_accept = decide_valid && build_free && !fill_taken && (!decide_read || ring_ready_registered[decide_pc]);
+
+  // Read-ahead lookup
+  assign lookup_valid = compare_valid && !compare_second;
+  assign lookup_write = compare_hdr[104];
+  assign lookup_line = compare_hdr[47:6];
+  assign lookup_advance = compare_advance;
+  assign lookup_accept = decide_accept && !decide_second;
+
+  // Slot allocation
+  assign alloc_valid = decide_accept && decide_read;
+  assign alloc_pc = decide_pc;
+  assign alloc_stamp = decide_stamp;
+  assign alloc_tag = decide_hdr[103:96];
+  assign alloc_source = lookup_hit ? {1'b1, lookup_buffer_line} : 8'h01;
+
+  for (genvar p = 0; p < 2; p++) begin : g_last_stamp
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        last_stamp_valid[p] <= 1'b0;
+      end else if (alloc_valid && (decide_pc == p[0])) begin
+        last_stamp_valid[p] <= 1'b1;
+      end else if (last_stamp_stale[p]) begin
+        last_stamp_valid[p] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_valid && (decide_pc == p[0])) begin
+        last_stamp[p] <= decide_stamp;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_open <= 1'b0;
-    end else if (decode_accept) begin
-      write_open <= decode_write_header;
+    end else if (decide_accept) begin
+      write_open <= decide_write_header;
     end
   end
 
-  // Header build
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leave_pointer <= '0;
+    end else if (decide_accept) begin
+      leave_pointer <= leave_pointer + 3'd1;
+    end
+  end
+
+  // Header build. The register loads whenever it is free, so that its enable stays off the
+  // stall decision; only the valid bit depends on the hit.
   logic         load_request;
   logic [1:0]   build_kind;
   logic [111:0] build_hdr;
@@ -259,8 +364,10 @@ module vtmp_ingress (
   logic [8:0]   build_host_tag;
   logic [127:0] header_unit;
   logic [1:0]   header_kind;
+  logic [ENTRY_WIDTH-1:0] leave_entry;
 
-  assign load_request = decode_accept && !(decode_read && lookup_hit);
+  assign load_request = decide_accept && !(decide_read && lookup_hit);
+  assign leave_entry = buffer_entries[leave_pointer];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -271,22 +378,24 @@ module vtmp_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (fill_taken) begin
-      build_kind <= KIND_FILL;
-      build_hdr <= {64'b0, fill_line, 6'b0};
-      build_host_tag <= {2'b10, fill_buffer_line};
-    end else if (load_request) begin
-      build_hdr <= decode_hdr;
-      build_data <= decode_data;
-      if (decode_second) begin
-        build_kind <= KIND_WRITE_DATA;
-        build_host_tag <= 9'd0;
-      end else if (decode_write_header) begin
-        build_kind <= KIND_WRITE_HEADER;
-        build_host_tag <= 9'd0;
+    if (build_free) begin
+      build_data <= leave_entry[367:112];
+      if (fill_taken) begin
+        build_kind <= KIND_FILL;
+        build_hdr <= {64'b0, fill_line, 6'b0};
+        build_host_tag <= {2'b10, fill_buffer_line};
       end else begin
-        build_kind <= KIND_READ;
-        build_host_tag <= {1'b0, decode_pc, decode_slot};
+        build_hdr <= decide_hdr;
+        if (decide_second) begin
+          build_kind <= KIND_WRITE_DATA;
+          build_host_tag <= 9'd0;
+        end else if (decide_write_header) begin
+          build_kind <= KIND_WRITE_HEADER;
+          build_host_tag <= 9'd0;
+        end else begin
+          build_kind <= KIND_READ;
+          build_host_tag <= {1'b0, decide_pc, decide_slot};
+        end
       end
     end
   end
@@ -324,8 +433,8 @@ module vtmp_ingress (
       late_count <= '0;
       order_count <= '0;
     end else begin
-      late_event <= alloc_valid && decode_late;
-      order_event <= alloc_valid && decode_raise;
+      late_event <= alloc_valid && decide_late;
+      order_event <= alloc_valid && decide_raise;
       if (late_event && (late_count != 32'hffff_ffff)) begin
         late_count <= late_count + 32'd1;
       end
@@ -335,12 +444,14 @@ module vtmp_ingress (
     end
   end
 
-  // Request credits: eight after configuration, then one per beat that leaves decode
+  // Request credits: eight after configuration, then one per beat that leaves the decision
+  // stage. A beat's credit goes straight to the output register when none is owed, which
+  // keeps the credit loop at eight cycles with the decision stage in it.
   logic       credits_granted;
   logic [3:0] credits_owed;
   logic       credit_pulse;
 
-  assign credit_pulse = credits_owed != 4'd0;
+  assign credit_pulse = (credits_owed != 4'd0) || decide_accept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -353,7 +464,7 @@ module vtmp_ingress (
       end
       credits_owed <= credits_owed
                     + ((config_valid && !credits_granted) ? 4'd8 : 4'd0)
-                    + {3'b0, decode_accept}
+                    + {3'b0, decide_accept}
                     - {3'b0, credit_pulse};
       emu_req_credit <= credit_pulse;
     end

@@ -1,11 +1,14 @@
 // Read-ahead buffer. STREAMS windows of consecutive lines share the 128 buffer
-// lines; every request in decode is compared against all windows in one cycle.
-// A read inside or one line past a window slides it to start after the read, a
-// read that matches nothing takes over the least recently used window, and a
-// write invalidates its line wherever it is held. Empty entries whose last hit
-// has been released get fills, lowest buffer line first, one every four cycles.
+// lines. The lookup is two stages: the compare stage matches the line against
+// every window and registers the matches and the entries the line falls on, and
+// the decision stage picks the window, reads the entries' states, decides the hit
+// and updates entries, windows and recency when ingress accepts the request. A read inside or one line past a
+// window slides it to start after the read, a read that matches nothing takes
+// over the least recently used window, and a write invalidates its line wherever
+// it is held. Empty entries whose last hit has been released get fills, lowest
+// buffer line first, one every four cycles.
 module vtmp_readahead #(
-  parameter int STREAMS = 16
+  parameter int STREAMS = 8
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -14,6 +17,7 @@ module vtmp_readahead #(
   input  logic        lookup_valid,
   input  logic        lookup_write,
   input  logic [41:0] lookup_line,
+  input  logic        lookup_advance,
   input  logic        lookup_accept,
   output logic        lookup_hit,
   output logic [6:0]  lookup_buffer_line,
@@ -50,46 +54,92 @@ module vtmp_readahead #(
     window_first = w * SHORT_LENGTH + ((w < LONG_WINDOWS) ? w : LONG_WINDOWS);
   endfunction
 
-  function automatic int window_of(input int line);
-    window_of = 0;
-    for (int w = 1; w < STREAMS; w++) begin
-      if (line >= window_first(w)) begin
-        window_of = w;
+  // Sum a + b + carry_in as a Sklansky parallel-prefix adder, so that 48-bit arithmetic stays
+  // at logarithmic depth whatever adder the synthesis script picks.
+  function automatic logic [48:0] prefix_add(input logic [48:0] a, input logic [48:0] b, input logic carry_in);
+    logic [48:0] generate_bits;
+    logic [48:0] propagate_bits;
+    logic [48:0] half_sum;
+    logic [5:0]  j;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | propagate_bits[0] & carry_in;
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 49; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          j = 6'(((i >> (level + 1)) << (level + 1)) + (1 << level) - 1);
+          generate_bits[i] = generate_bits[i] | propagate_bits[i] & generate_bits[j];
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
+        end
       end
     end
+    prefix_add = half_sum ^ {generate_bits[47:0], carry_in};
   endfunction
 
-  logic              read_update;
-  logic              write_update;
-  logic [41:0]       next_base;
+  // Lowest set bit and whether there is one, by a tree of pairs seven levels deep
+  function automatic logic [7:0] lowest_set(input logic [LINES-1:0] bits);
+    logic [LINES-1:0]      valid;
+    logic [LINES-1:0][6:0] index;
+    for (int i = 0; i < LINES; i++) begin
+      valid[i] = bits[i];
+      index[i] = 7'(i);
+    end
+    for (int width = LINES / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        index[i] = valid[2 * i] ? index[2 * i] : index[2 * i + 1];
+        valid[i] = valid[2 * i] | valid[2 * i + 1];
+      end
+    end
+    lowest_set = {valid[0], index[0]};
+  endfunction
 
+  // Compare stage
   logic [STREAMS-1:0]          window_valid;
   logic [STREAMS-1:0][41:0]    window_base;
+  logic [STREAMS-1:0][36:0]    window_base_high_next;
   logic [STREAMS-1:0]          window_inside;
   logic [STREAMS-1:0]          window_match;
-  logic [STREAMS-1:0]          window_select;
+  logic [STREAMS-1:0][4:0]     window_rotate_next;
+  logic [LINES-1:0][4:0]       entry_offset;
+  logic [LINES-1:0]            entry_at_line;
+  logic [LINES-1:0]            entry_within;
+  logic [41:0]                 next_base;
+
+  // Decision stage
+  logic                        decide_lookup;
+  logic                        decide_write;
+  logic [STREAMS-1:0]          decide_inside;
+  logic [STREAMS-1:0]          decide_match;
+  logic [STREAMS-1:0]          decide_select;
+  logic [STREAMS-1:0][4:0]     decide_rotate;
+  logic [LINES-1:0]            decide_at_line;
+  logic [LINES-1:0]            decide_within;
+  logic [41:0]                 decide_base;
+  logic [36:0]                 decide_base_high_next;
+
+  logic                        read_update;
+  logic                        write_update;
   logic [STREAMS-1:0]          window_victim;
   logic [STREAMS-1:0]          window_slide;
   logic [STREAMS-1:0]          window_takeover;
-  logic                        any_match;
-  logic [STREAMS-1:0]          candidate_window;
-
-  logic [LINES-1:0][4:0]       entry_offset;
   logic [LINES-1:0]            entry_hit;
   logic [LINES-1:0]            entry_eligible;
 
+  // Fills
   logic              hit_pending;
   logic [6:0]        hit_pending_line;
   logic              candidate_valid;
   logic [LINES-1:0]  candidate;
   logic [6:0]        candidate_line;
+  logic [STREAMS-1:0] candidate_window;
+  logic              fill_ready;
   logic [1:0]        fill_wait;
 
-  assign read_update = lookup_accept && lookup_valid && !lookup_write && config_readahead_enable;
-  assign write_update = lookup_accept && lookup_valid && lookup_write;
-  assign next_base = lookup_line + 42'd1;
+  assign next_base = 42'(prefix_add({7'b0, lookup_line}, 49'd0, 1'b1));
+  assign read_update = lookup_accept && decide_lookup && !decide_write && config_readahead_enable;
+  assign write_update = lookup_accept && decide_lookup && decide_write;
 
-  // Window compare: a subtract and a small-range test per window
   for (genvar w = 0; w < STREAMS; w++) begin : g_window
     localparam int LENGTH = window_length(w);
 
@@ -100,21 +150,27 @@ module vtmp_readahead #(
     logic [41:0] base;
     logic [36:0] base_high_next;
 
-    // The line is less than 32 past the base when its upper bits equal the base's, or
-    // the base's plus one with a borrow from the low bits. Keeping base[41:5] + 1 in
-    // flops replaces a 42-bit subtract with two equality compares.
+    // Window compare. The line is less than 32 past the base when its upper bits equal the
+    // base's, or the base's plus one with a borrow from the low bits. Keeping base[41:5] + 1
+    // in flops replaces a 42-bit subtract with two equality compares.
     assign difference = {1'b0, lookup_line[4:0]} - {1'b0, base[4:0]};
     assign near = window_valid[w]
                && (difference[5] ? (lookup_line[41:5] == base_high_next) : (lookup_line[41:5] == base[41:5]));
     assign window_inside[w] = near && (difference[4:0] < 5'(LENGTH));
     assign window_match[w] = near && (difference[4:0] <= 5'(LENGTH));
     assign window_base[w] = base;
+    assign window_base_high_next[w] = base_high_next;
 
-    assign window_slide[w] = read_update && window_select[w];
-    assign window_takeover[w] = read_update && !any_match && window_victim[w];
-
-    // Slide by difference + 1 lines, at most 2 * LENGTH in total
+    // Rotate after a slide by difference + 1 lines, at most 2 * LENGTH in total
     assign rotate_sum = {1'b0, rotate} + {1'b0, difference[4:0]} + 6'd1;
+
+    assign window_rotate_next[w] = (rotate_sum >= 6'(2 * LENGTH)) ? 5'(rotate_sum - 6'(2 * LENGTH))
+                                 : (rotate_sum >= 6'(LENGTH))     ? 5'(rotate_sum - 6'(LENGTH))
+                                 :                                  rotate_sum[4:0];
+
+    // Window update from the decision stage
+    assign window_slide[w] = read_update && decide_select[w];
+    assign window_takeover[w] = read_update && !(|decide_match) && window_victim[w];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -125,21 +181,15 @@ module vtmp_readahead #(
           window_valid[w] <= 1'b1;
         end
         if (window_slide[w]) begin
-          if (rotate_sum >= 6'(2 * LENGTH)) begin
-            rotate <= 5'(rotate_sum - 6'(2 * LENGTH));
-          end else if (rotate_sum >= 6'(LENGTH)) begin
-            rotate <= 5'(rotate_sum - 6'(LENGTH));
-          end else begin
-            rotate <= rotate_sum[4:0];
-          end
+          rotate <= decide_rotate[w];
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (window_slide[w] || window_takeover[w]) begin
-        base <= next_base;
-        base_high_next <= next_base[41:5] + 37'd1;
+        base <= decide_base;
+        base_high_next <= decide_base_high_next;
       end
     end
 
@@ -152,7 +202,7 @@ module vtmp_readahead #(
       logic [1:0] state;
       logic [8:0] hold;
       logic [4:0] offset;
-      logic       at_line;
+      logic       point;
       logic       invalidate;
       logic       done;
       logic       issue;
@@ -160,17 +210,22 @@ module vtmp_readahead #(
       logic       release_hold;
       logic [1:0] state_after_done;
 
+      // Compare stage
       assign offset = (5'(e) >= rotate) ? 5'(e) - rotate : 5'(e + LENGTH) - rotate;
-      assign at_line = offset == difference[4:0];
       assign entry_offset[LINE] = offset;
-      assign entry_hit[LINE] = window_select[w] && at_line && (state == VALID);
+      assign entry_at_line[LINE] = offset == difference[4:0];
+      assign entry_within[LINE] = offset <= difference[4:0];
 
-      assign invalidate = (window_slide[w] && (offset <= difference[4:0]))
+      // Decision stage: a read points at its entry in the selected window, a write at its
+      // entry in every window that holds the line
+      assign point = decide_at_line[LINE] && (decide_write ? decide_inside[w] : decide_select[w]);
+      assign entry_hit[LINE] = point && (state == VALID);
+      assign invalidate = (window_slide[w] && decide_within[LINE])
                         || window_takeover[w]
-                        || (write_update && window_inside[w] && at_line);
+                        || (write_update && point);
       assign done = (fill_done_valid[0] && (fill_done_line[6:0] == 7'(LINE)))
                  || (fill_done_valid[1] && (fill_done_line[13:7] == 7'(LINE)));
-      assign issue = fill_taken && candidate[LINE];
+      assign issue = fill_taken && (fill_buffer_line == 7'(LINE));
       assign hit_hold = hit_pending && (hit_pending_line == 7'(LINE));
       assign release_hold = release_line_valid && (release_line == 7'(LINE));
 
@@ -212,13 +267,36 @@ module vtmp_readahead #(
     logic seen;
     seen = 1'b0;
     for (int w = 0; w < STREAMS; w++) begin
-      window_select[w] = window_match[w] && !seen;
-      seen = seen || window_match[w];
+      decide_select[w] = decide_match[w] && !seen;
+      seen = seen || decide_match[w];
     end
   end
 
-  assign any_match = |window_match;
+  // Compare result into the decision stage
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decide_lookup <= 1'b0;
+    end else if (lookup_advance) begin
+      decide_lookup <= lookup_valid;
+    end else if (lookup_accept) begin
+      decide_lookup <= 1'b0;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (lookup_advance) begin
+      decide_write <= lookup_write;
+      decide_inside <= window_inside;
+      decide_match <= window_match;
+      decide_rotate <= window_rotate_next;
+      decide_at_line <= entry_at_line;
+      decide_within <= entry_within;
+      decide_base <= next_base;
+      decide_base_high_next <= 37'(prefix_add({12'b0, lookup_line[41:5]}, {48'b0, &lookup_line[4:0]}, 1'b1));
+    end
+  end
+
+  // Hit
   always_comb begin
     lookup_buffer_line = '0;
     for (int i = 0; i < LINES; i++) begin
@@ -228,7 +306,7 @@ module vtmp_readahead #(
     end
   end
 
-  assign lookup_hit = lookup_valid && !lookup_write && config_readahead_enable && (|entry_hit);
+  assign lookup_hit = decide_lookup && !decide_write && config_readahead_enable && (|entry_hit);
 
   // Exact LRU: older[i*STREAMS+j] for i < j is set while window i is older than window j.
   // Invalid windows stay older than every valid one and keep index order, so the
@@ -270,46 +348,41 @@ module vtmp_readahead #(
     end
   end
 
-  // Fill candidate: lowest eligible buffer line, checked again when issued
-  logic [LINES-1:0] lowest_eligible;
-  logic [6:0]       lowest_line;
+  // Fill candidate: lowest eligible buffer line
+  logic [7:0] lowest_eligible;
 
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    lowest_line = '0;
-    for (int i = 0; i < LINES; i++) begin
-      lowest_eligible[i] = entry_eligible[i] && !seen;
-      if (lowest_eligible[i]) begin
-        lowest_line = 7'(i);
-      end
-      seen = seen || entry_eligible[i];
-    end
-  end
+  assign lowest_eligible = lowest_set(entry_eligible);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
-      candidate <= '0;
     end else begin
-      candidate_valid <= |entry_eligible;
-      candidate <= lowest_eligible;
+      candidate_valid <= lowest_eligible[7];
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_line <= lowest_line;
+    candidate_line <= lowest_eligible[6:0];
   end
 
-  // Fill issue
+  for (genvar i = 0; i < LINES; i++) begin : g_candidate
+    assign candidate[i] = candidate_line == 7'(i);
+  end
+
+  // Fill address, a cycle after the pick. The offset is below 32, so a carry out of the low
+  // five bits takes the base's upper bits plus one from their flops.
   logic [41:0] candidate_base;
+  logic [36:0] candidate_base_high_next;
   logic [4:0]  candidate_offset;
+  logic [5:0]  candidate_low_sum;
 
   always_comb begin
     candidate_base = '0;
+    candidate_base_high_next = '0;
     for (int w = 0; w < STREAMS; w++) begin
       if (candidate_window[w]) begin
         candidate_base = candidate_base | window_base[w];
+        candidate_base_high_next = candidate_base_high_next | window_base_high_next[w];
       end
     end
   end
@@ -323,9 +396,26 @@ module vtmp_readahead #(
     end
   end
 
-  assign fill_valid = candidate_valid && (|(candidate & entry_eligible)) && (fill_wait == 2'd0);
-  assign fill_line = candidate_base + {37'b0, candidate_offset};
-  assign fill_buffer_line = candidate_line;
+  assign candidate_low_sum = {1'b0, candidate_base[4:0]} + {1'b0, candidate_offset};
+
+  // A candidate stays eligible until it is issued, because only an issue takes an entry
+  // out of empty and an empty entry is never hit. A window that moves in the cycle of the
+  // address calculation changes the line, so that address is dropped; the fill wait
+  // outlasts the two-cycle pick, so an issued line is never picked again from old state.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= candidate_valid && !read_update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_line <= {candidate_low_sum[5] ? candidate_base_high_next : candidate_base[41:5], candidate_low_sum[4:0]};
+    fill_buffer_line <= candidate_line;
+  end
+
+  assign fill_valid = fill_ready && (fill_wait == 2'd0) && config_readahead_enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -167,16 +167,30 @@ module vtmp_regs (
     .q     (snapshot_acknowledge_fabric)
   );
 
-  // AHB data phase
+  // AHB data phase. The synchronised reset ends two cycles after the pin, and a transfer
+  // whose address phase falls in those cycles must wait for the reload, not vanish. Two
+  // flops without feedback carry it across, so that power-up clears them with the bus idle.
   logic       data_phase_valid;
   logic       data_phase_write;
   logic [9:0] data_phase_offset;
+  logic       tail_first;
+  logic       tail_second;
+  logic       tail_active;
+
+  assign tail_active = tail_first || tail_second;
+
+  always_ff @(posedge hclk) begin
+    tail_first <= fabric_reset && ahb_ready && ahb_sel && ahb_trans[1];
+    tail_second <= fabric_reset && tail_first;
+  end
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       data_phase_valid <= 1'b0;
     end else if (ahb_ready) begin
       data_phase_valid <= ahb_sel && ahb_trans[1];
+    end else if (tail_active) begin
+      data_phase_valid <= 1'b1;
     end
   end
 
@@ -209,6 +223,7 @@ module vtmp_regs (
   logic       snapshot_done;
   logic       error_now;
   logic       transfer_busy;
+  logic       transfer_pending;
   logic       write_completes;
   logic [1:0] transfer_state;
   logic [1:0] snapshot_state;
@@ -216,10 +231,17 @@ module vtmp_regs (
   assign transfer_busy = transfer_state != CHANNEL_IDLE;
   assign error_now = !reloading && !error_second_cycle && snapshot_read && !snapshot_done && core_in_reset;
 
+  // Ready is high during the fabric reset and whenever no transfer is in its data phase.
+  // A transfer that arrives at the end of the reset or during the reload waits for the
+  // reload; one left in its data phase when the reset comes is abandoned.
   always_comb begin
     ahb_readyout = 1'b1;
     ahb_resp = 1'b0;
-    if (reloading) begin
+    if (tail_active) begin
+      ahb_readyout = 1'b0;
+    end else if (fabric_reset || !data_phase_valid) begin
+      ahb_readyout = 1'b1;
+    end else if (reloading) begin
       ahb_readyout = 1'b0;
     end else if (error_second_cycle) begin
       ahb_resp = 1'b1;
@@ -253,7 +275,7 @@ module vtmp_regs (
       OFFSET_PC_SELECT:      ahb_rdata = {26'b0, pc_select_fabric};
       OFFSET_RTT_BUDGET:     ahb_rdata = rtt_budget_fabric;
       OFFSET_NOW_HI:         ahb_rdata = {16'b0, now_high};
-      OFFSET_STATUS:         ahb_rdata = {30'b0, transfer_busy, core_in_reset};
+      OFFSET_STATUS:         ahb_rdata = {30'b0, transfer_busy || transfer_pending, core_in_reset};
       OFFSET_NOW_LO,
       OFFSET_LATE_COUNT,
       OFFSET_ORDER_COUNT,
@@ -267,7 +289,6 @@ module vtmp_regs (
   logic [2:0] snapshot_guard;
   logic       snapshot_start;
   logic       reload_start;
-  logic       transfer_pending;
 
   assign reload_start = reloading && (snapshot_state == CHANNEL_IDLE) && !core_in_reset;
   assign snapshot_start = !reloading && (snapshot_state == CHANNEL_IDLE) && snapshot_read
