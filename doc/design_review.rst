@@ -29,9 +29,14 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
        late stamp of 100.
      - One advance credit, returned only when neither ring's head is due.
        Each ring is kept in stamp order (a lower stamp is raised and
-       counted), so no slot behind a head that is not due can be due.
+       counted), so no slot behind a head that is not due can be due. This
+       covers allocated reads. A read still waiting in the ingress buffer is
+       not protected and is counted late if time passes its stamp, because
+       protecting it would deadlock under strict acceptance order.
      - Message protocol model. ``+test=late``, which asserts that
-       ``now`` never passes the stamp of a missing response.
+       ``now`` never passes the stamp of a missing response. Every bench run
+       checks at each credit return that every allocated read already due
+       is released within the next six cycles.
    * - DR-2
      - serious
      - Pseudo-channel 0 has 127 slots in use and four reads to it are already
@@ -49,7 +54,8 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
        the request that caused it, and the host serves one address in link
        order.
      - Message protocol model. ``+test=readahead``, with writes just ahead of
-       a window.
+       a window. ``+test=random`` with seeds 1 to 3, which mix reads and
+       writes on a few hot lines with back-pressure on every channel.
    * - DR-4
      - serious
      - Four read-ahead hits due together hold the read-ahead pair for eight
@@ -72,7 +78,8 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
      - A head whose stamp has passed gets an unsigned gap near 2^48 and is
        never due. A stamp that is late on arrival is never released, its ring
        fills and the traffic stops.
-     - The gap is signed and saturating, and stamps are ordered by the sign
+     - The gap is signed and kept in 49 bits, which cannot wrap because a
+       due head holds back the advance credit. Stamps are ordered by the sign
        of their 48-bit difference.
      - ``+test=late``, with stamps far behind and far ahead of ``now``, so
        that an unsigned gap would lie near 2^48. Note that ``now`` itself
@@ -107,7 +114,8 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
    * - DR-10
      - serious
      - Back-to-back writes need 2.5 flits for every two beats, so the fifth
-       write's header leaves 7 cycles after its request.
+       write's header leaves 8 cycles after its request (7 with the five
+       stages of the plan).
      - None to the pipeline. Both latency limits are fixed latencies, for a
        request or response that finds its path idle. The specification
        bounds the waits behind earlier traffic, and the bench reports them
@@ -130,8 +138,9 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
      - Head refills win the port. Allocations wait in a two-entry buffer that
        bypasses into the head prefetch, and ingress holds a request while that
        buffer is full.
-     - ``+test=ring``, with reads every cycle into one ring while it
-       releases. The release pipeline model checks allocation and pop at two
+     - ``+test=ring``, with a burst of reads into one ring while it
+       releases, as fast as ingress takes them (one every two cycles). The
+       release pipeline model checks allocation and pop at two
        slots a ring, where the macro port is not contended (see the protocol
        models document).
    * - DR-13

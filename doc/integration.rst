@@ -81,10 +81,12 @@ The power-up sequence is:
    credits, 1 advance credit and 8 receive credits, one pulse a cycle on each
    channel.
 
-A reset of one domain alone also lasts at least four cycles of each clock. A
-core reset alone stops all traffic of the instance, and a fabric reset alone
-disturbs none. The interface specification, section Resets and credits, gives
-what each port does.
+A reset of one domain alone lasts at least four cycles of that domain's clock.
+A core reset alone stops all traffic of the instance, and a fabric reset alone
+disturbs none. During a fabric reset ``ahb_readyout`` is high, and the AHB
+masters must keep the bus idle while ``hrst_n`` is low, because a transfer
+open when the reset comes is abandoned. The interface specification, section
+Resets and credits, gives what each port does.
 
 The far sides of the five channels must follow ``rst_n``:
 
@@ -94,8 +96,9 @@ The far sides of the five channels must follow ``rst_n``:
   (``emu_rsp_credit``, ``host_tx_credit``) no earlier than the fourth rising
   edge of ``clk`` after ``rst_n`` rises.
 * The host must have answered or abandoned every request from before a core
-  reset by the time the next core reset ends. A reset in which both pins are
-  asserted together counts as a power-up for the host link, and the host then
+  reset by the time the next core reset ends. A core reset that overlaps a
+  fabric reset, even briefly, sets the generation bit to 0 rather than
+  toggling it, so it counts as a power-up for the host link, and the host then
   abandons every request it holds.
 
 Far-side duties
@@ -116,12 +119,21 @@ emulator that returns a credit R cycles after a beat needs R + 5 response
 credits in circulation. To receive one flit a cycle, the host needs R + 3
 transmit credits in the same way.
 
+Where the proxy grants credits, its own share is four cycles on both channels
+when nothing holds it up, from a transfer on its pins to the pulse that
+returns its credit. With a far side of four cycles, the eight request credits
+and the eight receive credits just sustain one transfer a cycle. A faster far side leaves credits to spare,
+which absorb the cycles in which the proxy holds a flit back because a write
+buffer is full.
+
 Whenever the emulator holds the advance credit, it must keep sending advance
 beats as emulated time passes, even while it waits for request credits, and
 it must grant response credits independently of both. A ring that is
 full of reads that are not yet due holds the request channel until time
 advances, so an emulator that stops time while it waits for a request credit
-deadlocks.
+deadlocks. Note that the proxy withholds the advance credit only for reads it
+has allocated. A read still waiting in the ingress buffer can be passed by
+time and is then counted late.
 
 Latencies
 =========
@@ -129,12 +141,16 @@ Latencies
 The chip's latency budget sees two fixed latencies of the block, for a request
 or response that finds its path idle. The forward latency, from a request beat
 on the west pins to the first flit holding its header on the east pins, is at
-most 6 cycles, and the pipeline has 5 stages. The release latency, from an
-advance beat on the west pins to the first beat of the response it makes due,
-is at most 6 cycles, and the pipeline has 4 stages, so the second of two
-responses made due by one beat starts in cycle 6. The README's results table
-gives the measured figures. Waits behind earlier traffic come on top, as the
-specification, section Waits under load, describes.
+most 6 cycles, and the pipeline has 6 stages. The request credit for an idle
+request is on the west pins 4 cycles after its beat. The release latency, from
+an advance beat on the west pins to the first beat of the response it makes
+due, is at most 6 cycles, and the pipeline has 4 stages, so the second of two
+responses made due by one beat starts in cycle 6. This holds for responses
+allocated, with their data, before the beat. The README's results table gives
+the measured figures. Waits behind earlier traffic come on top, as the
+specification, section Waits under load, describes. Reads enter at most one
+every two cycles, which is more than the 0.4 a cycle that fills the receive
+link.
 
 Port timing
 ===========

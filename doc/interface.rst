@@ -308,17 +308,24 @@ value puts every read on pseudo-channel 0.
 Stamp checks
 ------------
 
-Each read is checked when it passes allocation, against the value of ``now``
-in that cycle.
+Each read is checked against the value of ``now`` in the cycle in which it
+leaves the compare stage of ingress. That cycle comes at the earliest two
+cycles after its beat is on the pins and at the latest one cycle before it
+passes allocation, and on an idle path exactly one cycle before.
 
 * Late. The read is late when ``signed48(stamp - now)`` is less than
   ``RTT_BUDGET`` (zero-extended). A late read is served as usual and counted
   in ``LATE_COUNT``. The check uses the stamp as received.
-* Order. The proxy keeps the stamp of the last read of each pseudo-channel.
-  When ``signed48(stamp - last_stamp[pc])`` is negative, the read's stamp is
-  raised to ``last_stamp[pc]`` and the read is counted in ``ORDER_COUNT``. So
-  each ring stays in stamp order. After a core reset, the first read of each
-  pseudo-channel is never an order error.
+* Order. The proxy keeps the stamp of the last read allocated to each
+  pseudo-channel (after raising). When ``signed48(stamp - last_stamp[pc])``
+  is negative, the read's stamp is raised to ``last_stamp[pc]`` and the read
+  is counted in ``ORDER_COUNT``. So each ring stays in stamp order. The last
+  stamp counts only while ``signed48(now - last_stamp[pc])`` has stayed at
+  most 2^46 since it was written. Once that difference passes 2^46, and after
+  a core reset, the next read of the pseudo-channel is never an order error.
+
+A stamp is raised only in the slot metadata. The host always receives the
+emulator's header unchanged, with the stamp as received.
 
 Acceptance
 ----------
@@ -329,7 +336,10 @@ which it passes allocation. A read passes when its ring has a free slot (of
 A write passes when the framer has room. Entries pass in strict acceptance
 order. A request that cannot pass holds every request behind it, including
 requests to the other pseudo-channel. Acceptance order is the order of the
-beats on the channel.
+beats on the channel. Write beats can pass one a cycle, but reads pass at most
+one every two cycles, because every read holds the next request back for a
+cycle. A fill header takes the cycle of the request due to pass, which then
+waits a cycle.
 
 Response channel
 ================
@@ -343,11 +353,14 @@ outstanding reads, and the proxy does not check tags.
 
 Within a pseudo-channel, responses leave in ring order, which is the order in
 which the reads were accepted and also stamp order. A response is eligible when
-its head is due, its data is present and two credits are held. Of two eligible
-heads, the one with the earlier stamp goes first. Equal stamps alternate
-between the pseudo-channels, starting with pseudo-channel 0 after a core
-reset. A head that is due but whose data is missing does not hold back the
-other pseudo-channel.
+its head is due and its data is present, and it starts only while two credits
+are held. Of two eligible heads, the one with the earlier stamp goes first. On
+equal stamps, the pseudo-channel that the previous release did not choose
+goes first, whatever that release's stamps were, and the first tie after a
+core reset goes to pseudo-channel 0. A head that is due but whose data is
+missing is not eligible and does not hold back the other pseudo-channel, so a
+younger response with its data may leave ahead of an older one whose data is
+missing.
 
 Time advance
 ============
@@ -356,22 +369,35 @@ Emulated time ``now`` is 48 bits, reset to 0 by the core reset. Each advance
 beat adds its delta to ``now``, modulo 2^48. A delta of 0 is allowed.
 
 A head is due when ``signed48(stamp - now)`` is at most 0, with the beat's
-delta applied. Once a head is due, it stays due until it is released, however
-far ``now`` moves on, because its gap saturates instead of wrapping. A ring is
-clear when it is empty, or when its head is valid and
-not due. A head that is being refilled counts as not clear.
+delta applied. Once a head is due, it stays due until it is released, because
+the proxy keeps its gap in 49 bits and a due head holds back the advance
+credit. A ring is clear when it is empty, or when its head is valid and not
+due. A ring whose oldest read is still in its allocation buffer or being
+refilled into the head register counts as not clear.
 
 There is exactly one advance credit. The proxy grants it once after the core
 reset, when the core has its configuration. After each beat, it returns the
 credit in the first cycle in which, with the beat applied, both rings are
-clear. The number of cycles from a beat to the return of its credit is not
-fixed, and the emulator must not assume one.
+clear. The credit pulse is on the pins two cycles after the beat at the
+earliest, so beats are never in consecutive cycles. The number of cycles from
+a beat to the return of its credit is not fixed, and the emulator must not
+assume one.
 
-This gives the main property of the proxy. An advance beat is never accepted
-while a head that was allocated before the credit for that beat was returned is
-due. Emulated time therefore passes the stamp of a missing response only when
-that read arrived after the credit was returned, which means it was late on
-arrival.
+This gives the main property of the proxy (DR-1). An advance beat is never
+accepted while a head that was allocated before the credit for that beat was
+returned is due. A read allocated in the cycle in which the credit returns
+counts as allocated after it. Emulated time therefore passes the stamp of a
+missing response only when that read was allocated after the credit was
+returned. Note that the property covers allocated reads only. A read that
+waits in the ingress buffer (behind a full ring, a full framer or a host that
+withholds transmit credits) is not protected, and time may pass its stamp,
+in which case it is counted late. Protecting it would deadlock under strict
+acceptance order.
+
+While the emulator holds the advance credit, it must keep sending advance
+beats as emulated time passes, even while it waits for request credits. A
+ring full of reads that are not yet due holds the request channel until time
+advances.
 
 Flits and units
 ===============
@@ -400,8 +426,8 @@ unit is a header unit, and a header unit of kind 2'b00 is idle.
      - See `Host tag`_.
    * - 121
      - generation
-     - The proxy's generation bit when the request was sent. A response
-       carries its request's bit back.
+     - The proxy's current generation bit, in every header it sends. A
+       response carries its request's bit back.
    * - 123:122
      - kind
      - 2'b00 idle, 2'b01 read request, 2'b10 write request, 2'b11 read
@@ -468,10 +494,13 @@ credit returns when the flit leaves the receive buffer, which it does only when
 the write buffers can take its data units.
 
 The host sends only idle units and read responses. Where a header is expected,
-an idle unit is skipped. A response's host tag selects the slot (demand) or the
-buffer line (fill), and its four data units are written there. When the
-response's generation bit differs from the proxy's current bit, the header and
-its four data units are dropped, and their credits still return.
+the proxy skips every unit that is not a read response header, so units of
+kinds 2'b01 and 2'b10 are skipped like idle units. A response's host tag
+selects the slot (demand) or the buffer line (fill), and its four data units
+are written there. For a fill the proxy reads bit 8 of the host tag and the
+line in bits 6:0. When the response's generation bit differs from the proxy's
+current bit, the header and its four data units are dropped, and their
+credits still return.
 
 The host must answer every read request (demand and fill) exactly once, and it
 may answer in any order. A read returns the data of its line as of its
@@ -484,13 +513,14 @@ outcome is undefined.
 Generation
 ----------
 
-The generation bit is cleared while both resets are asserted together
-(power-up). It toggles at the end of every core reset during which the fabric
-stays out of reset. So after a core reset alone, every answer to an
-earlier request is dropped, as long as the host obeys the rule above. When
-both resets are asserted at the same time, even briefly, the bit is cleared
-and may match old answers again, so the host must treat that reset as a
-power-up and abandon every request it holds.
+The generation bit is cleared while both resets are asserted together, and
+it toggles at the end of every core reset during which it was not cleared. So
+power-up leaves it at 0, whichever reset is released first, and after a core
+reset alone every answer to an earlier request is dropped, as long as the host
+obeys the rule above. A core reset that overlaps a fabric reset, even
+briefly, sets the bit to 0 instead of toggling it, so it may keep its old value
+and match old answers again. The host must treat any such reset as a power-up
+and abandon every request it holds.
 
 Read-ahead buffer
 =================
@@ -509,8 +539,9 @@ count of reads in slots not yet released.
 Lookup of reads
 ---------------
 
-When ``READAHEAD_ENABLE`` is 1, every read that passes allocation is looked up
-against all windows at once, with ``y`` its line:
+When ``READAHEAD_ENABLE`` is 1 in the cycle in which a read passes
+allocation, the read is looked up against all windows at once, with ``y`` its
+line:
 
 * If ``y`` is in ``[B, B + L)`` of a valid window and its entry is valid, the
   read is a hit. Its slot names the buffer line, the entry's hold count goes up
@@ -538,12 +569,15 @@ Writes, fills and releases
 * An entry of a valid window that is empty with hold 0 needs a fill for its
   line ``y = B + ((e - h) mod L)``. The fill issuer marks it requested and sends
   a fill header with host tag ``{1'b1, 1'b0, line}``. At most one fill is
-  issued every four cycles. The proxy issues the lowest buffer line in need
-  first, but the order of issue is not part of the interface, and a check
-  must accept any order.
+  issued every four cycles. A fill header never goes between the two beats of
+  a write. The proxy issues the lowest buffer line in need first, but the
+  order of issue is not part of the interface, and a check must accept any
+  order.
 * When a fill's answer arrives, its data is written into the buffer line
   whatever the entry's state. When its last data unit is written, a requested
-  entry becomes valid and a stale entry becomes empty.
+  entry becomes valid and a stale entry becomes empty. If a write, slide or
+  takeover invalidates the entry in the same cycle, a requested entry ends
+  empty, as if the fill had completed first.
 * When a read-ahead response is released, the line's hold count goes down by
   one.
 
@@ -621,8 +655,9 @@ core.
      - STATUS
      - RO
      - see fields
-     - [0] core in reset, as seen on ``hclk``. [1] configuration transfer in
-       flight.
+     - [0] core in reset, as seen on ``hclk``. [1] a configuration transfer
+       in flight or owed to the core. It reads 1 right after a configuration
+       write, and during a core reset after one.
 
 Fields not listed read 0. The four counters are 32 bits, saturate at
 0xFFFF_FFFF and clear only with the core reset. To read ``now`` as one value,
@@ -636,7 +671,8 @@ at an ``hclk`` edge. Its data phase follows, and a write's data is taken from
 ``ahb_wdata`` in the data phase.
 
 * Fabric-side registers (CONTROL, PC_SELECT, RTT_BUDGET, NOW_HI, STATUS)
-  answer with zero wait states.
+  answer with zero wait states. ``ahb_readyout`` is high whenever no transfer
+  is in its data phase.
 * A write to a configuration register updates the fabric copy and starts a
   configuration transfer of all three registers to the core, by a four-phase
   request and acknowledge handshake with the data held. A write that arrives
@@ -647,9 +683,13 @@ at an ``hclk`` edge. Its data phase follows, and a write's data is taken from
 * Unmapped offsets read 0 and ignore writes, with an OKAY response. Writes to
   read-only registers are ignored, with an OKAY response.
 
-After a fabric reset, ``ahb_readyout`` stays low from the reset until the
-fabric has reloaded the core's configuration, so every access made meanwhile
-waits.
+During the fabric reset ``ahb_readyout`` is high, and a transfer whose data
+phase is open when the reset comes is abandoned. Masters must keep the bus idle
+while ``hrst_n`` is low. After the reset, the fabric reloads the core's
+configuration. A transfer whose address phase falls in the two ``hclk`` cycles
+after ``hrst_n`` rises, or later before the reload ends, is kept and waits in
+its data phase (``ahb_readyout`` low) until the reload ends, then completes
+with the core's values.
 
 Error response
 --------------
@@ -666,9 +706,10 @@ Resets and credits
 Both reset pins are active low and asynchronous at the pin. Each is
 synchronised into its own domain by two flops and used as a synchronous reset,
 so the logic follows the pin within about three edges of its clock. At power-up both
-are asserted together for at least four cycles of each clock. No port accepts
-a transfer while the logic behind it is in reset. While the core is in reset,
-every valid and credit output is low.
+are asserted together for at least four cycles of each clock, and a reset of
+one domain alone lasts at least four cycles of that domain's clock. No port
+accepts a transfer while the logic behind it is in reset. While the core is in
+reset, every valid and credit output is low.
 
 After the core leaves reset, it grants no credit until it has received a full
 configuration from the fabric side. Then it grants its initial credits, one
@@ -703,18 +744,21 @@ receive credits. The credit counters on both sides of every channel reset with
      - 8 credits, after the configuration has arrived. Answers with the old
        generation are dropped.
    * - ``ahb_*``
-     - ``ahb_readyout`` is low and ``ahb_resp`` is 0. No transfer is taken.
-     - ``ahb_readyout`` stays low until the fabric has reloaded the core's
-       configuration, and an access that starts meanwhile waits.
+     - ``ahb_readyout`` is high and ``ahb_resp`` is 0. No transfer is taken,
+       and a data phase open when the reset comes is abandoned.
+     - A transfer from the two ``hclk`` cycles after ``hrst_n`` rises on, or
+       during the reload, waits in its data phase until the fabric has
+       reloaded the core's configuration.
    * - ``emu_*``, ``host_*`` during a fabric reset alone
      - Traffic goes on unchanged.
      - Unchanged.
    * - ``ahb_*`` during a core reset alone
      - Fabric-side registers answer. Configuration writes complete OKAY and
        reach the core when it leaves reset. Snapshot reads give ERROR.
-       STATUS[0] is 1.
-     - The fabric sends a full configuration transfer as soon as it sees the
-       core out of reset.
+       STATUS[0] is 1 once the fabric has seen the reset.
+     - The fabric sends a full configuration transfer once it sees that the
+       core needs one, even after a core reset too short for ``hclk`` to
+       see.
 
 Where requests meet
 ===================
@@ -755,28 +799,33 @@ free, and a check must accept every order.
      - The read misses and goes to the host as a demand read. The demand
        answer fills the slot, and the fill's answer fills the buffer line.
    * - A fill and an ingress request in one cycle
-     - The fill goes first, and the ingress request waits one cycle.
+     - The fill goes first, and the ingress request waits one cycle. Between
+       the two beats of a write the write's data goes first, and the fill
+       waits.
    * - Several lines needing a fill
      - The order of issue is free, at most one fill every four cycles.
    * - Both heads due on one beat
-     - The earlier stamp goes first. Equal stamps alternate between the
-       pseudo-channels, starting with pseudo-channel 0 after a core reset.
-       With both responses' data present and four response credits held, the
-       first beat of the first response is on the pins in cycle 4 after the
-       beat's cycle, and that of the second in cycle 6.
+     - The earlier stamp goes first. On equal stamps the pseudo-channel not
+       chosen by the previous release goes first, and pseudo-channel 0 on the
+       first tie after a core reset. With both responses allocated and their
+       data present before the beat's cycle, and four response credits held,
+       the first beat of the first response is on the pins in cycle 4 after
+       the beat's cycle, and that of the second in cycle 6.
    * - A due head whose data is missing
      - The advance credit is withheld and ``WITHHELD_COUNT`` counts each
-       cycle. The other pseudo-channel's due heads are still released.
+       cycle. The other pseudo-channel's due heads with data are still
+       released, even if their stamps are later.
    * - The advance credit and due heads
      - The credit returns only in a cycle in which both rings are clear with
        the last beat applied. So ``now`` never moves past the stamp of a head
-       allocated before the return until that head has been released.
+       allocated before the return until that head has been released. A read
+       allocated in the cycle of the return, or still waiting in the ingress
+       buffer, may be passed by the next beat, and is then counted late.
    * - A read and an advance beat in one cycle
-     - The late check uses ``now`` of the cycle in which the read passes
-       allocation. Whether a beat that arrives in the same cycle is included
-       is free, so the late outcome is free for a read whose stamp is within
-       one delta of the budget. A read that arrives after the credit was
-       returned may be passed by the next beat.
+     - The late check uses ``now`` of the cycle in which the read leaves the
+       compare stage. Whether a beat that arrives in the same cycle is
+       included is free, so the late outcome is free for a read whose stamp
+       is within one delta of the budget.
    * - A late or out-of-order stamp
      - A late read is served as usual and counted. A stamp earlier than the
        last stamp of its pseudo-channel is raised to it and counted, and it
@@ -807,16 +856,21 @@ free, and a check must accept every order.
        and which of the two is free. A configuration write at that time
        completes OKAY, and the core ends with the written values either way.
    * - AHB access after a fabric reset
-     - An access in the first cycle after the fabric reset ends, or later
-       during the reload, waits (``ahb_readyout`` low) until the fabric has
-       reloaded the core's configuration, then completes with the core's
-       values. If the core is in reset at that time, the fabric keeps its
-       reset values and the core receives them when it leaves reset.
+     - An access in the first cycle after the fabric reset ends, or in the
+       two ``hclk`` cycles after ``hrst_n`` rises, or later during the
+       reload, waits (``ahb_readyout`` low) until the fabric has reloaded the
+       core's configuration, then completes with the core's values. If the
+       core is in reset at that time, or has no configuration yet, the fabric
+       keeps its reset values and the core receives them by a transfer.
+   * - AHB access open when a fabric reset comes
+     - The transfer is abandoned, with ``ahb_readyout`` high during the
+       reset. Masters must keep the bus idle while ``hrst_n`` is low.
    * - Configuration changes in mid-traffic
      - The core takes all three registers together when a transfer arrives.
-       Reads that pass allocation from then on use the new ``PC_SELECT`` and
-       ``RTT_BUDGET``, and earlier reads keep their rings and slots. When
-       ``READAHEAD_ENABLE`` goes to 0, the windows keep their state, fills
+       Reads that leave the compare stage from then on use the new
+       ``PC_SELECT`` and ``RTT_BUDGET``, and earlier reads keep their rings
+       and slots. ``READAHEAD_ENABLE`` applies to reads as they pass
+       allocation. When it goes to 0, the windows keep their state, fills
        already issued complete, and hits, slides, takeovers and new fills
        stop.
    * - A configuration write while a transfer is in flight
@@ -826,4 +880,12 @@ free, and a check must accept every order.
      - They carry the old generation bit and are dropped with their credits
        returned. This holds for requests from before the last core reset only,
        so the host must have answered or abandoned them before the next core
-       reset ends.
+       reset ends. A core reset that overlaps a fabric reset may leave the
+       generation unchanged, so the host must abandon every request at such a
+       reset.
+   * - A fill into a line whose fill from before a core reset is unanswered
+     - The new fill may use the same buffer line. The old answer carries the
+       old generation, and its header and data units are dropped.
+   * - A fill completing as its entry is invalidated
+     - A requested entry whose fill completes in the cycle in which a write,
+       slide or takeover invalidates it ends empty.

@@ -21,7 +21,8 @@ response that the host has not yet delivered. As long as the host answers
 within the round-trip budget, the emulator never waits.
 
 We build one level, ``vtmp``, hardened flat, on the ASAP7 kit at 1.0 GHz in
-the slow corner. The estimate is about 50,000 cells and eight SRAM macros.
+the slow corner, with eight SRAM macros. The estimate was about 50,000 cells,
+and the first synthesis gave about 75,000 (see `Units and pipeline`_).
 Everything seen at the ports and registers (formats, credits, ordering and
 reset behaviour) is specified in the interface specification. This document
 covers how the block is built and why its sizes and budgets are what they are.
@@ -47,59 +48,95 @@ Units and pipeline
 Each unit is one module file. The top, ``vtmp``, holds only instances and
 wiring. The sizing parameter is ``STREAMS`` at the top (planned 16, accepted
 from 8 to 24), set after the first synthesis to come nearest the 50,000-cell
-estimate.
+estimate. That synthesis gave 74,331 cells at 8 streams, 79,956 at 16 and
+87,067 at 24, so ``STREAMS`` is 8, which makes eight windows of 16 lines. The
+design is about 1.5 times the estimate at every stream count, because most of
+its cells do not scale with ``STREAMS``: the per-line read-ahead states and
+hold counts, the per-slot arrival tracking and the 256-bit buffers.
 
 Request ingress
 ---------------
 
-``vtmp_ingress`` sits at the west edge. It registers every request beat,
-holds up to eight beats in its buffer and returns one request credit for each
-entry that leaves. In its decode stage it checks a read's stamp against
-``now`` and the round-trip budget, selects the pseudo-channel from one address
-bit, presents the line address to the read-ahead lookup and allocates the tail
-slot of that pseudo-channel's ring. An entry leaves only when its ring has a
-free slot, the ring's allocation buffer has room and the transmit framer has
-room for three units. Entries leave in acceptance order, and a request that
-cannot leave blocks every request behind it. The next stage builds the host
+``vtmp_ingress`` sits at the west edge. It registers every request beat and
+writes it into an eight-entry buffer, where it stays until its request leaves
+the decision stage, and it returns one request credit for each entry that
+leaves. A request's header passes two stages in acceptance order, taken from
+the input register when the buffer holds nothing older, and from the buffer
+otherwise.
+
+The compare stage checks a read's stamp against ``now`` and the round-trip
+budget and against the ring's last stamp, selects the pseudo-channel from one
+address bit and compares the line against every read-ahead window. All of
+this is registered. The decision stage picks the window, decides the hit,
+allocates the tail slot of the pseudo-channel's ring and updates the
+read-ahead state. A request leaves it only when the header-build register is
+free and, for a read, its ring has a free slot and room in its allocation
+buffer. The ring's readiness is a copy one cycle old, which is safe because
+only an allocation takes readiness away. Entries leave in acceptance order,
+and a request that cannot leave blocks every request behind it.
+
+A read in the decision stage holds the next request out of it for one cycle,
+read-ahead on or off. So the windows and the last stamps that the next request
+is compared with are always current, and no forwarding is needed, but reads
+pass at most one every two cycles. The header-build stage then builds the host
 header unit (and, for a write, passes its data units) and pushes up to three
 units a cycle into the framer. Ingress keeps the late and order-error counters.
 
 Host framer, transmit
 ---------------------
 
-``vtmp_tx_framer`` queues 128-bit units and packs two to a flit, unit 0 in
-the low half. A flit leaves whenever the proxy holds a transmit credit and at
-least one unit is queued. A half-empty flit (idle unit 1) leaves only when no
-second unit is queued in that cycle, so headers and data share flits and the
-link carries no idle unit while work is waiting. The east output register
-drives the pins.
+``vtmp_tx_framer`` queues up to eight 128-bit units and packs two to a flit,
+unit 0 in the low half. It takes a push from ingress while at most five units
+are queued, which leaves room for the three units of a write header. A flit
+leaves whenever the proxy holds a transmit credit and at least one unit is
+queued. A half-empty flit (idle unit 1) leaves only when no second unit is
+queued in that cycle, so headers and data share flits and the link carries no
+idle unit while work is waiting. Each ``host_tx_credit`` pulse passes an input
+flop before it is counted. The east output register drives the pins, and its
+flit data loads only when a flit is sent and has no reset.
 
 Host framer, receive
 --------------------
 
-``vtmp_rx_steer`` registers incoming flits into an eight-flit receive buffer
-and returns one receive credit for each flit that leaves it. It parses the
-units, skips idle units, checks the generation bit of each response header and
-steers the four data units of a response by host tag, either to the response
-data macros at the demand slot or to the read-ahead macros at the buffer line.
-A flit leaves the receive buffer only when the write buffers of the macros it
-writes can take its units, so no unit is ever dropped. When the last unit of a
-demand response is in its macro, the slot's arrival bit is set, and when the
-last unit of a fill is in its macro, the read-ahead buffer is told the line is
-filled. ``vtmp_rx_steer`` also keeps the generation bit.
+``vtmp_rx_steer`` writes incoming flits into its receive buffer, a queue of
+seven flits and a registered head flit that the parse reads, eight flits in
+all, one for each receive credit. It grants its eight credits once the core
+has its configuration and returns one credit for each flit that leaves. It
+parses the units of the head flit, skips every unit that is not a response
+header where a header is expected (idle units, and kinds 01 and 10), checks
+the generation bit of each response header and steers the four data units of
+a response by host tag, either to the response data macros at the demand slot
+or to the read-ahead macros at the buffer line. The head flit leaves only
+when every macro that one of its units targets has room in its write buffer,
+so no unit is ever dropped. The two units of one flit never go to the same
+macro. ``vtmp_rx_steer`` also keeps the generation bit.
 
 Read-ahead buffer
 -----------------
 
 ``vtmp_readahead`` keeps ``STREAMS`` stream windows in flops. Each window is a
 base line address, a rotate pointer and a state per line (empty, requested,
-valid or stale) with a hold count. Every accepted read compares its line
-address against all windows in the decode stage. A hit on a valid line takes
-no host request, and the slot's source names the buffer line. A read in a
-window, or one line past it, slides the window to start just after the read,
+valid or stale) with a hold count. The compare stage matches every request's
+line against all windows and registers, for each window, whether the line is
+inside it or one past it, which entries it falls on, and the rotate pointer
+and base that a slide would give. The decision stage picks the lowest matching
+window, reads the entry states and decides the hit. A hit on a valid line
+takes no host request, and the slot's source names the buffer line. A read in
+a window, or one line past it, slides the window to start just after the read,
 and a read that matches nothing takes over the least recently used window.
-A fill issuer requests the lines that the windows need, at most one every
-four cycles. The section `Read-ahead windows`_ works through an example.
+These updates are made when ingress accepts the request. The hold count and
+``HIT_COUNT`` go up one cycle after the hit, and the hit's line is kept out of
+fill issue in that cycle. Recency is an age matrix that resets with every
+lower index older, so invalid windows are taken over first, lowest index
+first.
+
+The fill issuer picks the lowest buffer line whose entry is empty with hold 0
+in a valid window, registers it, and a cycle later registers the fill's line
+address, which it drops if a window moves in that cycle. A fill takes the
+header-build stage ahead of the request in the decision stage, which then
+waits a cycle with no lookup update, but never between a write's two beats.
+Fills are at least four cycles apart, counted from the cycle in which one is
+taken. The section `Read-ahead windows`_ works through an example.
 
 Response queues
 ---------------
@@ -107,26 +144,40 @@ Response queues
 ``vtmp_rspq`` keeps one ring of 128 slots per pseudo-channel. The slot
 metadata (stamp, emulator tag and source) is in one 128x64 macro per ring.
 Each ring prefetches its two oldest slots into head registers, so that the
-release side can pop a head and find the next one ready. Head refills win the
-macro's port. Allocation writes wait in a two-entry buffer per ring, which
-bypasses into the head prefetch, so a slot allocated into a nearly empty ring
-reaches the head registers without waiting for the macro. For each head, ``vtmp_rspq``
-keeps the gap ``stamp - now`` as a signed, saturating 49-bit value and
-subtracts every advance delta from it at the select edge.
+release side can pop a head and find the next one ready. A refill passes the
+macro read, a capture register for the raw word and a gap stage before it
+lands in a head register, and at most three entries are in the refill
+pipeline and the heads together. Head refills win the macro's port.
+Allocation writes wait in a two-entry buffer per ring. When the macro holds
+none of the ring's entries, the oldest buffer entry bypasses the macro into
+the refill pipeline, so a slot allocated into an empty ring is in a head
+register five cycles later. From the gap stage on, ``vtmp_rspq`` keeps each
+entry's gap ``stamp - now`` as a signed 49-bit value and subtracts every
+advance delta from it at the select edge (see `Stamp arithmetic`_).
 
 Release scheduler
 -----------------
 
 ``vtmp_release`` sits at the west edge. It registers the advance beat, adds
 its delta to ``now``, and in its select stage decides which head, if any, is
-released. A head is eligible when it is due, its data is present and the proxy
-holds at least two response credits. Of two eligible heads, the older stamp
-goes first, and equal stamps alternate, starting with pseudo-channel 0. The
-select issues beat 0 and, in the next cycle, beat 1 of the same response. The
-beats are read from the data store and go through the bank mux into the west
-output registers. The scheduler returns the advance credit once neither ring
-has a due head, and it counts the cycles in which a due head's data is missing
-while the credit is withheld.
+released. The select considers only heads that are due and have their data,
+and it starts a response only while the proxy holds at least two response
+credits. So a due head whose data is missing never holds back a due head with
+data on the other ring, even a younger one. Of two such heads, the older stamp
+goes first. On equal stamps, the ring that the previous release (of any
+stamps) did not choose wins, and the first tie after a core reset goes to
+pseudo-channel 0.
+
+The select issues beat 0 and, in the next cycle, beat 1 of the same response.
+In that beat-1 cycle the head is popped, the slot's arrival bit is cleared and
+no second response can start, and the hold count of a read-ahead line drops
+one cycle later. The beats are read from the data store and go through the
+bank mux into the west output registers, which reset ``emu_rsp_data`` and
+``emu_rsp_tag`` to 0. The scheduler returns the advance credit once neither
+ring has a due head. The credit returns at the earliest in the cycle after a
+beat's input register, so two advance beats are never in consecutive cycles.
+``WITHHELD_COUNT`` counts, one cycle late, the cycles in which the credit is
+owed and a due head has no data.
 
 Register block
 --------------
@@ -136,7 +187,17 @@ configuration registers and answers them with zero wait states. Configuration
 crosses to the core by a four-phase request and acknowledge handshake with the
 data held, and status comes back the same way as a snapshot. After a core
 reset, the core grants no credit until it has received a full configuration.
-After a fabric reset, the fabric loads the core's copy back before it answers.
+The core's copy resets to the register reset values, and its
+``config_valid`` stays high from the first transfer until the next core reset.
+The core asks for configuration by a flop that its reset sets and a transfer
+clears, so a core reset too short for ``hclk`` to see still gets a transfer.
+A handshake that finds the core in reset is aborted and retried later, and
+after an abort or a fabric reset the fabric waits at least four ``hclk``
+cycles with the acknowledge low before it starts another, so that a late
+acknowledge of the old request has passed. After a fabric reset, the
+fabric loads the core's copy back by the snapshot handshake, taking the
+core's values only if its ``config_valid`` is set, and holds every access in
+its data phase until then.
 
 Data store
 ----------
@@ -146,7 +207,10 @@ two for read-ahead lines. Each macro has a write buffer of four units in flops,
 and reads win the port. It owns the release read port, which reads two macros
 for each beat, and the bank mux, which selects the response-data pair or the
 read-ahead pair into the release output registers. It keeps the arrival bits
-and reports completed fills.
+and reports completed fills. A unit counts only once it has drained from its
+write buffer into the macro. A slot's arrival bit is set at the edge that
+writes its last unit, and a fill-done event is registered, so the read-ahead
+buffer sees it one cycle after the last unit is written.
 
 Wrappers
 --------
@@ -272,14 +336,33 @@ order check (``stamp - last_stamp[pc]``) and the release order of two due
 heads (``stamp0 - stamp1``).
 
 A head's gap, ``stamp - now``, starts as that signed 48-bit difference and
-then loses each advance delta. We keep it in 49 bits and let it saturate at
-the most negative value. A gap that has gone negative therefore stays
-negative. With a plain 48-bit gap, a stamp that arrived nearly 2^47 cycles late
-would wrap to a large positive gap after one more advance and would never be
-released (its ring would then fill and stop the traffic). In the select stage,
-a head is due when ``gap <= d``, where ``d`` is the delta in the advance input
-register (0 when there is no beat). That is a 16-bit compare and a flag that
-the gap's upper bits are zero, or the gap's sign.
+then loses each advance delta. We keep it in 49 bits. With a plain 48-bit gap,
+a stamp that arrived nearly 2^47 cycles late would wrap to a large positive gap
+after one more advance and would never be released (its ring would then fill
+and stop the traffic). The 49-bit gap needs no saturation, because it starts at
+or above -2^47, and a head takes at most two advance beats of at most 65,535
+once it is due, since the single advance credit is withheld while an allocated
+head is due. In the select stage, a head is due when ``gap <= d``, where ``d`` is the
+delta in the advance input register (0 when there is no beat). That is a
+16-bit compare and a flag that the gap's upper bits are zero, or the gap's
+sign. An entry that reaches the gap stage at the edge that applies a beat
+takes that beat's delta on its way into the head register, so its gap is
+measured against the new ``now``.
+
+Both stamp checks run in the compare stage, against ``now`` of the cycle in
+which the read leaves that stage. That is at the earliest two cycles after its
+beat is on the pins and at the latest the cycle before its allocation, and on
+an idle path exactly the cycle before. The late check uses the stamp as
+received. The order check compares the stamp with the last stamp of its ring
+(the last allocated stamp, after raising), which the bubble after every read
+keeps current, and forms the raised stamp in the same stage. A last stamp
+counts only while ``signed48(now - last_stamp[pc])`` has stayed at most 2^46
+since it was written. Once the difference passes 2^46, the ring's valid bit
+clears, and the next read of the ring is never an order error, as after a
+reset. Without this rule a last stamp left alone for 2^47 emulated cycles
+would seem to lie ahead of ``now`` and would raise every new stamp by mistake.
+Because ``now`` moves at most 65,535 cycles a beat, the difference cannot jump
+past the window between 2^46 and 2^47.
 
 For example, take ``RTT_BUDGET`` = 1024 and ``now`` = 0xFFFF_FFFF_FF00, just
 before the wrap, with no read since reset.
@@ -318,7 +401,8 @@ line ``y`` lives in entry ``e = (h + (y - B)) mod L``, which is buffer line
 modulo ``L``, so a line that stays in the window keeps its entry, its state and
 its data. The full rules are in the interface specification, section
 Read-ahead buffer. Here we follow one window through a slide, a write and a
-takeover, at 16 streams (``L`` = 8).
+takeover. The example is at 16 streams (``L`` = 8) to keep the tables short,
+and the design, at 8 streams, works the same way with 16 lines a window.
 
 Window 3 starts at buffer line ``F_3`` = 24. Say it has base 500 and rotate
 pointer 2. Its fills for lines 500 to 503 have returned, lines 504 and 505 are
@@ -442,8 +526,9 @@ Forward
 
 The forward latency runs from a request beat on the west pins to the first
 flit that holds its header on the east pins. The limit is 6 cycles, and we use
-5. The sixth is kept for a repeater stage if the crossing of the full block
-width needs one.
+all 6. The plan had five stages, with the sixth kept for a repeater. The
+window compare, the stamp checks and the pseudo-channel select did not fit in
+one cycle with the allocation, so they took the sixth stage.
 
 .. list-table:: Forward pipeline
    :header-rows: 1
@@ -452,16 +537,31 @@ width needs one.
    * - Stage
      - Work
    * - 1
-     - West input register.
+     - West input register. The beat is also written into the ingress buffer.
    * - 2
-     - Decode: stamp check, pseudo-channel select, window compare, slot
-       allocation. The entry leaves the ingress buffer.
+     - Compare. The header comes from the input register, or from the buffer
+       when older entries wait. Pseudo-channel select, late check against
+       ``now`` of this cycle, order check against the ring's last stamp,
+       and the line compared against every window (match, inside, entry,
+       entries leaving, next rotate pointer and base). All registered.
    * - 3
-     - Header build (host tag, generation, kind).
+     - Decision. Window pick (lowest match), entry states, hit, ring
+       readiness from a copy one cycle old, slot allocation, entry, window
+       and recency updates. The entry leaves the ingress buffer, and its
+       credit goes to the output register, so the credit is on the pins in
+       cycle 4.
    * - 4
-     - Flit pack.
+     - Header build (host tag, generation, kind).
    * - 5
-     - East output register. The flit is on the pins in cycle 5.
+     - Flit pack.
+   * - 6
+     - East output register. The flit is on the pins in cycle 6.
+
+A read in the decision stage holds the next request in the compare stage for
+one cycle, so that stage always sees the windows and last stamps that the read
+left behind. This bubble follows every read, read-ahead on or off, and limits
+reads to one every two cycles (see `Throughput limits`_). A write's beats do
+not cause it.
 
 Release
 -------
@@ -496,6 +596,14 @@ When one advance beat makes both heads due, the first response's beats are on
 the pins in cycles 4 and 5. The select issues the second response in cycle 3,
 so its first beat is on the pins in cycle 6, within the limit.
 
+These figures hold for responses that were allocated, prefetched into the head
+registers and given their data before the beat's cycle. Into an empty ring, a
+read passes the allocation buffer, the bypass register, the capture register
+and the gap stage, and it is in a head register five cycles after the cycle of
+its allocation. So a read that is due when it is allocated, with its data
+present (a read-ahead hit with a stamp already passed, for example), has its
+first beat on the pins 8 cycles after the cycle of its allocation.
+
 The tight path is stage 4, from the macro's clock to the west output
 registers. The read-ahead pair stands farthest from the west edge.
 
@@ -520,15 +628,17 @@ Waits under load
 ----------------
 
 Under load, a request also waits behind earlier traffic, and the testbench
-reports these waits beside the fixed figures. Beyond its five stages, a request
-waits one cycle for each earlier entry in the ingress buffer (at most seven),
-one cycle for each fill issued while it is at the head, half a cycle for every
-unit queued ahead of it in the transmit framer, and every cycle in which the
-proxy holds no transmit credit. For example, in a run of back-to-back writes
-every write needs 2.5 flits for its two beats, so the queue grows by half a
-flit per write, and the fifth write's header leaves 7 cycles after its request.
-Once the ingress buffer is full, the request credits hold the emulator to the
-link's rate, and the wait stops growing.
+reports these waits beside the fixed figures. Beyond its six stages, a request
+waits two cycles for each earlier read and one cycle for each earlier write
+beat still ahead of it in ingress (at most seven entries), one cycle for each
+fill issued while it is in the decision stage, half a cycle for every unit
+queued ahead of it in the transmit framer, and every cycle in which the proxy
+holds no transmit credit. For example, in a run of back-to-back writes every
+write needs 2.5 flits for its two beats, so the framer's queue grows by half a
+flit per write. The framer takes no push while it holds more than five units,
+and the fifth write's header leaves 8 cycles after its request. Once the
+ingress buffer is full, the request credits hold the emulator to the link's
+rate, and the wait stops growing.
 
 A response waits two cycles for every response ahead of it on the response
 channel, and every cycle in which the proxy holds fewer than two response
@@ -567,11 +677,14 @@ accesses a cycle on the pair, which has two, and receive would fall to 62.5%.
 Sequential reads beyond one line every four cycles go to the host as demand
 reads, so a sequential workload still keeps the receive link full.
 
-**Ingress.** Ingress accepts up to one beat a cycle. A fill takes the framer's
-input in its cycle and the ingress request waits, so while fills run at their
-limit ingress accepts three beats in four cycles. A read needs half a flit on
-the transmit link and a write two and a half flits for two beats, so writes
-alone fill the transmit link at 0.8 beats a cycle.
+**Ingress.** Ingress takes a write beat every cycle but a read only every
+other cycle, because of the bubble after each read (see `Forward`_). That is
+enough: a read's answer is five units, two and a half flits, so 0.4 reads a
+cycle fill the receive link, and reads pass at 0.5 a cycle. A fill takes the
+header-build stage in its cycle and the request in the decision stage waits,
+so while fills run at their limit they take one cycle in four. On the
+transmit link a read needs half a flit and a write two and a half flits for
+its two beats, so writes alone fill the transmit link at 0.8 beats a cycle.
 
 **Metadata macros.** While a ring holds more slots than its two head
 registers, each pop costs a refill read, and refills win the port. Releases
@@ -590,16 +703,21 @@ cycles or less. The integration notes allow the far side four cycles, from a
 credit on the pins to the transfer that uses it on the pins. A registered
 neighbour needs two. The rest of the loop is the proxy's own share.
 
-**Ingress depth 8.** On the request channel the proxy's share is four cycles:
-the input register, the decode register, allocation with the credit counter,
-and the credit output register. The round trip is at most 4 + 4 = 8 cycles,
-so eight entries sustain one beat a cycle.
+**Ingress depth 8.** Every beat is written into the ingress buffer and stays
+there until its request leaves the decision stage. On the request channel the
+proxy's share is four cycles: the input register, the compare stage, the
+decision stage, from which a leaving request's credit goes straight to the
+output register, and the credit output register. The round trip is at most
+4 + 4 = 8 cycles, so eight entries sustain one beat a cycle.
 
-**Receive buffer 8 flits.** On the receive link the proxy's share is three
-cycles: the receive buffer's entry, the cycle in which the flit leaves, and
-the credit output register. The round trip is at most 4 + 3 = 7 cycles, so
-eight flits sustain one flit a cycle with one flit to spare, and the spare
-absorbs a cycle in which a write buffer cannot take a unit.
+**Receive buffer 8 flits.** The receive buffer is a queue of seven flits and a
+registered head flit. On the receive link the proxy's share is four cycles:
+the queue entry, the head register, in whose cycle the flit leaves, the credit
+counter and the credit output register. The round trip is at most 4 + 4 = 8
+cycles, so eight flits sustain one flit a cycle with nothing to spare against
+a far side that takes four cycles. A cycle in which a write buffer cannot take
+a unit then costs the link a cycle. A registered neighbour, at two cycles,
+leaves two flits to spare.
 
 **Write buffer depth 4 units per macro.** For the data macros, two units are
 enough (see `Throughput limits`_). The read-ahead pair is the hard case. Two
@@ -653,31 +771,48 @@ Each reset pin (``rst_n`` for the core, ``hrst_n`` for the fabric) is active
 low and asynchronous at the pin. It is synchronised into its own domain by two
 flops (``vtmp_reset_sync``) and then used as a synchronous reset, because the
 kit's scan flops have no asynchronous reset and every flop is on scan. The
-clocks must run while a reset is asserted. The generation bit also sees the
-fabric reset, synchronised into ``clk``.
+clocks must run while a reset is asserted. At power-up both pins are held low
+together for at least four cycles of each clock, and a reset of one domain
+alone lasts at least four cycles of that domain's clock. The generation bit
+also sees the fabric reset, synchronised into ``clk``.
 
 **Core reset alone.** Every core unit returns to its reset state: the rings and
 their allocation buffers are empty, the arrival bits are clear, every window
 is invalid and every entry empty with hold 0, ``now`` and the counters are 0,
 the last-stamp valid bits are clear and every credit counter is 0. The macros
 are not cleared, because nothing reads a slot or line before it is written
-again. The core's configuration copy becomes invalid. While the core is in
-reset, every valid and credit output is low and no transfer is accepted. The
-generation bit toggles when the reset ends. The fabric side keeps answering
-its own registers, completes configuration writes, and answers snapshot reads
-with an error. When the fabric sees the core out of reset, it sends a full
-configuration transfer, and only then does the core grant its initial
-credits.
+again. The core's configuration copy returns to the register reset values
+and is marked invalid. While the core is in reset, every valid and credit
+output is low and no transfer is accepted. The generation bit toggles when the
+reset ends. The fabric side keeps answering its own registers, completes
+configuration writes, and answers snapshot reads with an error, including a
+snapshot read that was waiting when the core entered reset. A handshake in
+flight is aborted and retried. When the fabric sees that the core needs its
+configuration, it sends a full configuration transfer, and only then does the
+core grant its initial credits. A four-cycle core reset is about one ``hclk``
+cycle, too short for the fabric to be sure to see, and the core's
+configuration request flop makes the transfer happen all the same.
 
 **Fabric reset alone.** The AHB slave and the fabric copies return to their
 reset values, and the core is not disturbed, so traffic goes on with the core's
-configuration. When the fabric reset ends, the fabric loads the core's copy
-back by a reload handshake before it answers any access, so that both copies
-agree. If the core is in reset at that time, the fabric keeps its reset values,
-and the core receives them by the usual transfer when it leaves reset.
+configuration. During the reset ``ahb_readyout`` is high, and a data phase that
+was open when the reset came is abandoned, so masters must keep the bus idle
+while ``hrst_n`` is low. When the fabric reset ends, the fabric loads the
+core's copy back by a reload handshake, so that both copies agree. An access
+whose address phase comes in the two ``hclk`` cycles after ``hrst_n`` rises,
+while the synchronised reset is still high, or later during the reload, waits
+in its data phase and completes with the core's values. If the core is in
+reset at that time, or has no configuration yet, the fabric keeps its reset
+values, and the core receives them by the usual transfer.
 
 **Both together (power-up).** Both pins are asserted together for at least
-four cycles of each clock. The generation bit is cleared.
+four cycles of each clock. The generation bit is cleared while both resets
+are seen asserted in the ``clk`` domain, and a core reset during which it was
+cleared does not toggle it when it ends. So power-up ends with the generation
+at 0, whichever reset is released first. A core reset that overlaps a fabric
+reset therefore sets the generation to 0 rather than toggling it, which may
+leave it unchanged, and the host must treat any such reset as a power-up and
+abandon its requests.
 
 Cell list, Vt and hold buffers
 ==============================
@@ -785,15 +920,57 @@ shared with the chip level.
 Protocol models
 ===============
 
-Two Murphi models check the protocol before its RTL is written. The message
-protocol model (``model/protocol.m``) covers requests, fills, writes into
-windows, host answers, response and advance credits, release and core reset,
-at the smallest size at which requests collide. It checks that every response
-carries the data of its position in acceptance order, that each ring stays in
-stamp order, that emulated time never passes a due response whose read arrived
-before the advance credit was returned, and that there is no deadlock. The
-release pipeline model (``model/release_pipeline.m``) steps the select,
-pop, head refill and allocation buffer cycle by cycle, with all their tables
-and only the stalls and bypasses stated here. It checks that no slot is lost
-or released twice, that releases stay in stamp order and that the pipeline
-cannot deadlock. ``make model`` runs both outside CI.
+Two Murphi models check the proxy's ordering and release rules, and the
+protocol models document gives their rules, sizes, results and
+counterexamples. ``make model`` runs both outside CI.
+
+The message model (``model/protocol.m``) covers requests, fills, writes into
+windows, host answers, response and advance credits, release and core reset. It
+checks the ownership of buffer lines, that every response carries the data of
+its position in acceptance order, that each ring stays in stamp order, DR-1
+and deadlock. At full size it did not finish in five minutes, so it runs as two
+configurations: one with timing and two rings of one slot but no read-ahead
+window, and one with a window of two lines over four addresses and one ring of
+one slot, in which every read is due on acceptance. No configuration holds two
+hits on one line at once.
+
+The release pipeline model (``model/release_pipeline.m``) steps the select,
+pop, head refill and allocation buffer cycle by cycle. It checks that no
+allocation is lost, duplicated or read stale, that releases keep stamp order,
+that every gap equals its stamp minus ``now``, DR-1, the 4- and 6-cycle
+release latency and bounded waits. It runs at two slots a ring, where the
+prefetch holds the whole ring and the metadata macro's port is never
+contended, so the collision of DR-12 rests on the bench's ring run. Its refill
+goes from the macro read straight into the prefetch, while the RTL has a
+capture register and a gap stage in between, so the RTL's refill timing is
+not model-checked.
+
+The models made us decide the following, and the RTL follows each point.
+
+#. DR-1 covers reads once they are allocated. A read that waits in the
+   ingress buffer (the framer is full, the host withholds transmit credits, or
+   the read waits behind a full ring) is not protected, so time may pass its
+   stamp and it is counted late. Protecting it would deadlock under strict
+   acceptance order, since a due read behind a read for a full ring would hold
+   time, and the full ring's head would never become due.
+#. A read allocated in the cycle in which the advance credit returns counts as
+   allocated after the return, so the next beat may pass it.
+#. A ring whose entry is still in the allocation buffer or in the refill
+   pipeline is not clear for the credit. The RTL counts every allocated slot
+   until it is popped.
+#. A head loaded into the prefetch at the edge that applies a beat takes its
+   gap against the new ``now``.
+#. The select considers only heads that are due and have their data, so a
+   younger due response with data may leave ahead of an older one whose data
+   is missing.
+#. The release latency figures hold for responses allocated and prefetched,
+   with their data, before the beat's cycle (see `Release`_).
+#. After a core reset a fill may reuse a buffer line whose fill from before the
+   reset is still unanswered. This is safe because the receive side drops the
+   old answer's data units as well as its header.
+#. A ring's last stamp must stop counting once it falls far behind ``now``.
+   The models move it up to ``now``, and the RTL clears its valid bit after
+   2^46 cycles (see `Stamp arithmetic`_).
+#. The emulator must keep sending advance beats while it waits for request
+   credits, or a ring full of reads that are not yet due deadlocks the request
+   channel.
