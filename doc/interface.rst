@@ -327,6 +327,12 @@ passes allocation, and on an idle path exactly one cycle before.
 A stamp is raised only in the slot metadata. The host always receives the
 emulator's header unchanged, with the stamp as received.
 
+The emulator must keep every read's stamp within 2^46 of ``now`` in either
+direction. Inside that range every signed 48-bit difference that the checks
+and the release form stays below 2^47, so no comparison wraps. A stamp
+further ahead can be compared with a last stamp that is 2^46 behind across
+the wrap and be raised by mistake, and the read is then released early.
+
 Acceptance
 ----------
 

@@ -539,11 +539,13 @@ one cycle with the allocation, so they took the sixth stage.
    * - 1
      - West input register. The beat is also written into the ingress buffer.
    * - 2
-     - Compare. The header comes from the input register, or from the buffer
-       when older entries wait. Pseudo-channel select, late check against
-       ``now`` of this cycle, order check against the ring's last stamp,
-       and the line compared against every window (match, inside, entry,
-       entries leaving, next rotate pointer and base). All registered.
+     - Compare. The register takes the header from the input register, or
+       from the buffer when older entries wait. In the following cycle
+       (cycle 2 on an idle path) the pseudo-channel select, the late check
+       against ``now`` of that cycle, the order check against the ring's last
+       stamp, and the compare of the line against every window (match,
+       inside, entry, entries leaving, next rotate pointer and base) are
+       computed and registered into the decision stage.
    * - 3
      - Decision. Window pick (lowest match), entry states, hit, ring
        readiness from a copy one cycle old, slot allocation, entry, window
