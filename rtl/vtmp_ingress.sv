@@ -4,7 +4,8 @@
 // the stamp, selects the pseudo-channel and compares the line against the
 // read-ahead windows; the decision stage takes the tail slot of its ring and
 // loads the header-build register, which pushes header and data units to the
-// framer. A fill wins the header-build register over the request of that cycle.
+// framer. A fill takes the header-build register only in a cycle in which no
+// request leaves the decision stage, such as the bubble behind every read.
 module vtmp_ingress (
   input  logic         clk,
   input  logic         reset,
@@ -289,9 +290,6 @@ module vtmp_ingress (
 
   assign build_free = !build_valid || push_ready;
 
-  // A fill never splits a write from its data units
-  assign fill_taken = fill_valid && build_free && !write_open;
-
   // Ring readiness a cycle old keeps the rings' counters off the acceptance path. It is
   // safe because only an allocation takes readiness away, and after a read has allocated
   // the next read reaches the decision stage two cycles later at the earliest.
@@ -305,7 +303,10 @@ module vtmp_ingress (
     end
   end
 
-  assign decide_accept = decide_valid && build_free && !fill_taken && (!decide_read || ring_ready_registered[decide_pc]);
+  assign decide_accept = decide_valid && build_free && (!decide_read || ring_ready_registered[decide_pc]);
+
+  // Demand requests first. A fill never splits a write from its data units.
+  assign fill_taken = fill_valid && build_free && !write_open && !decide_accept;
 
   // Read-ahead lookup
   assign lookup_valid = compare_valid && !compare_second;

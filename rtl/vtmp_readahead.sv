@@ -2,11 +2,12 @@
 // lines. The lookup is two stages: the compare stage matches the line against
 // every window and registers the matches and the entries the line falls on, and
 // the decision stage picks the window, reads the entries' states, decides the hit
-// and updates entries, windows and recency when ingress accepts the request. A read inside or one line past a
-// window slides it to start after the read, a read that matches nothing takes
-// over the least recently used window, and a write invalidates its line wherever
-// it is held. Empty entries whose last hit has been released get fills, lowest
-// buffer line first, one every four cycles.
+// and updates entries, windows and recency when ingress accepts the request. A
+// read inside or one line past a window slides it to start after the read, a read
+// that matches nothing takes over the least recently used window, and a write
+// invalidates its line wherever it is held. Once a window has slid, its empty
+// entries whose last hit has been released get fills, nearest line first and
+// windows in turn, one every four cycles.
 module vtmp_readahead #(
   parameter int STREAMS = 8
 ) (
@@ -77,23 +78,6 @@ module vtmp_readahead #(
     prefix_add = half_sum ^ {generate_bits[47:0], carry_in};
   endfunction
 
-  // Lowest set bit and whether there is one, by a tree of pairs seven levels deep
-  function automatic logic [7:0] lowest_set(input logic [LINES-1:0] bits);
-    logic [LINES-1:0]      valid;
-    logic [LINES-1:0][6:0] index;
-    for (int i = 0; i < LINES; i++) begin
-      valid[i] = bits[i];
-      index[i] = 7'(i);
-    end
-    for (int width = LINES / 2; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        index[i] = valid[2 * i] ? index[2 * i] : index[2 * i + 1];
-        valid[i] = valid[2 * i] | valid[2 * i + 1];
-      end
-    end
-    lowest_set = {valid[0], index[0]};
-  endfunction
-
   // Compare stage
   logic [STREAMS-1:0]          window_valid;
   logic [STREAMS-1:0][41:0]    window_base;
@@ -123,8 +107,11 @@ module vtmp_readahead #(
   logic [STREAMS-1:0]          window_victim;
   logic [STREAMS-1:0]          window_slide;
   logic [STREAMS-1:0]          window_takeover;
+  logic [STREAMS-1:0]          window_filling;
   logic [LINES-1:0]            entry_hit;
   logic [LINES-1:0]            entry_eligible;
+  logic [LINES-1:0]            entry_leave;
+  logic [LINES-1:0]            entry_left;
 
   // Fills
   logic              hit_pending;
@@ -133,7 +120,10 @@ module vtmp_readahead #(
   logic [LINES-1:0]  candidate;
   logic [6:0]        candidate_line;
   logic [STREAMS-1:0] candidate_window;
+  logic [STREAMS-1:0] window_any;
+  logic [STREAMS-1:0][6:0] window_nearest_line;
   logic              fill_ready;
+  logic [STREAMS-1:0] fill_window;
   logic [1:0]        fill_wait;
 
   assign next_base = 42'(prefix_add({7'b0, lookup_line}, 49'd0, 1'b1));
@@ -149,6 +139,12 @@ module vtmp_readahead #(
     logic [5:0]  rotate_sum;
     logic [41:0] base;
     logic [36:0] base_high_next;
+    logic [LENGTH-1:0] eligible;
+    logic [LENGTH-1:0] upper;
+    logic [LENGTH-1:0] first_upper;
+    logic [LENGTH-1:0] first_any;
+    logic [LENGTH-1:0] nearest;
+    logic [6:0]        nearest_line;
 
     // Window compare. The line is less than 32 past the base when its upper bits equal the
     // base's, or the base's plus one with a borrow from the low bits. Keeping base[41:5] + 1
@@ -172,15 +168,20 @@ module vtmp_readahead #(
     assign window_slide[w] = read_update && decide_select[w];
     assign window_takeover[w] = read_update && !(|decide_match) && window_victim[w];
 
+    // A window taken over waits for its first slide before it gets fills, so that a
+    // random read costs no fills
     always_ff @(posedge clk) begin
       if (reset) begin
         window_valid[w] <= 1'b0;
+        window_filling[w] <= 1'b0;
         rotate <= '0;
       end else begin
         if (window_takeover[w]) begin
           window_valid[w] <= 1'b1;
+          window_filling[w] <= 1'b0;
         end
         if (window_slide[w]) begin
+          window_filling[w] <= 1'b1;
           rotate <= decide_rotate[w];
         end
       end
@@ -193,7 +194,34 @@ module vtmp_readahead #(
       end
     end
 
-    assign candidate_window[w] = |candidate[window_first(w) +: LENGTH];
+    // Nearest eligible line: entries from the rotate pointer up hold the lines
+    // nearest the base, then the entries below it
+    always_comb begin
+      logic seen_upper;
+      logic seen_any;
+      seen_upper = 1'b0;
+      seen_any = 1'b0;
+      for (int e = 0; e < LENGTH; e++) begin
+        first_upper[e] = eligible[e] && upper[e] && !seen_upper;
+        seen_upper = seen_upper || (eligible[e] && upper[e]);
+        first_any[e] = eligible[e] && !seen_any;
+        seen_any = seen_any || eligible[e];
+      end
+    end
+
+    assign nearest = (|(eligible & upper)) ? first_upper : first_any;
+    assign window_any[w] = |eligible;
+
+    always_comb begin
+      nearest_line = '0;
+      for (int e = 0; e < LENGTH; e++) begin
+        if (nearest[e]) begin
+          nearest_line = nearest_line | 7'(window_first(w) + e);
+        end
+      end
+    end
+
+    assign window_nearest_line[w] = nearest_line;
 
     // Entries of this window
     for (genvar e = 0; e < LENGTH; e++) begin : g_entry
@@ -211,7 +239,8 @@ module vtmp_readahead #(
       logic [1:0] state_after_done;
 
       // Compare stage
-      assign offset = (5'(e) >= rotate) ? 5'(e) - rotate : 5'(e + LENGTH) - rotate;
+      assign upper[e] = 5'(e) >= rotate;
+      assign offset = upper[e] ? 5'(e) - rotate : 5'(e + LENGTH) - rotate;
       assign entry_offset[LINE] = offset;
       assign entry_at_line[LINE] = offset == difference[4:0];
       assign entry_within[LINE] = offset <= difference[4:0];
@@ -220,17 +249,17 @@ module vtmp_readahead #(
       // entry in every window that holds the line
       assign point = decide_at_line[LINE] && (decide_write ? decide_inside[w] : decide_select[w]);
       assign entry_hit[LINE] = point && (state == VALID);
-      assign invalidate = (window_slide[w] && decide_within[LINE])
-                        || window_takeover[w]
-                        || (write_update && point);
+      assign entry_leave[LINE] = (window_slide[w] && decide_within[LINE]) || window_takeover[w];
+      assign invalidate = entry_leave[LINE] || (write_update && point);
       assign done = (fill_done_valid[0] && (fill_done_line[6:0] == 7'(LINE)))
                  || (fill_done_valid[1] && (fill_done_line[13:7] == 7'(LINE)));
       assign issue = fill_taken && (fill_buffer_line == 7'(LINE));
       assign hit_hold = hit_pending && (hit_pending_line == 7'(LINE));
       assign release_hold = release_line_valid && (release_line == 7'(LINE));
 
-      assign entry_eligible[LINE] = config_readahead_enable && window_valid[w]
+      assign entry_eligible[LINE] = config_readahead_enable && window_filling[w]
                                  && (state == EMPTY) && (hold == 9'd0) && !hit_hold;
+      assign eligible[e] = entry_eligible[LINE];
 
       // Fill done applies before an invalidation in the same cycle
       always_comb begin
@@ -348,21 +377,49 @@ module vtmp_readahead #(
     end
   end
 
-  // Fill candidate: lowest eligible buffer line
-  logic [7:0] lowest_eligible;
+  // Fill pick: the nearest eligible line of the first window with one, in turn from
+  // the window after the last fill taken
+  logic [STREAMS-1:0] window_after;
+  logic [STREAMS-1:0] first_after;
+  logic [STREAMS-1:0] first_window;
+  logic [STREAMS-1:0] pick_window;
+  logic [6:0]         pick_line;
 
-  assign lowest_eligible = lowest_set(entry_eligible);
+  always_comb begin
+    logic seen_after;
+    logic seen_window;
+    seen_after = 1'b0;
+    seen_window = 1'b0;
+    for (int w = 0; w < STREAMS; w++) begin
+      first_after[w] = window_any[w] && window_after[w] && !seen_after;
+      seen_after = seen_after || (window_any[w] && window_after[w]);
+      first_window[w] = window_any[w] && !seen_window;
+      seen_window = seen_window || window_any[w];
+    end
+  end
+
+  assign pick_window = (|(window_any & window_after)) ? first_after : first_window;
+
+  always_comb begin
+    pick_line = '0;
+    for (int w = 0; w < STREAMS; w++) begin
+      if (pick_window[w]) begin
+        pick_line = pick_line | window_nearest_line[w];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= lowest_eligible[7];
+      candidate_valid <= |window_any;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_line <= lowest_eligible[6:0];
+    candidate_line <= pick_line;
+    candidate_window <= pick_window;
   end
 
   for (genvar i = 0; i < LINES; i++) begin : g_candidate
@@ -375,6 +432,7 @@ module vtmp_readahead #(
   logic [36:0] candidate_base_high_next;
   logic [4:0]  candidate_offset;
   logic [5:0]  candidate_low_sum;
+  logic        candidate_moved;
 
   always_comb begin
     candidate_base = '0;
@@ -398,21 +456,35 @@ module vtmp_readahead #(
 
   assign candidate_low_sum = {1'b0, candidate_base[4:0]} + {1'b0, candidate_offset};
 
-  // A candidate stays eligible until it is issued, because only an issue takes an entry
-  // out of empty and an empty entry is never hit. A window that moves in the cycle of the
-  // address calculation changes the line, so that address is dropped; the fill wait
-  // outlasts the two-cycle pick, so an issued line is never picked again from old state.
+  // Drop a pick whose entry leaves its window in the pick cycle or in this one. Left in
+  // the pick cycle, it now holds a line at the far end of the window and is no longer
+  // the nearest; leaving now, the address just computed is old. A write leaves an empty
+  // entry empty and goes ahead of the fill on the link, so it needs no drop. An entry
+  // stays eligible until a fill for it is taken, because only a take moves it out of
+  // empty and an empty entry is never hit; the fill wait outlasts the two-cycle pick, so
+  // a taken line is never picked again from old state.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_left <= '0;
+    end else begin
+      entry_left <= entry_leave;
+    end
+  end
+
+  assign candidate_moved = |(candidate & (entry_left | entry_leave));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_ready <= 1'b0;
     end else begin
-      fill_ready <= candidate_valid && !read_update;
+      fill_ready <= candidate_valid && !candidate_moved;
     end
   end
 
   always_ff @(posedge clk) begin
     fill_line <= {candidate_low_sum[5] ? candidate_base_high_next : candidate_base[41:5], candidate_low_sum[4:0]};
     fill_buffer_line <= candidate_line;
+    fill_window <= candidate_window;
   end
 
   assign fill_valid = fill_ready && (fill_wait == 2'd0) && config_readahead_enable;
@@ -424,6 +496,17 @@ module vtmp_readahead #(
       fill_wait <= 2'd3;
     end else if (fill_wait != 2'd0) begin
       fill_wait <= fill_wait - 2'd1;
+    end
+  end
+
+  // Windows in turn: the next pick starts after the window of the fill just taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_after <= '0;
+    end else if (fill_taken) begin
+      for (int w = 0; w < STREAMS; w++) begin
+        window_after[w] <= |(fill_window & ((STREAMS'(1) << w) - STREAMS'(1)));
+      end
     end
   end
 
