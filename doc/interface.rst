@@ -344,8 +344,8 @@ order. A request that cannot pass holds every request behind it, including
 requests to the other pseudo-channel. Acceptance order is the order of the
 beats on the channel. Write beats can pass one a cycle, but reads pass at most
 one every two cycles, because every read holds the next request back for a
-cycle. A fill header takes the cycle of the request due to pass, which then
-waits a cycle.
+cycle. A fill header never delays a request: it enters only in a cycle in
+which no request passes allocation.
 
 Response channel
 ================
@@ -562,6 +562,8 @@ line:
   (invalid windows first, the lowest index among them). Its base becomes
   ``y + 1``, every valid entry becomes empty, every requested entry becomes
   stale, ``h`` stays, and the window becomes valid and the most recently used.
+  A window that has just been taken over issues no fill until its first
+  slide, so a read that matches nothing costs no fills.
 * If two windows match, the lowest index wins. This happens only after
   overlapping takeovers.
 
@@ -572,13 +574,16 @@ Writes, fills and releases
   entry empty if it was valid and stale if it was requested, in every window
   that holds ``y``. Windows do not move. This holds whatever the value of
   ``READAHEAD_ENABLE``.
-* An entry of a valid window that is empty with hold 0 needs a fill for its
-  line ``y = B + ((e - h) mod L)``. The fill issuer marks it requested and sends
-  a fill header with host tag ``{1'b1, 1'b0, line}``. At most one fill is
-  issued every four cycles. A fill header never goes between the two beats of
-  a write. The proxy issues the lowest buffer line in need first, but the
-  order of issue is not part of the interface, and a check must accept any
-  order.
+* An entry of a valid window that has slid at least once since it was taken
+  over, and that is empty with hold 0, needs a fill for its line
+  ``y = B + ((e - h) mod L)``. The fill issuer sends a fill header with host
+  tag ``{1'b1, 1'b0, line}``, and the entry becomes requested in the cycle in
+  which the header is taken. At most one fill is issued every four cycles. A
+  fill header enters only in a cycle in which no request passes allocation,
+  and never between the two beats of a write, so a burst of writes holds fills
+  back until it ends. Within a window the line nearest the base goes first,
+  and windows take turns, but the order of issue is not part of the
+  interface, and a check must accept any order.
 * When a fill's answer arrives, its data is written into the buffer line
   whatever the entry's state. When its last data unit is written, a requested
   entry becomes valid and a stale entry becomes empty. If a write, slide or
@@ -805,9 +810,9 @@ free, and a check must accept every order.
      - The read misses and goes to the host as a demand read. The demand
        answer fills the slot, and the fill's answer fills the buffer line.
    * - A fill and an ingress request in one cycle
-     - The fill goes first, and the ingress request waits one cycle. Between
-       the two beats of a write the write's data goes first, and the fill
-       waits.
+     - The request goes first and the fill waits for a cycle in which no
+       request passes allocation. Between the two beats of a write the
+       write's data goes first, and the fill waits.
    * - Several lines needing a fill
      - The order of issue is free, at most one fill every four cycles.
    * - Both heads due on one beat

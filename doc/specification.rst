@@ -130,13 +130,19 @@ fill issue in that cycle. Recency is an age matrix that resets with every
 lower index older, so invalid windows are taken over first, lowest index
 first.
 
-The fill issuer picks the lowest buffer line whose entry is empty with hold 0
-in a valid window, registers it, and a cycle later registers the fill's line
-address, which it drops if a window moves in that cycle. A fill takes the
-header-build stage ahead of the request in the decision stage, which then
-waits a cycle with no lookup update, but never between a write's two beats.
-Fills are at least four cycles apart, counted from the cycle in which one is
-taken. The section `Read-ahead windows`_ works through an example.
+A window starts issuing fills only at its first slide after a takeover, so
+that a read that matches nothing costs no fills. The fill issuer then picks,
+in each window whose fills have started, the empty entry with hold 0 nearest
+the base, and takes the windows in round robin, starting after the window of
+the last fill. The pick is made from the state two cycles before the fill is
+taken and is dropped if its entry leaves the window in those two cycles.
+Demand requests come first: a fill enters header build only in a cycle in
+which no request leaves the decision stage, which every read leaves behind it
+through the bubble, and never between a write's two beats. Its entry becomes
+requested in that cycle. A write to the line before then leaves the entry
+empty, and the write's header goes ahead of the fill, so the fill returns the
+written data. Fills are at least four cycles apart, counted from the cycle in
+which one is taken. The section `Read-ahead windows`_ works through an example.
 
 Response queues
 ---------------
@@ -506,8 +512,11 @@ which is right because it came first.
 window is taken over, say window 9 (``F_9`` = 72) with rotate pointer 5. Its
 base becomes 901, every valid entry becomes empty, every requested entry
 becomes stale, and ``h`` stays 5, so line 901 lives in buffer line 77. The
-read of line 900 itself is a demand read. Fills for lines 901 to 908 are
-issued as their entries become empty with hold 0.
+read of line 900 itself is a demand read, and no fill is issued yet. A read
+of line 901 then misses too, goes to the host and slides the window to base
+902. That first slide starts the window's fills, nearest the base first: line
+902, then 903 and so on, as their entries become empty with hold 0. A read of
+line 902 that comes after its fill has returned is a hit.
 
 A read of the line just past a window (``y`` = ``B + L``) slides it by
 ``L + 1``, so every entry leaves. A read of a requested line in a window is a
