@@ -157,3 +157,81 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
      - Window lengths from a table: eight windows of 6 lines and sixteen of 5
        at 24 streams.
      - Elaboration of the RTL at 8, 16 and 24 streams in CI.
+
+Review of the six-stage ingress
+===============================
+
+The ingress decode stage was split in two for timing (a compare stage and a
+decision stage, with a bubble after every read), which changed the
+architecture, so the change had a review of its own on the same terms: the
+requirements, the plan and the changed sections of the specification, with
+failing cases worked out in numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-15
+     - serious
+     - Fills took header build ahead of the request in the decision stage. A
+       read that arrives on an idle channel while a window's fills are
+       pending loses its decision cycle to a fill, and its flit reaches the
+       east pins in cycle 7.
+     - Demand requests come first. A fill enters header build only in a cycle
+       in which no request leaves the decision stage, which every read leaves
+       behind it.
+     - ``+test=latency``, with idle reads while fills are pending.
+   * - DR-16
+     - serious
+     - With read-ahead on, every random read takes over a window, whose fills
+       (one every four cycles) are discarded at the next takeover. The
+       discarded answers take 0.625 flits a cycle of the receive link, and
+       demand reads fall to 0.15 a cycle against 0.4.
+     - A taken-over window issues no fill until its first slide, and fills go
+       nearest the base first.
+     - ``+test=workload``, whose random-read phase counts the fills on the
+       transmit link.
+   * - DR-17
+     - serious
+     - A single sequential stream at 0.4 reads a cycle meets its line 40
+       cycles after the line enters the window. When the host's round trip is
+       longer, the line is still requested, the read goes to the host and the
+       slide makes the fill stale, so fills are spent and demand reads fall
+       toward 0.15 a cycle.
+     - None yet. The fix is a pending hit: a read of a requested line names
+       the line as its source, holds it, and the release waits for the fill's
+       data. That changes the release's data-present test and is listed as
+       open.
+     - Not covered. The bench's host answers within the window's lead.
+   * - DR-18
+     - serious
+     - Two windows cover the same lines after a slide onto another window's
+       lines. A write that invalidates the line only in the lowest matching
+       window leaves a valid copy in the other, and a later read hits the old
+       data.
+     - A write invalidates the line in every window that holds it, as the
+       interface specification states.
+     - ``+test=random`` runs (three seeds) and ``+test=readahead``, with the
+       reference model's check that every read returns the data as of its
+       acceptance. No run builds overlapping windows on purpose.
+   * - DR-19
+     - minor
+     - The specification's pipeline table and the interface specification
+       named different cycles for the ``now`` of the late check, so a bench
+       written from one document would count a late read that the other does
+       not.
+     - Both now say the cycle after the request enters the compare register
+       (cycle 2 on an idle path).
+     - ``+test=late``, which predicts ``LATE_COUNT``.
+   * - DR-20
+     - minor
+     - A last stamp 2^46 behind ``now`` compared with a stamp 1.5 x 2^46 ahead
+       gives a difference that wraps negative, and the read is raised and
+       released early.
+     - The interface specification requires stamps within 2^46 of ``now``.
+     - None. It is a rule for the emulator.
