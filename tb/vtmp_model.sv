@@ -2,7 +2,15 @@
 `timescale 1ns/1ps
 package vtmp_model;
 
+  // The specification's stream count; the bench cannot read the DUT's parameter
+  localparam int STREAMS = 8;
+
   typedef logic [511:0] line_data_t;
+
+  // Window w holds floor(128 / STREAMS) lines, one more for the first (128 mod STREAMS) windows
+  function automatic int window_lines(int w);
+    return 128 / STREAMS + ((w < 128 % STREAMS) ? 1 : 0);
+  endfunction
 
   // Signed 48-bit difference a - b
   function automatic longint signed48(logic [47:0] a, logic [47:0] b);
@@ -112,7 +120,11 @@ package vtmp_model;
     bit stamp_from_now;
     logic [47:0] stamp_offset;
     bit window_hit;
+    bit window_filling;
+    bit filled_before;
     bit window_match;
+    bit lookup_enable;
+    longint lookup_count;
     bit slow;
 
     function logic [111:0] header();
@@ -145,7 +157,7 @@ package vtmp_model;
 
     function new();
       memory = new();
-      windows = new(16);
+      windows = new(STREAMS);
       pc_select = 6;
       rtt_budget = 32'h400;
       readahead_enable = 1;
@@ -167,12 +179,18 @@ package vtmp_model;
       reads = 0;
     endfunction
 
+    // A last stamp that now has passed by more than 2^46 is never compared again
+    function void expire_last_stamps(logic [47:0] now);
+      for (int p = 0; p < 2; p++)
+        if (last_valid[p] && signed48(now, last_stamp[p]) > (longint'(1) << 46)) last_valid[p] = 0;
+    endfunction
+
     function bit select_pc(logic [47:0] address);
       return address[pc_select];
     endfunction
 
     // A read in channel order: pseudo-channel, raised stamp, slot, tag and data
-    function void process_read(vtmp_request request);
+    function void process_read(vtmp_request request, logic [47:0] now);
       bit pc;
       pc = select_pc(request.address);
       request.pc = pc;
@@ -185,12 +203,13 @@ package vtmp_model;
       end
       last_stamp[pc] = request.raised_stamp;
       last_valid[pc] = 1;
+      expire_last_stamps(now);
       request.slot = 7'(slot_tail[pc]);
       slot_tail[pc] = (slot_tail[pc] + 1) % 128;
       request.tag = {pc, 7'(tag_count[pc])};
       tag_count[pc] = (tag_count[pc] + 1) % 128;
       request.data = memory.read(request.line());
-      if (readahead_enable) windows.lookup(request);
+      request.lookup_enable = readahead_enable;
       request.processed = 1;
       reads++;
     endfunction
@@ -216,32 +235,67 @@ package vtmp_model;
     endfunction
   endclass
 
-  // Read-ahead windows: base, validity and recency follow the read sequence alone
+  // One state of a window, in force from the lookup count in its field lookups on
+  typedef struct {
+    longint lookups;
+    bit valid;
+    bit slid;
+    logic [41:0] base;
+    int rotate;
+  } window_state_t;
+
+  // Read-ahead windows: base, rotate pointer, validity and recency follow the accepted reads alone.
+  // A window taken over issues fills only from its first slide on.
   class vtmp_windows;
     int streams;
     bit valid[];
+    bit slid[];
     logic [41:0] base[];
+    int rotate[];
     int length[];
+    int first[];
     longint last_use[];
-    longint clock;
+    longint lookups;
+    window_state_t history[][$];
 
     function new(int stream_count);
       streams = stream_count;
       valid = new[streams];
+      slid = new[streams];
       base = new[streams];
+      rotate = new[streams];
       length = new[streams];
+      first = new[streams];
       last_use = new[streams];
-      for (int w = 0; w < streams; w++) length[w] = 128 / streams;
+      history = new[streams];
+      for (int w = 0; w < streams; w++) begin
+        length[w] = window_lines(w);
+        first[w] = (w == 0) ? 0 : first[w-1] + length[w-1];
+      end
       reset();
     endfunction
 
+    function void record(int w);
+      window_state_t state;
+      state.lookups = lookups;
+      state.valid = valid[w];
+      state.slid = slid[w];
+      state.base = base[w];
+      state.rotate = rotate[w];
+      history[w].push_back(state);
+    endfunction
+
     function void reset();
+      lookups = 0;
       for (int w = 0; w < streams; w++) begin
         valid[w] = 0;
+        slid[w] = 0;
         base[w] = '0;
+        rotate[w] = 0;
         last_use[w] = 0;
+        history[w].delete();
+        record(w);
       end
-      clock = 0;
     endfunction
 
     // Lookup of an accepted read: a hit needs the line inside a window, and its fill done
@@ -259,17 +313,22 @@ package vtmp_model;
           break;
         end
       end
-      clock++;
+      lookups++;
       if (match >= 0) begin
         offset = line - base[match];
         request.window_match = 1;
         request.window_hit = offset < 42'(length[match]);
+        request.window_filling = request.window_hit && slid[match];
+        slid[match] = 1;
+        rotate[match] = int'((64'(rotate[match]) + 64'(offset) + 1) % 64'(length[match]));
         base[match] = line + 1;
-        last_use[match] = clock;
+        last_use[match] = lookups;
+        record(match);
         return;
       end
       request.window_match = 0;
       request.window_hit = 0;
+      request.window_filling = 0;
       victim = -1;
       for (int w = 0; w < streams; w++)
         if (!valid[w]) begin
@@ -281,8 +340,32 @@ package vtmp_model;
         for (int w = 1; w < streams; w++) if (last_use[w] < last_use[victim]) victim = w;
       end
       valid[victim] = 1;
+      slid[victim] = 0;
       base[victim] = line + 1;
-      last_use[victim] = clock;
+      last_use[victim] = lookups;
+      record(victim);
+    endfunction
+
+    // A fill of buffer line n for line y must match the window in some state from lookup count oldest on
+    function bit fill_matches(int n, logic [41:0] y, longint oldest);
+      int w;
+      int entry;
+      w = 0;
+      while (w + 1 < streams && n >= first[w+1]) w++;
+      entry = n - first[w];
+      for (int i = 0; i < history[w].size(); i++) begin
+        window_state_t state;
+        state = history[w][i];
+        if (i + 1 < history[w].size() && history[w][i+1].lookups <= oldest) continue;
+        if (state.valid && state.slid && y == state.base + 42'((entry - state.rotate + length[w]) % length[w])) return 1;
+      end
+      return 0;
+    endfunction
+
+    // States older than lookup count oldest are no longer needed
+    function void prune(longint oldest);
+      for (int w = 0; w < streams; w++)
+        while (history[w].size() > 1 && history[w][1].lookups <= oldest) void'(history[w].pop_front());
     endfunction
   endclass
 
@@ -311,6 +394,7 @@ package vtmp_model;
     logic [31:0] read_data;
     bit response;
     int waits;
+    int address_waits;
     bit done;
     bit aborted;
     bit error_started;

@@ -6,6 +6,8 @@ module vtmp_tb;
 
   localparam int INGRESS_DEPTH = 8;
   localparam int RX_DEPTH = 8;
+  localparam int WINDOW_LINES = 128 / STREAMS;
+  localparam int HALF = STREAMS / 2;
 
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] PC_SELECT = 12'h004;
@@ -200,6 +202,8 @@ module vtmp_tb;
   longint write_headers = '0;
   bit generation_known = '0;
   bit generation_expected = '0;
+  longint link_lookups = '0;
+  bit fill_outstanding[128];
 
   // Host receive side
   vtmp_answer answers[$];
@@ -286,6 +290,8 @@ module vtmp_tb;
     tx_write = null;
     host_expect.delete();
     fill_delivered.delete();
+    link_lookups = 0;
+    foreach (fill_outstanding[i]) fill_outstanding[i] = 0;
     model.core_reset(host_memory);
     now_sampled = '0;
     for (int i = 0; i < 1024; i++) now_history[i] = '0;
@@ -315,7 +321,11 @@ module vtmp_tb;
 
   // Request channel
   function automatic void request_accepted(vtmp_request request, int beat);
-    if (request.is_write || beat != 0) return;
+    if (beat != 0) return;
+    if (!request.is_write && request.lookup_enable) model.windows.lookup(request);
+    request.filled_before = fill_delivered.exists(request.line()) && fill_delivered[request.line()] < cycle;
+    request.lookup_count = model.windows.lookups;
+    if (request.is_write) return;
     request.accept_cycle = cycle;
     reads_accepted++;
     model.classify_late(request, request.now_at_send, now_sampled);
@@ -371,7 +381,7 @@ module vtmp_tb;
       model.process_write(request);
       second_beat = request;
     end else begin
-      model.process_read(request);
+      model.process_read(request, now_sampled);
       request.slow = slow_reads;
       pending[request.pc].push_back(request);
     end
@@ -516,14 +526,16 @@ module vtmp_tb;
     request.hit = hit;
     if (trace && hit) $display("%0d hit read %0d line %h", cycle, request.id, request.line());
     // A hit needs the line's fill data in the buffer before the lookup
-    if (hit && request.accept_cycle >= 0 &&
-        !(fill_delivered.exists(request.line()) && fill_delivered[request.line()] < request.accept_cycle))
+    if (hit && request.accept_cycle >= 0 && !request.filled_before)
       fail($sformatf("read %0d of line %h hit in the read-ahead buffer before any fill of the line was delivered",
                      request.id, request.line()));
     if (hit && !request.window_hit)
       fail($sformatf("read %0d of line %h hit in the read-ahead buffer, but no window holds the line", request.id,
                      request.line()));
-    if (!hit && request.window_hit && request.slow)
+    else if (hit && !request.window_filling)
+      fail($sformatf("read %0d of line %h hit in a window that has not slid since it was taken over", request.id,
+                     request.line()));
+    if (!hit && request.window_filling && request.slow)
       fail($sformatf("read %0d of line %h went to the host, though a window held the line long enough for its fill",
                      request.id, request.line()));
   endfunction
@@ -556,6 +568,7 @@ module vtmp_tb;
       else check_hit(request, 1);
     end
     request = host_expect.pop_front();
+    if (request.lookup_count > link_lookups) link_lookups = request.lookup_count;
     if (!is_write) check_hit(request, 0);
     request.seen_on_link = 1;
     request.header_cycle = cycle;
@@ -595,6 +608,20 @@ module vtmp_tb;
       fail($sformatf("host header generation %0d, expected %0d", generation, generation_expected));
   endfunction
 
+  // A fill names a buffer line of a window that held its line, and never a line whose last fill is unanswered
+  function automatic void check_fill(logic [8:0] host_tag, logic [41:0] line);
+    int buffer_line;
+    buffer_line = int'(host_tag[6:0]);
+    if (host_tag[7] !== 1'b0) fail($sformatf("fill host tag %03h has bit 7 set", host_tag));
+    if (!model.windows.fill_matches(buffer_line, line, link_lookups))
+      fail($sformatf("fill of line %h into buffer line %0d, which no slid window since lookup %0d maps to that line",
+                     line, buffer_line, link_lookups));
+    if (fill_outstanding[buffer_line])
+      fail($sformatf("fill into buffer line %0d while its previous fill is unanswered", buffer_line));
+    fill_outstanding[buffer_line] = 1;
+    model.windows.prune(link_lookups);
+  endfunction
+
   function automatic void parse_unit(logic [127:0] unit, int position);
     logic [1:0] kind;
     logic [8:0] host_tag;
@@ -629,6 +656,7 @@ module vtmp_tb;
             fail($sformatf("fills %0d cycles apart, at most one every four cycles", cycle - last_fill_cycle));
           last_fill_cycle = cycle;
           if (unit[111:48] != '0 || unit[5:0] != '0) fail($sformatf("fill header %h: stamp, tag, opcode or offset not zero", unit));
+          check_fill(host_tag, unit[47:6]);
           schedule_answer(unit, null);
         end else begin
           request = match_header(0, unit[111:0]);
@@ -721,8 +749,10 @@ module vtmp_tb;
         index = rx_unit_index.pop_front();
         answer = rx_unit_answer.pop_front();
         if (index == 4 && answer.request != null) answer.request.answer_cycle = cycle + 1;
-        if (index == 4 && answer.host_tag[8] && !(generation_known && answer.generation != generation_expected))
+        if (index == 4 && answer.host_tag[8] && !(generation_known && answer.generation != generation_expected)) begin
           fill_delivered[answer.line] = cycle + 1;
+          fill_outstanding[answer.host_tag[6:0]] = 0;
+        end
         if (index == 0 && generation_known && answer.generation != generation_expected) stale_answers++;
       end
       flit[128*position +: 128] = unit;
@@ -740,6 +770,7 @@ module vtmp_tb;
     if (core_up && emu_adv_valid) begin
       now_sampled = now_sampled + 48'(emu_adv_delta);
       last_advance_edge = cycle;
+      model.expire_last_stamps(now_sampled);
     end
     now_history[cycle % 1024] = now_sampled;
     track_resets();
@@ -810,7 +841,10 @@ module vtmp_tb;
             ahb_data_phase.error_started = 1;
           end else if (ahb_data_phase.error_started) fail("AHB ERROR response first cycle not followed by the second");
         end
-      end else if (ahb_address_phase != null && ready !== 1'b1) ahb_address_phase.waits++;
+      end else if (ahb_address_phase != null && ready !== 1'b1) begin
+        ahb_address_phase.waits++;
+        ahb_address_phase.address_waits++;
+      end
       if (ready === 1'b1) begin
         if (ahb_address_phase != null) begin
           ahb_data_phase = ahb_address_phase;

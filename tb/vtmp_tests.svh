@@ -127,9 +127,36 @@
       else begin
         $display("forward latency %s pc %0d: %0d cycles", request.is_write ? "write" : "read", request.pc,
                  request.header_cycle - request.beat_cycle);
-        if (request.header_cycle - request.beat_cycle != 5)
-          fail($sformatf("idle forward latency %0d cycles, the pipeline has five stages", request.header_cycle - request.beat_cycle));
+        if (request.header_cycle - request.beat_cycle != 6)
+          fail($sformatf("idle forward latency %0d cycles, the pipeline has six stages", request.header_cycle - request.beat_cycle));
       end
+    end
+    drain(4000);
+    wait_link_quiet(60);
+
+    // Forward latency of requests on an idle channel while a window's fills are pending (DR-15)
+    begin
+      logic [41:0] line;
+      longint fills_before;
+      line = random_line();
+      void'(new_read(line_address(line), now_sampled + 48'd100000));
+      void'(new_read(line_address(line + 1), now_sampled + 48'd100000));
+      wait_until_accepted(200);
+      fills_before = fill_headers;
+      for (int i = 0; i < 5; i++) begin
+        vtmp_request request;
+        wait_cycles(7 + i);
+        if (i == 2) request = new_write(address_for(random_line(), 0));
+        else request = new_read(address_for(random_line(), i % 2), now_sampled + 48'd100000);
+        request.measure_forward = 1;
+        while (request.beat_cycle < 0 || (!request.seen_on_link && cycle - request.beat_cycle < 40)) @(negedge clk);
+        $display("forward latency %s with fills pending: %0d cycles", request.is_write ? "write" : "read",
+                 request.header_cycle - request.beat_cycle);
+        if (request.header_cycle - request.beat_cycle != 6)
+          fail($sformatf("forward latency %0d cycles with fills pending, a fill never delays a request",
+                         request.header_cycle - request.beat_cycle));
+      end
+      if (fill_headers - fills_before < 5) fail($sformatf("bench: only %0d fills while the latency was measured", fill_headers - fills_before));
     end
     drain(4000);
     wait_link_quiet(60);
@@ -155,9 +182,10 @@
       logic [41:0] line;
       line = random_line();
       first = new_read(line_address(line), now_sampled + 48'd10);
+      void'(new_read(line_address(line + 1), now_sampled + 48'd10));
       drain(2000);
       wait_link_quiet(80);
-      request = new_read(line_address(line + 1), now_sampled + 48'd3000);
+      request = new_read(line_address(line + 2), now_sampled + 48'd3000);
       wait_cycles(40);
       if (request.seen_on_link) fail("a sequential read after a completed fill went to the host");
       advance_and_wait(16'd3000, beat_edge);
@@ -209,6 +237,7 @@
     real tx_percent;
     real rx_random_percent;
     real rx_sequential_percent;
+    longint random_fills;
     logic [41:0] bases[4];
     latency_low = 20;
     latency_high = 80;
@@ -228,6 +257,7 @@
     // Receive window, random reads
     advance_auto_low = 300;
     advance_auto_high = 800;
+    random_fills = fill_headers;
     for (int i = 0; i < 600; i++) void'(new_read_from_now(random_address(), 48'd2000));
     wait_queue_below(350, 6000);
     start_cycle = cycle;
@@ -235,6 +265,11 @@
     wait_queue_below(0, 6000);
     rx_random_percent = 100.0 * real'(rx_flits - start_flits) / real'(cycle - start_cycle);
     $display("receive window, random reads, %0d cycles: %0.2f%% flits", cycle - start_cycle, rx_random_percent);
+
+    // Random reads only take windows over, and a window issues fills only once it slides (DR-16)
+    wait_link_quiet(40);
+    random_fills = fill_headers - random_fills;
+    if (random_fills != 0) fail($sformatf("%0d fills during random reads, which never slide a window", random_fills));
 
     // Receive window, sequential reads
     foreach (bases[s]) bases[s] = random_line();
@@ -258,6 +293,7 @@
 
     $display("FIGURE host_tx_flit_pct %0.2f", tx_percent);
     $display("FIGURE host_rx_flit_pct %0.2f", (rx_random_percent < rx_sequential_percent) ? rx_random_percent : rx_sequential_percent);
+    $display("FIGURE random_read_fills %0d", random_fills);
     $display("FIGURE forward_wait_max_cycles %0d", forward_wait_max);
     $display("FIGURE release_wait_max_cycles %0d", release_wait_max);
     if (release_wait_count > 0) $display("FIGURE release_wait_mean_cycles %0.2f", real'(release_wait_sum) / real'(release_wait_count));
@@ -292,11 +328,13 @@
         0: stamp = base + 48'(fabric_rtt_budget) + 48'(rng.between(100, 3000));
         1: stamp = base + 48'(rng.below(1024));
         2: stamp = base - 48'(rng.between(1, 50000));
-        3: stamp = base - 48'h4000_0000_0000 - 48'(rng.below(1000));
+        3: stamp = base - 48'h4000_0000_0000 + 48'(rng.below(1000));
         4: stamp = model.last_stamp[pc] - 48'(rng.between(1, 500));
         5: stamp = base + 48'(fabric_rtt_budget) - 48'(rng.below(2));
         default: stamp = base + 48'(rng.between(0, 6000));
       endcase
+      // The emulator keeps every stamp within 2^46 of now
+      if (signed48(stamp, base) < -(longint'(1) << 46)) stamp = base - 48'h4000_0000_0000 + 48'(rng.below(100));
       void'(new_read(address_for(random_line(), pc), stamp));
     end
     wait_until_accepted(4000);
@@ -356,6 +394,34 @@
     drain(10000);
     stop_advancing();
     quiesce("late and missing", 300);
+
+    // Once now passes a last stamp by more than 2^46 it is not compared, so a stamp 2^46 ahead is not raised across the wrap;
+    // after a core reset, so that the old stamp is the first of its pseudo-channel and is not raised itself
+    begin
+      vtmp_request stale;
+      vtmp_ahb_transfer transfer;
+      logic [47:0] beat_mark;
+      core_reset_pulse(8);
+      wait_credits(1000);
+      stale = new_read(address_for(random_line(), 1), now_sampled - 48'h4000_0000_0000 + 48'd10);
+      wait_released(stale, 2000);
+      beat_mark = last_advance_edge;
+      advance_queue.push_back(16'd20);
+      while (last_advance_edge == beat_mark) @(negedge clk);
+      wait_cycles(8);
+      void'(new_read(address_for(random_line(), 1), now_sampled + 48'h4000_0000_0000 - 48'd5));
+      void'(new_read(address_for(random_line(), 0), now_sampled + 48'h4000_0000_0000 - 48'd5));
+      void'(new_read(address_for(random_line(), 0), now_sampled + 48'h4000_0000_0000 - 48'd6));
+      wait_until_accepted(1000);
+      ahb_access(0, ORDER_COUNT, '0, transfer);
+      if (transfer.read_data != model.order_count)
+        fail($sformatf("ORDER_COUNT %0d after a last stamp went stale, expected %0d", transfer.read_data, model.order_count));
+
+      // Reads 2^46 ahead are never due, so a core reset takes them out
+      core_reset_pulse(8);
+      wait_credits(1000);
+      quiesce("stale last stamp", 0);
+    end
   endtask
 
   // One ring filled to 128 with credits outstanding, then released while reads arrive every cycle
@@ -393,7 +459,7 @@
     drain(8000);
     wait_link_quiet(60);
 
-    // Half a ring present and due, and a read into the same ring every cycle while it releases
+    // Half a ring present and due, and reads into the same ring as fast as ingress passes them while it releases
     for (int pc = 0; pc < 2; pc++) begin
       first.delete();
       base = now_sampled;
@@ -420,14 +486,14 @@
   // Read-ahead streams, writes ahead of windows, takeovers
   task automatic test_readahead();
     logic [41:0] line;
-    logic [41:0] bases[17];
+    logic [41:0] bases[STREAMS + 1];
     longint hits_before;
     longint fills_before;
     latency_low = 8;
     latency_high = 20;
     power_up();
 
-    // One stream, spaced and released at once: every read after the first hits
+    // One stream, spaced and released at once: the takeover and the first slide miss, every read after them hits
     advance_auto_low = 50;
     advance_auto_high = 100;
     advance_idle_percent = 50;
@@ -439,8 +505,8 @@
     end
     drain(3000);
     wait_link_quiet(40);
-    $display("sequential stream: %0d hits of 23", hits_so_far() - hits_before);
-    if (hits_so_far() - hits_before < 23) fail($sformatf("sequential stream: %0d hits, expected 23", hits_so_far() - hits_before));
+    $display("sequential stream: %0d hits of 22", hits_so_far() - hits_before);
+    if (hits_so_far() - hits_before < 22) fail($sformatf("sequential stream: %0d hits, expected 22", hits_so_far() - hits_before));
 
     // Writes just ahead of a window and one line past it, with the link backed up
     tx_stall_percent = 60;
@@ -449,104 +515,158 @@
       void'(new_read_from_now(line_address(line), 48'd100));
       if (round % 2 == 1) wait_cycles(60);
       void'(new_write(line_address(line + 3)));
-      void'(new_write(line_address(line + 9)));
+      void'(new_write(line_address(line + 42'(WINDOW_LINES) + 1)));
       void'(new_read_from_now(line_address(line + 1), 48'd100));
-      void'(new_write(line_address(line + 10)));
+      void'(new_write(line_address(line + 42'(WINDOW_LINES) + 2)));
       void'(new_read_from_now(line_address(line + 2), 48'd100));
       wait_cycles(80);
-      for (int k = 3; k <= 10; k++) void'(new_read_from_now(line_address(line + 42'(k)), 48'd100));
-      void'(new_write(line_address(line + 12)));
-      void'(new_read_from_now(line_address(line + 12), 48'd100));
+      for (int k = 3; k <= WINDOW_LINES + 2; k++) void'(new_read_from_now(line_address(line + 42'(k)), 48'd100));
+      void'(new_write(line_address(line + 42'(WINDOW_LINES) + 4)));
+      void'(new_read_from_now(line_address(line + 42'(WINDOW_LINES) + 4), 48'd100));
       wait_cycles(40);
     end
     tx_stall_percent = 0;
     drain(4000);
     wait_link_quiet(60);
 
-    // Seventeen streams round robin take over every window, with fills still outstanding
+    // One stream more than there are windows, round robin: every read takes a window over, so none hits
     latency_low = 100;
     latency_high = 150;
     foreach (bases[s]) bases[s] = random_line() + 42'(s) * 42'd4096;
     hits_before = hits_so_far();
     for (int k = 0; k < 3; k++)
-      for (int s = 0; s < 17; s++) begin
+      for (int s = 0; s <= STREAMS; s++) begin
         void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd300));
         wait_cycles(3);
       end
     drain(6000);
     wait_link_quiet(200);
-    if (hits_so_far() != hits_before) fail($sformatf("seventeen streams: %0d hits, expected none", hits_so_far() - hits_before));
+    if (hits_so_far() != hits_before)
+      fail($sformatf("%0d streams on %0d windows: %0d hits, expected none", STREAMS + 1, STREAMS, hits_so_far() - hits_before));
     latency_low = 8;
     latency_high = 20;
     for (int k = 3; k < 8; k++)
-      for (int s = 0; s < 16; s++) begin
+      for (int s = 0; s < STREAMS; s++) begin
         void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd300));
-        if (rng.chance(20)) void'(new_write(line_address(bases[s] + 42'(k) + 42'(rng.between(1, 9)))));
+        if (rng.chance(20)) void'(new_write(line_address(bases[s] + 42'(k) + 42'(rng.between(1, WINDOW_LINES + 1)))));
         wait_cycles(4);
       end
     drain(6000);
     wait_link_quiet(60);
 
-    // Every window taken over, then every line read while its fill is still outstanding
+    // Every window taken over and slid once, then every line read while its fill is still outstanding
     for (int pass = 0; pass < 2; pass++) begin
       latency_low = (pass == 0) ? 1100 : 200;
       latency_high = (pass == 0) ? 1200 : 1400;
       advance_auto_low = 50;
       advance_auto_high = 100;
       advance_idle_percent = 0;
-      foreach (bases[s]) if (s < 16) begin
+      foreach (bases[s]) if (s < STREAMS) begin
         bases[s] = random_line() + 42'(s) * 42'd4096;
         void'(new_read_from_now(line_address(bases[s]), 48'd100));
-        wait_cycles(2);
+        void'(new_read_from_now(line_address(bases[s] + 1), 48'd100));
+        bases[s] = bases[s] + 1;
+        wait_cycles(4);
       end
       wait_cycles(850);
       if (trace) $display("%0d reading every window line with fills outstanding", cycle);
-      for (int k = 1; k <= 8; k++)
-        for (int s = 0; s < 16; s++) void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd100));
+      for (int k = 1; k <= WINDOW_LINES; k++)
+        for (int s = 0; s < STREAMS; s++) void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd100));
       wait_queue_below(0, 2000);
       drain(6000);
       wait_link_quiet(100);
     end
 
-    // Sixteen streams round robin, each crossing a 32-line boundary, every read after the first round a hit
+    // As many streams as windows, round robin, each crossing a boundary of 2^b lines (b from 1 to 41 over the rounds),
+    // every read after the takeovers and first slides a hit; the first round runs two windows deep, so every entry is
+    // refilled and read again
     latency_low = 8;
     latency_high = 20;
     advance_auto_low = 50;
     advance_auto_high = 100;
     advance_idle_percent = 0;
-    foreach (bases[s]) if (s < 16) begin
-      bases[s] = ((random_line() + 42'(s) * 42'd65536) | 42'h1F) - 42'(rng.below(4));
-      void'(new_read_from_now(line_address(bases[s]), 48'd100));
-      wait_cycles(4);
-    end
-    wait_cycles(600);
-    slow_reads = 1;
-    for (int k = 1; k <= 5; k++)
-      for (int s = 0; s < 16; s++) begin
-        void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd100));
-        wait_cycles(12);
+    for (int round = 0; round < 6; round++) begin
+      foreach (bases[s]) if (s < STREAMS) begin
+        logic [41:0] ones;
+        ones = (42'd1 << (1 + (round * STREAMS + s) % 41)) - 42'd1;
+        bases[s] = ((42'(rng.next64()) & ~(42'd1 << 41)) | ones) - 42'(rng.below(3));
+        void'(new_read_from_now(line_address(bases[s]), 48'd100));
+        void'(new_read_from_now(line_address(bases[s] + 1), 48'd100));
+        bases[s] = bases[s] + 1;
+        wait_cycles(4);
       end
+      wait_cycles(4 * 128 + 100);
+      slow_reads = 1;
+      for (int k = 1; k <= ((round == 0) ? 2 * WINDOW_LINES + 8 : 4); k++)
+        for (int s = 0; s < STREAMS; s++) begin
+          void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd100));
+          wait_cycles(12);
+        end
+      drain(3000);
+      wait_link_quiet(60);
+      slow_reads = 0;
+    end
+
+    // Every buffer line in turn takes the last hit before a quiet spell; the line that then enters its entry must be
+    // filled without another hit to move things on, and hits
+    latency_low = 8;
+    latency_high = 12;
+    slow_reads = 1;
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [41:0] next_line;
+      next_line = bases[s] + 42'd5;
+      for (int j = 0; j < WINDOW_LINES; j++) begin
+        void'(new_read_from_now(line_address(next_line), 48'd100));
+        wait_cycles(70);
+        void'(new_read_from_now(line_address(next_line + 42'(WINDOW_LINES)), 48'd100));
+        wait_cycles(4 * WINDOW_LINES + 50);
+        next_line = next_line + 42'(WINDOW_LINES) + 1;
+      end
+      void'(new_read_from_now(line_address(next_line), 48'd100));
+      wait_cycles(70);
+    end
     drain(3000);
     wait_link_quiet(60);
     slow_reads = 0;
 
-    // Twenty streams in random order, slow enough that every line inside a window has its fill
+    // Two windows over the same lines: a write invalidates the line in both, so once the lower window has slid past it
+    // a read through the other misses and returns the written data (DR-18)
+    latency_low = 8;
+    latency_high = 20;
+    for (int round = 0; round < 2; round++) begin
+      line = random_line();
+      void'(new_read_from_now(line_address(line), 48'd100));
+      void'(new_read_from_now(line_address(line + 1), 48'd100));
+      void'(new_read_from_now(line_address(line - 6), 48'd100));
+      void'(new_read_from_now(line_address(line - 5), 48'd100));
+      wait_queue_below(0, 1000);
+      wait_link_quiet(60);
+      void'(new_write(line_address(line + 6)));
+      void'(new_read_from_now(line_address(line + 8), 48'd100));
+      void'(new_read_from_now(line_address(line + 6), 48'd100));
+      void'(new_read_from_now(line_address(line + 3 + 42'(round)), 48'd100));
+      drain(3000);
+      wait_link_quiet(60);
+    end
+
+    // A quarter more streams than windows in random order, mostly from a set that fits, each read late enough
+    // for a window taken over by the read before it to have every fill back
     latency_low = 8;
     latency_high = 20;
     advance_auto_low = 50;
     advance_auto_high = 100;
     advance_idle_percent = 50;
     begin
-      logic [41:0] next_line[20];
+      logic [41:0] next_line[STREAMS * 5 / 4];
       foreach (next_line[s]) next_line[s] = ((random_line() + 42'(s) * 42'd65536) | 42'h1F) - 42'(rng.below(3));
       slow_reads = 1;
       fill_spacing_check = 1;
       for (int i = 0; i < 60; i++) begin
         int s;
-        s = (i < 20) ? i : int'(rng.below((i % 3 == 0) ? 20 : 12));
+        s = (i < STREAMS * 5 / 4) ? i : int'(rng.below((i % 3 == 0) ? STREAMS * 5 / 4 : STREAMS * 3 / 4));
         void'(new_read_from_now(line_address(next_line[s]), 48'd150));
         next_line[s] = next_line[s] + ((rng.chance(15)) ? 42'd2 : 42'd1);
-        wait_cycles(70);
+        wait_cycles(8 * WINDOW_LINES + 6);
       end
       drain(3000);
       wait_link_quiet(60);
@@ -580,7 +700,7 @@
   // Read-ahead hits held in one ring while the other ring's streams release, refill and hit;
   // then hits released together while fills and demand data arrive at full rate
   task automatic test_readahead_full();
-    logic [41:0] bases[16];
+    logic [41:0] bases[STREAMS];
     vtmp_request hits[$];
     logic [47:0] base;
     int missed;
@@ -589,13 +709,15 @@
     response_credit_limit = 64;
     power_up();
 
-    // Pseudo-channel from address bit 47, the top line bit: streams 0-7 on pc 0, 8-15 on pc 1
+    // Pseudo-channel from address bit 47, the top line bit: the lower half of the streams on pc 0, the upper on pc 1
     configure(PC_SELECT, 32'd47);
     advance_auto_low = 100;
     advance_auto_high = 200;
     foreach (bases[s]) begin
-      bases[s] = {(s >= 8), 41'(rng.next64())};
+      bases[s] = {(s >= STREAMS / 2), 41'(rng.next64())};
       void'(new_read_from_now(line_address(bases[s]), 48'd100));
+      void'(new_read_from_now(line_address(bases[s] + 1), 48'd100));
+      bases[s] = bases[s] + 1;
       wait_cycles(2);
     end
     drain(3000);
@@ -605,8 +727,8 @@
     for (int round = 0; round < 2; round++) begin
       vtmp_request held[$];
       base = now_sampled;
-      for (int k = 1; k <= 8; k++)
-        for (int s = 8 * round; s < 8 * round + 8; s++)
+      for (int k = 1; k <= WINDOW_LINES; k++)
+        for (int s = HALF * round; s < HALF * round + HALF; s++)
           held.push_back(new_read(line_address(bases[s] + 42'(k)), base + 48'd60000));
       wait_until_accepted(2000);
       latency_low = 40;
@@ -614,18 +736,20 @@
       advance_auto_low = 5;
       advance_auto_high = 20;
       for (int k = 1; k <= 30; k++) begin
-        for (int s = 8 * (1 - round); s < 8 * (1 - round) + 8; s++)
+        for (int s = HALF * (1 - round); s < HALF * (1 - round) + HALF; s++)
           void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd10));
         wait_cycles(8);
       end
       wait_queue_below(0, 4000);
-      for (int s = 8 * (1 - round); s < 8 * (1 - round) + 8; s++) bases[s] = bases[s] + 42'd30;
-      for (int s = 8 * round; s < 8 * round + 8; s++) bases[s] = bases[s] + 42'd8;
+      for (int s = HALF * (1 - round); s < HALF * (1 - round) + HALF; s++) bases[s] = bases[s] + 42'd30;
+      for (int s = HALF * round; s < HALF * round + HALF; s++) bases[s] = bases[s] + 42'(WINDOW_LINES);
       stop_advancing();
       wait_link_quiet(150);
       missed = 0;
       foreach (held[i]) if (held[i].seen_on_link) missed++;
       $display("held read-ahead hits, round %0d: %0d of %0d", round, held.size() - missed, held.size());
+      if (missed != 0) fail($sformatf("held read-ahead hits, round %0d: %0d of %0d reads of filled lines missed", round, missed,
+                                      held.size()));
       latency_low = 10;
       latency_high = 30;
       drain(4000);
@@ -639,6 +763,8 @@
     foreach (bases[s]) begin
       bases[s] = random_line() + 42'(s) * 42'd8192;
       void'(new_read_from_now(line_address(bases[s]), 48'd100));
+      void'(new_read_from_now(line_address(bases[s] + 1), 48'd100));
+      bases[s] = bases[s] + 1;
       wait_cycles(2);
     end
     drain(3000);
@@ -646,7 +772,7 @@
     wait_link_quiet(100);
 
     base = now_sampled;
-    for (int k = 1; k < 8; k++)
+    for (int k = 1; k < WINDOW_LINES; k++)
       foreach (bases[s]) hits.push_back(new_read(line_address(bases[s] + 42'(k)), base + 48'd5000));
     for (int i = 0; i < 50; i++) begin
       vtmp_request request;
@@ -658,10 +784,10 @@
     missed = 0;
     foreach (hits[i]) if (hits[i].seen_on_link) missed++;
     $display("read-ahead burst: %0d of %0d reads hit", hits.size() - missed, hits.size());
-    if (missed > 4) fail($sformatf("read-ahead burst: %0d of %0d reads missed", missed, hits.size()));
+    if (missed != 0) fail($sformatf("read-ahead burst: %0d of %0d reads of filled lines missed", missed, hits.size()));
     wait_cycles(60);
     advance_queue.push_back(16'd6000);
-    for (int k = 8; k < 12; k++)
+    for (int k = WINDOW_LINES; k < WINDOW_LINES + 4; k++)
       foreach (bases[s]) void'(new_read_from_now(line_address(bases[s] + 42'(k)), 48'd100));
     for (int i = 0; i < 40; i++) void'(new_read_from_now(random_address(), 48'd100));
     advance_auto_low = 100;
@@ -715,6 +841,9 @@
       fabric_rtt_budget = 32'h900 + 32'(round);
       model.rtt_budget = fabric_rtt_budget;
       tx_stall_percent = 0;
+      ahb_access(0, STATUS, '0, transfer);
+      if (transfer.read_data !== 32'h3)
+        fail($sformatf("STATUS %h during a core reset after a configuration write, expected 3", transfer.read_data));
 
       stale_before = stale_answers;
 
@@ -742,12 +871,58 @@
       if (stale_answers == stale_before) fail("bench: no answer from before the core reset reached the proxy after it");
       quiesce("core reset", 0);
     end
+
+    // A core reset in every phase of a configuration transfer and of the snapshot read behind it: the transfer is
+    // retried, the core ends with the written value, and the read completes, with ERROR and data 0 if it met the reset
+    for (int offset = 0; offset < 12; offset++) begin
+      vtmp_ahb_transfer write;
+      vtmp_ahb_transfer read;
+      logic [31:0] value;
+      value = 32'(6 + offset % 5);
+      write = new();
+      write.write = 1;
+      write.address = PC_SELECT;
+      write.write_data = value;
+      read = new();
+      read.address = (offset % 2 == 1) ? LATE_COUNT : NOW_LO;
+      ahb_queue.push_back(write);
+      ahb_queue.push_back(read);
+      while (!write.done) @(negedge clk);
+      wait_cycles(2 * offset);
+      core_reset_pulse(6);
+      while (!read.done) @(negedge clk);
+      if (read.response === 1'b1 && read.read_data !== '0)
+        fail($sformatf("snapshot read at a core reset: ERROR with data %h", read.read_data));
+      fabric_pc_select = value;
+      wait_credits(1000);
+      wait_transfer_done();
+      model.pc_select = int'(value);
+      check_configuration("core reset during a transfer");
+      for (int i = 0; i < 6; i++) void'(new_read_from_now(random_address(), 48'd100));
+      drain(3000);
+    end
+    quiesce("core resets during transfers", 0);
+
+    // The shortest core reset, four cycles, which the fabric may not see, still ends with a configuration transfer
+    advance_auto_low = 100;
+    advance_auto_high = 400;
+    smoke_traffic(60);
+    wait_cycles(200);
+    core_reset_pulse(4);
+    wait_credits(1000);
+    check_configuration("after a four-cycle core reset");
+    wait_queue_below(0, 6000);
+    drain(8000);
+    stop_advancing();
+    quiesce("short core reset", 0);
   endtask
 
   // Fabric reset alone in mid-traffic, and a fabric reset while the core is in reset
   task automatic test_fabric_reset();
     vtmp_ahb_transfer transfer;
-    int readyout_low_in_fabric_reset;
+    vtmp_ahb_transfer behind;
+    vtmp_ahb_transfer abandoned;
+    int readyout_low;
     latency_low = 20;
     latency_high = 80;
     power_up();
@@ -758,27 +933,46 @@
     advance_auto_high = 400;
     smoke_traffic(250);
     wait_cycles(300);
-    @(negedge hclk);
+
+    // The reset comes while a snapshot read waits in its data phase, which is abandoned
+    abandoned = new();
+    abandoned.address = NOW_LO;
+    ahb_queue.push_back(abandoned);
+    while (ahb_data_phase != abandoned && !abandoned.done) @(negedge hclk);
     hrst_n = 0;
+
+    // Ready high and OKAY through the reset, once it has reached the logic
     repeat (4) @(negedge hclk);
-    readyout_low_in_fabric_reset = 1;
+    $display("snapshot read at the fabric reset: %s", abandoned.aborted ? "abandoned" : "completed first");
+    readyout_low = 0;
     repeat (8) begin
       @(negedge hclk);
-      if (ahb_readyout !== 1'b0) readyout_low_in_fabric_reset = 2;
+      if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) readyout_low++;
     end
+    if (readyout_low != 0) fail($sformatf("ahb_readyout low or ahb_resp high in %0d of 8 cycles of a fabric reset", readyout_low));
+
+    // Two accesses from the first cycle after the reset wait in their data phases for the reload
     transfer = new();
     transfer.address = PC_SELECT;
+    behind = new();
+    behind.address = RTT_BUDGET;
     ahb_queue.push_back(transfer);
+    ahb_queue.push_back(behind);
     ahb_arm_in_reset = 1;
     @(negedge hclk);
     hrst_n = 1;
-    while (!transfer.done) @(negedge clk);
+    while (!behind.done) @(negedge clk);
     if (transfer.response !== 1'b0 || transfer.read_data !== 32'd9)
       fail($sformatf("PC_SELECT in the first cycle after a fabric reset: %h resp %0d, expected 9", transfer.read_data,
                      transfer.response));
-    $display("first access after fabric reset: %0d wait states", transfer.waits);
+    if (behind.response !== 1'b0 || behind.read_data !== 32'h700)
+      fail($sformatf("RTT_BUDGET during the reload after a fabric reset: %h resp %0d, expected 700", behind.read_data,
+                     behind.response));
+    $display("first access after fabric reset: %0d wait states, %0d in its address phase", transfer.waits, transfer.address_waits);
     if (transfer.waits == 0) fail("the first access after a fabric reset did not wait for the reload");
-    if (readyout_low_in_fabric_reset != 1) fail("ahb_readyout was high during a fabric reset");
+    if (transfer.address_waits != 0)
+      fail($sformatf("ahb_readyout low for %0d cycles in the address phase after a fabric reset, with no data phase open",
+                     transfer.address_waits));
     check_configuration("after fabric reset");
     ahb_read_expect(STATUS, 32'h0, "after fabric reset");
     smoke_traffic(100);
@@ -793,7 +987,13 @@
     wait_cycles(10);
     @(negedge hclk);
     hrst_n = 0;
-    repeat (8) @(negedge hclk);
+    repeat (4) @(negedge hclk);
+    readyout_low = 0;
+    repeat (4) begin
+      @(negedge hclk);
+      if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) readyout_low++;
+    end
+    if (readyout_low != 0) fail("ahb_readyout low or ahb_resp high during a fabric reset inside a core reset");
     hrst_n = 1;
     credit_delay = 3;
     host_abandon();
