@@ -8,11 +8,12 @@ MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram7_128x64.sv
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIGNOFF_CORES ?= 12
 
-.PHONY: help test bench mutants xcheck test-xcheck model signoff early check-floorplan test-check-floorplan
+.PHONY: help test bench function xcheck test-xcheck model signoff early check-floorplan test-check-floorplan
 
 help:
 	@echo "make test        the checks that CI runs (about 45 minutes)"
 	@echo "make bench       testbench runs through signoff (lock, design, bench)"
+	@echo "make function    the bench with coverage and mutants"
 	@echo "make xcheck      four-state simulation: no unknown control output after reset"
 	@echo "make model       Murphi models of the protocol and the release pipeline"
 	@echo "make synth | floorplan | place   the flow stages under build/flow"
@@ -24,8 +25,8 @@ help:
 bench:
 	signoff run signoff/vtmp.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
-	signoff run signoff/vtmp.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+function:
+	signoff run signoff/vtmp.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Four-state check
 XCHECK_FILES = $(MACRO_MODELS) $(CELL_MODELS) $(RTL) tb/vtmp_xcheck_tb.sv
@@ -72,4 +73,4 @@ early:
 	signoff run signoff/vtmp.toml -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
 # What CI runs on every landing
-test: bench xcheck test-xcheck test-audit test-cell-mix elaborate place check-floorplan test-check-floorplan early
+test: function xcheck test-xcheck test-audit test-cell-mix elaborate place check-floorplan test-check-floorplan early

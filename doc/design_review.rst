@@ -216,9 +216,8 @@ failing cases worked out in numbers.
        data.
      - A write invalidates the line in every window that holds it, as the
        interface specification states.
-     - ``+test=random`` runs (three seeds) and ``+test=readahead``, with the
-       reference model's check that every read returns the data as of its
-       acceptance. No run builds overlapping windows on purpose.
+     - ``+test=readahead``, which builds two overlapping windows, writes a
+       line that both hold and reads it through the second window.
    * - DR-19
      - minor
      - The specification's pipeline table and the interface specification
