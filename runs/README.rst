@@ -1,0 +1,52 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. WNS and TNS are setup at
+the slow corner; before the clock tree they come from placement parasitics
+with ideal clocks. Hold, overflow and DRC counts exist only from the clock
+tree and routing on; a dash means the run did not reach the stage that
+measures them. Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+   * - 01
+     - f153c76
+     - synthesis, STREAMS 8, 16 and 24
+     - +28 (16, ideal)
+     - 0
+     - -
+     - -
+     - -
+     - 10,835 (16)
+     - 79,956 (16)
+   * - 02
+     - f153c76
+     - detailed placement
+     - -338
+     - -212
+     - -
+     - -
+     - -
+     - 12,167
+     - 86,278
+   * - 03
+     - c33c9cc
+     - detailed placement
+     - -72
+     - -1.9
+     - -
+     - -
+     - -
+     - 11,842
+     - 81,194
