@@ -5,7 +5,8 @@ One row a run that reached a stage worth recording. WNS and TNS are setup at
 the slow corner; before the clock tree they come from placement parasitics
 with ideal clocks. Hold, overflow and DRC counts exist only from the clock
 tree and routing on; a dash means the run did not reach the stage that
-measures them. Each run has a record beside this file.
+measures them. Instances are those that the cell-list audit counted, taps and macros
+included. Each run has a record beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,7 @@ measures them. Each run has a record beside this file.
      - overflow
      - DRC
      - cell area (um2)
-     - cells
+     - instances
    * - 01
      - f153c76
      - synthesis, STREAMS 8, 16 and 24
@@ -29,7 +30,7 @@ measures them. Each run has a record beside this file.
      - -
      - -
      - 10,835 (16)
-     - 79,956 (16)
+     - 79,956 cells (16)
    * - 02
      - f153c76
      - detailed placement
