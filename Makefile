@@ -20,6 +20,7 @@ help:
 	@echo "make signoff     every level from a clean checkout to GDS, then signoff"
 
 -include flow/flow.mk
+-include flow/scan.mk
 
 # Function
 bench:
@@ -52,7 +53,7 @@ model:
 # Placed design against the floorplan and scan targets
 RESULTS := build/flow/results/asap7/vtmp/base
 FLOORPLAN_SETTINGS := flow/config.mk flow/floorplan.mk
-SCAN_CHAINS ?= none
+SCAN_CHAINS ?= 8
 
 check-floorplan:
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb \

@@ -34,3 +34,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan chains stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOORPLAN_SCRIPTS)/scan_stitch.tcl
+export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_OUTPUT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)

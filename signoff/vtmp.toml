@@ -27,3 +27,15 @@ model = ["sim/fakeram7_128x64.sv"]
 name = ["scan_*"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# Scan is stitched after global placement; the RTL ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from hclk flops to clk flops"
