@@ -140,32 +140,47 @@ module vtmp_data_store #(
   assign arrived = unit_written[255:0] & unit_written[511:256] & unit_written[767:512] & unit_written[1023:768];
 
   // Read-ahead units written, one bit per unit and line at {unit, line}
-  logic [511:0] line_written;
-  logic [511:0] line_written_set;
-  logic [1:0]   line_done;
-  logic [13:0]  drain_line;
+  logic [511:0]  line_written;
+  logic [511:0]  line_written_set;
+  logic [127:0]  line_complete;
   logic [1023:0] line_set;
+  logic [13:0]   drain_line;
+  logic [1:0]    drain_beat;
+  logic [1:0]    line_done;
 
   for (genvar j = 0; j < 2; j++) begin : readahead_track
-    logic [6:0]   line;
-    logic [8:0]   bit_index;
-
-    assign line = drain_address[8*(4+j)+1 +: 7];
-    assign bit_index = {drain_address[8*(4+j)], j[0], line};
-    assign line_set[512*j +: 512] = one_hot(drain[4+j], bit_index);
-    assign drain_line[7*j +: 7] = line;
-    assign line_done[j] = drain[4+j]
-      && line_written_set[{2'd0, line}]
-      && line_written_set[{2'd1, line}]
-      && line_written_set[{2'd2, line}]
-      && line_written_set[{2'd3, line}];
+    assign drain_line[7*j +: 7] = drain_address[8*(4+j)+1 +: 7];
+    assign drain_beat[j] = drain_address[8*(4+j)];
+    assign line_set[512*j +: 512] = one_hot(drain[4+j], {drain_beat[j], j[0], drain_line[7*j +: 7]});
   end
 
   assign line_written_set = line_written | line_set[511:0] | line_set[1023:512];
 
-  logic [127:0] done_clear;
+  // Clear a line in the edge that writes its fourth unit. A line never keeps all four bits, so
+  // a line with all four set after this edge is one that a drain completes now.
+  for (genvar n = 0; n < 128; n++) begin : line_track
+    assign line_complete[n] = line_written_set[n] && line_written_set[128 + n] && line_written_set[256 + n] && line_written_set[384 + n];
+  end
 
-  assign done_clear = 128'(one_hot(line_done[0], {2'd0, drain_line[6:0]})) | 128'(one_hot(line_done[1], {2'd0, drain_line[13:7]}));
+  // Fill done, from the drained line's bits before this edge and the units of both drains, so
+  // that the lookup indexes registered bits only
+  for (genvar j = 0; j < 2; j++) begin : fill_done
+    logic [6:0] line;
+    logic [6:0] other_line;
+    logic [3:0] written_before;
+    logic [3:0] written_now;
+
+    assign line = drain_line[7*j +: 7];
+    assign other_line = drain_line[7*(1-j) +: 7];
+
+    for (genvar u = 0; u < 4; u++) begin : unit
+      assign written_before[u] = line_written[128*u + line];
+      assign written_now[u] = (u == {drain_beat[j], j[0]})
+        || drain[5-j] && (other_line == line) && (u == {drain_beat[1-j], !j[0]});
+    end
+
+    assign line_done[j] = drain[4+j] && &(written_before | written_now);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -173,7 +188,7 @@ module vtmp_data_store #(
       fill_done_valid <= 2'b00;
     end
     else begin
-      line_written <= line_written_set & ~{4{done_clear}};
+      line_written <= line_written_set & ~{4{line_complete}};
       fill_done_valid[0] <= line_done[0];
       fill_done_valid[1] <= line_done[1] && !(line_done[0] && drain_line[6:0] == drain_line[13:7]);
     end

@@ -89,19 +89,55 @@ module vtmp_release (
     now_upper_plus_one <= now[47:16] + 32'd1;
   end
 
+  // Head pointers. Slots leave each ring in allocation order, so the slot of a ring's head is
+  // the count of its pops since reset, and the slot that heads the ring in the next cycle is
+  // known one cycle ahead.
+  logic [6:0] head_pointer [2];
+  logic [6:0] head_pointer_next [2];
+
+  for (genvar r = 0; r < 2; r++) begin : pointer
+    assign head_pointer_next[r] = pop[r] ? head_pointer[r] + 7'd1 : head_pointer[r];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        head_pointer[r] <= 7'd0;
+      end
+      else begin
+        head_pointer[r] <= head_pointer_next[r];
+      end
+    end
+  end
+
+  // Register each head's arrival bit one cycle ahead to keep the 256-bit lookup out of the
+  // select loop. The flag sees a response one cycle after its last unit is written, which is
+  // safe because an arrival bit only sets until its slot is released.
+  logic [1:0] arrived_ahead;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrived_ahead <= 2'b00;
+    end
+    else begin
+      arrived_ahead[0] <= arrived[{1'b0, head_pointer_next[0]}];
+      arrived_ahead[1] <= arrived[{1'b1, head_pointer_next[1]}];
+    end
+  end
+
   // Due and present flags of both heads
   logic [1:0]  due;
   logic [1:0]  present;
+  logic [1:0]  missing;
   logic [1:0]  candidate;
   logic [48:0] gap [2];
-  logic [7:0]  arrival_index [2];
+  logic [7:0]  head_read_index [2];
 
   for (genvar r = 0; r < 2; r++) begin : head
     assign gap[r] = head_gap[49*r +: 49];
-    assign arrival_index[r] = {r[0], head_slot[7*r +: 7]};
     assign due[r] = head_valid[r] && (gap[r][48] || (gap[r][47:16] == 32'd0) && (gap[r][15:0] <= advance_delta));
-    assign present[r] = head_source[8*r + 7] || arrived[arrival_index[r]];
+    assign present[r] = head_source[8*r + 7] || arrived_ahead[r];
+    assign missing[r] = !head_source[8*r + 7] && !arrived[{r[0], head_pointer[r]}];
     assign candidate[r] = due[r] && present[r];
+    assign head_read_index[r] = head_source[8*r + 7] ? {1'b0, head_source[8*r +: 7]} : {r[0], head_slot[7*r +: 7]};
   end
 
   // Select loop
@@ -148,7 +184,7 @@ module vtmp_release (
       release_source <= head_source[8*pick +: 8];
       release_slot <= head_slot[7*pick +: 7];
       read_readahead <= head_source[8*pick + 7];
-      read_index <= head_source[8*pick + 7] ? {1'b0, head_source[8*pick +: 7]} : {pick, head_slot[7*pick +: 7]};
+      read_index <= head_read_index[pick];
     end
   end
 
@@ -174,14 +210,14 @@ module vtmp_release (
     end
   end
 
-  // Response credits
+  // Response credits. The two credits of a response come off in its beat-1 cycle, in which no
+  // response can start, so the count is exact in every cycle that can start one and the
+  // readiness flag does not wait for the select.
   logic       credit_pulse;
   logic [7:0] credit_count;
-  logic [7:0] credit_count_idle;
-  logic [7:0] credit_count_start;
+  logic [7:0] credit_count_next;
 
-  assign credit_count_idle = credit_count + {7'd0, credit_pulse};
-  assign credit_count_start = credit_count_idle - 8'd2;
+  assign credit_count_next = credit_count + {7'd0, credit_pulse} - {6'd0, busy, 1'b0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -191,8 +227,8 @@ module vtmp_release (
     end
     else begin
       credit_pulse <= emu_rsp_credit;
-      credit_count <= start ? credit_count_start : credit_count_idle;
-      credit_ready <= start ? (credit_count_start >= 8'd2) : (credit_count_idle >= 8'd2);
+      credit_count <= credit_count_next;
+      credit_ready <= credit_count_next >= 8'd2;
     end
   end
 
@@ -260,7 +296,7 @@ module vtmp_release (
       withheld_count <= 32'd0;
     end
     else begin
-      withheld_cycle <= advance_credit_owed && |(due & ~present);
+      withheld_cycle <= advance_credit_owed && |(due & missing);
       if (withheld_cycle && withheld_count != 32'hffff_ffff) begin
         withheld_count <= withheld_count + 32'd1;
       end
