@@ -368,6 +368,11 @@ missing is not eligible and does not hold back the other pseudo-channel, so a
 younger response with its data may leave ahead of an older one whose data is
 missing.
 
+A response's data counts as present from the cycle after its last data unit
+is written into the response macros. So data that completes while its
+response is already due, with credits held and nothing ahead of it, puts the
+first beat on the pins four cycles after that write.
+
 Time advance
 ============
 
@@ -819,7 +824,7 @@ free, and a check must accept every order.
      - The earlier stamp goes first. On equal stamps the pseudo-channel not
        chosen by the previous release goes first, and pseudo-channel 0 on the
        first tie after a core reset. With both responses allocated and their
-       data present before the beat's cycle, and four response credits held,
+       data present by the beat's cycle, and four response credits held,
        the first beat of the first response is on the pins in cycle 4 after
        the beat's cycle, and that of the second in cycle 6.
    * - A due head whose data is missing

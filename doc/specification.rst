@@ -169,7 +169,14 @@ its delta to ``now``, and in its select stage decides which head, if any, is
 released. The select considers only heads that are due and have their data,
 and it starts a response only while the proxy holds at least two response
 credits. So a due head whose data is missing never holds back a due head with
-data on the other ring, even a younger one. Of two such heads, the older stamp
+data on the other ring, even a younger one. The select reads each ring's
+present flag from a register that release fills a cycle ahead, by looking up
+the arrival bit of the slot that will head the ring next. Release keeps its
+own head pointer for that, which equals the head's slot because slots leave
+each ring in allocation order. So data counts as present one cycle after its
+arrival bit sets, and the 256-bit lookup stays out of the select loop. The two
+response credits come off in the beat-1 cycle, and the flag "at least two
+credits" is a register. Of two such heads, the older stamp
 goes first. On equal stamps, the ring that the previous release (of any
 stamps) did not choose wins, and the first tie after a core reset goes to
 pseudo-channel 0.
@@ -607,8 +614,10 @@ When one advance beat makes both heads due, the first response's beats are on
 the pins in cycles 4 and 5. The select issues the second response in cycle 3,
 so its first beat is on the pins in cycle 6, within the limit.
 
-These figures hold for responses that were allocated, prefetched into the head
-registers and given their data before the beat's cycle. Into an empty ring, a
+These figures hold for responses that were allocated and prefetched into the
+head registers before the beat's cycle, with their arrival bits set by that
+cycle. Data that completes while its response is already due puts the first
+beat on the pins four cycles after its arrival bit sets. Into an empty ring, a
 read passes the allocation buffer, the bypass register, the capture register
 and the gap stage, and it is in a head register five cycles after the cycle of
 its allocation. So a read that is due when it is allocated, with its data
