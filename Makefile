@@ -8,7 +8,7 @@ MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram7_128x64.sv
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIGNOFF_CORES ?= 12
 
-.PHONY: help test bench function xcheck test-xcheck model signoff early check-floorplan test-check-floorplan
+.PHONY: help test bench function xcheck test-xcheck model early check-floorplan test-check-floorplan
 
 help:
 	@echo "make test        the checks that CI runs (about 45 minutes)"
@@ -17,7 +17,6 @@ help:
 	@echo "make xcheck      four-state simulation: no unknown control output after reset"
 	@echo "make model       Murphi models of the protocol and the release pipeline"
 	@echo "make synth | floorplan | place   the flow stages under build/flow"
-	@echo "make signoff     every level from a clean checkout to GDS, then signoff"
 
 -include flow/flow.mk
 -include flow/scan.mk
