@@ -50,3 +50,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Floorplan, pins, power grid, macro placement, scan swap and placement hooks
 -include $(PROJECT_HOME)/flow/floorplan.mk
+
+
+# Clock tree, repair, routing, fill and final stage
+-include $(PROJECT_HOME)/flow/backend.mk

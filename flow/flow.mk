@@ -26,7 +26,7 @@ mkdir -p $(dir $(1)) && \
 cmp -s $(1).new $(1)
 endef
 
-.PHONY: cells synth floorplan place audit test-audit cell-mix test-cell-mix elaborate
+.PHONY: cells synth floorplan place cts route final audit test-audit cell-mix test-cell-mix elaborate
 
 # Approved cell list
 cells: $(CELL_LIST)/approved.txt
@@ -86,6 +86,56 @@ place: floorplan
 	fi
 	$(AUDIT) $(FLOW_RESULTS)/3_place.odb
 	$(CELL_MIX) $(FLOW_RESULTS)/3_place.odb
+
+# Clock tree, then setup and hold repair against it
+CTS_INPUTS = $(PLACE_INPUTS) flow/backend.mk $(wildcard flow/cts/*.tcl)
+
+cts: place
+	@if $(call same_inputs,$(FLOW_DIGESTS)/cts,$(CTS_INPUTS),,$(FLOW_DIGESTS)/place) \
+	    && [ -f $(FLOW_RESULTS)/4_cts.odb ]; then \
+	  echo "cts: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIGESTS)/cts && \
+	  $(ORFS) clean_cts clean_route clean_finish && \
+	  $(ORFS) do-cts && \
+	  cp $(FLOW_DIGESTS)/cts.new $(FLOW_DIGESTS)/cts; \
+	fi
+	$(AUDIT) $(FLOW_RESULTS)/4_cts.odb
+	$(CELL_MIX) $(FLOW_RESULTS)/4_cts.odb
+
+# Global and detailed routing. The flow never passes -allow_congestion, so global
+# routing stops with GRT-0116 on any overflow and detailed routing never starts.
+ROUTE_INPUTS = $(CTS_INPUTS) $(wildcard flow/route/*.tcl)
+
+route: cts
+	@if $(call same_inputs,$(FLOW_DIGESTS)/route,$(ROUTE_INPUTS),,$(FLOW_DIGESTS)/cts) \
+	    && [ -f $(FLOW_RESULTS)/5_route.odb ]; then \
+	  echo "route: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIGESTS)/route && \
+	  $(ORFS) clean_route clean_finish && \
+	  $(ORFS) do-route && \
+	  cp $(FLOW_DIGESTS)/route.new $(FLOW_DIGESTS)/route; \
+	fi
+	$(AUDIT) $(FLOW_RESULTS)/5_route.odb
+	$(CELL_MIX) $(FLOW_RESULTS)/5_route.odb
+
+# Final report, netlist and GDS
+FINAL_INPUTS = $(ROUTE_INPUTS) $(wildcard flow/final/*.tcl)
+
+final: route
+	@if $(call same_inputs,$(FLOW_DIGESTS)/final,$(FINAL_INPUTS),,$(FLOW_DIGESTS)/route) \
+	    && [ -f $(FLOW_RESULTS)/6_final.gds ]; then \
+	  echo "final: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIGESTS)/final && \
+	  $(ORFS) clean_finish && \
+	  $(ORFS) do-finish && \
+	  $(ORFS) do-gds && \
+	  cp $(FLOW_DIGESTS)/final.new $(FLOW_DIGESTS)/final; \
+	fi
+	$(AUDIT) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v
+	$(CELL_MIX) $(FLOW_RESULTS)/6_final.odb
 
 # Cell audit of every netlist the flow has written, or of one: make audit-4_cts.odb
 FLOW_NETLISTS = $(wildcard $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb 6_final.v))

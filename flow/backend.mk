@@ -1,0 +1,44 @@
+# Clock tree, repair, routing, fill and final settings
+BACKEND_SCRIPTS := $(PROJECT_HOME)/flow
+APPROVED_CELLS := $(shell cat $(CELL_LIST_DIR)/approved.txt)
+approved = $(if $(filter-out $(APPROVED_CELLS),$(1)),$(error Cells off the approved list: $(filter-out $(APPROVED_CELLS),$(1))),$(1))
+
+# Clock tree from LVT buffers, the flops' own Vt, with a larger root buffer
+export CTS_BUF_LIST := $(call approved,BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L)
+CTS_ROOT_BUFFER := $(call approved,BUFx16f_ASAP7_75t_L)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUFFER)
+export CLOCK_WIRE_LAYER = M5
+export PRE_CTS_TCL = $(BACKEND_SCRIPTS)/cts/before_tree.tcl
+
+# Repair after the tree against the propagated clocks, at both corners. SDC_FILE is
+# unset by then, so the constraints go in under a name of our own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BACKEND_SCRIPTS)/cts/after_tree.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
+export HOLD_BUF_CELL := $(call approved,BUFx2_ASAP7_75t_R)
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Global routing with signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the grid alone.
+export MIN_CLK_ROUTING_LAYER = M4
+export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+# The kit's LEF has no antenna rules and no diode cell, so antenna repair has nothing
+# to do but costs minutes.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route/before_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route/after_global_route.tcl
+
+# Fill before detailed routing, so that the router sees the decaps' M1. The filler
+# matches each neighbour's Vt implant (DPL-0050), so every Vt gets its fill cells. With
+# FILLERxp5 off the list, every fill cell is an even number of sites wide, and only the
+# three-site tap with filler closes an odd gap (DPL-0002). The platform appends fill
+# cells of its own, FILLERxp5 among them, hence the override.
+FILL_VTS := $(patsubst %VT,%,$(ASAP7_USE_VT))
+FILL_MASTERS = FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10 TAPCELL_WITH_FILLER
+override export FILL_CELLS := $(call approved,$(foreach vt,$(FILL_VTS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS))))
+export PRE_DETAIL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route/fill.tcl
+
+# Final report: the grid's drop analysis needs M8 and M9 resistance (PSM-0021)
+export UPPER_GRID_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
+export PRE_FINAL_REPORT_TCL = $(BACKEND_SCRIPTS)/final/grid_layers.tcl
