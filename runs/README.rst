@@ -51,3 +51,13 @@ included. Each run has a record beside this file.
      - -
      - 11,842
      - 81,194
+   * - 04
+     - 48eda0a
+     - detailed placement, scan stitched
+     - -37
+     - -0.12
+     - -
+     - -
+     - -
+     - 11,844
+     - 81,238

@@ -126,6 +126,7 @@ package vtmp_model;
     bit lookup_enable;
     longint lookup_count;
     bit slow;
+    bit fill_withheld;
 
     function logic [111:0] header();
       return {opcode, tag, stamp, address};
@@ -379,6 +380,8 @@ package vtmp_model;
     longint due;
     longint arrival_order;
     vtmp_request request;
+    int units_allowed = 5;
+    int units_sent;
 
     function logic [127:0] unit(int index);
       if (index == 0) return {4'b0, 2'b11, generation, host_tag, header};

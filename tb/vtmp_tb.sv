@@ -220,6 +220,8 @@ module vtmp_tb;
   longint rx_flits = '0;
   longint stale_answers = '0;
   longint fill_delivered[logic [41:0]];
+  bit split_fill_line[logic [41:0]];
+  vtmp_answer held_fills[logic [41:0]];
 
   // Figures
   int forward_fixed_max = '0;
@@ -529,6 +531,9 @@ module vtmp_tb;
     if (hit && request.accept_cycle >= 0 && !request.filled_before)
       fail($sformatf("read %0d of line %h hit in the read-ahead buffer before any fill of the line was delivered",
                      request.id, request.line()));
+    if (hit && request.fill_withheld)
+      fail($sformatf("read %0d of line %h hit while the host still withheld the last data unit of the line's fill",
+                     request.id, request.line()));
     if (hit && !request.window_hit)
       fail($sformatf("read %0d of line %h hit in the read-ahead buffer, but no window holds the line", request.id,
                      request.line()));
@@ -590,6 +595,12 @@ module vtmp_tb;
     answer.data = host_memory.read(answer.line);
     answer.request = request;
     answer.arrival_order = answer_sequence++;
+    // The test sends a held fill's units itself
+    if (request == null && split_fill_line.exists(answer.line)) begin
+      split_fill_line.delete(answer.line);
+      held_fills[answer.line] = answer;
+      return;
+    end
     due = cycle + rng.between(latency_low, latency_high);
     if (request != null) due += request.answer_delay;
     if (line_last_due.exists(answer.line) && line_last_due[answer.line] >= due) due = line_last_due[answer.line] + 1;
@@ -715,6 +726,10 @@ module vtmp_tb;
   endfunction
 
   // Host: receive link
+  function automatic bit unit_allowed(int position);
+    return rx_units.size() > position && rx_unit_index[position] < rx_unit_answer[position].units_allowed;
+  endfunction
+
   function automatic void drive_host_receive();
     logic [255:0] flit;
     bit idle_first;
@@ -736,18 +751,21 @@ module vtmp_tb;
       end
     end
     next_rx_valid = 0;
-    if (!core_up || rx_credits == 0 || rx_units.size() == 0) return;
+    if (!core_up || rx_credits == 0 || !unit_allowed(0)) return;
     if (rng.chance(rx_stall_percent)) return;
     idle_first = rx_unit_index[0] == 0 && rng.chance(rx_idle_percent);
+    // A flit's second unit may be idle only where a header is expected
+    if (!idle_first && rx_unit_index[0] != 4 && !unit_allowed(1)) return;
     for (int position = 0; position < 2; position++) begin
       logic [127:0] unit;
       unit = '0;
-      if (!(position == 0 && idle_first) && rx_units.size() > 0) begin
+      if (!(position == 0 && idle_first) && unit_allowed(0)) begin
         vtmp_answer answer;
         int index;
         unit = rx_units.pop_front();
         index = rx_unit_index.pop_front();
         answer = rx_unit_answer.pop_front();
+        answer.units_sent++;
         if (index == 4 && answer.request != null) answer.request.answer_cycle = cycle + 1;
         if (index == 4 && answer.host_tag[8] && !(generation_known && answer.generation != generation_expected)) begin
           fill_delivered[answer.line] = cycle + 1;
@@ -1170,6 +1188,8 @@ module vtmp_tb;
     rx_unit_index.delete();
     rx_unit_answer.delete();
     line_last_due.delete();
+    split_fill_line.delete();
+    held_fills.delete();
     generation_known = 0;
   endfunction
 

@@ -446,7 +446,10 @@
     foreach (first[i]) wait_answered(first[i], 2000);
     wait_cycles(40);
 
-    // Burst into the same ring while it releases
+    // Burst into the same ring while it releases, answered fast, so that every new slot's data lands while the
+    // slots after it still hold their old responses
+    latency_low = 8;
+    latency_high = 14;
     for (int i = 0; i < 120; i++) void'(new_read(address_for(random_line(), 0), base + 48'd30000 + 48'(i)));
     advance_queue.push_back(16'd10200);
     wait_released(first[127], 3000);
@@ -479,6 +482,39 @@
       if (gaps) fail($sformatf("pc %0d: release of 64 present responses during a burst of reads took %0d cycles, expected 126 (DR-12)",
                                pc, first[63].release_cycle - first[0].release_cycle));
       drain(8000);
+    end
+
+    // Both rings held full for a whole lap while they release a few responses per beat, every freed slot taken at once
+    // and answered fast, so that each slot's data lands while older slots still wait; the last lap ends on slot 127
+    begin
+      int count[2];
+      int issued[2];
+      longint accepted_before;
+      accepted_before = reads_accepted;
+      latency_low = 8;
+      latency_high = 12;
+      base = now_sampled;
+      for (int pc = 0; pc < 2; pc++) begin
+        count[pc] = 256 + (128 - model.slot_tail[pc]) % 128;
+        issued[pc] = 0;
+      end
+      while (issued[0] < count[0] || issued[1] < count[1])
+        for (int pc = 0; pc < 2; pc++)
+          if (issued[pc] < count[pc]) begin
+            void'(new_read(address_for(random_line(), pc), base + 48'd2000 + 48'(8 * issued[pc])));
+            issued[pc]++;
+          end
+      wait_cycles(700);
+      if (reads_accepted - accepted_before != 256)
+        fail($sformatf("rings held full: %0d reads accepted before the first release, expected 256", reads_accepted - accepted_before));
+      advance_queue.push_back(16'd2000);
+      advance_auto_low = 16;
+      advance_auto_high = 16;
+      wait_queue_below(0, 8000);
+      stop_advancing();
+      drain(8000);
+      if (model.slot_tail[0] != 0 || model.slot_tail[1] != 0)
+        fail($sformatf("bench: rings held full ended at tails %0d and %0d, expected 0", model.slot_tail[0], model.slot_tail[1]));
     end
     quiesce("ring", 0);
   endtask
@@ -795,6 +831,114 @@
     drain(8000);
     stop_advancing();
     quiesce("readahead full", 0);
+    split_fills();
+    quiesce("split fills", 0);
+  endtask
+
+  // Reads of every window line, spaced for their fills, all of which must hit
+  task automatic read_windows_through(ref logic [41:0] last[STREAMS], input string what);
+    vtmp_request reads[$];
+    int missed;
+    slow_reads = 1;
+    for (int k = 1; k <= WINDOW_LINES; k++)
+      for (int s = 0; s < STREAMS; s++) begin
+        reads.push_back(new_read_from_now(line_address(last[s] + 42'(k)), 48'd100));
+        wait_cycles(12);
+      end
+    foreach (last[s]) last[s] = last[s] + 42'(WINDOW_LINES);
+    wait_queue_below(0, 4000);
+    drain(4000);
+    wait_link_quiet(60);
+    slow_reads = 0;
+    missed = 0;
+    foreach (reads[i]) if (reads[i].seen_on_link) missed++;
+    $display("%s: %0d of %0d reads hit", what, reads.size() - missed, reads.size());
+    if (missed != 0) fail($sformatf("%s: %0d of %0d reads of filled window lines missed", what, missed, reads.size()));
+  endtask
+
+  // Every buffer line is filled twice and hit, then filled a third time while the host withholds the answer's
+  // last data unit; a read of the line in that gap must miss. The lines that follow must fill and hit again.
+  task automatic split_fills();
+    logic [41:0] last[STREAMS];
+    bit buffer_lines[int];
+    longint start;
+    latency_low = 8;
+    latency_high = 12;
+    advance_auto_low = 50;
+    advance_auto_high = 100;
+    advance_idle_percent = 0;
+
+    // Takeover and first slide of every window, then a pass of hits that refills every entry
+    foreach (last[s]) begin
+      last[s] = random_line() + 42'(s) * 42'd16384;
+      void'(new_read_from_now(line_address(last[s]), 48'd100));
+      void'(new_read_from_now(line_address(last[s] + 1), 48'd100));
+      last[s] = last[s] + 1;
+      wait_cycles(2);
+    end
+    drain(3000);
+    wait_link_quiet(100);
+    read_windows_through(last, "split fills, first pass");
+
+    // A read one line past each window empties it, and the host holds the fills of all its new lines
+    foreach (last[s])
+      for (int k = 2; k <= WINDOW_LINES + 1; k++) split_fill_line[last[s] + 42'(WINDOW_LINES) + 42'(k)] = 1;
+    foreach (last[s]) begin
+      void'(new_read_from_now(line_address(last[s] + 42'(WINDOW_LINES) + 1), 48'd100));
+      last[s] = last[s] + 42'(WINDOW_LINES) + 1;
+      wait_cycles(2);
+    end
+    start = cycle;
+    while (held_fills.size() < 128) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("split fills: %0d of 128 fills issued after every window was emptied", held_fills.size()));
+        break;
+      end
+    end
+    foreach (held_fills[line]) buffer_lines[int'(held_fills[line].host_tag[6:0])] = 1;
+    if (buffer_lines.size() != 128) fail($sformatf("split fills: the held fills name %0d buffer lines, expected 128", buffer_lines.size()));
+
+    // Each held answer goes out as its header and first unit, then two units, then the last one after a read of its line
+    for (int k = 1; k <= WINDOW_LINES; k++)
+      foreach (last[s]) begin
+        logic [41:0] line;
+        vtmp_answer answer;
+        vtmp_request request;
+        line = last[s] + 42'(k);
+        if (!held_fills.exists(line)) begin
+          fail($sformatf("split fills: no fill of line %h was issued", line));
+          continue;
+        end
+        answer = held_fills[line];
+        held_fills.delete(line);
+        start = cycle;
+        while (rx_units.size() > 0 && cycle - start < 500) @(negedge clk);
+        answer.units_allowed = 2;
+        for (int u = 0; u < 5; u++) begin
+          rx_units.push_back(answer.unit(u));
+          rx_unit_index.push_back(u);
+          rx_unit_answer.push_back(answer);
+        end
+        while (answer.units_sent < 2 && cycle - start < 1000) @(negedge clk);
+        wait_cycles(10);
+        answer.units_allowed = 4;
+        while (answer.units_sent < 3 && cycle - start < 1000) @(negedge clk);
+        wait_cycles(16);
+        request = new_read_from_now(line_address(line), 48'd60);
+        request.fill_withheld = 1;
+        while (request.accept_cycle < 0 && cycle - start < 1000) @(negedge clk);
+        wait_cycles(2);
+        if (answer.units_sent == 5) fail($sformatf("split fills: the last unit of the fill of line %h left early", line));
+        answer.units_allowed = 5;
+        if (cycle - start >= 1000) fail($sformatf("split fills: the read of line %h was not accepted", line));
+      end
+    foreach (last[s]) last[s] = last[s] + 42'(WINDOW_LINES);
+    wait_queue_below(0, 4000);
+    drain(4000);
+    wait_link_quiet(100);
+    read_windows_through(last, "split fills, after the withheld units");
+    stop_advancing();
   endtask
 
   // Core reset alone in mid-traffic, with host answers in flight across it
