@@ -127,6 +127,7 @@ package vtmp_model;
     longint lookup_count;
     bit slow;
     bit fill_withheld;
+    bit hold_answer;
 
     function logic [111:0] header();
       return {opcode, tag, stamp, address};

@@ -222,6 +222,8 @@ module vtmp_tb;
   longint fill_delivered[logic [41:0]];
   bit split_fill_line[logic [41:0]];
   vtmp_answer held_fills[logic [41:0]];
+  vtmp_answer held_answers[$];
+  longint fill_line_count[logic [41:0]];
 
   // Figures
   int forward_fixed_max = '0;
@@ -595,7 +597,11 @@ module vtmp_tb;
     answer.data = host_memory.read(answer.line);
     answer.request = request;
     answer.arrival_order = answer_sequence++;
-    // The test sends a held fill's units itself
+    // The test sends a held answer's units itself
+    if (request != null && request.hold_answer) begin
+      held_answers.push_back(answer);
+      return;
+    end
     if (request == null && split_fill_line.exists(answer.line)) begin
       split_fill_line.delete(answer.line);
       held_fills[answer.line] = answer;
@@ -668,6 +674,8 @@ module vtmp_tb;
           last_fill_cycle = cycle;
           if (unit[111:48] != '0 || unit[5:0] != '0) fail($sformatf("fill header %h: stamp, tag, opcode or offset not zero", unit));
           check_fill(host_tag, unit[47:6]);
+          if (fill_line_count.exists(unit[47:6])) fill_line_count[unit[47:6]]++;
+          else fill_line_count[unit[47:6]] = 1;
           schedule_answer(unit, null);
         end else begin
           request = match_header(0, unit[111:0]);

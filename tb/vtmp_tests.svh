@@ -55,6 +55,56 @@
     return reads_accepted - demand_headers;
   endfunction
 
+  // Held answers go out whole, when the test sends them
+  task automatic send_answer(vtmp_answer answer, int limit);
+    longint start;
+    answer.units_allowed = 5;
+    for (int u = 0; u < 5; u++) begin
+      rx_units.push_back(answer.unit(u));
+      rx_unit_index.push_back(u);
+      rx_unit_answer.push_back(answer);
+    end
+    start = cycle;
+    while (answer.units_sent < 5) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("held answer with host tag %03h not sent within %0d cycles", answer.host_tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_counter(logic [11:0] address, output logic [31:0] value);
+    vtmp_ahb_transfer transfer;
+    ahb_access(0, address, '0, transfer);
+    if (transfer.response !== 1'b0) fail($sformatf("snapshot read of %03h answered ERROR", address));
+    value = transfer.read_data;
+  endtask
+
+  task automatic wait_advance_credit(int limit, string what);
+    longint start;
+    start = cycle;
+    while (!advance_credit) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: time-advance credit not returned within %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_held_answers(int count, int limit, string what);
+    longint start;
+    start = cycle;
+    while (held_answers.size() < count) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d of %0d held answers scheduled", what, held_answers.size(), count));
+        return;
+      end
+    end
+  endtask
+
   task automatic smoke_traffic(int count);
     for (int i = 0; i < count; i++) begin
       if (rng.chance(30)) void'(new_write(random_address()));
@@ -223,6 +273,56 @@
       if (order == 2 && b.release_cycle < a.release_cycle) fail("pc 0 holds the older stamp but pc 1 was released first");
     end
 
+    // model counterexample R3 (read-ahead hit on pc 1 allocated in the cycle after the beat, with the stamp of two
+    // present pc 0 responses) and R4 (allocated in the beat's cycle); the hit is outside the fixed latency
+    begin
+      bit reached[2];
+      reached = '{0, 0};
+      for (int offset = 0; offset < 7; offset++) begin
+        vtmp_request first;
+        vtmp_request second;
+        vtmp_request hit;
+        logic [41:0] line;
+        logic [47:0] stamp;
+        int relative;
+        line = random_line();
+        if (!model.select_pc(line_address(line + 2))) line = line + 1;
+        void'(new_read(line_address(line), now_sampled + 48'd10));
+        void'(new_read(line_address(line + 1), now_sampled + 48'd10));
+        drain(2000);
+        wait_link_quiet(100);
+        stamp = now_sampled + 48'd1;
+        first = new_read(address_for(random_line(), 0), stamp);
+        second = new_read(address_for(random_line(), 0), stamp);
+        wait_answered(first, 500);
+        wait_answered(second, 500);
+        wait_cycles(30);
+        while (!advance_credit) @(negedge clk);
+        hit = new_read(line_address(line + 2), stamp);
+        wait_cycles(offset);
+        advance_and_wait(16'd1, beat_edge);
+        wait_released(first, 200);
+        wait_released(second, 200);
+        wait_released(hit, 200);
+        relative = int'(hit.accept_cycle - beat_edge);
+        $display("R3/R4: hit allocated %0d cycles after the beat; pc 0 responses in cycles %0d and %0d, pc 1 hit in cycle %0d",
+                 relative, first.release_cycle - beat_edge, second.release_cycle - beat_edge, hit.release_cycle - beat_edge);
+        if (hit.seen_on_link) fail("bench: R3 read of a filled line missed the read-ahead buffer");
+        if (relative < -1 || relative > 1) continue;
+        if (first.release_cycle - beat_edge != 4)
+          fail($sformatf("R3/R4: first response made due by the beat left in cycle %0d, expected 4", first.release_cycle - beat_edge));
+        // The hit takes the tie from the second pc 0 response once it is eligible, so the two leave in cycles 6 and 8
+        // in either order
+        if (!(hit.release_cycle - beat_edge == 6 && second.release_cycle - beat_edge == 8) &&
+            !(hit.release_cycle - beat_edge == 8 && second.release_cycle - beat_edge == 6))
+          fail($sformatf("R3/R4: pc 1 hit left in cycle %0d and the second pc 0 response in cycle %0d, expected 6 and 8",
+                         hit.release_cycle - beat_edge, second.release_cycle - beat_edge));
+        if (hit.release_cycle - beat_edge == 6) reached[1] = 1;
+        if (relative == 0) reached[0] = 1;
+      end
+      if (!reached[0] || !reached[1]) fail($sformatf("bench: R4 reached %0d, R3 (hit ahead of the second response) reached %0d", reached[0], reached[1]));
+    end
+
     if (forward_fixed_max > 6) fail($sformatf("forward latency %0d exceeds 6 cycles", forward_fixed_max));
     if (release_fixed_max > 6) fail($sformatf("release latency %0d exceeds 6 cycles", release_fixed_max));
     $display("FIGURE forward_latency_cycles %0d", forward_fixed_max);
@@ -301,6 +401,111 @@
     quiesce("workload", 0);
   endtask
 
+  // Counterexamples of the protocol models on the credit rule, raising and ingress, run from an idle proxy
+  // that holds no response credit
+  task automatic late_counterexamples();
+    vtmp_request read;
+    vtmp_request first;
+    vtmp_request second;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [47:0] base;
+    longint beat_edge;
+    bit reached[2];
+
+    // model counterexample P2
+    read = new_read(address_for(random_line(), 0), now_sampled + 48'd1);
+    wait_answered(read, 500);
+    wait_cycles(20);
+    wait_advance_credit(200, "P2");
+    advance_and_wait(16'd1, beat_edge);
+    wait_cycles(60);
+    if (advance_credit)
+      fail($sformatf("P2: advance credit returned in cycle %0d after the beat of cycle %0d made read %0d due with its data present and no response credit",
+                     advance_credit_cycle, beat_edge, read.id));
+    if (read.release_cycle >= 0) fail("P2: response released without response credits");
+    response_credit_limit = 16;
+    wait_released(read, 200);
+    wait_advance_credit(40, "P2");
+    if (advance_credit_cycle < read.release_cycle - 3)
+      fail($sformatf("P2: advance credit returned in cycle %0d, before read %0d was selected for release in cycle %0d",
+                     advance_credit_cycle, read.id, read.release_cycle - 3));
+
+    // model counterexample P3
+    read_counter(ORDER_COUNT, count_before);
+    base = now_sampled;
+    first = new_read(address_for(random_line(), 1), base + 48'd2);
+    second = new_read(address_for(random_line(), 1), base + 48'd1);
+    wait_answered(first, 500);
+    wait_answered(second, 500);
+    wait_cycles(20);
+    if (second.raised_stamp != base + 48'd2) fail("bench: P3 read not raised by the model");
+    advance_and_wait(16'd1, beat_edge);
+    wait_cycles(30);
+    if (first.release_cycle >= 0 || second.release_cycle >= 0)
+      fail($sformatf("P3: a response released with now %0d, before the raised stamp %0d", now_sampled, base + 48'd2));
+    if (!advance_credit) fail("P3: advance credit withheld though no head is due after raising");
+    advance_and_wait(16'd1, beat_edge);
+    wait_released(second, 200);
+    if (first.release_cycle < 0 || second.release_cycle - first.release_cycle != 2)
+      fail($sformatf("P3: raised read released in cycle %0d, the read ahead of it in cycle %0d, expected back to back behind it",
+                     second.release_cycle, first.release_cycle));
+    read_counter(ORDER_COUNT, count_after);
+    if (count_after != count_before + 1) fail($sformatf("P3: ORDER_COUNT went from %0d to %0d, expected one more", count_before, count_after));
+
+    // model counterexample R1 (read allocated in the beat's cycle) and R2 (in the cycle after, still in the
+    // allocation buffer): the beat makes the read due, so the credit must wait for its data and release
+    reached = '{0, 0};
+    for (int offset = 0; offset < 7; offset++) begin
+      int relative;
+      wait_advance_credit(400, "R1");
+      read = new_read(address_for(random_line(), 0), now_sampled + 48'd1);
+      read.answer_delay = 40;
+      wait_cycles(offset);
+      advance_and_wait(16'd1, beat_edge);
+      wait_released(read, 1000);
+      wait_advance_credit(100, "R1");
+      relative = int'(read.accept_cycle - beat_edge);
+      $display("R1/R2: read allocated %0d cycles after the beat, data in cycle %0d, advance credit in cycle %0d",
+               relative, read.answer_cycle - beat_edge, advance_credit_cycle - beat_edge);
+      if (relative == 0) reached[0] = 1;
+      if (relative == 1) reached[1] = 1;
+      if (relative <= 1 && advance_credit_cycle <= read.answer_cycle)
+        fail($sformatf("%s: advance credit returned in cycle %0d after the beat, before the data of read %0d (allocated in cycle %0d, due with the beat) arrived in cycle %0d",
+                       (relative == 1) ? "R2" : "R1", advance_credit_cycle - beat_edge, read.id, relative,
+                       read.answer_cycle - beat_edge));
+    end
+    if (!reached[0] || !reached[1]) fail($sformatf("bench: R1 reached %0d, R2 reached %0d", reached[0], reached[1]));
+
+    // model counterexample P5: a read held in ingress behind a full framer, while time passes its stamp, is late and
+    // not protected by the advance credit
+    configure(RTT_BUDGET, 32'd0);
+    read_counter(LATE_COUNT, count_before);
+    tx_capacity = 0;
+    for (int i = 0; i < 60 && accept_queue.size() == 0; i++) begin
+      void'(new_write(address_for(random_line(), 0)));
+      wait_cycles(20);
+    end
+    if (accept_queue.size() == 0) fail("bench: P5 framer never filled");
+    read = new_read(address_for(random_line(), 1), now_sampled + 48'd1);
+    while (read.beat_cycle < 0) @(negedge clk);
+    for (int i = 0; i < 3; i++) begin
+      wait_advance_credit(100, "P5, read waiting in ingress");
+      advance_and_wait(16'd1, beat_edge);
+    end
+    wait_advance_credit(100, "P5, read waiting in ingress");
+    if (read.accept_cycle >= 0) fail("bench: P5 read left ingress before time passed its stamp");
+    if (signed48(now_sampled, read.stamp) <= 0) fail("bench: P5 now did not pass the stamp");
+    tx_capacity = 16;
+    wait_released(read, 2000);
+    read_counter(LATE_COUNT, count_after);
+    if (count_after != count_before + 1)
+      fail($sformatf("P5: LATE_COUNT went from %0d to %0d for one read that waited in ingress past its stamp", count_before, count_after));
+    else model.late_low = model.late_high;
+    configure(RTT_BUDGET, 32'h400);
+    quiesce("late counterexamples", 0);
+  endtask
+
   // Late, early, reordered and missing responses
   task automatic test_late();
     logic [47:0] base;
@@ -309,7 +514,9 @@
     vtmp_request behind;
     latency_low = 20;
     latency_high = 60;
+    response_credit_limit = 0;
     power_up();
+    late_counterexamples();
 
     // Stamps above 2^47 while now is 0 are in the past
     for (int i = 0; i < 6; i++) void'(new_read(address_for(random_line(), i % 2), 48'hFFFF_FFFF_FFFF - 48'(rng.below(5000))));
@@ -528,6 +735,38 @@
     latency_low = 8;
     latency_high = 20;
     power_up();
+
+    // model counterexample P4: a write makes a requested line stale; no second fill of the line until the first is
+    // answered, and a read after that returns the written data
+    begin
+      vtmp_answer stale;
+      vtmp_request write;
+      vtmp_request read;
+      longint start;
+      line = random_line();
+      split_fill_line[line + 2] = 1;
+      void'(new_read_from_now(line_address(line), 48'd100));
+      void'(new_read_from_now(line_address(line + 1), 48'd100));
+      start = cycle;
+      while (!held_fills.exists(line + 2) && cycle - start < 1000) @(negedge clk);
+      if (!held_fills.exists(line + 2)) fail("bench: P4 fill of the line never issued");
+      else begin
+        stale = held_fills[line + 2];
+        held_fills.delete(line + 2);
+        write = new_write(line_address(line + 2));
+        while (!write.seen_on_link && cycle - start < 2000) @(negedge clk);
+        wait_cycles(150);
+        if (fill_line_count[line + 2] != 1)
+          fail($sformatf("P4: %0d fills of line %h issued while its stale fill was unanswered", fill_line_count[line + 2], line + 2));
+        send_answer(stale, 500);
+        wait_cycles(2);
+        read = new_read_from_now(line_address(line + 2), 48'd100);
+        drain(3000);
+        wait_link_quiet(60);
+        $display("P4: read of the written line %s, %0d fills of it", read.seen_on_link ? "missed" : "hit", fill_line_count[line + 2]);
+        if (!read.seen_on_link && fill_line_count[line + 2] < 2) fail("P4: read of a stale line hit before the line was filled again");
+      end
+    end
 
     // One stream, spaced and released at once: the takeover and the first slide miss, every read after them hits
     advance_auto_low = 50;
@@ -951,6 +1190,83 @@
     power_up();
     configure(PC_SELECT, 32'd8);
     configure(RTT_BUDGET, 32'h800);
+
+    // model counterexample P1: an answer from before a core reset is dropped, and the new read of the same slot
+    // gets its own answer's data
+    begin
+      vtmp_request old_read;
+      vtmp_request new_read_again;
+      vtmp_answer old_answer;
+      logic [41:0] line;
+      line = random_line();
+      old_read = new_read(address_for(line, 0), now_sampled);
+      old_read.hold_answer = 1;
+      wait_held_answers(1, 500, "P1");
+      old_answer = held_answers.pop_front();
+      core_reset_pulse(8);
+      wait_credits(1000);
+      stale_before = stale_answers;
+      void'(new_write(address_for(line, 0)));
+      new_read_again = new_read(address_for(line, 0), now_sampled);
+      new_read_again.hold_answer = 1;
+      wait_held_answers(1, 500, "P1");
+      if (new_read_again.slot != old_read.slot) fail("bench: P1 reads do not share a slot");
+      send_answer(old_answer, 500);
+      wait_cycles(30);
+      if (new_read_again.release_cycle >= 0) fail("P1: a read released with the answer from before the core reset");
+      if (stale_answers != stale_before + 1) fail("bench: P1 answer from before the reset not counted");
+      send_answer(held_answers.pop_front(), 500);
+      wait_released(new_read_again, 200);
+      quiesce("P1", 0);
+    end
+
+    // model counterexample P6: fills from before a core reset into the buffer lines that the first window fills again
+    // after it; the old answers are dropped whole and every line then hits with its own data
+    begin
+      logic [41:0] line;
+      vtmp_answer old_fills[$];
+      vtmp_request hits[$];
+      longint start;
+      int missed;
+      core_reset_pulse(8);
+      wait_credits(1000);
+      line = random_line();
+      for (int k = 2; k < WINDOW_LINES + 2; k++) split_fill_line[line + 42'(k)] = 1;
+      void'(new_read_from_now(line_address(line), 48'd0));
+      void'(new_read_from_now(line_address(line + 1), 48'd0));
+      start = cycle;
+      while (held_fills.size() < WINDOW_LINES && cycle - start < 2000) @(negedge clk);
+      if (held_fills.size() != WINDOW_LINES) fail($sformatf("bench: P6 %0d of %0d fills held", held_fills.size(), WINDOW_LINES));
+      foreach (held_fills[l]) old_fills.push_back(held_fills[l]);
+      held_fills.delete();
+      drain(2000);
+      core_reset_pulse(8);
+      wait_credits(1000);
+      stale_before = stale_answers;
+      line = random_line();
+      for (int k = 2; k < WINDOW_LINES + 2; k++) split_fill_line[line + 42'(k)] = 1;
+      void'(new_read_from_now(line_address(line), 48'd0));
+      void'(new_read_from_now(line_address(line + 1), 48'd0));
+      start = cycle;
+      while (held_fills.size() < WINDOW_LINES && cycle - start < 2000) @(negedge clk);
+      if (held_fills.size() != WINDOW_LINES) fail($sformatf("bench: P6 %0d of %0d fills held after the reset", held_fills.size(), WINDOW_LINES));
+      foreach (old_fills[i]) send_answer(old_fills[i], 500);
+      if (stale_answers != stale_before + WINDOW_LINES) fail("bench: P6 old fills not all counted as stale");
+      foreach (held_fills[l]) send_answer(held_fills[l], 500);
+      held_fills.delete();
+      drain(2000);
+      wait_link_quiet(40);
+      for (int k = 2; k < WINDOW_LINES + 2; k++) begin
+        hits.push_back(new_read_from_now(line_address(line + 42'(k)), 48'd0));
+        wait_cycles(12);
+      end
+      drain(3000);
+      wait_link_quiet(60);
+      missed = 0;
+      foreach (hits[i]) if (hits[i].seen_on_link) missed++;
+      if (missed != 0) fail($sformatf("P6: %0d of %0d reads of lines filled after the reset missed", missed, hits.size()));
+      quiesce("P6", 0);
+    end
 
     for (int round = 0; round < 2; round++) begin
       advance_auto_low = 100;
