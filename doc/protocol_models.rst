@@ -235,7 +235,11 @@ Counterexamples as bench scenarios
 Every counterexample below came from the model runs. Cycles count from the
 cycle in which the advance beat is on the west pins. Unless stated, ``now``
 starts at 0, every ring is empty, read-ahead is off and the emulator holds
-enough response credits.
+enough response credits. "Allocated in cycle N" means the allocation inside
+the proxy; the request credit that it returns is on the west pins one cycle
+later. Each scenario is a phase of a bench run, named there by its id:
+P1 and P6 in ``+test=core_reset``, P2, P3, P5, R1 and R2 in ``+test=late``,
+R3 and R4 in ``+test=latency`` and P4 in ``+test=readahead``.
 
 P1, generation (broken variant ``protocol_no_generation``). Send a read to
 line 0 (pseudo-channel 0) with stamp 0. Let the host take the demand header
