@@ -8,7 +8,8 @@ MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram7_128x64.sv
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIGNOFF_CORES ?= 12
 
-.PHONY: help test bench function xcheck test-xcheck model early check-floorplan test-check-floorplan
+.PHONY: help test bench function xcheck test-xcheck model early check-floorplan test-check-floorplan \
+	check-final signoff handoff
 
 help:
 	@echo "make test        the checks that CI runs (about 45 minutes)"
@@ -16,7 +17,9 @@ help:
 	@echo "make function    the bench with coverage and mutants"
 	@echo "make xcheck      four-state simulation: no unknown control output after reset"
 	@echo "make model       Murphi models of the protocol and the release pipeline"
-	@echo "make synth | floorplan | place   the flow stages under build/flow"
+	@echo "make synth | floorplan | place | cts | route | final   the flow stages under build/flow"
+	@echo "make signoff     the flow to GDS, the project's own scripts and signoff run (hours)"
+	@echo "make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC under build/handoff"
 
 -include flow/flow.mk
 -include flow/scan.mk
@@ -74,3 +77,44 @@ early:
 
 # What CI runs on every landing
 test: function xcheck test-xcheck test-audit test-cell-mix elaborate place check-floorplan test-check-floorplan early
+
+# Floorplan and scan targets held against the final layout
+check-final:
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/6_final.odb \
+	  SETTINGS="$(FLOORPLAN_SETTINGS)" CHAINS=$(SCAN_CHAINS) \
+	  openroad -no_init -exit signoff/check_floorplan.tcl
+
+# Sign-off from a clean checkout: the flow to GDS, the project's own scripts on the
+# final layout, then the command. Every step runs even after a failure, so that one
+# pass lists every miss. SIGNOFF_RECORD=--record writes runs/signoff.csv.
+SIGNOFF_SCRIPTS = audit-6_final.odb audit-6_final.v cell-mix-6_final.odb check-final \
+	scan-shift test-scan-shift xcheck test-xcheck
+SIGNOFF_RECORD ?=
+
+signoff: final
+	@failed=""; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$step SCAN_DATABASE=$(RESULTS)/6_final.odb || failed="$$failed $$step"; \
+	done; \
+	signoff run signoff/vtmp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/vtmp \
+	  || failed="$$failed signoff-run"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the project's scripts pass; the command's verdict is above"
+
+# Hand-off views of the final layout. Each timing model comes from a session with
+# its corner alone.
+HANDOFF := $(BUILD)/handoff
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	grep -v set_driving_cell constraints/vtmp_func.sdc > $(HANDOFF)/views_func.sdc
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff/views.tcl) CORNERS=$$corner \
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF)/views_func.sdc) \
+	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/vtmp.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/vtmp.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/vtmp.spef
+	cp constraints/vtmp_func.sdc constraints/vtmp_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)

@@ -15,6 +15,10 @@ export PRE_CTS_TCL = $(BACKEND_SCRIPTS)/cts/before_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BACKEND_SCRIPTS)/cts/after_tree.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
+
+# Scan chains reordered by clock arrival before repair, in bins of 10 ps at the slow
+# corner, so that no scan input is clocked much later than the flop that drives it
+export SCAN_ARRIVAL_BIN = 10
 export HOLD_BUF_CELL := $(call approved,BUFx2_ASAP7_75t_R)
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0

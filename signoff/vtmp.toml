@@ -39,3 +39,18 @@ reason = "scan chains are stitched by location after global placement, and the R
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from hclk flops to clk flops"
+
+# Supply feed from the chip's bump array, 50 um apart in both directions with the
+# VDD and VSS bumps offset by 25 um. Each bump joins the M9 strap of its net
+# nearest to it, so the block is fed at these points and not along every strap.
+[power]
+sources.VDD = [
+  ["M9", 18.36, 34.0], ["M9", 83.16, 34.0], ["M9", 126.36, 34.0], ["M9", 169.56, 34.0], ["M9", 234.36, 34.0],
+  ["M9", 18.36, 84.0], ["M9", 83.16, 84.0], ["M9", 126.36, 84.0], ["M9", 169.56, 84.0], ["M9", 234.36, 84.0],
+  ["M9", 18.36, 134.0], ["M9", 83.16, 134.0], ["M9", 126.36, 134.0], ["M9", 169.56, 134.0], ["M9", 234.36, 134.0],
+]
+sources.VSS = [
+  ["M9", 50.76, 34.0], ["M9", 93.96, 34.0], ["M9", 158.76, 34.0], ["M9", 201.96, 34.0], ["M9", 245.16, 34.0],
+  ["M9", 50.76, 84.0], ["M9", 93.96, 84.0], ["M9", 158.76, 84.0], ["M9", 201.96, 84.0], ["M9", 245.16, 84.0],
+  ["M9", 50.76, 134.0], ["M9", 93.96, 134.0], ["M9", 158.76, 134.0], ["M9", 201.96, 134.0], ["M9", 245.16, 134.0],
+]

@@ -89,6 +89,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
 
+# Scan chains in order of clock arrival, now that the arrivals are known
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # Tree figures at each corner
 foreach corner $::env(CORNERS) {
   report_clock_latency -clocks [all_clocks] -scenes $corner
