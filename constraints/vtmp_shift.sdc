@@ -48,8 +48,11 @@ set functional_outputs [get_ports {emu_req_credit emu_rsp_valid emu_rsp_data* em
 
 # Launch and capture them at zero on clk, so that the timer counts their
 # paths as constrained; the bounds below replace the setup checks.
-set_input_delay 0 -clock clk $functional_inputs
-set_output_delay 0 -clock clk $functional_outputs
+# AHB ports go with hclk, whose registers drive and take them.
+set_input_delay 0 -clock clk [get_ports {emu_req_valid emu_req_hdr* emu_req_data* emu_rsp_credit emu_adv_valid emu_adv_delta* host_tx_credit host_rx_valid host_rx_flit*}]
+set_output_delay 0 -clock clk [get_ports {emu_req_credit emu_rsp_valid emu_rsp_data* emu_rsp_tag* emu_rsp_last emu_adv_credit host_tx_valid host_tx_flit* host_rx_credit}]
+set_input_delay 0 -clock hclk [get_ports {ahb_sel ahb_write ahb_ready ahb_addr* ahb_trans* ahb_size* ahb_wdata*}]
+set_output_delay 0 -clock hclk [get_ports {ahb_readyout ahb_resp ahb_rdata*}]
 
 # Bound the paths from functional inputs to half the shift period.
 set_max_delay 5000 -ignore_clock_latency -from $functional_inputs

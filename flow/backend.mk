@@ -11,6 +11,7 @@ CTS_ROOT_BUFFER := $(call approved,BUFx16f_ASAP7_75t_L)
 export CTS_ARGS = -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUFFER)
 export CLOCK_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(BACKEND_SCRIPTS)/cts/before_tree.tcl
+export MACRO_CLOCK_REACH = 40
 
 # Repair after the tree against the propagated clocks, at both corners. SDC_FILE is
 # unset by then, so the constraints go in under a name of our own.

@@ -54,3 +54,39 @@ sources.VSS = [
   ["M9", 50.76, 84.0], ["M9", 93.96, 84.0], ["M9", 158.76, 84.0], ["M9", 201.96, 84.0], ["M9", 245.16, 84.0],
   ["M9", 50.76, 134.0], ["M9", 93.96, 134.0], ["M9", 158.76, 134.0], ["M9", 201.96, 134.0], ["M9", 245.16, 134.0],
 ]
+
+# Resets in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hrst_n"]
+modes = ["func"]
+reason = "each reset pin enters a two-flop reset synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_sync.reset"]
+modes = ["func"]
+reason = "the fabric sees the core's reset through a two-flop synchronizer that resets to 1"
+
+# Crossings between clk and hclk, in both modes
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.transfer_state", "regs.snapshot_state", "regs.transfer_acknowledge", "regs.snapshot_acknowledge", "regs.configuration_needed"]
+reason = "request and acknowledge of the configuration and snapshot handshakes, and the core's request for configuration, each a level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.control_fabric", "regs.pc_select_fabric", "regs.rtt_budget_fabric"]
+reason = "configuration words that the fabric holds from its request until the acknowledge returns; the core takes them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_readahead_enable", "config_pc_select", "config_rtt_budget", "config_valid", "regs.snapshot_now", "regs.snapshot_late_count", "regs.snapshot_order_count", "regs.snapshot_hit_count", "regs.snapshot_withheld_count"]
+reason = "core values that hold still while a snapshot or reload handshake runs; the fabric takes them on its synchronized acknowledge"
+
+# Crossings in shift mode
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "hrst_n", "emu_req_*", "emu_rsp_credit", "emu_adv_*", "host_tx_credit", "host_rx_*", "ahb_sel", "ahb_write", "ahb_ready", "ahb_addr", "ahb_trans", "ahb_wdata", "core_reset_sync.reset"]
+modes = ["shift"]
+reason = "the tester holds both resets and every functional input steady while it shifts, so the core's synchronized reset stays still too"

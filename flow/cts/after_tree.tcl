@@ -56,10 +56,15 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# Each macro clock pin joins the leaf net whose buffer stands nearest, so that the
-# macro is clocked with the flops around it.
+# Each macro clock pin joins the earliest leaf net whose buffer stands within
+# MACRO_CLOCK_REACH um, or the nearest one if none does. Clocked early, a macro
+# meets the 50 ps hold of its inputs with fewer buffers and gains time on its
+# read path, which is the longer of the two.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(MACRO_CLOCK_REACH) * $dbu}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set leaves_of {}
 foreach entry $::detached_macro_clocks {
   lassign $entry inst_name pin_name net_name
@@ -68,19 +73,29 @@ foreach entry $::detached_macro_clocks {
     dict set leaves_of $net_name [tree_leaves [$block findNet $net_name]]
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best [$block findNet $net_name]
-  set best_distance inf
+  set nearest [$block findNet $net_name]
+  set nearest_distance inf
+  set earliest ""
+  set earliest_arrival inf
   foreach leaf [dict get $leaves_of $net_name] {
-    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+    set driver [$leaf getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+    set arrival [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    if {$distance <= $reach && $arrival < $earliest_arrival} {
+      set earliest $leaf
+      set earliest_arrival $arrival
     }
   }
+  set best [expr {$earliest ne "" ? $earliest : $nearest}]
   $iterm connect $best
+  lassign [[[$best getFirstOutput] getInst] getLocation] x y
   puts [format "Clock tree: %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name \
-    [$best getName] [expr {double($best_distance) / $dbu}]]
+    [$best getName] [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]]
 }
 estimate_parasitics -placement
 
