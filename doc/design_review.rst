@@ -30,9 +30,9 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
      - One advance credit, returned only when neither ring's head is due.
        Each ring is kept in stamp order (a lower stamp is raised and
        counted), so no slot behind a head that is not due can be due. This
-       covers allocated reads. A read still waiting in the ingress buffer is
-       not protected and is counted late if time passes its stamp, because
-       protecting it would deadlock under strict acceptance order.
+       covers allocated reads. Reads still waiting in the ingress buffer
+       were left out at first, because protecting them would deadlock under
+       strict acceptance order. DR-21 covers them since.
      - Message protocol model. ``+test=late``, which asserts that
        ``now`` never passes the stamp of a missing response. Every bench run
        checks at each credit return that every allocated read already due
@@ -234,3 +234,104 @@ failing cases worked out in numbers.
        released early.
      - The interface specification requires stamps within 2^46 of ``now``.
      - None. It is a rule for the emulator.
+
+Second review of the plan
+=========================
+
+A later reading of the requirements and the plan raised six cases, each worked
+through step by step. Every case got a directed bench phase, run on the design
+as it stood and on the design as changed. Two cases failed and were fixed in
+the design (DR-21 and DR-24). The other four held, because the interface
+specification already had a rule that covers them; the phases confirm the rule
+and the specification now states the reason where it was missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-21
+     - serious
+     - ``now`` is 0 and ``RTT_BUDGET`` 500. Ring 0 holds 128 reads from
+       stamp 1000, one more ring 0 read waits at the head of ingress, and a
+       ring 1 read stamped 900 waits behind it while ring 1 is empty. A beat
+       of 950 leaves no ring with a due head, so the credit returns and the
+       emulator passes 900 without that read's response. Withholding the
+       credit alone would deadlock, because ring 0 drains only when time
+       reaches 1000.
+     - Ingress keeps one pool of eight entries but serves each
+       pseudo-channel in its own acceptance order, so a full ring holds back
+       only its own pseudo-channel. The advance credit also waits for the
+       first waiting read of each pseudo-channel, by its raised stamp. Reads
+       whose beat came at least four cycles before the credit are
+       protected. The specification's section Time advance gives the
+       argument that this cannot deadlock.
+     - ``+test=late`` (alone ``+test=waiting_reads``), with the case above,
+       a due read behind a write while the host withholds transmit credits,
+       and a full ring 0 with traffic to pseudo-channel 1. Every run checks
+       the credit against waiting reads.
+   * - DR-22
+     - serious
+     - A core reset falls after the first flit of a write (header and data
+       unit 0). The proxy restarts with a header, which a host that kept its
+       framing writes into memory as data. The receive side has the same
+       fault with a half-sent response.
+     - The interface specification now states that the host end's link
+       framing resets with ``rst_n``: the host drops a partly received
+       request and stops a partly sent response, and both directions start
+       again with a header. The proxy's framer and receive steering already
+       reset so.
+     - ``+test=core_reset`` (alone ``+test=link_reset``), with a reset in the
+       middle of a write on the transmit link and of a response on the
+       receive link. It fails with a host that keeps its framing.
+   * - DR-23
+     - serious
+     - A read is outstanding with slot 5 and generation 0. Two core resets
+       before the host answers take the generation to 1 and back to 0, a new
+       read gets slot 5, and the old answer matches it.
+     - Already handled. The host must have answered or abandoned every
+       request from before a core reset by the end of the next core reset, so
+       no answer can cross two resets. The specification now gives the
+       reason: one generation bit tells apart only neighbouring epochs.
+     - ``+test=core_reset``, with two resets within one round trip. It fails
+       with a host that answers the old read after the second reset.
+   * - DR-24
+     - serious
+     - The core alone is reset at emulated time 1,000,000. ``now`` restarts
+       at 0, the next read stamped 1,000,400 is held for a million cycles,
+       and the advance credit keeps returning while the emulator passes its
+       stamp.
+     - ``now`` is loadable. Software writes ``TIME_LO`` and ``TIME_HI``, the
+       configuration transfer carries the load, and after every core reset
+       the proxy grants its credits only once it has both a configuration and
+       a time load. ``STATUS[2]`` shows the wait.
+     - ``+test=ahb`` (alone ``+test=time_load``), with a reset at 1,000,000,
+       a load, reads stamped from there and a load while running, which is
+       ignored. Every run checks that no credit comes before the load.
+   * - DR-25
+     - serious
+     - The proxy leaves reset two or three edges after ``rst_n`` rises, and
+       an emulator that grants its two response credits at once loses both,
+       so no response can ever leave.
+     - Already handled. The interface specification counts credit pulses
+       into the proxy from the fourth rising edge of ``clk`` after ``rst_n``
+       rises, and the far side must send none earlier.
+     - ``+test=core_reset`` (alone ``+test=credit_phase``), with the first
+       pulses on exactly that edge after power-up and after core resets, and
+       so few credits that one lost pulse stops the run. Pulses on the second
+       edge stop it.
+   * - DR-26
+     - minor
+     - After a fabric reset alone, the fabric reloads ``PC_SELECT`` = 7 from
+       the core while software writes 9, and the reload overwrites the
+       acknowledged write.
+     - Already handled. A transfer during the reload waits in its data phase
+       and completes after it, so the write wins. When the core has no
+       configuration, the fabric keeps its reset values and sends them.
+     - ``+test=fabric_reset`` (alone ``+test=fabric_reload``), with writes in
+       the first cycles after the reset and during the reload. It fails on a
+       copy in which the write completes during the reload.

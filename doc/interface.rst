@@ -301,9 +301,23 @@ the channel, so no other request comes between them, but idle cycles may. A
 write is posted. It takes no slot and gets no response, and the host does not
 answer it. A write's stamp is neither checked nor counted.
 
-The pseudo-channel of a read is address bit ``PC_SELECT`` (reset value 6).
+Every request belongs to a pseudo-channel, which is address bit
+``PC_SELECT`` (reset value 6) of its header. The bit is taken with the
+``PC_SELECT`` that the core holds in the cycle after the beat is on the pins,
+when ingress takes the beat, and it stays with the request until it leaves
+ingress. The second beat of a write belongs to its write's pseudo-channel.
 Software must write ``PC_SELECT`` with a value from 0 to 47, and a larger
-value puts every read on pseudo-channel 0.
+value puts every request on pseudo-channel 0.
+
+Requests to one line keep their order only while they fall on one
+pseudo-channel (see `Acceptance`_). That is always so when ``PC_SELECT`` is 6
+or more, because bits 5:0 of the address are the byte within the line. With
+``PC_SELECT`` below 6, two requests to one line can fall on different
+pseudo-channels, and their order is not guaranteed. Software must also change
+``PC_SELECT`` only while no request waits in ingress, that is, while the
+emulator holds all eight request credits. A request taken before the change
+keeps its old pseudo-channel, so across a change made with requests waiting
+the order between requests to one line is not guaranteed either.
 
 Stamp checks
 ------------
@@ -311,7 +325,9 @@ Stamp checks
 Each read is checked against the value of ``now`` in the cycle in which it
 leaves the compare stage of ingress. That cycle comes at the earliest two
 cycles after its beat is on the pins and at the latest one cycle before it
-passes allocation, and on an idle path exactly one cycle before.
+passes allocation, and on an idle path exactly one cycle before. A read that
+finds its ring unable to take it can pass the compare stage more than once
+before it is allocated, and only its last pass counts.
 
 * Late. The read is late when ``signed48(stamp - now)`` is less than
   ``RTT_BUDGET`` (zero-extended). A late read is served as usual and counted
@@ -336,16 +352,36 @@ the wrap and be raised by mistake, and the read is then released early.
 Acceptance
 ----------
 
-An entry leaves the ingress buffer, and its credit returns, in the cycle in
-which it passes allocation. A read passes when its ring has a free slot (of
-128), the ring's allocation buffer has room and the transmit framer has room.
-A write passes when the framer has room. Entries pass in strict acceptance
-order. A request that cannot pass holds every request behind it, including
-requests to the other pseudo-channel. Acceptance order is the order of the
-beats on the channel. Write beats can pass one a cycle, but reads pass at most
-one every two cycles, because every read holds the next request back for a
-cycle. A fill header never delays a request: it enters only in a cycle in
-which no request passes allocation.
+Ingress keeps one buffer of eight entries for both pseudo-channels and serves
+each pseudo-channel in its own acceptance order. Acceptance order is the order
+of the beats on the channel. An entry leaves the buffer, and its credit
+returns, in the cycle in which it passes allocation. A read passes when its
+ring has a free slot (of 128), the ring's allocation buffer has room and the
+transmit framer has room. A write passes when the framer has room.
+
+* Within a pseudo-channel, requests pass in acceptance order. A read whose
+  ring is full, or whose ring's allocation buffer is full, waits, and so do
+  the requests behind it on its pseudo-channel.
+* A request that waits for its ring never holds back the other
+  pseudo-channel. Between the two pseudo-channels, the older request mostly
+  goes first when both can pass, and otherwise the one that can pass. Which of
+  them can pass depends on the allocation buffers, which are not seen at the
+  ports, so the order of two requests to different pseudo-channels on the
+  host link is free, and a check must accept either order.
+* The framer is shared, so a full framer, or a host that withholds transmit
+  credits, holds both pseudo-channels.
+* The two beats of a write pass together, the second in the cycle after the
+  first or, with the framer full, as soon as it has room, and nothing passes
+  between them, because the write's data units follow its header on the link
+  with nothing between them. The first beat passes only once the second has
+  arrived. Until then the write waits on its pseudo-channel, and the other
+  pseudo-channel may pass, which returns the credits that the emulator may
+  need for the second beat.
+
+Write beats can pass one a cycle, but reads pass at most one every two
+cycles, because every read holds the next request back for a cycle. A fill
+header never delays a request: it enters only in a cycle in which no request
+passes allocation.
 
 Response channel
 ================
@@ -376,8 +412,10 @@ first beat on the pins four cycles after that write.
 Time advance
 ============
 
-Emulated time ``now`` is 48 bits, reset to 0 by the core reset. Each advance
-beat adds its delta to ``now``, modulo 2^48. A delta of 0 is allowed.
+Emulated time ``now`` is 48 bits. A core reset sets it to 0, and software
+then loads it with the value of ``TIME_HI`` and ``TIME_LO`` (see `Boot and
+time load`_). Each advance beat adds its delta to ``now``, modulo 2^48. A delta
+of 0 is allowed.
 
 A head is due when ``signed48(stamp - now)`` is at most 0, with the beat's
 delta applied. Once a head is due, it stays due until it is released, because
@@ -386,29 +424,51 @@ credit. A ring is clear when it is empty, or when its head is valid and not
 due. A ring whose oldest read is still in its allocation buffer or being
 refilled into the head register counts as not clear.
 
+A read waits in ingress from the cycle after its beat is on the pins until it
+passes allocation. For the advance credit, a waiting read counts with its
+stamp raised for ring order, which is the later of its stamp and the last
+stamp of its pseudo-channel while that last stamp counts (see `Stamp
+checks`_). The stamps of one pseudo-channel's reads, raised in this way, never
+decrease in acceptance order, so the first waiting read of each
+pseudo-channel decides for all reads behind it.
+
 There is exactly one advance credit. The proxy grants it once after the core
-reset, when the core has its configuration. After each beat, it returns the
-credit in the first cycle in which, with the beat applied, both rings are
-clear. The credit pulse is on the pins two cycles after the beat at the
-earliest, so beats are never in consecutive cycles. The number of cycles from
-a beat to the return of its credit is not fixed, and the emulator must not
-assume one.
+reset, when the core has its configuration and a time load. After each beat,
+it returns the credit with a pulse in cycle x only when, in cycle x - 1, with
+the beat applied:
+
+* both rings are clear, and
+* no read that waits in ingress, and whose beat was on the pins in cycle
+  x - 4 or earlier, is due.
+
+The credit pulse is on the pins three cycles after the beat at the earliest,
+so beats are at least four cycles apart. The number of cycles from a beat to
+the return of its credit is not fixed, and the emulator must not assume one.
 
 This gives the main property of the proxy (DR-1). An advance beat is never
-accepted while a head that was allocated before the credit for that beat was
-returned is due. A read allocated in the cycle in which the credit returns
-counts as allocated after it. Emulated time therefore passes the stamp of a
-missing response only when that read was allocated after the credit was
-returned. Note that the property covers allocated reads only. A read that
-waits in the ingress buffer (behind a full ring, a full framer or a host that
-withholds transmit credits) is not protected, and time may pass its stamp,
-in which case it is counted late. Protecting it would deadlock under strict
-acceptance order.
+accepted while a read is due and not released whose beat was on the pins at
+least four cycles before the pulse that returned the credit for that beat.
+It makes no difference
+whether that read is still waiting in ingress (behind a full ring, a write,
+a full framer or a host that withholds transmit credits) or already
+allocated. Emulated time therefore passes the stamp of a missing response
+only when that read's beat came less than four cycles before the credit was
+returned.
+
+A due read in ingress never waits for time, so withholding the credit for it
+cannot deadlock. The first read of a pseudo-channel waits only for writes
+ahead of it on its pseudo-channel and for framer room, which need only the
+host's progress, or for its ring. A full ring's head has a stamp no later
+than the read's raised stamp, so when the read is due, that head is due too
+and leaves with response credits alone. The other pseudo-channel holds the
+read back only for the few cycles in which the two beats of a write pass, and
+only once the write's second beat has arrived.
 
 While the emulator holds the advance credit, it must keep sending advance
 beats as emulated time passes, even while it waits for request credits. A
-ring full of reads that are not yet due holds the request channel until time
-advances.
+ring full of reads that are not yet due holds its pseudo-channel until time
+advances, and when those reads fill the ingress buffer, the request channel
+too.
 
 Flits and units
 ===============
@@ -491,9 +551,11 @@ idle unit, and a flit leaves with an idle unit 1 only when no further unit is
 queued in that cycle.
 
 Every header (demand read, write or fill) enters the link in the order in
-which ingress accepted the request that caused it. A fill is issued only after
-the read that caused it, in a later cycle, and it takes the framer's input
-ahead of the ingress request of its cycle, which waits one cycle.
+which the request that caused it passed allocation. That is acceptance order
+within a pseudo-channel, and free between the two (see `Acceptance`_). A fill
+is issued only after the read that caused it, in a later cycle. It enters the
+framer only in a cycle in which no request passes allocation, and never
+between the two beats of a write.
 
 Host receive link
 =================
@@ -517,9 +579,24 @@ The host must answer every read request (demand and fill) exactly once, and it
 may answer in any order. A read returns the data of its line as of its
 position in link order. Every write ahead of it on the link is included, and
 none behind it. The host must have answered or abandoned every request from
-before a core reset by the end of the next core reset. A response for a
-request that is not outstanding is a protocol error of the host, and its
-outcome is undefined.
+before a core reset by the end of the next core reset. This is needed
+because one generation bit tells apart only two consecutive periods between
+core resets, so an answer from before the last but one core reset carries the
+current generation again and would be taken for the answer to the new request
+in the same slot. A response for a request that is not outstanding is a
+protocol error of the host, and its outcome is undefined.
+
+Framing at a core reset
+-----------------------
+
+The host's end of both links must reset its framing with ``rst_n``, as the
+proxy's end does. At a core reset the host discards a request that it has
+received only in part (a write header without its four data units), and it
+stops a response that it has sent only in part and sends none of its
+remaining units. After the reset, the first unit in each direction is a
+header unit. On the proxy's side, a write whose units were still queued in
+the framer is cut off, and the units of a partly received response are
+dropped with the receive buffer.
 
 Generation
 ----------
@@ -672,8 +749,21 @@ core.
      - RO
      - see fields
      - [0] core in reset, as seen on ``hclk``. [1] a configuration transfer
-       in flight or owed to the core. It reads 1 right after a configuration
-       write, and during a core reset after one.
+       in flight or owed to the core. It reads 1 right after a write to a
+       configuration register or to ``TIME_HI``, and during a core reset after
+       one. [2] the core waits for a time load, as seen on ``hclk``. It reads
+       1 during a core reset and from its end until a time load has arrived.
+   * - 0x030
+     - TIME_LO
+     - RW
+     - 0
+     - [31:0] ``now[31:0]`` for the next time load.
+   * - 0x034
+     - TIME_HI
+     - RW
+     - 0
+     - [15:0] ``now[47:32]`` for the next time load. A write makes a time load
+       owed to the core and starts a configuration transfer.
 
 Fields not listed read 0. The four counters are 32 bits, saturate at
 0xFFFF_FFFF and clear only with the core reset. To read ``now`` as one value,
@@ -686,14 +776,18 @@ A transfer starts when ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` are high
 at an ``hclk`` edge. Its data phase follows, and a write's data is taken from
 ``ahb_wdata`` in the data phase.
 
-* Fabric-side registers (CONTROL, PC_SELECT, RTT_BUDGET, NOW_HI, STATUS)
-  answer with zero wait states. ``ahb_readyout`` is high whenever no transfer
-  is in its data phase.
+* Fabric-side registers (CONTROL, PC_SELECT, RTT_BUDGET, NOW_HI, STATUS,
+  TIME_LO, TIME_HI) answer with zero wait states. ``ahb_readyout`` is high
+  whenever no transfer is in its data phase.
 * A write to a configuration register updates the fabric copy and starts a
   configuration transfer of all three registers to the core, by a four-phase
   request and acknowledge handshake with the data held. A write that arrives
   while a transfer is in flight waits (``ahb_readyout`` low) until that
   transfer ends.
+* A write to ``TIME_LO`` or ``TIME_HI`` waits in the same way while a
+  transfer is in flight, because the transfer holds both registers. A write to
+  ``TIME_LO`` only updates the register. A write to ``TIME_HI`` also makes a
+  time load owed and starts a transfer.
 * A snapshot read (0x010 and 0x018 to 0x024) waits (``ahb_readyout`` low) for
   the snapshot handshake with the core, then returns its field.
 * Unmapped offsets read 0 and ignore writes, with an OKAY response. Writes to
@@ -706,6 +800,39 @@ configuration. A transfer whose address phase falls in the two ``hclk`` cycles
 after ``hrst_n`` rises, or later before the reload ends, is kept and waits in
 its data phase (``ahb_readyout`` low) until the reload ends, then completes
 with the core's values.
+
+Boot and time load
+------------------
+
+After every core reset, power-up included, ``now`` is 0 and the core waits for
+a time load. It grants its initial credits (request, advance and receive) only
+once it has received both a configuration and a time load after that reset.
+The configuration comes by itself, because the fabric sends a transfer
+whenever the core needs one. The time load must come from software.
+
+A write to ``TIME_HI`` makes a time load owed. The next configuration transfer
+carries ``{TIME_HI, TIME_LO}`` as one 48-bit value, as the registers hold it
+when the transfer starts, together with a load flag, and the owed load is
+cleared when that transfer completes. A transfer that a core reset aborts
+keeps the load owed, and the next transfer carries it. The core loads ``now``
+with the value only while it waits for a time load. A time load that arrives
+while the core does not wait is ignored, and ``now`` keeps running.
+
+So the boot sequence, after power-up and after every core reset, is:
+
+#. Write ``TIME_LO``, if the low half of the wanted time is not 0.
+#. Write ``TIME_HI``, once.
+#. The proxy grants its credits once the transfer has arrived, and
+   ``STATUS[2]`` then reads 0.
+
+Software must make the ``TIME_HI`` write after the core reset has begun. A
+write made during the reset is kept and reaches the core when it leaves
+reset, but a load that completed before the reset began is spent, and the
+core then waits for another. A safe rule is to write ``TIME_LO`` and
+``TIME_HI`` whenever ``STATUS[2]`` reads 1. A fabric reset returns both
+registers to 0 and drops an owed load. They are not reloaded from the core,
+so after a fabric reset that came while ``STATUS[2]`` read 1, software must
+write them again.
 
 Error response
 --------------
@@ -728,7 +855,8 @@ accepts a transfer while the logic behind it is in reset. While the core is in
 reset, every valid and credit output is low.
 
 After the core leaves reset, it grants no credit until it has received a full
-configuration from the fabric side. Then it grants its initial credits, one
+configuration and a time load from the fabric side (see `Boot and time
+load`_). Then it grants its initial credits, one
 pulse a cycle on each channel: 8 request credits, 1 advance credit and 8
 receive credits. The credit counters on both sides of every channel reset with
 ``rst_n``. Credit pulses into the proxy (``emu_rsp_credit``,
@@ -744,21 +872,25 @@ receive credits. The credit counters on both sides of every channel reset with
      - After the reset ends
    * - ``emu_req_*``
      - Beats are ignored. ``emu_req_credit`` is low.
-     - 8 credits, after the configuration has arrived.
+     - 8 credits, after the configuration and a time load have arrived.
    * - ``emu_rsp_*``
      - ``emu_rsp_valid`` is low. Credit pulses are ignored.
      - Credits counted from the fourth ``clk`` edge. Nothing to release until
        a read has been accepted.
    * - ``emu_adv_*``
      - Beats are ignored. ``emu_adv_credit`` is low.
-     - 1 credit, after the configuration has arrived. ``now`` is 0.
+     - 1 credit, after the configuration and a time load have arrived.
+       ``now`` is 0 until the time load sets it.
    * - ``host_tx_*``
      - ``host_tx_valid`` is low. Credit pulses are ignored.
-     - Credits counted from the fourth ``clk`` edge.
+     - Credits counted from the fourth ``clk`` edge. The first unit the proxy
+       sends is a header unit, and a write cut off by the reset is never
+       completed.
    * - ``host_rx_*``
      - Flits are ignored. ``host_rx_credit`` is low.
-     - 8 credits, after the configuration has arrived. Answers with the old
-       generation are dropped.
+     - 8 credits, after the configuration and a time load have arrived.
+       Answers with the old generation are dropped. The first unit the proxy
+       takes is a header unit (see `Framing at a core reset`_).
    * - ``ahb_*``
      - ``ahb_readyout`` is high and ``ahb_resp`` is 0. No transfer is taken,
        and a data phase open when the reset comes is abandoned.
@@ -769,12 +901,13 @@ receive credits. The credit counters on both sides of every channel reset with
      - Traffic goes on unchanged.
      - Unchanged.
    * - ``ahb_*`` during a core reset alone
-     - Fabric-side registers answer. Configuration writes complete OKAY and
-       reach the core when it leaves reset. Snapshot reads give ERROR.
-       STATUS[0] is 1 once the fabric has seen the reset.
+     - Fabric-side registers answer. Configuration and ``TIME_HI`` writes
+       complete OKAY and reach the core when it leaves reset. Snapshot reads
+       give ERROR. STATUS[0] is 1 once the fabric has seen the reset, and
+       STATUS[2] too.
      - The fabric sends a full configuration transfer once it sees that the
        core needs one, even after a core reset too short for ``hclk`` to
-       see.
+       see. The core waits for a time load, which software must send.
 
 Where requests meet
 ===================
@@ -791,15 +924,17 @@ free, and a check must accept every order.
    * - Case
      - Outcome
    * - A write and a read to one line
-     - Acceptance order decides. A read accepted before the write returns the
+     - Acceptance order decides, because both fall on one pseudo-channel
+       while ``PC_SELECT`` is 6 or more. A read accepted before the write returns the
        data from before the write, and a read accepted after it returns the
        written data. This holds for demand reads (the link order follows
        acceptance order) and for hits (a hit accepted before the write reads
        the buffer line, which the write does not change, and a read after the
        write misses).
    * - Two writes to one line
-     - The later accepted write wins, because the host serves them in link
-       order.
+     - The later accepted write wins, because both fall on one
+       pseudo-channel, which keeps acceptance order on the link, and the
+       host serves them in link order.
    * - A write into a read-ahead window
      - A valid line becomes empty, so the next read of it misses and goes to
        the host behind the write. A requested line becomes stale, so its
@@ -831,12 +966,13 @@ free, and a check must accept every order.
      - The advance credit is withheld and ``WITHHELD_COUNT`` counts each
        cycle. The other pseudo-channel's due heads with data are still
        released, even if their stamps are later.
-   * - The advance credit and due heads
-     - The credit returns only in a cycle in which both rings are clear with
-       the last beat applied. So ``now`` never moves past the stamp of a head
-       allocated before the return until that head has been released. A read
-       allocated in the cycle of the return, or still waiting in the ingress
-       buffer, may be passed by the next beat, and is then counted late.
+   * - The advance credit and due reads
+     - A credit pulse in cycle x needs, in cycle x - 1 with the last beat
+       applied, both rings clear and no due read waiting in ingress whose
+       beat was on the pins in cycle x - 4 or earlier, its stamp raised for
+       ring order. So ``now`` never moves past the stamp of such a read until
+       it has been released, wherever it waits. A read whose beat came
+       later may be passed by the next beat.
    * - A read and an advance beat in one cycle
      - The late check uses ``now`` of the cycle in which the read leaves the
        compare stage. Whether a beat that arrives in the same cycle is
@@ -849,12 +985,34 @@ free, and a check must accept every order.
        arrival is released as soon as its data is present and the reads ahead
        of it in its ring have left.
    * - A full ring
-     - The read waits at the head of the ingress buffer and keeps its credit.
-       Every request behind it waits, including writes and reads to the other
-       pseudo-channel. It passes when a release frees a slot.
-   * - A full allocation buffer or a full framer
-     - The request at the head of the ingress buffer waits, as for a full
-       ring.
+     - The read waits in ingress and keeps its credit, and so do the requests
+       behind it on its pseudo-channel. Requests to the other pseudo-channel
+       go on passing. The read passes when a release frees a slot.
+   * - A full allocation buffer
+     - As for a full ring.
+   * - A full framer, or no transmit credit
+     - Every request waits, on both pseudo-channels.
+   * - Requests to the two pseudo-channels
+     - Each pseudo-channel keeps acceptance order. Between them the older
+       request goes first when both can pass, but a request waiting for its
+       ring lets younger requests of the other pseudo-channel pass, so their
+       order on the host link and in allocation is free.
+   * - A write's second beat not yet sent
+     - The write waits, and the requests behind it on its pseudo-channel.
+       The other pseudo-channel goes on passing. Once the second beat has
+       arrived, both beats pass with nothing between them.
+   * - Read-ahead lookups of reads to the two pseudo-channels
+     - The windows see reads in the order in which they pass allocation,
+       which between the pseudo-channels is free. So when two reads of
+       different pseudo-channels fall in or near one window, which of them
+       slides it or takes it over first, and so their hits, their misses and
+       the lines that get fills, can follow either order.
+   * - ``PC_SELECT`` changed while requests wait in ingress
+     - Each request keeps the pseudo-channel of the ``PC_SELECT`` in force
+       when it was taken. Two requests to one line can then fall on
+       different pseudo-channels, and their order is not guaranteed, so
+       software must change ``PC_SELECT`` only while the emulator holds all
+       eight request credits.
    * - Credits across a core reset
      - Every counter on both sides returns to 0 with ``rst_n``. Credits held
        before the reset are lost, and transfers in flight are lost. Both
@@ -866,7 +1024,7 @@ free, and a check must accept every order.
    * - Transfers in the first cycles after a core reset ends
      - The request channel, the advance channel and the receive link carry
        nothing until the proxy grants its initial credits, after the
-       configuration transfer. A snapshot read in the first
+       configuration transfer and a time load. A snapshot read in the first
        ``hclk`` cycles after the core reset ends completes with ERROR if the
        fabric still sees the core in reset, or with a fresh value otherwise,
        and which of the two is free. A configuration write at that time
@@ -883,15 +1041,29 @@ free, and a check must accept every order.
        reset. Masters must keep the bus idle while ``hrst_n`` is low.
    * - Configuration changes in mid-traffic
      - The core takes all three registers together when a transfer arrives.
-       Reads that leave the compare stage from then on use the new
-       ``PC_SELECT`` and ``RTT_BUDGET``, and earlier reads keep their rings
-       and slots. ``READAHEAD_ENABLE`` applies to reads as they pass
+       Beats taken from then on get their pseudo-channel from the new
+       ``PC_SELECT``, and reads that leave the compare stage from then on use
+       the new ``RTT_BUDGET``. Earlier requests keep their pseudo-channels,
+       and earlier reads their rings and slots. ``READAHEAD_ENABLE`` applies to reads as they pass
        allocation. When it goes to 0, the windows keep their state, fills
        already issued complete, and hits, slides, takeovers and new fills
        stop.
    * - A configuration write while a transfer is in flight
      - The write waits until the transfer ends, then starts a new transfer
-       with all three registers.
+       with all three registers. Writes to ``TIME_LO`` and ``TIME_HI`` wait in
+       the same way.
+   * - A time load while the core runs
+     - The core ignores it and ``now`` keeps running. Only the first time load
+       after a core reset sets ``now``.
+   * - A core reset in the middle of a request or response on the host link
+     - Both ends reset their framing with ``rst_n``. The host discards a
+       request received in part and sends no more units of a response sent in
+       part, and the first unit each way after the reset is a header unit.
+   * - Two core resets within one host round trip
+     - The host must abandon every request from before the first reset by the
+       end of the second, since the generation bit then repeats. A read
+       accepted after the second reset, in the same slot and with the same
+       host tag, gets only its own answer.
    * - Answers from before a core reset
      - They carry the old generation bit and are dropped with their credits
        returned. This holds for requests from before the last core reset only,

@@ -191,15 +191,19 @@ What the models forced us to decide
 These are the questions that the specification left open, with the reading
 that the models use.
 
-#. DR-1 covers reads once they are allocated, not reads waiting in the ingress
-   buffer. A read held in ingress (the framer has no room because the host
-   withholds transmit credits, or the read waits behind a full ring) is
-   invisible to the credit rule, so time can pass its stamp and it is counted
-   late on allocation. Covering it is not possible with strict acceptance
+#. The models' reading was that DR-1 covers reads once they are allocated,
+   not reads waiting in the ingress buffer. A read held in ingress (the
+   framer has no room because the host withholds transmit credits, or the
+   read waits behind a full ring) was invisible to the credit rule, so time
+   could pass its stamp. Covering it was not possible with strict acceptance
    order: a due read for one pseudo-channel behind a read for a full ring of
    the other would hold time, and the full ring's head would never become
    due. With ``-DCHECK_INGRESS_DR1`` the message model shows the hole (case
-   P5 below).
+   P5 below). The design has since closed it (design review DR-21): ingress
+   serves each pseudo-channel in its own order and the credit also waits for
+   due reads in ingress. The models still keep strict acceptance order and
+   were not rerun for the change, so the new rule rests on the bench's
+   ``late`` run and on the check that every run makes at each credit return.
 #. A read allocated in the same cycle in which the advance credit returns is
    treated as allocated after the return, so the next beat may pass it.
 #. The ring's clear test for the credit must count entries in the allocation
@@ -268,12 +272,12 @@ becomes stale. No new fill for line 1 may be issued until the first fill has
 been answered and dropped. Then read line 1: it must miss, or hit only after
 the new fill, and return the written data.
 
-P5, read held in ingress (switch ``CHECK_INGRESS_DR1``, open point). Withhold
-host transmit credits until the framer is full. Send a read with stamp 1 to
-an empty ring, then advance beats of 1 while the read waits. The proxy
-returns the advance credit after each beat, and ``now`` passes the read's
-stamp before it is allocated. The bench must record this as a late read
-(``LATE_COUNT`` +1), not as a DR-1 failure, unless the specification changes.
+P5, read held in ingress (switch ``CHECK_INGRESS_DR1``). Withhold host
+transmit credits until the framer is full. Send a read with stamp 1 to an
+empty ring, then advance beats of 1 while the read waits. In the model the
+proxy returns the advance credit after each beat, and ``now`` passes the
+read's stamp before it is allocated. The design now withholds the credit
+while the read is due (DR-21), and the bench phase expects that.
 
 P6, fill across a core reset (found while writing the model). Write line 0,
 read line 2 (window moves to lines 3 and 0, fill for line 3 goes to buffer

@@ -58,22 +58,49 @@ Request ingress
 ---------------
 
 ``vtmp_ingress`` sits at the west edge. It registers every request beat and
-writes it into an eight-entry buffer, where it stays until its request leaves
-the decision stage, and it returns one request credit for each entry that
-leaves. A request's header passes two stages in acceptance order, taken from
-the input register when the buffer holds nothing older, and from the buffer
-otherwise.
+writes it into the lowest free entry of an eight-entry buffer, where it stays
+until its request leaves the decision stage, and it returns one request
+credit for each entry that leaves. The pseudo-channel of a request is taken
+from the input register, with the ``PC_SELECT`` of that cycle, and each
+pseudo-channel keeps its entries in acceptance order in a queue of buffer
+indices. A request's header passes two stages, the compare stage and the
+decision stage, taken from the head of its queue or, when its queue holds
+nothing older, straight from the input register.
 
 The compare stage checks a read's stamp against ``now`` and the round-trip
-budget and against the ring's last stamp, selects the pseudo-channel from one
-address bit and compares the line against every read-ahead window. All of
-this is registered. The decision stage picks the window, decides the hit,
-allocates the tail slot of the pseudo-channel's ring and updates the
-read-ahead state. A request leaves it only when the header-build register is
-free and, for a read, its ring has a free slot and room in its allocation
-buffer. The ring's readiness is a copy one cycle old, which is safe because
-only an allocation takes readiness away. Entries leave in acceptance order,
-and a request that cannot leave blocks every request behind it.
+budget and against the ring's last stamp, and compares the line against every
+read-ahead window. All of this is registered. The decision stage picks the
+window, decides the hit, allocates the tail slot of the pseudo-channel's ring
+and updates the read-ahead state. A request leaves it only when the
+header-build register is free and, for a read, its ring has a free slot and
+room in its allocation buffer. The ring's readiness is a copy one cycle old,
+which is safe because only an allocation takes readiness away.
+
+The two queues share the two stages. Each cycle the fetch logic offers the
+compare stage the oldest unfetched entry of each queue, and takes the older
+of the two that can go. It finds their age in an age matrix of the eight
+entries, looked up a cycle late to keep the matrix off the fetch path, so in
+the cycle after a queue's head changes the younger head may go first. The
+interface leaves that order free.
+A read can go while its ring looks ready in the registered copy. A read that
+reaches the decision stage and finds its ring not ready after all, because a
+read of the same ring has just allocated, goes back to its queue: the queue's
+fetch pointer returns to the entry, and a request of the same queue in the
+compare stage goes back with it. The other queue is not held up. The queues
+only index the buffer, so a request that goes back costs no data movement,
+and it is compared again on its next pass.
+
+A write's two beats must reach the framer together, because the framer
+sends an idle unit whenever it runs dry, and an idle unit inside a write
+would break the stream. So once a queue gives the compare stage the first
+beat of a write, only that queue is served until the second beat follows,
+and the first beat leaves the decision stage only with the second beat right
+behind it in the compare stage. A queue offers a write's first beat only once
+the second has arrived, but the input register offers it at once, so that a
+write on an idle path loses no cycle. If the second beat then fails to come,
+because the emulator used its last credit on the first, the first beat goes
+back to its queue like a read, and the other queue's requests pass and free
+the credits that the emulator needs.
 
 A read in the decision stage holds the next request out of it for one cycle,
 read-ahead on or off. So the windows and the last stamps that the next request
@@ -81,6 +108,19 @@ is compared with are always current, and no forwarding is needed, but reads
 pass at most one every two cycles. The header-build stage then builds the host
 header unit (and, for a write, passes its data units) and pushes up to three
 units a cycle into the framer. Ingress keeps the late and order-error counters.
+
+Ingress also tells release whether a due read waits in it. For each queue it
+finds the first read that has not left, reads its stamp from the buffer and
+registers whether the stamp, less ``now`` and the delta in the advance input
+register, is at most 0. The stamps of one queue's reads, raised for ring
+order, never decrease, so the first read speaks for the rest. The flag uses
+the stamp as received, and release takes it only while the read's ring is
+empty. Then the ring's last read has been released, so its stamp was due,
+and the raised stamp is due exactly when the stamp is. While the ring holds
+reads, its head covers the waiting reads, whose raised stamps are no earlier.
+A read's stamp enters the check in the second cycle after its beat is on the
+pins, and the flag is registered, which gives the four cycles of the interface
+specification, section Time advance.
 
 Host framer, transmit
 ---------------------
@@ -187,8 +227,11 @@ no second response can start, and the hold count of a read-ahead line drops
 one cycle later. The beats are read from the data store and go through the
 bank mux into the west output registers, which reset ``emu_rsp_data`` and
 ``emu_rsp_tag`` to 0. The scheduler returns the advance credit once neither
-ring has a due head. The credit returns at the earliest in the cycle after a
-beat's input register, so two advance beats are never in consecutive cycles.
+ring has a due head and ingress flags no due read waiting for an empty ring.
+The ingress flags are registered and already take the delta of the beat in
+the input register, so the credit never returns in that register's cycle, and
+its pulse is on the pins three cycles after the beat at the earliest. Two
+advance beats are therefore at least four cycles apart.
 ``WITHHELD_COUNT`` counts, one cycle late, the cycles in which the credit is
 owed and a due head has no data.
 
@@ -199,9 +242,21 @@ Register block
 configuration registers and answers them with zero wait states. Configuration
 crosses to the core by a four-phase request and acknowledge handshake with the
 data held, and status comes back the same way as a snapshot. After a core
-reset, the core grants no credit until it has received a full configuration.
-The core's copy resets to the register reset values, and its
-``config_valid`` stays high from the first transfer until the next core reset.
+reset, the core grants no credit until it has received a full configuration
+and a time load. The core's copy resets to the register reset values, and the
+core marks it received from the first transfer until the next core reset.
+The time to load, ``TIME_HI`` and ``TIME_LO``, stays on the fabric side with a
+flag that a ``TIME_HI`` write sets. Every transfer carries the 48-bit value
+and the flag, held like the configuration, and the flag clears when a
+transfer completes. The core keeps a flop, set by its reset, that says it
+waits for a time load. A transfer that carries the flag while that flop is
+set loads ``now`` at the edge after its capture and clears the flop at the
+same edge. ``config_valid``, which every credit grant waits for, is the
+received mark with that flop clear. A time load that finds the flop clear is
+ignored, so it never moves ``now`` under reads already in the rings, and no
+gap or last stamp needs correcting. ``STATUS[2]`` reads the flop through a
+synchroniser.
+
 The core asks for configuration by a flop that its reset sets and a transfer
 clears, so a core reset too short for ``hclk`` to see still gets a transfer.
 A handshake that finds the core in reset is aborted and retried later, and
@@ -209,8 +264,10 @@ after an abort or a fabric reset the fabric waits at least four ``hclk``
 cycles with the acknowledge low before it starts another, so that a late
 acknowledge of the old request has passed. After a fabric reset, the
 fabric loads the core's copy back by the snapshot handshake, taking the
-core's values only if its ``config_valid`` is set, and holds every access in
-its data phase until then.
+core's values only if the core has received a configuration, and holds every
+access in its data phase until then. The time registers are not reloaded,
+because they hold the next time to load rather than a copy of the core's
+state.
 
 Data store
 ----------
@@ -543,8 +600,8 @@ Forward
 The forward latency runs from a request beat on the west pins to the first
 flit that holds its header on the east pins. The limit is 6 cycles, and we use
 all 6. The plan had five stages, with the sixth kept for a repeater. The
-window compare, the stamp checks and the pseudo-channel select did not fit in
-one cycle with the allocation, so they took the sixth stage.
+window compare and the stamp checks did not fit in one cycle with the
+allocation, so they took the sixth stage.
 
 .. list-table:: Forward pipeline
    :header-rows: 1
@@ -553,11 +610,14 @@ one cycle with the allocation, so they took the sixth stage.
    * - Stage
      - Work
    * - 1
-     - West input register. The beat is also written into the ingress buffer.
+     - West input register. In the following cycle (cycle 1) the
+       pseudo-channel is selected, and the beat is written into the ingress
+       buffer and its queue.
    * - 2
      - Compare. The register takes the header from the input register, or
-       from the buffer when older entries wait. In the following cycle
-       (cycle 2 on an idle path) the pseudo-channel select, the late check
+       from the buffer when older entries of the same queue wait or the
+       other queue's head is older. In the following cycle (cycle 2 on an
+       idle path) the late check
        against ``now`` of that cycle, the order check against the ring's last
        stamp, and the compare of the line against every window (match,
        inside, entry, entries leaving, next rotate pointer and base) are
@@ -650,7 +710,9 @@ Waits under load
 Under load, a request also waits behind earlier traffic, and the testbench
 reports these waits beside the fixed figures. Beyond its six stages, a request
 waits two cycles for each earlier read and one cycle for each earlier write
-beat still ahead of it in ingress (at most seven entries), one cycle for each
+beat still ahead of it in ingress (at most seven entries, of its own
+pseudo-channel and older ones of the other that can pass), two cycles more
+for each read that goes back to its queue in front of it, one cycle for each
 fill issued while it is in the decision stage, half a cycle for every unit
 queued ahead of it in the transmit framer, and every cycle in which the proxy
 holds no transmit credit. For example, in a run of back-to-back writes every
@@ -802,14 +864,20 @@ is invalid and every entry empty with hold 0, ``now`` and the counters are 0,
 the last-stamp valid bits are clear and every credit counter is 0. The macros
 are not cleared, because nothing reads a slot or line before it is written
 again. The core's configuration copy returns to the register reset values
-and is marked invalid. While the core is in reset, every valid and credit
+and is marked invalid, and the core waits for a time load. While the core is in reset, every valid and credit
 output is low and no transfer is accepted. The generation bit toggles when the
 reset ends. The fabric side keeps answering its own registers, completes
 configuration writes, and answers snapshot reads with an error, including a
 snapshot read that was waiting when the core entered reset. A handshake in
 flight is aborted and retried. When the fabric sees that the core needs its
-configuration, it sends a full configuration transfer, and only then does the
-core grant its initial credits. A four-cycle core reset is about one ``hclk``
+configuration, it sends a full configuration transfer. The core grants its
+initial credits only once a transfer has also brought a time load, which
+software owes after every core reset (``STATUS[2]`` tells it so). A time load
+written during the reset, or before the fabric has seen it, stays owed until
+a transfer completes after the reset. The framer and the receive steering
+reset too, so a write cut off in the framer is never completed and a partly
+received response is dropped, and the host's end must reset its framing in
+the same way. A four-cycle core reset is about one ``hclk``
 cycle, too short for the fabric to be sure to see, and the core's
 configuration request flop makes the transfer happen all the same.
 
@@ -890,8 +958,8 @@ Floorplan
 
 The outline is a rectangle of aspect 3:2, long side east-west, sized for 52%
 utilisation (cells and macros together) at the floorplan, and frozen at RTL
-freeze. The first synthesis replaces the figures below, and the README's
-results table gives the outline used.
+freeze. The estimate below sized the plan. The frozen outline comes from the
+netlist of the frozen RTL and is given in `RTL freeze`_.
 
 .. list-table:: Outline from the estimate
    :header-rows: 1
@@ -967,14 +1035,18 @@ not model-checked.
 
 The models made us decide the following, and the RTL follows each point.
 
-#. DR-1 covers reads once they are allocated. A read that waits in the
-   ingress buffer (the framer is full, the host withholds transmit credits, or
-   the read waits behind a full ring) is not protected, so time may pass its
-   stamp and it is counted late. Protecting it would deadlock under strict
-   acceptance order, since a due read behind a read for a full ring would hold
-   time, and the full ring's head would never become due.
+#. The models cover reads once they are allocated, and they showed that a
+   read waiting in ingress cannot be protected under strict acceptance order:
+   a due read behind a read for a full ring would hold time, and the full
+   ring's head would never become due. Ingress therefore serves each
+   pseudo-channel in its own order (see `Request ingress`_), and the advance
+   credit also waits for due reads in ingress. The deadlock argument is in
+   the interface specification, section Time advance. The models have not
+   been extended to the two queues, and the bench covers them.
 #. A read allocated in the cycle in which the advance credit returns counts as
-   allocated after the return, so the next beat may pass it.
+   allocated after the return for the rings. It is protected all the same
+   when its beat came at least four cycles before the credit pulse, through
+   the ingress flag of the cycle before.
 #. A ring whose entry is still in the allocation buffer or in the refill
    pipeline is not clear for the credit. The RTL counts every allocated slot
    until it is popped.
@@ -994,3 +1066,34 @@ The models made us decide the following, and the RTL follows each point.
 #. The emulator must keep sending advance beats while it waits for request
    credits, or a ring full of reads that are not yet due deadlocks the request
    channel.
+
+RTL freeze
+==========
+
+The RTL is frozen from this version of the specification on. It holds the
+fixes of both design reviews, DR-21 and DR-24 among them, and handshake
+requests that come straight from flops, which the crossings check asked for.
+Any later change to the RTL needs a reason from a report, a review or a
+failing test, and keeps the outline.
+
+Synthesised at ``STREAMS`` = 8, the frozen RTL has 81,109 cells, with
+11,107 um2 of standard cells before scan, 1,288 um2 more for the 17,666 scan
+flops and 9,149 um2 of macros. At 52% starting utilisation that gives 77
+groups of eight rows, and the outline is fixed at that size
+(``FROZEN_CORE_ROW_GROUPS`` in the floorplan settings).
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Die
+     - 255.947 x 170.640 um, 43,675 um2
+   * - Core
+     - 251.586 x 166.320 um, 41,844 um2
+   * - Margin to the die edge
+     - 2.16 um on every side
+   * - Utilisation at the floorplan
+     - 51.5% (cells, scan and macros over the core)
+

@@ -74,6 +74,8 @@ module vtmp #(
 
   // Configuration and status
   logic        config_valid;
+  logic        time_load_valid;
+  logic [47:0] time_load_value;
   logic        config_readahead_enable;
   logic [5:0]  config_pc_select;
   logic [31:0] config_rtt_budget;
@@ -139,6 +141,7 @@ module vtmp #(
   logic [15:0] head_source;
   logic [13:0] head_slot;
   logic [1:0]  ring_empty;
+  logic [1:0]  waiting_due;
   logic        advance_valid;
   logic [15:0] advance_delta;
   logic [1:0]  pop;
@@ -159,6 +162,8 @@ module vtmp #(
     .clk                     (clk),
     .reset                   (reset),
     .config_valid            (config_valid),
+    .time_load_valid         (time_load_valid),
+    .time_load_value         (time_load_value),
     .config_readahead_enable (config_readahead_enable),
     .config_pc_select        (config_pc_select),
     .config_rtt_budget       (config_rtt_budget),
@@ -181,6 +186,8 @@ module vtmp #(
     .config_pc_select   (config_pc_select),
     .config_rtt_budget  (config_rtt_budget),
     .now                (now),
+    .advance_delta      (advance_delta),
+    .waiting_due        (waiting_due),
     .generation         (generation),
     .late_count         (late_count),
     .order_count        (order_count),
@@ -307,6 +314,8 @@ module vtmp #(
     .clk                 (clk),
     .reset               (reset),
     .config_valid        (config_valid),
+    .time_load_valid     (time_load_valid),
+    .time_load_value     (time_load_value),
     .emu_rsp_valid       (emu_rsp_valid),
     .emu_rsp_data        (emu_rsp_data),
     .emu_rsp_tag         (emu_rsp_tag),
@@ -324,6 +333,7 @@ module vtmp #(
     .head_source         (head_source),
     .head_slot           (head_slot),
     .ring_empty          (ring_empty),
+    .waiting_due         (waiting_due),
     .advance_valid       (advance_valid),
     .advance_delta       (advance_delta),
     .pop                 (pop),

@@ -1,9 +1,10 @@
 // Register block. An AHB-Lite slave on hclk keeps the fabric copy of the
 // configuration and answers fabric-side registers with zero wait states. Two
 // four-phase request/acknowledge handshakes reach the core: one moves the whole
-// configuration into the core's copy, the other takes a snapshot of the status
-// counters (and, after a fabric reset, reads the core's copy back). Data crosses
-// unsynchronised and is only sampled while its handshake holds it stable.
+// configuration, and an owed time load, into the core's copy, the other takes a
+// snapshot of the status counters (and, after a fabric reset, reads the core's copy
+// back). Data crosses unsynchronised and is only sampled while its handshake holds it
+// stable. After a core reset the core waits for a time load before it grants credits.
 module vtmp_regs (
   input  logic        hclk,
   input  logic        fabric_reset,
@@ -23,6 +24,8 @@ module vtmp_regs (
   input  logic        reset,
 
   output logic        config_valid,
+  output logic        time_load_valid,
+  output logic [47:0] time_load_value,
   output logic        config_readahead_enable,
   output logic [5:0]  config_pc_select,
   output logic [31:0] config_rtt_budget,
@@ -48,11 +51,16 @@ module vtmp_regs (
   localparam logic [9:0] OFFSET_HIT_COUNT = 10'h008;
   localparam logic [9:0] OFFSET_WITHHELD_COUNT = 10'h009;
   localparam logic [9:0] OFFSET_STATUS = 10'h00a;
+  localparam logic [9:0] OFFSET_TIME_LO = 10'h00c;
+  localparam logic [9:0] OFFSET_TIME_HI = 10'h00d;
 
-  localparam logic [1:0] CHANNEL_IDLE = 2'd0;
-  localparam logic [1:0] CHANNEL_REQUEST = 2'd1;
-  localparam logic [1:0] CHANNEL_RELEASE = 2'd2;
-  localparam logic [1:0] CHANNEL_GUARD = 2'd3;
+  // Handshake states. Only REQUEST sets bit 0, so the request that crosses to the
+  // core comes straight from a flop. A decoded two-bit state could glitch through
+  // REQUEST on the way from GUARD to IDLE and reach the synchronizer.
+  localparam logic [2:0] CHANNEL_IDLE = 3'b000;
+  localparam logic [2:0] CHANNEL_REQUEST = 3'b001;
+  localparam logic [2:0] CHANNEL_RELEASE = 3'b010;
+  localparam logic [2:0] CHANNEL_GUARD = 3'b100;
 
   // Guard cycles with the acknowledge low before a handshake after an abort or a
   // fabric reset, so that a late acknowledge of the old request has passed and the
@@ -67,10 +75,16 @@ module vtmp_regs (
   logic        snapshot_request_core;
   logic        snapshot_acknowledge;
   logic        configuration_needed;
+  logic        configuration_valid;
+  logic        transfer_capture;
+  logic        time_waiting;
 
   logic        control_fabric;
   logic [5:0]  pc_select_fabric;
   logic [31:0] rtt_budget_fabric;
+  logic [31:0] time_low_fabric;
+  logic [15:0] time_high_fabric;
+  logic        time_load_owed;
 
   logic [47:0] snapshot_now;
   logic [31:0] snapshot_late_count;
@@ -92,18 +106,20 @@ module vtmp_regs (
     .q     (snapshot_request_core)
   );
 
+  assign transfer_capture = transfer_request_core && !transfer_acknowledge;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       transfer_acknowledge <= 1'b0;
       configuration_needed <= 1'b1;
-      config_valid <= 1'b0;
+      configuration_valid <= 1'b0;
       config_readahead_enable <= CONTROL_RESET;
       config_pc_select <= PC_SELECT_RESET;
       config_rtt_budget <= RTT_BUDGET_RESET;
-    end else if (transfer_request_core && !transfer_acknowledge) begin
+    end else if (transfer_capture) begin
       transfer_acknowledge <= 1'b1;
       configuration_needed <= 1'b0;
-      config_valid <= 1'b1;
+      configuration_valid <= 1'b1;
       config_readahead_enable <= control_fabric;
       config_pc_select <= pc_select_fabric;
       config_rtt_budget <= rtt_budget_fabric;
@@ -111,6 +127,28 @@ module vtmp_regs (
       transfer_acknowledge <= 1'b0;
     end
   end
+
+  // Time load: taken only while the core waits for one after its reset, and applied to now at
+  // the edge that ends the wait, so credits never see the time from before the load
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      time_waiting <= 1'b1;
+      time_load_valid <= 1'b0;
+    end else begin
+      time_load_valid <= transfer_capture && time_load_owed && time_waiting;
+      if (time_load_valid) begin
+        time_waiting <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer_capture) begin
+      time_load_value <= {time_high_fabric, time_low_fabric};
+    end
+  end
+
+  assign config_valid = configuration_valid && !time_waiting;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -136,6 +174,7 @@ module vtmp_regs (
   // Fabric side: synchronised core state
   logic core_in_reset;
   logic core_needs_configuration;
+  logic core_waits_for_time;
   logic transfer_acknowledge_fabric;
   logic snapshot_acknowledge_fabric;
 
@@ -151,6 +190,13 @@ module vtmp_regs (
     .reset (fabric_reset),
     .d     (configuration_needed),
     .q     (core_needs_configuration)
+  );
+
+  vtmp_sync #(.RESET_VALUE(1'b1)) time_waiting_sync (
+    .clk   (hclk),
+    .reset (fabric_reset),
+    .d     (time_waiting),
+    .q     (core_waits_for_time)
   );
 
   vtmp_sync transfer_acknowledge_sync (
@@ -206,9 +252,12 @@ module vtmp_regs (
   logic snapshot_read;
   logic configuration_write;
 
+  // The time registers travel with the configuration transfer, so their writes wait for it
   assign is_configuration = (data_phase_offset == OFFSET_CONTROL)
                          || (data_phase_offset == OFFSET_PC_SELECT)
-                         || (data_phase_offset == OFFSET_RTT_BUDGET);
+                         || (data_phase_offset == OFFSET_RTT_BUDGET)
+                         || (data_phase_offset == OFFSET_TIME_LO)
+                         || (data_phase_offset == OFFSET_TIME_HI);
   assign is_snapshot = (data_phase_offset == OFFSET_NOW_LO)
                     || (data_phase_offset == OFFSET_LATE_COUNT)
                     || (data_phase_offset == OFFSET_ORDER_COUNT)
@@ -225,8 +274,8 @@ module vtmp_regs (
   logic       transfer_busy;
   logic       transfer_pending;
   logic       write_completes;
-  logic [1:0] transfer_state;
-  logic [1:0] snapshot_state;
+  logic [2:0] transfer_state;
+  logic [2:0] snapshot_state;
 
   assign transfer_busy = transfer_state != CHANNEL_IDLE;
   assign error_now = !reloading && !error_second_cycle && snapshot_read && !snapshot_done && core_in_reset;
@@ -275,7 +324,9 @@ module vtmp_regs (
       OFFSET_PC_SELECT:      ahb_rdata = {26'b0, pc_select_fabric};
       OFFSET_RTT_BUDGET:     ahb_rdata = rtt_budget_fabric;
       OFFSET_NOW_HI:         ahb_rdata = {16'b0, now_high};
-      OFFSET_STATUS:         ahb_rdata = {30'b0, transfer_busy || transfer_pending, core_in_reset};
+      OFFSET_STATUS:         ahb_rdata = {29'b0, core_waits_for_time, transfer_busy || transfer_pending, core_in_reset};
+      OFFSET_TIME_LO:        ahb_rdata = time_low_fabric;
+      OFFSET_TIME_HI:        ahb_rdata = {16'b0, time_high_fabric};
       OFFSET_NOW_LO,
       OFFSET_LATE_COUNT,
       OFFSET_ORDER_COUNT,
@@ -293,7 +344,7 @@ module vtmp_regs (
   assign reload_start = reloading && (snapshot_state == CHANNEL_IDLE) && !core_in_reset;
   assign snapshot_start = !reloading && (snapshot_state == CHANNEL_IDLE) && snapshot_read
                        && !snapshot_done && !error_second_cycle && !core_in_reset;
-  assign snapshot_request = snapshot_state == CHANNEL_REQUEST;
+  assign snapshot_request = snapshot_state[0];
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
@@ -377,7 +428,7 @@ module vtmp_regs (
     end else if (reloading) begin
       if (reload_acknowledged) begin
         reloading <= 1'b0;
-        if (config_valid) begin
+        if (configuration_valid) begin
           control_fabric <= config_readahead_enable;
           pc_select_fabric <= config_pc_select;
           rtt_budget_fabric <= config_rtt_budget;
@@ -389,8 +440,33 @@ module vtmp_regs (
       case (data_phase_offset)
         OFFSET_CONTROL:    control_fabric <= ahb_wdata[0];
         OFFSET_PC_SELECT:  pc_select_fabric <= ahb_wdata[5:0];
-        default:           rtt_budget_fabric <= ahb_wdata;
+        OFFSET_RTT_BUDGET: rtt_budget_fabric <= ahb_wdata;
+        default:           ;
       endcase
+    end
+  end
+
+  // Time to load, kept on the fabric side only and not reloaded after a fabric reset
+  always_ff @(posedge hclk) begin
+    if (fabric_reset) begin
+      time_low_fabric <= '0;
+      time_high_fabric <= '0;
+    end else if (write_completes && (data_phase_offset == OFFSET_TIME_LO)) begin
+      time_low_fabric <= ahb_wdata;
+    end else if (write_completes && (data_phase_offset == OFFSET_TIME_HI)) begin
+      time_high_fabric <= ahb_wdata[15:0];
+    end
+  end
+
+  // An owed time load rides on every transfer until one completes. TIME_HI writes wait while
+  // a transfer is in flight, so the flag holds still while the core may sample it.
+  always_ff @(posedge hclk) begin
+    if (fabric_reset) begin
+      time_load_owed <= 1'b0;
+    end else if (write_completes && (data_phase_offset == OFFSET_TIME_HI)) begin
+      time_load_owed <= 1'b1;
+    end else if ((transfer_state == CHANNEL_REQUEST) && transfer_acknowledge_fabric && !core_in_reset) begin
+      time_load_owed <= 1'b0;
     end
   end
 
@@ -400,7 +476,7 @@ module vtmp_regs (
 
   assign transfer_start = !reloading && (transfer_state == CHANNEL_IDLE) && !core_in_reset && !write_completes
                        && (transfer_pending || core_needs_configuration);
-  assign transfer_request = transfer_state == CHANNEL_REQUEST;
+  assign transfer_request = transfer_state[0];
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
@@ -408,7 +484,7 @@ module vtmp_regs (
       transfer_guard <= GUARD_CYCLES;
       transfer_pending <= 1'b0;
     end else begin
-      if (write_completes) begin
+      if (write_completes && (data_phase_offset != OFFSET_TIME_LO)) begin
         transfer_pending <= 1'b1;
       end
       case (transfer_state)

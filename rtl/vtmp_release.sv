@@ -2,11 +2,14 @@
 // An advance beat is registered, then the select edge applies its delta to now and to every
 // head gap while it picks the older of the due heads whose data is present. The chosen response
 // reads beat 0 and then beat 1 from the data store, and the bank mux output goes straight into
-// the west output registers. The single advance credit returns only when no ring has a due head.
+// the west output registers. The single advance credit returns only when no ring has a due head
+// and no read waiting in ingress is due.
 module vtmp_release (
   input  logic         clk,
   input  logic         reset,
   input  logic         config_valid,
+  input  logic         time_load_valid,
+  input  logic [47:0]  time_load_value,
 
   // Response channel
   output logic         emu_rsp_valid,
@@ -32,6 +35,7 @@ module vtmp_release (
   input  logic [15:0]  head_source,
   input  logic [13:0]  head_slot,
   input  logic [1:0]   ring_empty,
+  input  logic [1:0]   waiting_due,
   output logic         advance_valid,
   output logic [15:0]  advance_delta,
   output logic [1:0]   pop,
@@ -70,7 +74,8 @@ module vtmp_release (
 
   // Emulated time. Advance beats are at least two cycles apart because the credit returns no
   // earlier than the cycle after the beat's stage 1, so the registered upper half plus one has
-  // settled whenever the lower half carries into it.
+  // settled whenever the lower half carries into it. The time load comes only before the first
+  // credit after a core reset, well ahead of any beat.
   logic [31:0] now_upper_plus_one;
   logic [16:0] now_lower_sum;
 
@@ -79,6 +84,9 @@ module vtmp_release (
   always_ff @(posedge clk) begin
     if (reset) begin
       now <= 48'd0;
+    end
+    else if (time_load_valid) begin
+      now <= time_load_value;
     end
     else if (advance_valid) begin
       now <= {now_lower_sum[16] ? now_upper_plus_one : now[47:16], now_lower_sum[15:0]};
@@ -262,11 +270,18 @@ module vtmp_release (
     end
   end
 
-  // Advance credit: granted once configured, returned when no ring has a due head
+  // Advance credit: granted once configured, returned when no ring has a due head and no read
+  // waiting in ingress is due. The waiting flags are a cycle old and take the delta of that
+  // cycle, so the credit never returns in a beat's stage-1 cycle. A ring that holds reads
+  // covers the reads waiting behind them, because their raised stamps are no earlier.
   logic advance_credit_owed;
   logic rings_clear;
+  logic waiting_clear;
+  logic advance_return;
 
   assign rings_clear = &(ring_empty | (head_valid & ~due));
+  assign waiting_clear = !(|(waiting_due & ring_empty));
+  assign advance_return = advance_credit_owed && config_valid && rings_clear && waiting_clear && !advance_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -275,8 +290,8 @@ module vtmp_release (
       emu_adv_credit <= 1'b0;
     end
     else begin
-      emu_adv_credit <= advance_credit_owed && config_valid && rings_clear;
-      if (advance_credit_owed && config_valid && rings_clear) begin
+      emu_adv_credit <= advance_return;
+      if (advance_return) begin
         advance_credit_owed <= 1'b0;
         advance_credit_held <= 1'b1;
       end

@@ -5,6 +5,9 @@ package vtmp_model;
   // The specification's stream count; the bench cannot read the DUT's parameter
   localparam int STREAMS = 8;
 
+  // A read waiting in ingress holds the advance credit once its beat is this many cycles old
+  localparam int WAITING_READ_CYCLES = 4;
+
   typedef logic [511:0] line_data_t;
 
   // Window w holds floor(128 / STREAMS) lines, one more for the first (128 mod STREAMS) windows
@@ -128,6 +131,13 @@ package vtmp_model;
     bit slow;
     bit fill_withheld;
     bit hold_answer;
+    bit fixed_tag;
+    bit due_waiting;
+    bit credited;
+    longint credit_cycle = -1;
+    longint link_sequence = -1;
+    bit late_low_counted;
+    bit late_high_counted;
 
     function logic [111:0] header();
       return {opcode, tag, stamp, address};
@@ -208,7 +218,7 @@ package vtmp_model;
       expire_last_stamps(now);
       request.slot = 7'(slot_tail[pc]);
       slot_tail[pc] = (slot_tail[pc] + 1) % 128;
-      request.tag = {pc, 7'(tag_count[pc])};
+      if (!request.fixed_tag) request.tag = {pc, 7'(tag_count[pc])};
       tag_count[pc] = (tag_count[pc] + 1) % 128;
       request.data = memory.read(request.line());
       request.lookup_enable = readahead_enable;
@@ -217,9 +227,45 @@ package vtmp_model;
     endfunction
 
     function void process_write(vtmp_request request);
+      request.pc = select_pc(request.address);
       request.raised_stamp = request.stamp;
       memory.write(request.line(), request.data);
       request.processed = 1;
+    endfunction
+
+    // Ingress serves each pseudo-channel in acceptance order. The entry that leaves next is the second beat of a
+    // write whose first beat has left, else the older queue head that can pass. A write's first beat waits for its
+    // second, and a read waits while its ring is full.
+    function int next_to_leave(vtmp_request entries[$], int beats[$], bit ring_full[2]);
+      int head[2];
+      bit waits[2];
+      int older;
+      head = '{-1, -1};
+      foreach (entries[i]) begin
+        if (beats[i] == 1 && (i == 0 || entries[i-1] != entries[i])) return i;
+        if (head[entries[i].pc] < 0) head[entries[i].pc] = i;
+      end
+      for (int p = 0; p < 2; p++) begin
+        waits[p] = head[p] < 0;
+        if (head[p] >= 0 && entries[head[p]].is_write)
+          waits[p] = head[p] + 1 >= entries.size() || entries[head[p] + 1] != entries[head[p]];
+        else if (head[p] >= 0) waits[p] = ring_full[p];
+      end
+      if (head[0] < 0 || head[1] < 0) return (head[0] < 0) ? head[1] : head[0];
+      older = (head[0] < head[1]) ? 0 : 1;
+      if (waits[older] && !waits[1 - older]) return head[1 - older];
+      return head[older];
+    endfunction
+
+    // A read holds the advance credit of cycle credit_cycle once allocated before it, or once its beat is old enough
+    function bit holds_advance_credit(vtmp_request request, longint credit_cycle);
+      if (request.accept_cycle >= 0 && request.accept_cycle < credit_cycle) return 1;
+      return request.beat_cycle >= 0 && request.beat_cycle <= credit_cycle - WAITING_READ_CYCLES;
+    endfunction
+
+    // On the host link each pseudo-channel keeps acceptance order, and the order between them is free
+    function bit same_queue(vtmp_request earlier, vtmp_request later);
+      return earlier.pc == later.pc;
     endfunction
 
     function bit is_late(logic [47:0] stamp, logic [47:0] now);
@@ -232,8 +278,17 @@ package vtmp_model;
       bit late_later;
       late_early = is_late(request.stamp, now_low);
       late_later = is_late(request.stamp, now_high);
-      if (late_early && late_later) late_low++;
-      if (late_early || late_later) late_high++;
+      request.late_low_counted = late_early && late_later;
+      request.late_high_counted = late_early || late_later;
+      if (request.late_low_counted) late_low++;
+      if (request.late_high_counted) late_high++;
+    endfunction
+
+    function void unclassify_late(vtmp_request request);
+      if (request.late_low_counted) late_low--;
+      if (request.late_high_counted) late_high--;
+      request.late_low_counted = 0;
+      request.late_high_counted = 0;
     endfunction
   endclass
 
@@ -361,6 +416,19 @@ package vtmp_model;
         if (i + 1 < history[w].size() && history[w][i+1].lookups <= oldest) continue;
         if (state.valid && state.slid && y == state.base + 42'((entry - state.rotate + length[w]) % length[w])) return 1;
       end
+      return 0;
+    endfunction
+
+    // Where reads of the two pseudo-channels were allocated in an order that the bench could not see, the window
+    // that a stream took over is not known: a fill is then only held to a line that a slid window covered
+    function bit fill_in_some_window(logic [41:0] y, longint oldest);
+      for (int w = 0; w < streams; w++)
+        for (int i = 0; i < history[w].size(); i++) begin
+          window_state_t state;
+          state = history[w][i];
+          if (i + 1 < history[w].size() && history[w][i+1].lookups <= oldest) continue;
+          if (state.valid && state.slid && y - state.base < 42'(length[w])) return 1;
+        end
       return 0;
     endfunction
 

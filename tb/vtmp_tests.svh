@@ -32,12 +32,28 @@
     end
   endtask
 
+  // Bench state behind a stalled request channel
+  function automatic void show_ingress();
+    $display("%0d ingress: %0d request credits, advance credit %0d, now %0d, rings %0d/%0d and %0d/%0d allocated/released",
+             cycle, request_credits, advance_credit, now_sampled, ring_allocated[0], ring_released[0], ring_allocated[1],
+             ring_released[1]);
+    foreach (accept_queue[i])
+      $display("  entry %0d: request %0d %s beat %0d pc %0d stamp %0d raised %0d", i, accept_queue[i].id,
+               accept_queue[i].is_write ? "write" : "read", accept_beat[i], accept_queue[i].pc, accept_queue[i].stamp,
+               accept_queue[i].raised_stamp);
+    for (int p = 0; p < 2; p++)
+      if (pending[p].size() > 0)
+        $display("  ring %0d: %0d pending, head read %0d stamp %0d answered %0d", p, pending[p].size(), pending[p][0].id,
+                 pending[p][0].raised_stamp, pending[p][0].answer_cycle);
+  endfunction
+
   task automatic wait_queue_below(int size, int limit);
     longint start;
     start = cycle;
     while (request_queue.size() > size) begin
       @(negedge clk);
       if (cycle - start > limit) begin
+        if (trace) show_ingress();
         fail($sformatf("request queue stuck at %0d", request_queue.size()));
         return;
       end
@@ -477,8 +493,8 @@
     end
     if (!reached[0] || !reached[1]) fail($sformatf("bench: R1 reached %0d, R2 reached %0d", reached[0], reached[1]));
 
-    // model counterexample P5: a read held in ingress behind a full framer, while time passes its stamp, is late and
-    // not protected by the advance credit
+    // model counterexample P5: a beat makes a read due while it waits in ingress behind a full framer, and the credit
+    // is withheld until the host frees the framer and the read has been allocated and released
     configure(RTT_BUDGET, 32'd0);
     read_counter(LATE_COUNT, count_before);
     tx_capacity = 0;
@@ -489,19 +505,22 @@
     if (accept_queue.size() == 0) fail("bench: P5 framer never filled");
     read = new_read(address_for(random_line(), 1), now_sampled + 48'd1);
     while (read.beat_cycle < 0) @(negedge clk);
-    for (int i = 0; i < 3; i++) begin
-      wait_advance_credit(100, "P5, read waiting in ingress");
-      advance_and_wait(16'd1, beat_edge);
-    end
     wait_advance_credit(100, "P5, read waiting in ingress");
-    if (read.accept_cycle >= 0) fail("bench: P5 read left ingress before time passed its stamp");
-    if (signed48(now_sampled, read.stamp) <= 0) fail("bench: P5 now did not pass the stamp");
+    advance_and_wait(16'd1, beat_edge);
+    wait_cycles(100);
+    if (read.accept_cycle >= 0) fail("bench: P5 read left ingress with the framer full");
+    if (advance_credit)
+      fail($sformatf("P5: advance credit returned in cycle %0d while read %0d, due with the beat of cycle %0d, waited in ingress",
+                     advance_credit_cycle, read.id, beat_edge));
     tx_capacity = 16;
     wait_released(read, 2000);
+    wait_advance_credit(100, "P5");
+    if (advance_credit_cycle < read.release_cycle - 3)
+      fail($sformatf("P5: advance credit returned in cycle %0d, before read %0d was selected for release in cycle %0d",
+                     advance_credit_cycle, read.id, read.release_cycle - 3));
     read_counter(LATE_COUNT, count_after);
-    if (count_after != count_before + 1)
-      fail($sformatf("P5: LATE_COUNT went from %0d to %0d for one read that waited in ingress past its stamp", count_before, count_after));
-    else model.late_low = model.late_high;
+    if (count_after != count_before)
+      fail($sformatf("P5: LATE_COUNT went from %0d to %0d for a read that time never passed", count_before, count_after));
     configure(RTT_BUDGET, 32'h400);
     quiesce("late counterexamples", 0);
   endtask
@@ -629,6 +648,7 @@
       wait_credits(1000);
       quiesce("stale last stamp", 0);
     end
+    waiting_read_cases();
   endtask
 
   // One ring filled to 128 with credits outstanding, then released while reads arrive every cycle
@@ -1187,7 +1207,17 @@
     longint stale_before;
     latency_low = 60;
     latency_high = 160;
-    power_up();
+
+    // Power-up released at a phase of clk, with two response credits and one transmit credit, so that a lost first
+    // credit pulse stops the traffic
+    response_credit_limit = 2;
+    tx_capacity = 1;
+    power_up_at_phase(0.63);
+    credit_phase_traffic("credits after power-up");
+    response_credit_limit = 16;
+    tx_capacity = 16;
+    core_reset_pulse(8);
+    wait_credits(1000);
     configure(PC_SELECT, 32'd8);
     configure(RTT_BUDGET, 32'h800);
 
@@ -1291,7 +1321,8 @@
       end
       wait_cycles(12);
       ahb_access(0, STATUS, '0, transfer);
-      if (transfer.read_data[0] !== 1'b1) fail($sformatf("STATUS %h during a core reset", transfer.read_data));
+      if (transfer.read_data[0] !== 1'b1 || transfer.read_data[2] !== 1'b1)
+        fail($sformatf("STATUS %h during a core reset, expected bits 0 and 2 set", transfer.read_data));
       ahb_access(0, LATE_COUNT, '0, transfer);
       if (transfer.response !== 1'b1 || transfer.read_data !== '0 || transfer.waits != 1)
         fail($sformatf("snapshot read during a core reset: resp %0d data %h waits %0d, expected a two-cycle ERROR",
@@ -1302,8 +1333,8 @@
       model.rtt_budget = fabric_rtt_budget;
       tx_stall_percent = 0;
       ahb_access(0, STATUS, '0, transfer);
-      if (transfer.read_data !== 32'h3)
-        fail($sformatf("STATUS %h during a core reset after a configuration write, expected 3", transfer.read_data));
+      if (transfer.read_data !== 32'h7)
+        fail($sformatf("STATUS %h during a core reset after a configuration write, expected 7", transfer.read_data));
 
       stale_before = stale_answers;
 
@@ -1375,6 +1406,8 @@
     drain(8000);
     stop_advancing();
     quiesce("short core reset", 0);
+    link_reset_cases();
+    credit_phase_cases();
   endtask
 
   // Fabric reset alone in mid-traffic, and a fabric reset while the core is in reset
@@ -1474,6 +1507,7 @@
     stop_advancing();
     check_configuration("after both resets");
     quiesce("both resets", 0);
+    fabric_reload_cases();
   endtask
 
   // Register block: waits, read-only and unmapped offsets, configuration in use
@@ -1564,6 +1598,7 @@
     drain(6000);
     check_configuration("register block end");
     quiesce("ahb", 0);
+    time_load_cases();
   endtask
 
   // Random traffic with back-pressure everywhere
@@ -1612,6 +1647,636 @@
     quiesce("random", 0);
   endtask
 
+  task automatic wait_beat_sent(vtmp_request request, int limit, string what);
+    longint start;
+    start = cycle;
+    while (request.beat_cycle < 0 || cycle < request.beat_cycle) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: read %0d never sent", what, request.id));
+        return;
+      end
+    end
+  endtask
+
+  // Give up the transmit credits that the proxy holds, one lone read a flit, so that it holds none
+  task automatic take_transmit_credits(string what);
+    longint start;
+    tx_capacity = 0;
+    tx_hold_low = 0;
+    tx_hold_high = 0;
+    start = cycle;
+    wait_link_quiet(20);
+    while (tx_outstanding > 0) begin
+      vtmp_request filler;
+      filler = new_read(address_for(random_line(), 1), now_sampled + 48'd20);
+      while (!filler.seen_on_link && cycle - start < 3000) @(negedge clk);
+      wait_cycles(2);
+      if (cycle - start >= 3000) begin
+        fail($sformatf("%s: %0d transmit credits still held by the proxy", what, tx_outstanding));
+        return;
+      end
+    end
+  endtask
+
+  // Due reads waiting in ingress, and the order between the pseudo-channels
+  task automatic waiting_read_cases();
+    vtmp_request ring[$];
+    vtmp_request blocked;
+    vtmp_request passing;
+    vtmp_request write;
+    vtmp_request read;
+    vtmp_request other;
+    vtmp_request passing_reads[$];
+    logic [41:0] line;
+    logic [47:0] base;
+    longint beat_edge;
+    latency_low = 10;
+    latency_high = 40;
+    response_credit_limit = 16;
+    configure(RTT_BUDGET, 32'd500);
+
+    // Ring 0 full from stamp now + 1000, one more ring 0 read waiting, a ring 1 read stamped now + 900 behind it,
+    // and an advance of 950
+    base = now_sampled;
+    for (int i = 0; i < 128; i++) ring.push_back(new_read(address_for(random_line(), 0), base + 48'd1000 + 48'(i)));
+    blocked = new_read(address_for(random_line(), 0), base + 48'd1200);
+    passing = new_read(address_for(random_line(), 1), base + 48'd900);
+    wait_beat_sent(passing, 2000, "waiting read");
+    foreach (ring[i]) wait_answered(ring[i], 2000);
+    wait_cycles(40);
+    if (ring_allocated[0] != 128 || blocked.accept_cycle >= 0) fail("bench: waiting read, ring 0 not full with one read waiting");
+    if (!passing.seen_on_link) fail("waiting read: the ring 1 read did not pass the ring 0 read that waits for its full ring");
+    advance_and_wait(16'd950, beat_edge);
+    wait_released(passing, 1000);
+    wait_advance_credit(400, "waiting read");
+    $display("waiting read: ring 1 read released in cycle %0d after the beat, advance credit in cycle %0d", passing.release_cycle - beat_edge,
+             advance_credit_cycle - beat_edge);
+    if (advance_credit_cycle < passing.release_cycle - 3)
+      fail($sformatf("waiting read: advance credit returned in cycle %0d, before the due ring 1 read was selected for release in cycle %0d",
+                     advance_credit_cycle, passing.release_cycle - 3));
+    if (blocked.accept_cycle >= 0) fail("waiting read: the ring 0 read passed while its ring was full");
+    drain(4000);
+    quiesce("waiting read behind a full ring", 0);
+
+    // A write ahead of a due read on one pseudo-channel, and a read of the other behind them, while the framer is
+    // full and the host then grants transmit credits slowly; the read returns the written data
+    tx_capacity = 0;
+    for (int i = 0; i < 60 && accept_queue.size() == 0; i++) begin
+      void'(new_write(address_for(random_line(), 1)));
+      wait_cycles(20);
+    end
+    if (accept_queue.size() == 0) fail("bench: waiting read, framer never filled");
+    line = random_line();
+    write = new_write(address_for(line, 0));
+    read = new_read(address_for(line, 0), now_sampled + 48'd10);
+    other = new_read(address_for(random_line(), 1), now_sampled + 48'd3000);
+    wait_beat_sent(other, 1000, "waiting read behind a write");
+    wait_cycles(WAITING_READ_CYCLES);
+    wait_advance_credit(200, "waiting read behind a write");
+    advance_and_wait(16'd10, beat_edge);
+    wait_cycles(100);
+    if (read.accept_cycle >= 0) fail("bench: waiting read, read left ingress with the framer full");
+    if (advance_credit)
+      fail($sformatf("waiting read: advance credit returned in cycle %0d while read %0d, due with the beat of cycle %0d, waited behind a write",
+                     advance_credit_cycle, read.id, beat_edge));
+    tx_capacity = 1;
+    tx_hold_low = 10;
+    tx_hold_high = 30;
+    wait_released(read, 6000);
+    wait_advance_credit(400, "waiting read behind a write");
+    if (advance_credit_cycle < read.release_cycle - 3)
+      fail($sformatf("waiting read: advance credit returned in cycle %0d, before read %0d behind a write was selected for release in cycle %0d",
+                     advance_credit_cycle, read.id, read.release_cycle - 3));
+    if (!write.seen_on_link || write.header_cycle > read.header_cycle)
+      fail("waiting read: a read passed the write ahead of it on its pseudo-channel");
+    $display("waiting read: write header in cycle %0d, read header in cycle %0d, other pseudo-channel's read in cycle %0d",
+             write.header_cycle - beat_edge, read.header_cycle - beat_edge, other.header_cycle - beat_edge);
+    tx_capacity = 16;
+    tx_hold_low = 0;
+    tx_hold_high = 0;
+    drain(4000);
+    quiesce("waiting read behind a write", 0);
+
+    // Ring 0 full of reads that are not due, three ring 0 reads waiting, and pseudo-channel 1 traffic that keeps
+    // passing them; then time passes ring 0 and the waiting reads
+    base = now_sampled;
+    ring.delete();
+    for (int i = 0; i < 128; i++) ring.push_back(new_read(address_for(random_line(), 0), base + 48'd3000 + 48'(i)));
+    blocked = new_read(address_for(random_line(), 0), base + 48'd3200);
+    void'(new_read(address_for(random_line(), 0), base + 48'd3100));
+    void'(new_read(address_for(random_line(), 0), base + 48'd3300));
+    for (int i = 0; i < 40; i++) begin
+      if (i % 4 == 1) void'(new_write(address_for(random_line(), 1)));
+      else if (i % 4 == 3) begin
+        line = random_line();
+        void'(new_write(address_for(line, 1)));
+        passing_reads.push_back(new_read(address_for(line, 1), base + 48'd3100 + 48'(i)));
+      end else passing_reads.push_back(new_read(address_for(random_line(), 1), base + 48'd3100 + 48'(i)));
+    end
+    wait_cycles(900);
+    foreach (passing_reads[i])
+      if (!passing_reads[i].seen_on_link) begin
+        fail($sformatf("waiting read: pseudo-channel 1 read %0d held back by ring 0 reads that wait for their full ring", passing_reads[i].id));
+        break;
+      end
+    if (blocked.accept_cycle >= 0) fail("bench: waiting read, ring 0 read passed while its ring was full");
+    advance_queue.push_back(16'd3150);
+    drain(8000);
+    quiesce("pseudo-channels in free order", 0);
+  endtask
+
+  task automatic test_waiting_reads();
+    power_up();
+    waiting_read_cases();
+  endtask
+
+  // Core resets in the middle of a write on the transmit link and of a response on the receive link, then two
+  // core resets within one host round trip
+  task automatic link_reset_cases();
+    vtmp_request answered;
+    vtmp_answer partial;
+    longint start;
+    latency_low = 10;
+    latency_high = 40;
+    configure(CONTROL, 32'h0);
+
+    for (int round = 0; round < 3; round++) begin
+      vtmp_request write;
+      vtmp_request leading;
+      vtmp_request after[$];
+      logic [41:0] write_line;
+      logic [41:0] answer_line;
+      int flits;
+      int units;
+      flits = (round == 1) ? 2 : 1;
+      units = (round == 1) ? 4 : ((round == 2) ? 3 : 2);
+      rx_idle_percent = (round == 2) ? 100 : 0;
+
+      // A read whose answer the host holds
+      answer_line = random_line();
+      answered = new_read(address_for(answer_line, 1), now_sampled + 48'd50);
+      answered.hold_answer = 1;
+      wait_held_answers(1, 1000, "link reset");
+      partial = held_answers.pop_front();
+
+      // The write's header leaves, and the host grants no further credit
+      take_transmit_credits("link reset");
+      write_line = random_line();
+      if (round != 0) leading = new_read(address_for(random_line(), 0), now_sampled + 48'd50);
+      write = new_write(address_for(write_line, 0));
+      wait_until_accepted(500);
+      wait_cycles(10);
+      tx_capacity = flits;
+      tx_hold_low = 5000;
+      tx_hold_high = 5000;
+      start = cycle;
+      while (tx_busy < flits && cycle - start < 500) @(negedge clk);
+      wait_cycles(10);
+      if (tx_write != write || tx_data_left == 0)
+        fail($sformatf("bench: link reset round %0d write not in flight on the transmit link (%0d data units left)", round, tx_data_left));
+
+      // The answer goes out in part
+      partial.units_allowed = units;
+      for (int u = 0; u < 5; u++) begin
+        rx_units.push_back(partial.unit(u));
+        rx_unit_index.push_back(u);
+        rx_unit_answer.push_back(partial);
+      end
+      start = cycle;
+      while (partial.units_sent < units && cycle - start < 500) @(negedge clk);
+      if (partial.units_sent < units) fail($sformatf("bench: link reset round %0d answer not sent in part", round));
+      wait_cycles(10);
+      $display("link reset round %0d: core reset with %0d data units of a write and %0d of a response outstanding", round,
+               tx_data_left, 5 - partial.units_sent);
+
+      // The host's framing restarts with the reset, and the rest of both is never sent
+      core_reset_pulse(8);
+      tx_release.delete();
+      tx_busy = 0;
+      tx_capacity = 16;
+      tx_hold_low = 0;
+      tx_hold_high = 0;
+      rx_idle_percent = 0;
+      wait_credits(1000);
+      after.push_back(new_read(address_for(write_line, 0), now_sampled + 48'd50));
+      after.push_back(new_read(address_for(answer_line, 1), now_sampled + 48'd50));
+      for (int i = 0; i < 30; i++) begin
+        if (rng.chance(30)) void'(new_write(address_for(random_line(), i % 2)));
+        else after.push_back(new_read(address_for(random_line(), i % 2), now_sampled + 48'(rng.between(0, 300))));
+      end
+      drain(6000);
+      foreach (after[i])
+        if (after[i].release_cycle < 0) fail($sformatf("link reset round %0d: read %0d after the reset not released", round, after[i].id));
+      quiesce("link reset", 0);
+    end
+
+    // Two core resets within one host round trip: the host abandons the first read at the end of the second, and a
+    // read in its slot with its tag gets its own data
+    begin
+      vtmp_request first;
+      vtmp_request second;
+      vtmp_answer abandoned;
+      vtmp_answer own;
+      longint beat_edge;
+      bit generation_at_first;
+      core_reset_pulse(8);
+      wait_credits(1000);
+      for (int i = 0; i < 5; i++) void'(new_read(address_for(random_line(), 0), now_sampled + 48'd20));
+      drain(2000);
+      first = new_read(address_for(random_line(), 0), now_sampled + 48'd100);
+      first.fixed_tag = 1;
+      first.tag = 8'h5A;
+      first.hold_answer = 1;
+      wait_held_answers(1, 1000, "two resets");
+      abandoned = held_answers.pop_front();
+      generation_at_first = abandoned.generation;
+      core_reset_pulse(8);
+      wait_cycles(30);
+      core_reset_pulse(8);
+      abandoned = null;
+      wait_credits(1000);
+      for (int i = 0; i < 5; i++) void'(new_read(address_for(random_line(), 0), now_sampled + 48'd20));
+      drain(2000);
+      second = new_read(address_for(random_line(), 0), now_sampled + 48'd100);
+      second.fixed_tag = 1;
+      second.tag = 8'h5A;
+      second.hold_answer = 1;
+      wait_held_answers(1, 1000, "two resets");
+      if (second.slot != first.slot || second.tag != first.tag)
+        fail($sformatf("bench: two resets, reads in slots %0d and %0d", first.slot, second.slot));
+      if (held_answers[0].generation != generation_at_first || held_answers[0].host_tag != {2'b00, first.slot})
+        fail("bench: two resets, second read's host tag and generation do not repeat the first read's");
+      own = held_answers.pop_front();
+
+      // The read is due before its answer comes, so an answer that the proxy took for it would be released
+      advance_and_wait(16'd100, beat_edge);
+      wait_cycles(60);
+      if (second.release_cycle >= 0) fail("two resets: read released before the host sent its answer");
+      send_answer(own, 500);
+      wait_released(second, 500);
+      drain(2000);
+      $display("two resets: read in slot %0d with tag %02h after two core resets released in cycle %0d", second.slot, second.tag,
+               second.release_cycle);
+      configure(CONTROL, 32'h1);
+      quiesce("two resets", 0);
+    end
+  endtask
+
+  task automatic test_link_reset();
+    power_up();
+    link_reset_cases();
+  endtask
+
+  // Emulated time after a core reset: the time load, credits that wait for it, and stamps judged against it
+  task automatic time_load_cases();
+    vtmp_ahb_transfer transfer;
+    vtmp_request due_late;
+    vtmp_request near;
+    vtmp_request far;
+    vtmp_request missing;
+    logic [47:0] base;
+    logic [31:0] value;
+    logic [47:0] target;
+    longint beat_edge;
+    latency_low = 10;
+    latency_high = 40;
+    configure(RTT_BUDGET, 32'h400);
+    ahb_read_expect(STATUS, 32'h0, "time load, with the core running");
+    smoke_traffic(30);
+    drain(4000);
+    quiesce("time load, before the reset", 0);
+
+    // Time runs to 1,000,000, or a million cycles further
+    target = (now_sampled < 48'd1_000_000) ? 48'd1_000_000 : now_sampled + 48'd1_000_000;
+    while (now_sampled != target) begin
+      longint step;
+      step = signed48(target, now_sampled);
+      wait_advance_credit(200, "time load, run-up");
+      advance_and_wait(16'((step > 65535) ? 65535 : step), beat_edge);
+    end
+
+    // A core reset at that time: no credit and STATUS[2] until the time load, which comes late
+    time_kept = 1;
+    time_load_delay = 300;
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(20);
+    ahb_access(0, STATUS, '0, transfer);
+    if (transfer.read_data[0] !== 1'b1 || transfer.read_data[2] !== 1'b1)
+      fail($sformatf("time load: STATUS %h during a core reset, expected bits 0 and 2 set", transfer.read_data));
+    credit_delay = 2;
+    rst_n = 1;
+    wait_cycles(200);
+    ahb_access(0, STATUS, '0, transfer);
+    if (transfer.read_data !== 32'h4)
+      fail($sformatf("time load: STATUS %h while the core waits for its time load, expected 4", transfer.read_data));
+    read_counter(NOW_LO, value);
+    if (value !== '0) fail($sformatf("time load: NOW_LO %h before the time load, expected 0", value));
+    if (request_credit_pulses != 0 || advance_credit_granted || rx_credits != 0)
+      fail("time load: credits granted before the time load");
+    wait_credits(1000);
+    time_load_delay = 0;
+    wait_transfer_done();
+    ahb_read_expect(STATUS, 32'h0, "time load, after the time load");
+    ahb_read_expect(TIME_LO, target[31:0], "time load, after the time load");
+    ahb_read_expect(TIME_HI, {16'b0, target[47:32]}, "time load, after the time load");
+    check_counters("time load, after the time load", 0);
+
+    // Stamps judged against the loaded time
+    base = now_sampled;
+    far = new_read(address_for(random_line(), 0), base + 48'd2000);
+    due_late = new_read(address_for(random_line(), 1), base - 48'd100);
+    near = new_read(address_for(random_line(), 1), base + 48'd500);
+    wait_until_accepted(1000);
+    wait_released(due_late, 1000);
+    if (now_sampled != base) fail("bench: time load, time moved before the read due on arrival was released");
+    if (model.late_low != 2 || model.late_high != 2) fail("bench: time load, late count not exact");
+    wait_answered(near, 1000);
+    wait_answered(far, 1000);
+    advance_and_wait(16'd499, beat_edge);
+    wait_advance_credit(100, "time load, one cycle before a stamp");
+    if (near.release_cycle >= 0) fail("time load: read released one cycle before its stamp");
+    advance_and_wait(16'd1, beat_edge);
+    wait_released(near, 200);
+    if (near.release_cycle - beat_edge != 4)
+      fail($sformatf("time load: read released %0d cycles after the beat that reached its stamp, expected 4", near.release_cycle - beat_edge));
+    wait_advance_credit(100, "time load");
+    advance_and_wait(16'd1499, beat_edge);
+    wait_advance_credit(100, "time load, one cycle before a stamp");
+    if (far.release_cycle >= 0) fail("time load: read released one cycle before its stamp");
+    advance_and_wait(16'd1, beat_edge);
+    wait_released(far, 200);
+    if (far.release_cycle - beat_edge != 4)
+      fail($sformatf("time load: read released %0d cycles after the beat that reached its stamp, expected 4", far.release_cycle - beat_edge));
+
+    // The advance credit waits for a due read whose data is missing
+    wait_advance_credit(100, "time load");
+    missing = new_read(address_for(random_line(), 0), now_sampled + 48'd10);
+    missing.answer_delay = 200;
+    wait_beat_sent(missing, 200, "time load");
+    wait_cycles(WAITING_READ_CYCLES + 4);
+    advance_and_wait(16'd10, beat_edge);
+    wait_released(missing, 1000);
+    wait_advance_credit(100, "time load");
+    if (advance_credit_cycle < missing.release_cycle - 3)
+      fail($sformatf("time load: advance credit returned in cycle %0d, before the due read was selected for release in cycle %0d",
+                     advance_credit_cycle, missing.release_cycle - 3));
+    quiesce("time load, stamps after the time load", 150);
+
+    // A time load while the core runs is ignored
+    ahb_access(1, TIME_LO, 32'h1234_5678, transfer);
+    ahb_access(1, TIME_HI, 32'h0000_0042, transfer);
+    wait_transfer_done();
+    ahb_read_expect(TIME_LO, 32'h1234_5678, "time load, time load while running");
+    ahb_read_expect(TIME_HI, 32'h0000_0042, "time load, time load while running");
+    ahb_read_expect(STATUS, 32'h0, "time load, time load while running");
+    check_counters("time load, time load while running", 0);
+    advance_auto_low = 50;
+    advance_auto_high = 200;
+    smoke_traffic(40);
+    wait_queue_below(0, 4000);
+    drain(4000);
+    stop_advancing();
+    quiesce("time load, time load while running", 0);
+
+    // A time load written during the core reset reaches the core when it leaves reset
+    boot_time_load = 0;
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(12);
+    ahb_access(1, TIME_LO, now_sampled[31:0], transfer);
+    ahb_access(1, TIME_HI, {16'b0, now_sampled[47:32]}, transfer);
+    if (transfer.response !== 1'b0) fail("time load: TIME_HI write during a core reset answered ERROR");
+    rst_n = 1;
+    wait_credits(1000);
+    boot_time_load = 1;
+    check_counters("time load, time load during the reset", 0);
+    for (int i = 0; i < 10; i++) void'(new_read_from_now(address_for(random_line(), i % 2), 48'(rng.between(0, 2000))));
+    drain(4000);
+    time_kept = 0;
+    quiesce("time load, time load during the reset", 0);
+  endtask
+
+  task automatic test_time_load();
+    power_up();
+    time_load_cases();
+  endtask
+
+  // Initial response and transmit credits from exactly the fourth clk edge after rst_n rises, at any phase
+  task automatic release_core_reset(real phase, bit with_fabric);
+    @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 1;
+    if (with_fabric) hrst_n = 1;
+  endtask
+
+  task automatic check_first_credits(string what);
+    wait_credits(1000);
+    if (first_response_credit_cycle != reset_rise_cycle + 3 || first_transmit_credit_cycle != reset_rise_cycle + 3)
+      fail($sformatf("bench: %s first response and transmit credits at edges %0d and %0d after rst_n rose, expected 4", what,
+                     first_response_credit_cycle - reset_rise_cycle + 1, first_transmit_credit_cycle - reset_rise_cycle + 1));
+  endtask
+
+  task automatic credit_phase_traffic(string what);
+    for (int i = 0; i < 40; i++) begin
+      if (rng.chance(25)) void'(new_write(random_address()));
+      else void'(new_read_from_now(random_address(), 48'(rng.between(0, 1500))));
+    end
+    advance_auto_low = 50;
+    advance_auto_high = 200;
+    wait_queue_below(0, 6000);
+    drain(6000);
+    stop_advancing();
+    quiesce(what, 0);
+  endtask
+
+  // Power-up released at a phase of clk, with the response and transmit credits that the caller allows
+  task automatic power_up_at_phase(real phase);
+    rst_n = 0;
+    hrst_n = 0;
+    wait_cycles(24);
+    credit_delay = 2;
+    release_core_reset(phase, 1);
+    check_first_credits("power-up");
+  endtask
+
+  // Core resets in mid-traffic, entered and left at several phases, with two response credits and one transmit
+  // credit, so that one credit pulse lost after a reset stops the traffic
+  task automatic credit_phase_cases();
+    real phases[4];
+    int response_limit;
+    int transmit_limit;
+    response_limit = response_credit_limit;
+    transmit_limit = tx_capacity;
+    response_credit_limit = 2;
+    tx_capacity = 1;
+    phases = '{0.05, 0.5, 0.95, 0.31};
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 20; i++) void'(new_read_from_now(random_address(), 48'(rng.between(0, 1500))));
+      advance_auto_low = 50;
+      advance_auto_high = 200;
+      wait_cycles(150);
+      @(posedge clk);
+      #(period_ns * phases[3 - k]);
+      rst_n = 0;
+      request_queue.delete();
+      stop_advancing();
+      wait_cycles(6 + k);
+      credit_delay = 2;
+      release_core_reset(phases[k], 0);
+      check_first_credits($sformatf("core reset %0d", k));
+      credit_phase_traffic($sformatf("credits after core reset %0d", k));
+    end
+    response_credit_limit = response_limit;
+    tx_capacity = transmit_limit;
+  endtask
+
+  task automatic test_credit_phase();
+    latency_low = 10;
+    latency_high = 30;
+    response_credit_limit = 2;
+    tx_capacity = 1;
+    power_up_at_phase(0.63);
+    credit_phase_traffic("credits after power-up");
+    credit_phase_cases();
+  endtask
+
+  // Fabric reset alone while the core runs with PC_SELECT 7, with writes of 9 as it ends, and both resets together
+  task automatic fabric_reload_cases();
+    vtmp_ahb_transfer first;
+    vtmp_ahb_transfer second;
+    longint start;
+    latency_low = 20;
+    latency_high = 60;
+
+    for (int round = 0; round < 2; round++) begin
+      configure(PC_SELECT, 32'd7);
+      advance_auto_low = 100;
+      advance_auto_high = 300;
+      smoke_traffic(120);
+      wait_cycles(200);
+      @(negedge hclk);
+      hrst_n = 0;
+      repeat (4) @(negedge hclk);
+
+      // The emulator holds back requests so that the new PC_SELECT finds ingress empty
+      request_enable = 0;
+      start = cycle;
+      while ((request_credits != INGRESS_DEPTH || second_beat != null) && cycle - start < 4000) @(negedge clk);
+      if (request_credits != INGRESS_DEPTH) fail("bench: fabric reload, ingress never emptied");
+      first = new();
+      first.write = 1;
+      first.address = PC_SELECT;
+      first.write_data = 32'd9;
+      second = new();
+      second.write = 1;
+      second.address = (round == 0) ? RTT_BUDGET : PC_SELECT;
+      second.write_data = (round == 0) ? 32'h654 : 32'd9;
+      if (round == 0) begin
+        // The first write's address phase is the first hclk cycle after hrst_n rises
+        ahb_queue.push_back(first);
+        ahb_arm_in_reset = 1;
+        @(negedge hclk);
+        hrst_n = 1;
+        repeat (2) @(negedge hclk);
+        ahb_queue.push_back(second);
+      end else begin
+        @(negedge hclk);
+        hrst_n = 1;
+        ahb_queue.push_back(first);
+        repeat (3) @(negedge hclk);
+        ahb_queue.push_back(second);
+      end
+      start = cycle;
+      while (!(first.done && second.done) && cycle - start < 4000) @(negedge clk);
+      $display("fabric reload round %0d: writes after the fabric reset took %0d and %0d wait states", round, first.waits, second.waits);
+      if (first.response !== 1'b0 || second.response !== 1'b0) fail("fabric reload: a write after the fabric reset answered ERROR");
+      if (first.waits == 0) fail($sformatf("fabric reload round %0d: the write of 9 did not wait for the reload", round));
+      fabric_pc_select = 32'd9;
+      if (round == 0) fabric_rtt_budget = 32'h654;
+      wait_transfer_done();
+      check_configuration("fabric reload, after the fabric reset");
+      model.pc_select = 9;
+      model.rtt_budget = fabric_rtt_budget;
+      request_enable = 1;
+      for (int i = 0; i < 60; i++) begin
+        logic [47:0] address;
+        address = random_address();
+        address[7] = (i % 4 < 2);
+        address[9] = i % 2;
+        if (i % 5 == 4) void'(new_write(address));
+        else void'(new_read_from_now(address, 48'(rng.between(0, 1500))));
+      end
+      wait_queue_below(0, 6000);
+      drain(6000);
+      stop_advancing();
+      quiesce("fabric reload, fabric reset", 0);
+    end
+
+    // Both resets together in mid-traffic, with and without a write of 9 as they end: the fabric keeps its reset
+    // values and the core receives them, or the write
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] expected;
+      expected = (round == 0) ? 32'd9 : 32'd6;
+      configure(PC_SELECT, 32'd7);
+      advance_auto_low = 100;
+      advance_auto_high = 300;
+      smoke_traffic(80);
+      wait_cycles(300);
+      request_enable = 0;
+      stop_advancing();
+      @(negedge clk);
+      rst_n = 0;
+      hrst_n = 0;
+      wait_cycles(24);
+      host_abandon();
+      first = new();
+      first.write = 1;
+      first.address = PC_SELECT;
+      first.write_data = 32'd9;
+      if (round == 0) begin
+        ahb_queue.push_back(first);
+        ahb_arm_in_reset = 1;
+      end
+      credit_delay = 3;
+      @(negedge hclk);
+      rst_n = 1;
+      hrst_n = 1;
+      wait_credits(1000);
+      wait_transfer_done();
+      if (round == 0 && (!first.done || first.response !== 1'b0 || first.waits == 0))
+        fail("fabric reload: the write of 9 after both resets did not wait for the reset values and complete");
+      fabric_control = 32'h1;
+      fabric_pc_select = expected;
+      fabric_rtt_budget = 32'h400;
+      check_configuration("fabric reload, after both resets");
+      model.readahead_enable = 1;
+      model.pc_select = int'(expected);
+      model.rtt_budget = 32'h400;
+      request_enable = 1;
+      advance_auto_low = 100;
+      advance_auto_high = 300;
+      for (int i = 0; i < 60; i++) begin
+        logic [47:0] address;
+        address = random_address();
+        address[6] = i % 2;
+        address[9] = (i % 4 < 2);
+        if (i % 5 == 4) void'(new_write(address));
+        else void'(new_read_from_now(address, 48'(rng.between(0, 1500))));
+      end
+      wait_queue_below(0, 6000);
+      drain(6000);
+      stop_advancing();
+      quiesce("fabric reload, both resets", 0);
+    end
+  endtask
+
+  task automatic test_fabric_reload();
+    power_up();
+    fabric_reload_cases();
+  endtask
+
   task automatic test_smoke();
     power_up();
     advance_auto_low = 100;
@@ -1635,6 +2300,11 @@
       "fabric_reset": test_fabric_reset();
       "ahb": test_ahb();
       "random": test_random();
+      "waiting_reads": test_waiting_reads();
+      "link_reset": test_link_reset();
+      "time_load": test_time_load();
+      "credit_phase": test_credit_phase();
+      "fabric_reload": test_fabric_reload();
       default: test_smoke();
     endcase
   endtask

@@ -70,6 +70,25 @@ module vtmp_xcheck_tb;
     end
   end
 
+  // Register write, with ready held high by the bus
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    @(negedge hclk);
+    ahb_sel = 1;
+    ahb_trans = 2'b10;
+    ahb_write = 1;
+    ahb_addr = address;
+    @(negedge hclk);
+    ahb_sel = 0;
+    ahb_trans = 2'b00;
+    ahb_write = 0;
+    ahb_addr = '0;
+    ahb_wdata = value;
+    @(posedge hclk);
+    while (ahb_readyout !== 1'b1) @(posedge hclk);
+    @(negedge hclk);
+    ahb_wdata = '0;
+  endtask
+
   // Stimulus with known controls and unknown data
   task automatic request(input logic write, input logic [47:0] address, input logic [47:0] stamp);
     @(negedge clk);
@@ -100,6 +119,10 @@ module vtmp_xcheck_tb;
     @(negedge clk);
     emu_rsp_credit = 0;
     host_tx_credit = 0;
+
+    // Time load, which the proxy waits for before it grants its credits
+    repeat (12) @(posedge hclk);
+    write_register(12'h034, 32'h0);
     repeat (200) @(posedge clk);
     request(0, 48'h0000_0000_1000, 48'd100);
     request(1, 48'h0000_0000_2040, 48'd120);
