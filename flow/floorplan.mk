@@ -6,6 +6,9 @@ FLOORPLAN_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))floorplan)
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 2.16
+# Fixed at RTL freeze: 77 groups of eight rows, a core 166.32 um high and a die of
+# 255.947 x 170.640 um, the outline that 52% utilisation gave the frozen netlist
+export FROZEN_CORE_ROW_GROUPS = 77
 export FOOTPRINT_TCL = $(FLOORPLAN_SCRIPTS)/outline.tcl
 export PIN_LAYERS_EAST_WEST = M4 M6
 export PIN_LAYERS_NORTH = M5

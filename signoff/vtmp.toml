@@ -71,17 +71,17 @@ reason = "the fabric sees the core's reset through a two-flop synchronizer that 
 # Crossings between clk and hclk, in both modes
 [[crossing]]
 scheme = "synchroniser"
-from = ["regs.transfer_state", "regs.snapshot_state", "regs.transfer_acknowledge", "regs.snapshot_acknowledge", "regs.configuration_needed"]
-reason = "request and acknowledge of the configuration and snapshot handshakes, and the core's request for configuration, each a level into a two-flop synchronizer"
+from = ["regs.transfer_state", "regs.snapshot_state", "regs.transfer_acknowledge", "regs.snapshot_acknowledge", "regs.configuration_needed", "regs.time_waiting"]
+reason = "request and acknowledge of the configuration and snapshot handshakes, and the core's requests for configuration and for a time load, each a level from a flop into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["regs.control_fabric", "regs.pc_select_fabric", "regs.rtt_budget_fabric"]
-reason = "configuration words that the fabric holds from its request until the acknowledge returns; the core takes them on its synchronized request"
+from = ["regs.control_fabric", "regs.pc_select_fabric", "regs.rtt_budget_fabric", "regs.time_low_fabric", "regs.time_high_fabric", "regs.time_load_owed"]
+reason = "configuration words and the time load that the fabric holds from its request until the acknowledge returns; the core takes them on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["config_readahead_enable", "config_pc_select", "config_rtt_budget", "config_valid", "regs.snapshot_now", "regs.snapshot_late_count", "regs.snapshot_order_count", "regs.snapshot_hit_count", "regs.snapshot_withheld_count"]
+from = ["config_readahead_enable", "config_pc_select", "config_rtt_budget", "regs.configuration_valid", "regs.snapshot_now", "regs.snapshot_late_count", "regs.snapshot_order_count", "regs.snapshot_hit_count", "regs.snapshot_withheld_count"]
 reason = "core values that hold still while a snapshot or reload handshake runs; the fabric takes them on its synchronized acknowledge"
 
 # Crossings in shift mode

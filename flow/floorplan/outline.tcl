@@ -58,8 +58,14 @@ proc outline_for {core_height aspect margin site_width} {
 }
 set row_group [expr {8 * $row_height}]
 set ideal_height [expr {sqrt($core_target * $aspect) / $row_group}]
+set heights [list [expr {floor($ideal_height)}] [expr {ceil($ideal_height)}]]
+
+# The outline is fixed at RTL freeze, so later netlists keep it whatever their area
+if {[info exists ::env(FROZEN_CORE_ROW_GROUPS)]} {
+  set heights [list $::env(FROZEN_CORE_ROW_GROUPS)]
+}
 set best_error 1e9
-foreach groups [list [expr {floor($ideal_height)}] [expr {ceil($ideal_height)}]] {
+foreach groups $heights {
   set candidate [outline_for [expr {$groups * $row_group}] $aspect $margin $site_width]
   set error [expr {abs($placed_area / ([lindex $candidate 0] * [lindex $candidate 1]) - $utilisation)}]
   if {$error < $best_error} {

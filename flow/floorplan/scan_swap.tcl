@@ -60,6 +60,8 @@ foreach inst [$block getInsts] {
 
 # Scan enable through a tree of buffers, at most 32 loads a net, leaves in name order so
 # that a leaf serves registers of one bus. The resizer stalls on one net of every flop.
+# The buffers are marked do-not-touch, because timing-driven placement removes every
+# buffer first and the resizer never rebuilds a net that the SDC holds constant.
 set fanout 32
 set buffer_master [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
 set loads {}
@@ -68,6 +70,7 @@ foreach scan [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 set level 0
 set buffers 0
+set tree {}
 while {[llength $loads] > $fanout} {
   set next {}
   for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
@@ -78,6 +81,7 @@ while {[llength $loads] > $fanout} {
     }
     set buffer [odb::dbInst_create $block $buffer_master $name]
     connect $buffer Y $net
+    lappend tree $buffer
     lappend next [$buffer findITerm A]
     incr buffers
   }
@@ -86,6 +90,9 @@ while {[llength $loads] > $fanout} {
 }
 foreach load $loads {
   $load connect $scan_enable
+}
+foreach buffer $tree {
+  $buffer setDoNotTouch 1
 }
 
 puts "Scan swap: $buffers buffers in $level levels carry scan_en to the scan flops"
