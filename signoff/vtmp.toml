@@ -71,7 +71,7 @@ reason = "the fabric sees the core's reset through a two-flop synchronizer that 
 # Crossings between clk and hclk, in both modes
 [[crossing]]
 scheme = "synchroniser"
-from = ["regs.transfer_state", "regs.snapshot_state", "regs.transfer_acknowledge", "regs.snapshot_acknowledge", "regs.configuration_needed", "regs.time_waiting"]
+from = ["regs.transfer_request_sync.d", "regs.snapshot_request_sync.d", "regs.transfer_acknowledge", "regs.snapshot_acknowledge", "regs.configuration_needed", "regs.time_waiting"]
 reason = "request and acknowledge of the configuration and snapshot handshakes, and the core's requests for configuration and for a time load, each a level from a flop into a two-flop synchronizer"
 
 [[crossing]]
@@ -90,3 +90,8 @@ scheme = "static"
 from = ["rst_n", "hrst_n", "emu_req_*", "emu_rsp_credit", "emu_adv_*", "host_tx_credit", "host_rx_*", "ahb_sel", "ahb_write", "ahb_ready", "ahb_addr", "ahb_trans", "ahb_wdata", "core_reset_sync.reset"]
 modes = ["shift"]
 reason = "the tester holds both resets and every functional input steady while it shifts, so the core's synchronized reset stays still too"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_size", "ahb_trans[0]"]
+reason = "the registers are words at ahb_addr[11:2] and every access is taken as a word, so the byte address and the size are not read, and ahb_trans[1] alone tells a transfer from IDLE or BUSY"

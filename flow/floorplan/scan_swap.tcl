@@ -74,12 +74,12 @@ set tree {}
 while {[llength $loads] > $fanout} {
   set next {}
   for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-    set name scan_enable_buffer_${level}_[expr {$first / $fanout}]
-    set net [odb::dbNet_create $block $name]
+    set index ${level}_[expr {$first / $fanout}]
+    set net [odb::dbNet_create $block scan_enable_$index]
     foreach load [lrange $loads $first [expr {$first + $fanout - 1}]] {
       $load connect $net
     }
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master scan_enable_buffer_$index]
     connect $buffer Y $net
     lappend tree $buffer
     lappend next [$buffer findITerm A]
