@@ -61,3 +61,14 @@ included. Each run has a record beside this file.
      - -
      - 11,844
      - 81,238
+   * - 05
+     - 48eda0a
+     - detailed routing, second iteration (stopped at the session's end)
+     - -19.5 after the tree; -242 at global route
+     - -0.09; -8.6
+     - -24.4 (SS), -51.2 (FF)
+     - 0
+     - 3,258 router violations in iteration 2
+     - 13,799
+     - 98,953
+
