@@ -91,9 +91,10 @@ Detailed routing
 Detailed routing took 32 minutes for its first pass on eight threads, with a
 peak of 36 GB, and left 31,087 violations, most of them on M2 (6,933
 end-of-line keep-outs, 1,900 shorts and 7,396 to recheck) and M3. The second
-pass brought them down to 3,740 in another nine minutes. The third was still
-at 3,258 when the session ended the run, so no routed database, GDS or
-sign-off run exists for run 05::
+pass brought them down to 3,740 in another nine minutes. The third was at
+2,453, 90% through, when we stopped the run, because it could not reach
+the GDS and a sign-off run before the session's end. So no routed database,
+GDS or sign-off run exists for run 05::
 
     [INFO DRT-0199]   Number of violations = 31087.
     [INFO DRT-0199]   Number of violations = 3740.

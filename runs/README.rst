@@ -63,12 +63,12 @@ included. Each run has a record beside this file.
      - 81,238
    * - 05
      - 48eda0a
-     - detailed routing, second iteration (stopped at the session's end)
+     - detailed routing, third pass (stopped)
      - -19.5 after the tree; -242 at global route
      - -0.09; -8.6
      - -24.4 (SS), -51.2 (FF)
      - 0
-     - 3,258 router violations in iteration 2
+     - 2,453 router violations, 90% through the third pass
      - 13,799
      - 98,953
 
