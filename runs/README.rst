@@ -71,4 +71,14 @@ included. Each run has a record beside this file.
      - 2,453 router violations, 90% through the third pass
      - 13,799
      - 98,953
+   * - 06
+     - 1f7a3b7 (frozen)
+     - clock tree and repair (stopped)
+     - -30.3 after the tree
+     - -0.07
+     - -31.9 (SS), -55.4 (FF)
+     - -
+     - -
+     - 14,427
+     - 104,607
 
