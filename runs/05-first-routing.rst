@@ -93,7 +93,7 @@ peak of 36 GB, and left 31,087 violations, most of them on M2 (6,933
 end-of-line keep-outs, 1,900 shorts and 7,396 to recheck) and M3. The second
 pass brought them down to 3,740 in another nine minutes. The third was at
 2,453, 90% through, when we stopped the run, because it could not reach
-the GDS and a sign-off run before the session's end. So no routed database,
+the GDS and a sign-off run in the time we had left. So no routed database,
 GDS or sign-off run exists for run 05::
 
     [INFO DRT-0199]   Number of violations = 31087.

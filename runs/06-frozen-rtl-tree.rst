@@ -4,7 +4,7 @@ Run 06: the frozen RTL through the clock tree
 Run 06 is ``make cts`` on the RTL and flow of commit 22c0d44: the frozen RTL,
 with the outline fixed at 77 row groups and the scan-enable tree kept through
 placement. It shows what those changes do. It stopped after the clock tree,
-because detailed routing would not have ended within the session.
+because detailed routing would not have ended in the time left.
 
 Synthesis gave 81,109 cells (0 off-list). With the 571 scan-enable buffers
 kept, global placement took about eight minutes on eight threads, against 22
