@@ -33,10 +33,13 @@ export GLOBAL_ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0
 # to do but costs minutes.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# No repair on global-route parasitics: each round reroutes incrementally for ten
-# minutes at this size, and setup repair there took over ten minutes for 149
-# endpoints within 30 ps. Repair after the tree and the ECO stage do that work.
+# The flow's own repair on global-route parasitics reroutes incrementally twice, for
+# about ten minutes each time at this size, and its setup repair there took over ten
+# minutes for 149 endpoints within 30 ps. after_global_route.tcl does one round of slew,
+# capacitance and hold repair instead, with margins for the routed wires.
 export SKIP_INCREMENTAL_REPAIR = 1
+export ROUTE_SLEW_MARGIN = 10
+export ROUTE_CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route/before_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route/after_global_route.tcl
 
