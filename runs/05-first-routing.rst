@@ -90,14 +90,42 @@ Detailed routing
 
 Detailed routing took 32 minutes for its first pass on eight threads, with a
 peak of 36 GB, and left 31,087 violations, most of them on M2 (6,933
-end-of-line keep-outs, 1,900 shorts and 7,396 to recheck) and M3. The second
-pass brought them down to 3,740 in another nine minutes. The third was at
-2,453, 90% through, when we stopped the run, because it could not reach
-the GDS and a sign-off run in the time we had left. So no routed database,
-GDS or sign-off run exists for run 05::
+end-of-line keep-outs, 1,900 shorts and 7,396 to recheck) and M3. We meant to
+stop the run 90% through its third pass, because it could not reach the GDS
+and a sign-off run in the time we had left, but the router's process outlived
+the stop and went on. Its log shows how routing converges at this size:
 
-    [INFO DRT-0199]   Number of violations = 31087.
-    [INFO DRT-0199]   Number of violations = 3740.
+.. list-table:: Detailed routing of run 05, eight threads
+   :header-rows: 1
+
+   * - pass
+     - minutes
+     - violations after it
+   * - 1
+     - 32
+     - 31,087
+   * - 2
+     - 41
+     - 3,740
+   * - 3
+     - 23
+     - 2,607
+   * - 4
+     - 11
+     - 104
+   * - 5
+     - 3
+     - 26
+   * - 6
+     - 4
+     - 13
+   * - 7 to 35
+     - under 1 each
+     - 1 (metal spacing on M4)
+
+After 2 h 09 min, in its 35th pass, the router ended with an error, because
+its work folder had been removed, and it wrote no database. So no routed
+database, GDS or sign-off run exists for run 05.
 
 What this leaves for the next run, besides the frozen RTL itself: repair of
 slew and capacitance on global-route parasitics without the flow's slow

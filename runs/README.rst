@@ -63,12 +63,12 @@ included. Each run has a record beside this file.
      - 81,238
    * - 05
      - 48eda0a
-     - detailed routing, third pass (stopped)
+     - detailed routing, pass 35 (ended with an error)
      - -19.5 after the tree; -242 at global route
      - -0.09; -8.6
      - -24.4 (SS), -51.2 (FF)
      - 0
-     - 2,453 router violations, 90% through the third pass
+     - 1 router violation from the seventh pass on; no database written
      - 13,799
      - 98,953
    * - 06
