@@ -8,11 +8,11 @@ MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram7_128x64.sv
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIGNOFF_CORES ?= 12
 
-.PHONY: help test bench function xcheck test-xcheck model early check-floorplan test-check-floorplan \
+.PHONY: help test test-function test-layout bench function xcheck test-xcheck model early check-floorplan test-check-floorplan \
 	check-final signoff handoff
 
 help:
-	@echo "make test        the checks that CI runs (about 45 minutes)"
+	@echo "make test        the checks that CI runs (about 25 minutes)"
 	@echo "make bench       testbench runs through signoff (lock, design, bench)"
 	@echo "make function    the bench with coverage and mutants"
 	@echo "make xcheck      four-state simulation: no unknown control output after reset"
@@ -75,8 +75,16 @@ test-check-floorplan:
 early:
 	signoff run signoff/vtmp.toml -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
-# What CI runs on every landing
-test: function xcheck test-xcheck test-audit test-cell-mix elaborate place check-floorplan test-check-floorplan early
+# What CI runs on every landing: the function checks beside the flow to placement
+test:
+	$(MAKE) --no-print-directory -j2 test-function test-layout
+
+test-function:
+	$(MAKE) --no-print-directory -j1 function xcheck test-xcheck
+
+test-layout:
+	$(MAKE) --no-print-directory -j1 test-audit test-cell-mix elaborate place check-floorplan \
+	  test-check-floorplan early
 
 # Floorplan and scan targets held against the final layout
 check-final:

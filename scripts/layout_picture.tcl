@@ -11,7 +11,7 @@ puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 # Cells by the unit of their hierarchical name
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   if {[$master isBlock]} {
