@@ -11,6 +11,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 MACRO_CELLS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 CELL_LIST := build/cells
 AUDIT = tclsh scripts/audit_cells.tcl -list $(CELL_LIST)/approved.txt -macros "$(MACRO_CELLS)"
+# Each stage reports its Vt mix and hold-buffer area without stopping on them, because
+# the limits apply to the final layout, which make signoff judges.
 CELL_MIX = tclsh scripts/cell_mix.tcl -macros "$(MACRO_CELLS)"
 
 # Inputs of the later stages. A stage's digest also covers the stage before it.
@@ -58,7 +60,7 @@ synth: cells
 	  cp $(FLOW_DIGESTS)/synth.new $(FLOW_DIGESTS)/synth; \
 	fi
 	$(AUDIT) $(FLOW_RESULTS)/1_2_yosys.v
-	$(CELL_MIX) $(FLOW_RESULTS)/1_2_yosys.v
+	-$(CELL_MIX) $(FLOW_RESULTS)/1_2_yosys.v
 
 # Floorplan: outline, pins, power grid, macros and the scan swap
 floorplan: synth
@@ -85,7 +87,7 @@ place: floorplan
 	  cp $(FLOW_DIGESTS)/place.new $(FLOW_DIGESTS)/place; \
 	fi
 	$(AUDIT) $(FLOW_RESULTS)/3_place.odb
-	$(CELL_MIX) $(FLOW_RESULTS)/3_place.odb
+	-$(CELL_MIX) $(FLOW_RESULTS)/3_place.odb
 
 # Clock tree, then setup and hold repair against it
 CTS_INPUTS = $(PLACE_INPUTS) flow/backend.mk $(wildcard flow/cts/*.tcl)
@@ -101,7 +103,7 @@ cts: place
 	  cp $(FLOW_DIGESTS)/cts.new $(FLOW_DIGESTS)/cts; \
 	fi
 	$(AUDIT) $(FLOW_RESULTS)/4_cts.odb
-	$(CELL_MIX) $(FLOW_RESULTS)/4_cts.odb
+	-$(CELL_MIX) $(FLOW_RESULTS)/4_cts.odb
 
 # Global and detailed routing. The flow never passes -allow_congestion, so global
 # routing stops with GRT-0116 on any overflow and detailed routing never starts.
@@ -118,7 +120,7 @@ route: cts
 	  cp $(FLOW_DIGESTS)/route.new $(FLOW_DIGESTS)/route; \
 	fi
 	$(AUDIT) $(FLOW_RESULTS)/5_route.odb
-	$(CELL_MIX) $(FLOW_RESULTS)/5_route.odb
+	-$(CELL_MIX) $(FLOW_RESULTS)/5_route.odb
 
 # Final report, netlist and GDS
 FINAL_INPUTS = $(ROUTE_INPUTS) $(wildcard flow/final/*.tcl)
@@ -135,7 +137,7 @@ final: route
 	  cp $(FLOW_DIGESTS)/final.new $(FLOW_DIGESTS)/final; \
 	fi
 	$(AUDIT) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v
-	$(CELL_MIX) $(FLOW_RESULTS)/6_final.odb
+	-$(CELL_MIX) $(FLOW_RESULTS)/6_final.odb
 
 # Cell audit of every netlist the flow has written, or of one: make audit-4_cts.odb
 FLOW_NETLISTS = $(wildcard $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb 6_final.v))
