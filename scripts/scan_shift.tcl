@@ -19,8 +19,22 @@ if {$option(-database) ne ""} {
     exit 1
   }
   set option(-netlist) $option(-work)/database.v
+  set script {
+    read_db DATABASE
+
+    # Fill, decap and tap cells carry no logic and have no model
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+      foreach master [$library getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+          lappend physical [$master getName]
+        }
+      }
+    }
+    write_verilog -remove_cells $physical NETLIST
+  }
   set file [open $option(-work)/write_netlist.tcl w]
-  puts $file "read_db $option(-database)\nwrite_verilog $option(-netlist)"
+  puts $file [string map [list DATABASE $option(-database) NETLIST $option(-netlist)] $script]
   close $file
   if {[catch {exec openroad -no_init -threads 4 -exit $option(-work)/write_netlist.tcl > $option(-work)/write_netlist.log 2>@1}]} {
     puts "SCAN SHIFT FAIL: no netlist from $option(-database), see $option(-work)/write_netlist.log"

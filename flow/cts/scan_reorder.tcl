@@ -20,7 +20,7 @@ proc clock_arrival {inst} {
 }
 
 # Chains as the stitch wrote them: runs of flops between lockup latches
-set order [open $results/scan_order.tsv]
+set order [open $results/scan_order_placed.tsv]
 gets $order
 set chains [dict create]
 while {[gets $order line] >= 0} {

@@ -53,8 +53,10 @@ proc place_edge {edge names layers from to} {
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    # Three times the minimum width, because the deck forbids even multiples of it
+    # (M4.W.3, M5.W.3 and M6.W.3)
     set width [[[ord::get_db_tech] findLayer $layer] getWidth]
-    set width [expr {2.0 * $width / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set width [expr {3.0 * $width / [[ord::get_db_block] getDbUnitsPerMicron]}]
     set position [expr {$from + $index * $pitch}]
     switch $edge {
       west {

@@ -233,6 +233,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $order_file
 
+# The reorder after the clock tree rewrites scan_order.tsv, so it reads the stitch's
+# order from a copy that only placement writes. A rerun of the clock tree alone then
+# starts from the chains that the placed database holds.
+file copy -force $results/scan_order.tsv $results/scan_order_placed.tsv
+
 # Chain table beside the database. Every SDFH flop inverts, so a chain of N
 # flops inverts N times.
 set lengths [lmap entry $summary {lindex $entry 1}]
@@ -255,3 +260,13 @@ foreach latch $latches {
   lassign $latch name launch from to
   puts "  $name after $launch ($from to $to)"
 }
+
+# The scan-enable tree has come through global placement. From here on the resizer
+# may size and buffer it against its slew, and global_connect reaches the buffers'
+# supply pins, which it skips on a do-not-touch cell.
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+global_connect

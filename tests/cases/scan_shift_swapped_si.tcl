@@ -21,4 +21,13 @@ $second disconnect
 $first connect $second_net
 $second connect $first_net
 
-write_verilog $::env(SCAN_NETLIST)
+# Fill, decap and tap cells carry no logic and have no model
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
