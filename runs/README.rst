@@ -81,4 +81,13 @@ included. Each run has a record beside this file.
      - -
      - 14,427
      - 104,607
-
+   * - 07
+     - 1f7a3b7 (frozen)
+     - GDS and the first whole sign-off run (SIGNOFF FAIL)
+     - -96 at sign-off; -84.5 at global route
+     - -2.82
+     - -17 (SS), -49 (FF) in func; -177 (SS) in shift
+     - 0
+     - 1 router violation; 448 deck markers in 4 rules
+     - 14,824
+     - 103,096 in the netlist
