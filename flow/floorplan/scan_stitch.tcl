@@ -261,12 +261,19 @@ foreach latch $latches {
   puts "  $name after $launch ($from to $to)"
 }
 
-# The scan-enable tree has come through global placement. From here on the resizer
-# may size and buffer it against its slew, and global_connect reaches the buffers'
-# supply pins, which it skips on a do-not-touch cell.
+# The scan-enable tree has come through global placement, so it is released, and
+# global_connect then reaches the buffers' supply pins, which it skips on a
+# do-not-touch cell.
 foreach inst [$block getInsts] {
   if {[string match scan_enable_buffer_* [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }
 global_connect
+
+# Repair the tree's slew with scan_en free for a moment, because the SDC holds it at
+# 0 and the resizer leaves a constant net alone.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
