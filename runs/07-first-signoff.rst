@@ -161,7 +161,10 @@ The figures below come from the sign-off command's report of this run, and
        because ``global_connect`` skips do-not-touch cells.
    * - ir
      - fail
-     - The drop could not be computed, for the same reason.
+     - The drop could not be computed, for the same reason. On a copy of the
+       final database with those pins connected, the same check read 9.0% on
+       VDD (63 mV at ``rspq.ring[1].metadata.sram``) and 7.4% on VSS, both in
+       the north-west, against 2.5%.
    * - routing
      - fail
      - One M4 spacing violation by the macro, as above.
@@ -206,12 +209,16 @@ The project's own scripts in ``make signoff`` gave these results.
 What changed after the run
 --------------------------
 
-Commit 89d6e0e fixes the causes that lie in the flow. The scan reorder reads
-the stitch's order from a file that only placement writes. The scan-enable
-buffers are released after global placement, so that the resizer mends their
-nets and ``global_connect`` reaches their supply pins. Pins are three times
-the minimum width. These changes touch the floorplan and placement scripts,
+Commits 89d6e0e and 9bc42ab fix the causes that lie in the flow. The scan
+reorder reads the stitch's order from a file that only placement writes. The
+scan-enable buffers are released after global placement, so that
+``global_connect`` reaches their supply pins, and the tree gets one
+``repair_design`` with ``scan_en`` free of its case analysis, since the
+resizer leaves a constant net alone. On a trial placement of that flow, no
+slew or capacitance violation was left at the slow corner, where 1,305
+scan-enable pins had been over, and every buffer's supply pins were on their
+nets. Pins are three times the minimum width. These changes touch the floorplan and placement scripts,
 so the next run starts from the floorplan. What stays open for it is setup
 at SS, hold in both modes, the clock slew behind clock gates, the hold-buffer
-area, buffers on the scan ports, the M6 via pads and the spacing violation
-by the macro.
+area, buffers on the scan ports, the IR drop, which needs a stronger grid,
+the M6 via pads and the spacing violation by the macro.
