@@ -210,7 +210,9 @@ What changed after the run
 --------------------------
 
 Commits 89d6e0e and 9bc42ab fix the causes that lie in the flow. The scan
-reorder reads the stitch's order from a file that only placement writes. The
+reorder reads the stitch's order from a file that only placement writes. On a
+trial placement of that flow, we ran the tree stage twice, and the shift
+simulation of the second clock-tree database passed on all eight chains. The
 scan-enable buffers are released after global placement, so that
 ``global_connect`` reaches their supply pins, and the tree gets one
 ``repair_design`` with ``scan_en`` free of its case analysis, since the
