@@ -9,6 +9,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 SIGNOFF_CORES ?= 12
 
 .PHONY: help test test-function test-layout bench function xcheck test-xcheck model early check-floorplan test-check-floorplan \
+	power-sources \
 	check-final signoff handoff
 
 help:
@@ -61,6 +62,14 @@ check-floorplan:
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb \
 	  SETTINGS="$(FLOORPLAN_SETTINGS)" CHAINS=$(SCAN_CHAINS) \
 	  openroad -no_init -exit signoff/check_floorplan.tcl
+
+# Supply feed points of the drop analysis, from the floorplan's M9 straps. The
+# floorplan target compares them with the committed list.
+POWER_SOURCES := signoff/power_sources.toml
+
+power-sources:
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb SOURCES=$(POWER_SOURCES) \
+	  openroad -no_init -exit scripts/power_sources.tcl
 
 # The same check with signals allowed on M8 and eight chains expected must fail.
 test-check-floorplan:

@@ -14,6 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Shifting: scan_en high holds every scan flop on its scan input and opens every
+# clock gate. The flow's own shift repair lifts this case, because OpenSTA passes
+# no rising edge through a clock gate whose SE is held at 1.
+set_case_analysis 1 [get_ports scan_en]
+
 # Drivers and loads
 set clock_ports [get_ports {clk hclk}]
 set data_inputs [get_ports {rst_n hrst_n emu_req_valid emu_req_hdr* emu_req_data* emu_rsp_credit emu_adv_valid emu_adv_delta* host_tx_credit host_rx_valid host_rx_flit* ahb_sel ahb_write ahb_ready ahb_addr* ahb_trans* ahb_size* ahb_wdata* scan_en scan_in*}]
@@ -62,6 +67,13 @@ set_false_path -hold -from $functional_inputs
 set_max_delay 5000 -ignore_clock_latency -to $functional_outputs
 # No hold check to functional outputs, which the tester does not read during shift.
 set_false_path -hold -to $functional_outputs
+
+# Scan flop data inputs. With scan_en high, each scan flop's mux takes SI, so a
+# path that ends on D captures nothing while shifting. Its setup and hold are
+# timed in func, and the paths between hclk and clk that end there have their
+# bound in func too. The shift simulation flushes every chain with D left free.
+set scan_flop_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == D"]
+set_false_path -to $scan_flop_data
 
 # Resets. rst_n and hrst_n are asynchronous at the pins and each feeds only
 # the first flop of two-flop synchronizers (vtmp_reset_sync).

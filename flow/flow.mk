@@ -74,6 +74,10 @@ floorplan: synth
 	  cp $(FLOW_DIGESTS)/floorplan.new $(FLOW_DIGESTS)/floorplan; \
 	fi
 	$(AUDIT) $(FLOW_RESULTS)/2_floorplan.odb
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES=$(FLOW_RESULTS)/power_sources.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl > $(FLOW_REPORTS)/power_sources.log
+	@cmp -s $(FLOW_RESULTS)/power_sources.toml signoff/power_sources.toml || \
+	  { echo "floorplan: the M9 straps moved; run make power-sources and commit signoff/power_sources.toml"; exit 1; }
 
 # Global and detailed placement
 place: floorplan

@@ -11,9 +11,11 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x128 = 2.5
-macro_mw.fakeram7_128x64 = 1.0
+# Macro power for the drop. The specification takes 2.5 mW for each 256x128
+# and 1.0 mW for each 128x64. The kit's Liberty already gives every macro
+# about 2.7 mW of clock-pin power at 1 GHz, and macro_mw would be added to
+# that, so none is added. A macro whose clock runs every cycle then counts
+# more than its specified power.
 
 # Clocks by mode
 [[timing.clock]]
@@ -90,3 +92,9 @@ max = 6
 [[goal]]
 figure = "bench_max_release_latency_cycles"
 max = 6
+
+# Outline, fixed at RTL freeze: 255.947 x 170.640 um at 52% utilisation
+[[goal]]
+figure = "die_area_um2"
+min = 43674
+max = 43675

@@ -1,4 +1,4 @@
-include = "signoff/vtmp.limits.toml"
+include = ["signoff/vtmp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -40,45 +40,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from hclk flops to clk flops"
 
-# Supply feed from the chip's bump array, 50 um apart in both directions with the
-# VDD and VSS bumps offset by 25 um. Each bump's pad, taken as 16 um across, lands
-# on the M9 strap of its net nearest to it, so the block is fed along 16 um of that
-# strap at five points 4 um apart, and not along every strap.
-[power]
-sources.VDD = [
-  ["M9", 18.36, 26.0], ["M9", 18.36, 30.0], ["M9", 18.36, 34.0], ["M9", 18.36, 38.0], ["M9", 18.36, 42.0],
-  ["M9", 83.16, 26.0], ["M9", 83.16, 30.0], ["M9", 83.16, 34.0], ["M9", 83.16, 38.0], ["M9", 83.16, 42.0],
-  ["M9", 126.36, 26.0], ["M9", 126.36, 30.0], ["M9", 126.36, 34.0], ["M9", 126.36, 38.0], ["M9", 126.36, 42.0],
-  ["M9", 169.56, 26.0], ["M9", 169.56, 30.0], ["M9", 169.56, 34.0], ["M9", 169.56, 38.0], ["M9", 169.56, 42.0],
-  ["M9", 234.36, 26.0], ["M9", 234.36, 30.0], ["M9", 234.36, 34.0], ["M9", 234.36, 38.0], ["M9", 234.36, 42.0],
-  ["M9", 18.36, 76.0], ["M9", 18.36, 80.0], ["M9", 18.36, 84.0], ["M9", 18.36, 88.0], ["M9", 18.36, 92.0],
-  ["M9", 83.16, 76.0], ["M9", 83.16, 80.0], ["M9", 83.16, 84.0], ["M9", 83.16, 88.0], ["M9", 83.16, 92.0],
-  ["M9", 126.36, 76.0], ["M9", 126.36, 80.0], ["M9", 126.36, 84.0], ["M9", 126.36, 88.0], ["M9", 126.36, 92.0],
-  ["M9", 169.56, 76.0], ["M9", 169.56, 80.0], ["M9", 169.56, 84.0], ["M9", 169.56, 88.0], ["M9", 169.56, 92.0],
-  ["M9", 234.36, 76.0], ["M9", 234.36, 80.0], ["M9", 234.36, 84.0], ["M9", 234.36, 88.0], ["M9", 234.36, 92.0],
-  ["M9", 18.36, 126.0], ["M9", 18.36, 130.0], ["M9", 18.36, 134.0], ["M9", 18.36, 138.0], ["M9", 18.36, 142.0],
-  ["M9", 83.16, 126.0], ["M9", 83.16, 130.0], ["M9", 83.16, 134.0], ["M9", 83.16, 138.0], ["M9", 83.16, 142.0],
-  ["M9", 126.36, 126.0], ["M9", 126.36, 130.0], ["M9", 126.36, 134.0], ["M9", 126.36, 138.0], ["M9", 126.36, 142.0],
-  ["M9", 169.56, 126.0], ["M9", 169.56, 130.0], ["M9", 169.56, 134.0], ["M9", 169.56, 138.0], ["M9", 169.56, 142.0],
-  ["M9", 234.36, 126.0], ["M9", 234.36, 130.0], ["M9", 234.36, 134.0], ["M9", 234.36, 138.0], ["M9", 234.36, 142.0],
-]
-sources.VSS = [
-  ["M9", 50.76, 26.0], ["M9", 50.76, 30.0], ["M9", 50.76, 34.0], ["M9", 50.76, 38.0], ["M9", 50.76, 42.0],
-  ["M9", 93.96, 26.0], ["M9", 93.96, 30.0], ["M9", 93.96, 34.0], ["M9", 93.96, 38.0], ["M9", 93.96, 42.0],
-  ["M9", 158.76, 26.0], ["M9", 158.76, 30.0], ["M9", 158.76, 34.0], ["M9", 158.76, 38.0], ["M9", 158.76, 42.0],
-  ["M9", 201.96, 26.0], ["M9", 201.96, 30.0], ["M9", 201.96, 34.0], ["M9", 201.96, 38.0], ["M9", 201.96, 42.0],
-  ["M9", 245.16, 26.0], ["M9", 245.16, 30.0], ["M9", 245.16, 34.0], ["M9", 245.16, 38.0], ["M9", 245.16, 42.0],
-  ["M9", 50.76, 76.0], ["M9", 50.76, 80.0], ["M9", 50.76, 84.0], ["M9", 50.76, 88.0], ["M9", 50.76, 92.0],
-  ["M9", 93.96, 76.0], ["M9", 93.96, 80.0], ["M9", 93.96, 84.0], ["M9", 93.96, 88.0], ["M9", 93.96, 92.0],
-  ["M9", 158.76, 76.0], ["M9", 158.76, 80.0], ["M9", 158.76, 84.0], ["M9", 158.76, 88.0], ["M9", 158.76, 92.0],
-  ["M9", 201.96, 76.0], ["M9", 201.96, 80.0], ["M9", 201.96, 84.0], ["M9", 201.96, 88.0], ["M9", 201.96, 92.0],
-  ["M9", 245.16, 76.0], ["M9", 245.16, 80.0], ["M9", 245.16, 84.0], ["M9", 245.16, 88.0], ["M9", 245.16, 92.0],
-  ["M9", 50.76, 126.0], ["M9", 50.76, 130.0], ["M9", 50.76, 134.0], ["M9", 50.76, 138.0], ["M9", 50.76, 142.0],
-  ["M9", 93.96, 126.0], ["M9", 93.96, 130.0], ["M9", 93.96, 134.0], ["M9", 93.96, 138.0], ["M9", 93.96, 142.0],
-  ["M9", 158.76, 126.0], ["M9", 158.76, 130.0], ["M9", 158.76, 134.0], ["M9", 158.76, 138.0], ["M9", 158.76, 142.0],
-  ["M9", 201.96, 126.0], ["M9", 201.96, 130.0], ["M9", 201.96, 134.0], ["M9", 201.96, 138.0], ["M9", 201.96, 142.0],
-  ["M9", 245.16, 126.0], ["M9", 245.16, 130.0], ["M9", 245.16, 134.0], ["M9", 245.16, 138.0], ["M9", 245.16, 142.0],
-]
+# Supply feed points come from scripts/power_sources.tcl (make power-sources),
+# which reads the M9 straps of the floorplan; the specification's power grid
+# section states the bump array that it assumes.
 
 # Resets in functional mode
 [[crossing]]

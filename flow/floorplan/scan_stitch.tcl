@@ -271,6 +271,26 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# Port buffers on scan_en and the scan inputs. buffer_ports skips an input under
+# case analysis, and left some scan inputs without one, so they go in by name here.
+set port_buffer_master $::env(SCAN_PORT_BUFFER)
+set port_buffer [$db findMaster $port_buffer_master]
+set port_nets [list scan_en]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend port_nets "scan_in\[$chain\]"
+}
+foreach port_name $port_nets {
+  set port [$block findBTerm [string map {\\ ""} $port_name]]
+  set pin [$port getBBox]
+  set pin_x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set pin_y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  set name [string map {[ _ ] ""} [$port getName]]_port_buffer
+  insert_buffer -buffer_cell $port_buffer_master -net [[$port getNet] getName] \
+    -location [list [expr {double($pin_x) / [$block getDbUnitsPerMicron]}] [expr {double($pin_y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name $name
+}
+puts "Scan stitch: [llength $port_nets] port buffers"
+
 # Repair the tree's slew with scan_en free for a moment, because the SDC holds it at
 # 0 and the resizer leaves a constant net alone.
 unset_case_analysis [get_ports scan_en]
