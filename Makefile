@@ -9,7 +9,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 SIGNOFF_CORES ?= 12
 
 .PHONY: help test test-function test-layout bench function xcheck test-xcheck model early check-floorplan test-check-floorplan \
-	power-sources \
+	power-sources scan-mux test-scan-mux \
 	check-final signoff handoff
 
 help:
@@ -48,6 +48,17 @@ test-xcheck:
 	vvp -n $(BUILD)/xcheck/bad.vvp > $(BUILD)/xcheck/bad.log || true
 	grep -q '^XCHECK FAIL' $(BUILD)/xcheck/bad.log
 	@echo "test-xcheck: the check fails on a design left without reset, as it must"
+
+# The shift SDC's exclusion of scan flop D pins holds for every scan flop in the
+# libraries that the flow may use, and the proof fails on a broken cell.
+SEQ_LIBERTY = $(wildcard $(ASAP7_LIBERTY)/asap7sc7p5t_SEQ_[LR]VT_*_nldm_220123.lib)
+
+scan-mux:
+	python3 scripts/check_scan_mux.py $(SEQ_LIBERTY)
+
+test-scan-mux:
+	! python3 scripts/check_scan_mux.py tests/cases/scan_mux_broken.lib
+	@echo "test-scan-mux: the proof fails on a scan flop that follows D, as it must"
 
 # Protocol models
 model:
@@ -89,7 +100,7 @@ test:
 	$(MAKE) --no-print-directory -j2 test-function test-layout
 
 test-function:
-	$(MAKE) --no-print-directory -j1 function xcheck test-xcheck
+	$(MAKE) --no-print-directory -j1 function xcheck test-xcheck scan-mux test-scan-mux
 
 test-layout:
 	$(MAKE) --no-print-directory -j1 test-audit test-cell-mix elaborate place check-floorplan \

@@ -5,10 +5,11 @@ approved = $(if $(filter-out $(APPROVED_CELLS),$(1)),$(error Cells off the appro
 
 # Clock tree from LVT buffers, the flops' own Vt, with a larger root buffer. The
 # builder's own sink clustering left register arrivals 199 ps apart at the slow
-# corner, and 130 ps without it, so it stays off.
+# corner, and 130 ps without it, so it stays off. Without level balancing, run 07's
+# branches behind clock gates were clocked 60 to 90 ps before their neighbours.
 export CTS_BUF_LIST := $(call approved,BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L)
 CTS_ROOT_BUFFER := $(call approved,BUFx16f_ASAP7_75t_L)
-export CTS_ARGS = -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUFFER)
+export CTS_ARGS = -repair_clock_nets -balance_levels -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUFFER)
 export CLOCK_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(BACKEND_SCRIPTS)/cts/before_tree.tcl
 export MACRO_CLOCK_REACH = 40

@@ -93,8 +93,8 @@ place: floorplan
 	$(AUDIT) $(FLOW_RESULTS)/3_place.odb
 	-$(CELL_MIX) $(FLOW_RESULTS)/3_place.odb
 
-# Clock tree, then setup and hold repair against it
-CTS_INPUTS = $(PLACE_INPUTS) flow/backend.mk $(wildcard flow/cts/*.tcl)
+# Clock tree, then setup and hold repair against it in func, and hold in shift
+CTS_INPUTS = $(PLACE_INPUTS) flow/backend.mk constraints/vtmp_shift.sdc $(wildcard flow/cts/*.tcl)
 
 cts: place
 	@if $(call same_inputs,$(FLOW_DIGESTS)/cts,$(CTS_INPUTS),,$(FLOW_DIGESTS)/place) \
@@ -104,6 +104,8 @@ cts: place
 	  rm -f $(FLOW_DIGESTS)/cts && \
 	  $(ORFS) clean_cts clean_route clean_finish && \
 	  $(ORFS) do-cts && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/cts/shift_hold.tcl) \
+	    SHIFT_SDC_FILE=$(abspath constraints/vtmp_shift.sdc) RUN_LOG_NAME_STEM=4_2_shift_hold && \
 	  cp $(FLOW_DIGESTS)/cts.new $(FLOW_DIGESTS)/cts; \
 	fi
 	$(AUDIT) $(FLOW_RESULTS)/4_cts.odb
