@@ -28,7 +28,7 @@ mkdir -p $(dir $(1)) && \
 cmp -s $(1).new $(1)
 endef
 
-.PHONY: cells synth floorplan place cts route final audit test-audit cell-mix test-cell-mix elaborate
+.PHONY: cells synth floorplan place cts route eco final audit test-audit cell-mix test-cell-mix elaborate
 
 # Approved cell list
 cells: $(CELL_LIST)/approved.txt
@@ -117,7 +117,7 @@ ROUTE_INPUTS = $(CTS_INPUTS) $(wildcard flow/route/*.tcl)
 
 route: cts
 	@if $(call same_inputs,$(FLOW_DIGESTS)/route,$(ROUTE_INPUTS),,$(FLOW_DIGESTS)/cts) \
-	    && [ -f $(FLOW_RESULTS)/5_route.odb ]; then \
+	    && [ -f $(FLOW_RESULTS)/5_3_fillcell.odb ]; then \
 	  echo "route: inputs unchanged"; \
 	else \
 	  rm -f $(FLOW_DIGESTS)/route && \
@@ -125,14 +125,33 @@ route: cts
 	  $(ORFS) do-route && \
 	  cp $(FLOW_DIGESTS)/route.new $(FLOW_DIGESTS)/route; \
 	fi
+	$(AUDIT) $(FLOW_RESULTS)/5_3_fillcell.odb
+	-$(CELL_MIX) $(FLOW_RESULTS)/5_3_fillcell.odb
+
+# Setup and hold repair on the routed database against extracted parasitics. It
+# starts from the router's own result, so that a rerun repeats exactly, and hands
+# its database on as 5_route.odb.
+ECO_INPUTS = $(ROUTE_INPUTS) $(wildcard flow/eco/*.tcl)
+
+eco: route
+	@if $(call same_inputs,$(FLOW_DIGESTS)/eco,$(ECO_INPUTS),,$(FLOW_DIGESTS)/route) \
+	    && [ -f $(FLOW_RESULTS)/5_4_eco.odb ]; then \
+	  echo "eco: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIGESTS)/eco && \
+	  $(ORFS) clean_finish && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco/timing_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_DIGESTS)/eco.new $(FLOW_DIGESTS)/eco; \
+	fi
 	$(AUDIT) $(FLOW_RESULTS)/5_route.odb
 	-$(CELL_MIX) $(FLOW_RESULTS)/5_route.odb
 
 # Final report, netlist and GDS
-FINAL_INPUTS = $(ROUTE_INPUTS) $(wildcard flow/final/*.tcl)
+FINAL_INPUTS = $(ECO_INPUTS) $(wildcard flow/final/*.tcl)
 
-final: route
-	@if $(call same_inputs,$(FLOW_DIGESTS)/final,$(FINAL_INPUTS),,$(FLOW_DIGESTS)/route) \
+final: eco
+	@if $(call same_inputs,$(FLOW_DIGESTS)/final,$(FINAL_INPUTS),,$(FLOW_DIGESTS)/eco) \
 	    && [ -f $(FLOW_RESULTS)/6_final.gds ]; then \
 	  echo "final: inputs unchanged"; \
 	else \
@@ -146,7 +165,7 @@ final: route
 	-$(CELL_MIX) $(FLOW_RESULTS)/6_final.odb
 
 # Cell audit of every netlist the flow has written, or of one: make audit-4_cts.odb
-FLOW_NETLISTS = $(wildcard $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb 6_final.v))
+FLOW_NETLISTS = $(wildcard $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_3_fillcell.odb 5_route.odb 6_final.odb 6_final.v))
 
 audit: cells
 	@test -n "$(FLOW_NETLISTS)" || { echo "audit: no netlist under $(FLOW_RESULTS)"; exit 2; }

@@ -74,12 +74,14 @@ foreach {west east} $data_macros {
 puts [format "Macro row: west strip %.2f um, channels %.2f um, row ends at %.2f um of %.2f" \
   $west_strip $channel [expr {$x - $core_left}] [expr {$core_right - $core_left}]]
 
-# Metadata macros flush with the north edge above the beat 0 pair, pins west toward the release
+# Metadata macros flush with the north edge above the beat 0 pair, pins west toward the
+# release. Run 07 had them abut, and a wire to the upper macro's lowest pin then broke M4
+# spacing at the lower macro's corner, so they stand one row group apart.
 set x [expr {$core_left + $west_strip}]
-set y [expr {$core_top}]
+set y [expr {$core_top + $grid_y}]
 foreach entry [lsort -integer -decreasing -index 0 $metadata_macros] {
   set inst [lindex $entry 1]
-  set y [snap [expr {$y - double([[$inst getMaster] getHeight]) / $dbu}] $grid_y]
+  set y [snap [expr {$y - $grid_y - double([[$inst getMaster] getHeight]) / $dbu}] $grid_y]
   place_at $inst $x $y R0
 }
 

@@ -269,27 +269,34 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
-global_connect
 
 # Port buffers on scan_en and the scan inputs. buffer_ports skips an input under
-# case analysis, and left some scan inputs without one, so they go in by name here.
-set port_buffer_master $::env(SCAN_PORT_BUFFER)
-set port_buffer [$db findMaster $port_buffer_master]
+# case analysis, and left some scan inputs without one, so they go in here, placed
+# under the pin, with the port's loads moved behind them.
+set port_buffer [$db findMaster $::env(SCAN_PORT_BUFFER)]
 set port_nets [list scan_en]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend port_nets "scan_in\[$chain\]"
 }
 foreach port_name $port_nets {
-  set port [$block findBTerm [string map {\\ ""} $port_name]]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  set base [string map {[ _ ] ""} $port_name]
+  set buffer [odb::dbInst_create $block $port_buffer ${base}_port_buffer]
+  set inner [odb::dbNet_create $block ${base}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
   set pin [$port getBBox]
-  set pin_x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-  set pin_y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
-  set name [string map {[ _ ] ""} [$port getName]]_port_buffer
-  insert_buffer -buffer_cell $port_buffer_master -net [[$port getNet] getName] \
-    -location [list [expr {double($pin_x) / [$block getDbUnitsPerMicron]}] [expr {double($pin_y) / [$block getDbUnitsPerMicron]}]] \
-    -buffer_name $name
+  $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}] \
+    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setPlacementStatus PLACED
 }
 puts "Scan stitch: [llength $port_nets] port buffers"
+global_connect
 
 # Repair the tree's slew with scan_en free for a moment, because the SDC holds it at
 # 0 and the resizer leaves a constant net alone.
