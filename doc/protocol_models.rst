@@ -14,24 +14,27 @@ broken variant does not fail with its expected message. The build goes to
 Message model
 -------------
 
-``model/protocol.m`` holds one proxy with its rings, one read-ahead window of
-two lines over four line addresses, the host link and the host. Every rule is
-one message or one step of a unit:
+``model/protocol.m`` holds one proxy with its ingress queues and rings, one
+read-ahead window of two lines over four line addresses, the host link and the
+host. Every rule is one message or one step of a unit:
 
 * the emulator sends reads (with a stamp at or up to ``AHEAD`` after now) and
   writes, grants response credits, and sends an advance beat while it holds
   the single advance credit;
-* ingress takes requests in order, raises a stamp below the ring's last one,
-  looks the line up in the window, slides or takes the window over, and
-  allocates the ring's tail slot; a miss puts a demand header on the link, a
-  write puts a write header on it and invalidates its line in the window;
+* every request goes into the queue of its pseudo-channel, and the two queues
+  share one pool of ``INGRESS_DEPTH`` entries;
+* ingress takes the head of either queue, raises a stamp below the ring's
+  last one, looks the line up in the window, slides or takes the window over,
+  and allocates the ring's tail slot; a miss puts a demand header on the link,
+  a write puts a write header on it and invalidates its line in the window;
 * the read-ahead issues a fill for an empty entry whose hold count is zero;
 * the host takes link headers strictly in link order (a write changes its
   memory, a read or fill captures the data as of that point) and answers the
   captured reads in any order;
 * the proxy takes an answer (generation compare, then the slot or the buffer
   line), releases a due head with its data, and returns the advance credit
-  when neither ring has a due head;
+  when neither ring has a due head and no empty ring has a due read waiting
+  for it;
 * a core reset clears the proxy and toggles the generation, while headers on
   the link and answers in flight stay with the host.
 
@@ -45,6 +48,32 @@ saturates at ``LAG`` behind now. Data is one bit, and only writes to line 0
 change it. The window arithmetic is taken modulo four lines, which makes the
 lines symmetric under rotation, so one watched line stands for all.
 
+Ingress queues
+~~~~~~~~~~~~~~
+
+The model's ingress follows the RTL's request ingress. Each pseudo-channel's
+queue passes in its own acceptance order, and a read whose ring is full holds
+back only its own queue. Between the two queues the model lets either head go
+first. That covers the RTL's pick of the older head and also the cycle in
+which the younger head goes first, because the age is looked up a cycle late.
+A request's pseudo-channel is its ring, the line modulo the ring count, so
+requests to one line always share a queue, as they do with ``PC_SELECT`` at 6
+or more.
+
+The advance credit follows the release scheduler. For each pseudo-channel the
+model finds the first read waiting in ingress and takes its stamp as
+received, and the credit stays with the proxy while that read is due and its
+ring is empty. The DR-1 check at each beat uses instead the stamp that a
+waiting read will have after raising, which is the latest of its own stamp,
+the ring's last stamp and the stamps of the ring's earlier waiting reads. So
+the model checks the specification's argument that the first read speaks for
+its whole queue and that the flag may be ignored while the ring holds reads.
+
+A read enters its queue at the point where the ingress flag first sees it.
+In the RTL that is four cycles after its beat, and a read whose beat comes
+later than that before the credit pulse is not protected. In the model such
+a read is simply sent after the credit returned.
+
 Properties
 ~~~~~~~~~~
 
@@ -57,20 +86,28 @@ Properties
   from the host memory and the writes still on the link.
 * Order: each ring stays in stamp order, and each ring's responses leave in
   stamp order after raising.
-* DR-1: an advance beat is never applied while a slot that was allocated
-  before the credit returned is due.
+* DR-1: an advance beat is never applied while a read is due that was
+  allocated, or waiting in ingress, when the credit returned. A waiting read
+  counts with its raised stamp, and a read that is allocated keeps the
+  protection that it had while it waited.
 * Deadlock: whenever work is outstanding (a request in ingress, a header on
   the link, an answer at the host or a read without response), a rule other
-  than a new request is enabled. A liveness form (every read can still
-  complete from every state) is in the file behind ``CHECK_LIVENESS``; its
-  proof did not finish within five minutes, so it is not part of the run.
+  than a new request is enabled. This includes the case in which the credit
+  waits for a due read in ingress, so the model checks that this wait never
+  holds time for good. A liveness form (every read can still complete from
+  every state) is in the file behind ``CHECK_LIVENESS``; its proof did not
+  finish within five minutes, so it is not part of the run.
 
 Configurations and results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The full model (two slots, read-ahead, timing and reset together) grew past
-170 million states in four minutes, so it runs as two cut-down
-configurations. Each leaves out one side and checks it in the other.
+170 million states in four minutes, so it runs as three cut-down
+configurations. Each leaves out one side and checks it in another. With two
+ingress entries and core reset together (the ``protocol_timing`` switches and
+``-DINGRESS=2``), the verifier had passed 63 million states without an error
+after 300 s on three threads and was still growing, so the queues run in a
+configuration of their own without core reset.
 
 .. list-table::
    :header-rows: 1
@@ -84,22 +121,53 @@ configurations. Each leaves out one side and checks it in the other.
      - two rings of one slot, two lines, one ingress entry, link of two
        headers, two host answers, stamps up to 1 ahead and 1 behind, beats of
        1 or 2, core reset
-     - the read-ahead window (``READAHEAD_ENABLE`` = 0)
-     - 9,143,904
-     - 57 s
+     - the read-ahead window (``READAHEAD_ENABLE`` = 0), and with one ingress
+       entry the two queues never hold requests at once
+     - 8,827,200
+     - 113 s
+   * - ``protocol_queues``
+     - as ``protocol_timing``, but two ingress entries (two requests in one
+       queue, or one in each)
+     - the read-ahead window and core reset
+     - 9,741,244
+     - 130 s
    * - ``protocol_readahead``
      - one ring of one slot, window of two lines over four lines, one ingress
        entry, link of two headers, two host answers, core reset
      - stamps, advance beats and response credits (every read is due on
-       acceptance)
+       acceptance), and the second pseudo-channel, so there is one queue
      - 15,016,080
-     - 61 s
+     - 113 s
 
-Both figures come from one ``make model`` run on four threads with the
-options of ``model/Makefile``, which found no error in any configuration. Note that no configuration has a
-ring of two slots with read-ahead, so two hits held on one line at once are
-not covered, and a read that hits while an older hit of the same line is
-held is checked only through the hold-count invariant.
+The figures come from one ``make model THREADS=3`` run with the options of
+``model/Makefile``, which found no error in any configuration. Note that no
+configuration has a ring of two slots with read-ahead, so two hits held on one
+line at once are not covered, and a read that hits while an older hit of the
+same line is held is checked only through the hold-count invariant.
+
+The read-ahead configuration can do with one queue, because the window sees
+only the order in which requests pass allocation. Every order that two queues
+give is also the order of some single stream of requests, which that
+configuration explores. The queues matter for time and credits, and those are
+checked in ``protocol_queues``.
+
+The message model leaves out these parts of ingress, and none of its
+configurations checks them:
+
+* The two beats of a write are one entry. So the model has no first beat that
+  waits for its second, no lock that serves only the write's queue until the
+  second beat comes, and no first beat that goes back because the emulator
+  has no credit for the second.
+* Acceptance is one step. The ring readiness that is a cycle old, and a read
+  that goes back to its queue from the decision stage, are not modelled.
+* ``PC_SELECT`` below 6, and a change of ``PC_SELECT`` while requests wait,
+  where two requests to one line can fall on different queues.
+* More than two waiting requests. The RTL's pool has eight entries, and the
+  model has two in ``protocol_queues`` and one elsewhere.
+
+The bench's ``waiting_reads`` run has a full ring 0 with pseudo-channel 1
+traffic passing its waiting reads, and a due read behind a write while the
+framer is full.
 
 Release pipeline model
 ----------------------
@@ -167,14 +235,14 @@ Configurations and results
      - entries in the macro (with two slots the prefetch holds the whole
        ring, so the macro port is never used)
      - 1,717,026
-     - 71 s on four threads
+     - 92 s on three threads
    * - ``release_allocation``
      - both rings of two slots, two response credits, every stamp at now
        when allocated (then raised), time modulo four
      - the latency checks (they need four credits), stamps ahead of now, and
        entries in the macro (two slots fit in the prefetch)
      - 593,212
-     - 19 s on four threads
+     - 28 s on three threads
 
 With ring 0 at three slots and ring 1 at one, the ``release_allocation``
 configuration passed 41 million states without an error but did not finish
@@ -198,14 +266,22 @@ that the models use.
    could pass its stamp. Covering it was not possible with strict acceptance
    order: a due read for one pseudo-channel behind a read for a full ring of
    the other would hold time, and the full ring's head would never become
-   due. With ``-DCHECK_INGRESS_DR1`` the message model shows the hole (case
-   P5 below). The design has since closed it (design review DR-21): ingress
+   due. The design has since closed it (design review DR-21): ingress
    serves each pseudo-channel in its own order and the credit also waits for
-   due reads in ingress. The models still keep strict acceptance order and
-   were not rerun for the change, so the new rule rests on the bench's
-   ``late`` run and on the check that every run makes at each credit return.
+   due reads in ingress. The message model now has the two queues and the
+   credit rule of the RTL, and checks DR-1 for waiting reads. Three broken
+   variants show what each part is for. With one queue for both
+   pseudo-channels (``protocol_strict_order``) the model deadlocks in the
+   case of DR-21, where a due ring 1 read waits behind a ring 0 read whose
+   ring is full of reads that are not due. A credit that ignores waiting reads
+   (``protocol_credit_ignores_ingress``) lets time pass a due read in ingress
+   (case P5 below). A flag that counts even while the ring holds reads
+   (``protocol_waiting_any_ring``) deadlocks on a waiting read whose stamp is
+   due as received but is raised to a full ring's head that is not due.
 #. A read allocated in the same cycle in which the advance credit returns is
-   treated as allocated after the return, so the next beat may pass it.
+   treated as allocated after the return for the rings. It is protected all
+   the same when it already waited in ingress before the return, and the
+   message model checks that too.
 #. The ring's clear test for the credit must count entries in the allocation
    buffer and in a refill read as present. A ring whose only entry is still in
    the allocation buffer is not empty (case R2).
@@ -272,12 +348,13 @@ becomes stale. No new fill for line 1 may be issued until the first fill has
 been answered and dropped. Then read line 1: it must miss, or hit only after
 the new fill, and return the written data.
 
-P5, read held in ingress (switch ``CHECK_INGRESS_DR1``). Withhold host
-transmit credits until the framer is full. Send a read with stamp 1 to an
-empty ring, then advance beats of 1 while the read waits. In the model the
+P5, read held in ingress (broken variant
+``protocol_credit_ignores_ingress``). Withhold host transmit credits until
+the framer is full. Send a read with stamp 1 to an empty ring, then advance
+beats of 1 while the read waits. With a credit that ignores ingress, the
 proxy returns the advance credit after each beat, and ``now`` passes the
-read's stamp before it is allocated. The design now withholds the credit
-while the read is due (DR-21), and the bench phase expects that.
+read's stamp before it is allocated. The design withholds the credit while
+the read is due (DR-21), and the bench phase expects that.
 
 P6, fill across a core reset (found while writing the model). Write line 0,
 read line 2 (window moves to lines 3 and 0, fill for line 3 goes to buffer
@@ -313,10 +390,15 @@ pseudo-channel 1 read with stamp 1 in cycle 0 together with the beat, and
 deliver its data in cycle 1. It is due after the beat but not prefetched, and
 the bench must not count it against the 6-cycle limit.
 
+The trace of ``protocol_strict_order`` is the deadlock that DR-21 names for
+withholding the credit under strict acceptance order. Its case is the first
+phase of the ``waiting_reads`` run already. The model with the two queues
+found no new counterexample, so no phase was added for them.
+
 Running the models
 ------------------
 
-``make -C model all`` runs the four configurations and then every line of
+``make -C model all`` runs the five configurations and then every line of
 the broken-variant list in the test cases (name, model, switches and the
 message that the checker must report). A single configuration runs with
 ``make -C model protocol_timing`` and so on. ``THREADS`` (default 4) and

@@ -10,9 +10,11 @@ RUMUR := rumur --threads $(THREADS) --value-type int16_t --pack-state off --dead
 CC := cc -O2 -mcx16
 
 # name, source and switches of every configuration that must pass
-CONFIGS := protocol_timing protocol_readahead release_allocation release_latency
+CONFIGS := protocol_timing protocol_queues protocol_readahead release_allocation release_latency
 protocol_timing_SOURCE := protocol.m
 protocol_timing_DEFINES := -DRINGS=2 -DSLOTS=1 -DREADAHEAD=0 -DLINES=2
+protocol_queues_SOURCE := protocol.m
+protocol_queues_DEFINES := -DRINGS=2 -DSLOTS=1 -DREADAHEAD=0 -DLINES=2 -DINGRESS=2 -DNO_RESET
 protocol_readahead_SOURCE := protocol.m
 protocol_readahead_DEFINES := -DRINGS=1 -DSLOTS=1 -DAHEAD_GAP=0 -DLAG_GAP=0
 release_allocation_SOURCE := release_pipeline.m

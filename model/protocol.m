@@ -1,4 +1,4 @@
--- Message protocol of one proxy: requests, read-ahead window, host link, release and time advance
+-- Message protocol of one proxy: two ingress queues, read-ahead window, host link, release and time advance
 
 #ifndef RINGS
 #define RINGS 2
@@ -135,8 +135,9 @@ var
   response_credit: boolean;
   outstanding: array [tag_t] of boolean;
 
-  ingress: array [ingress_t] of request_r;
-  ingress_count: ingress_count_t;
+  -- one queue for each pseudo-channel, in a shared pool of INGRESS_DEPTH entries
+  queues: array [ring_t] of array [ingress_t] of request_r;
+  queue_count: array [ring_t] of ingress_count_t;
   rings: array [ring_t] of ring_r;
   window: window_r;
 
@@ -158,6 +159,26 @@ end;
 function ring_of(line: line_t): ring_t;
 begin
   return line % RING_COUNT;
+end;
+
+function queue_of(line: line_t): ring_t;
+begin
+#ifdef BROKEN_STRICT_ORDER
+  return 0;
+#else
+  return ring_of(line);
+#endif
+end;
+
+function ingress_used(): ingress_count_t;
+var
+  n: 0..RINGS*INGRESS;
+begin
+  n := 0;
+  for q: ring_t do
+    n := n + queue_count[q];
+  end;
+  return n;
 end;
 
 function slot_at(r: ring_t; k: slot_count_t): slot_t;
@@ -206,6 +227,66 @@ begin
   return rings[r].count = 0 | !due(rings[r].slots[rings[r].head].stamp);
 end;
 
+-- Stamp that a waiting read will have once raised against the ring's last
+-- stamp and the ring's earlier waiting reads
+function waiting_stamp(q: ring_t; i: ingress_t): gap_t;
+var
+  r: ring_t;
+  stamp: gap_t;
+begin
+  r := ring_of(queues[q][i].line);
+  stamp := queues[q][i].stamp;
+#ifndef BROKEN_NO_RAISE
+  if rings[r].last_valid & difference(stamp, rings[r].last_stamp) < 0 then
+    stamp := rings[r].last_stamp;
+  end;
+  for j: ingress_t do
+    if j < i & queues[q][j].kind = READ & ring_of(queues[q][j].line) = r &
+       difference(stamp, queues[q][j].stamp) < 0 then
+      stamp := queues[q][j].stamp;
+    end;
+  end;
+#endif
+  return stamp;
+end;
+
+-- Ingress flag of a pseudo-channel: its first waiting read is due by the
+-- stamp as received. Release takes the flag only while the ring is empty.
+function waiting_due(r: ring_t): boolean;
+var
+  found: boolean;
+  result: boolean;
+begin
+  found := false;
+  result := false;
+  for q: ring_t do
+    for i: ingress_t do
+      if !found & i < queue_count[q] & queues[q][i].kind = READ & ring_of(queues[q][i].line) = r then
+        found := true;
+        result := due(queues[q][i].stamp);
+      end;
+    end;
+  end;
+  return result;
+end;
+
+function credit_may_return(): boolean;
+begin
+#ifdef BROKEN_CREDIT_IGNORES_PRESENT
+  return forall r: ring_t do
+           (rings[r].count = 0 | !due(rings[r].slots[rings[r].head].stamp) |
+            rings[r].slots[rings[r].head].source = BUFFER | rings[r].slots[rings[r].head].arrived) &
+           !(rings[r].count = 0 & waiting_due(r))
+         end;
+#elif defined(BROKEN_CREDIT_IGNORES_INGRESS)
+  return forall r: ring_t do ring_clear(r) end;
+#elif defined(BROKEN_WAITING_ANY_RING)
+  return forall r: ring_t do ring_clear(r) & !waiting_due(r) end;
+#else
+  return forall r: ring_t do ring_clear(r) & !(rings[r].count = 0 & waiting_due(r)) end;
+#endif
+end;
+
 function holders(e: entry_t): hold_t;
 var
   n: hold_t;
@@ -226,6 +307,24 @@ begin
   assert link_count < LINK_DEPTH "link overflow";
   link[link_count] := m;
   link_count := link_count + 1;
+end;
+
+procedure push_queue(q: ring_t; request: request_r);
+begin
+  assert ingress_used() < INGRESS_DEPTH "ingress overflow";
+  queues[q][queue_count[q]] := request;
+  queue_count[q] := queue_count[q] + 1;
+end;
+
+procedure pop_queue(q: ring_t);
+begin
+  for i: ingress_t do
+    if i + 1 < queue_count[q] then
+      queues[q][i] := queues[q][i + 1];
+    end;
+  end;
+  queue_count[q] := queue_count[q] - 1;
+  undefine queues[q][queue_count[q]];
 end;
 
 procedure leave_entry(e: entry_t);
@@ -265,9 +364,11 @@ begin
       end;
     end;
   end;
-  for i: ingress_t do
-    if i < ingress_count & ingress[i].kind = READ then
-      ingress[i].stamp := advanced(ingress[i].stamp, d);
+  for q: ring_t do
+    for i: ingress_t do
+      if i < queue_count[q] & queues[q][i].kind = READ then
+        queues[q][i].stamp := advanced(queues[q][i].stamp, d);
+      end;
     end;
   end;
 end;
@@ -280,10 +381,12 @@ begin
     outstanding[t] := false;
   end;
 
-  for i: ingress_t do
-    undefine ingress[i];
+  for q: ring_t do
+    for i: ingress_t do
+      undefine queues[q][i];
+    end;
+    queue_count[q] := 0;
   end;
-  ingress_count := 0;
 
   for r: ring_t do
     for s: slot_t do
@@ -331,19 +434,24 @@ end;
 
 -- Emulator
 
+-- A read enters its queue when the ingress flag first sees it, four cycles
+-- after its beat. A read whose beat comes later than that before a credit
+-- return is therefore sent after the return here.
 ruleset t: tag_t; l: line_t; k: offset_t do
   rule "emulator sends a read"
-    ingress_count < INGRESS_DEPTH & !outstanding[t]
+    ingress_used() < INGRESS_DEPTH & !outstanding[t]
   ==>
+  var
+    request: request_r;
   begin
     outstanding[t] := true;
-    ingress[ingress_count].kind := READ;
-    ingress[ingress_count].line := l;
-    ingress[ingress_count].stamp := k;
-    undefine ingress[ingress_count].data;
-    ingress[ingress_count].tag := t;
-    ingress[ingress_count].covered := false;
-    ingress_count := ingress_count + 1;
+    request.kind := READ;
+    request.line := l;
+    request.stamp := k;
+    undefine request.data;
+    request.tag := t;
+    request.covered := false;
+    push_queue(queue_of(l), request);
   end;
 end;
 
@@ -351,16 +459,18 @@ end;
 -- under rotation modulo LINE_COUNT, so one watched line stands for all.
 ruleset l: line_t; d: data_t do
   rule "emulator sends a write"
-    ingress_count < INGRESS_DEPTH & (l = 0 | d = 0)
+    ingress_used() < INGRESS_DEPTH & (l = 0 | d = 0)
   ==>
+  var
+    request: request_r;
   begin
-    ingress[ingress_count].kind := WRITE;
-    ingress[ingress_count].line := l;
-    undefine ingress[ingress_count].stamp;
-    ingress[ingress_count].data := d;
-    undefine ingress[ingress_count].tag;
-    undefine ingress[ingress_count].covered;
-    ingress_count := ingress_count + 1;
+    request.kind := WRITE;
+    request.line := l;
+    undefine request.stamp;
+    request.data := d;
+    undefine request.tag;
+    undefine request.covered;
+    push_queue(queue_of(l), request);
   end;
 end;
 
@@ -373,8 +483,8 @@ begin
   response_credit := true;
 end;
 
--- Only heads allocated before the credit returned are protected; a read
--- allocated while the beat is already on its way may be late.
+-- Only reads allocated or waiting in ingress when the credit returned are
+-- protected; a read sent while the beat is already on its way may be late.
 ruleset d: delta_t do
   rule "emulator sends an advance beat"
     AHEAD > 0 & advance_credit_at_emulator
@@ -387,139 +497,138 @@ ruleset d: delta_t do
         end;
       end;
     end;
-#ifdef CHECK_INGRESS_DR1
-    for i: ingress_t do
-      if i < ingress_count & ingress[i].kind = READ & ingress[i].covered then
-        assert !due(ingress[i].stamp) "DR-1: time passes a due read held in ingress";
+    for q: ring_t do
+      for i: ingress_t do
+        if i < queue_count[q] & queues[q][i].kind = READ & queues[q][i].covered then
+          assert !due(waiting_stamp(q, i)) "DR-1: time passes a due read held in ingress";
+        end;
       end;
     end;
-#endif
     advance_stamps(d);
     advance_credit_at_emulator := false;
   end;
 end;
 
--- Ingress: stamp raising, read-ahead lookup and slot allocation, in order
+-- Ingress: stamp raising, read-ahead lookup and slot allocation. Each queue
+-- passes in its own order, and either queue may go first.
 
-rule "ingress accepts a read"
-  ingress_count > 0 & ingress[0].kind = READ &
-  rings[ring_of(ingress[0].line)].count < RING_SLOTS &
-  link_count < LINK_DEPTH
-==>
-var
-  request: request_r;
-  r: ring_t;
-  s: slot_t;
-  stamp: gap_t;
-  hit: boolean;
-  offset: line_t;
-  e: entry_t;
-  steps: 0..WINDOW_LINES+1;
-  m: message_r;
+function read_acceptable(q: ring_t): boolean;
 begin
-  request := ingress[0];
-  r := ring_of(request.line);
-  s := slot_at(r, rings[r].count);
+  return queue_count[q] > 0 & queues[q][0].kind = READ &
+         rings[ring_of(queues[q][0].line)].count < RING_SLOTS &
+         link_count < LINK_DEPTH;
+end;
 
-  stamp := request.stamp;
+function write_acceptable(q: ring_t): boolean;
+begin
+  return queue_count[q] > 0 & queues[q][0].kind = WRITE & link_count < LINK_DEPTH;
+end;
+
+ruleset q: ring_t do
+  rule "ingress accepts a read"
+    read_acceptable(q)
+  ==>
+  var
+    request: request_r;
+    r: ring_t;
+    s: slot_t;
+    stamp: gap_t;
+    hit: boolean;
+    offset: line_t;
+    e: entry_t;
+    steps: 0..WINDOW_LINES+1;
+    m: message_r;
+  begin
+    request := queues[q][0];
+    r := ring_of(request.line);
+    s := slot_at(r, rings[r].count);
+
+    stamp := request.stamp;
 #ifndef BROKEN_NO_RAISE
-  if rings[r].last_valid & difference(stamp, rings[r].last_stamp) < 0 then
-    stamp := rings[r].last_stamp;
-  end;
-#endif
-  rings[r].last_valid := true;
-  rings[r].last_stamp := stamp;
-
-  -- lookup, then slide or take over
-  hit := false;
-  if READAHEAD_ENABLE = 1 then
-    offset := WINDOW_LINES + 1;
-    if window.valid then
-      offset := window_offset(request.line);
-      if offset < WINDOW_LINES then
-        e := entry_of(request.line);
-        hit := window.entries[e].state = VALID;
-      end;
+    if rings[r].last_valid & difference(stamp, rings[r].last_stamp) < 0 then
+      stamp := rings[r].last_stamp;
     end;
+#endif
+    rings[r].last_valid := true;
+    rings[r].last_stamp := stamp;
 
-    if offset <= WINDOW_LINES then
-      steps := offset + 1;
-      for j: entry_t do
-        if j < steps then
-          leave_entry((window.rotate + j) % WINDOW_LINES);
+    -- lookup, then slide or take over
+    hit := false;
+    if READAHEAD_ENABLE = 1 then
+      offset := WINDOW_LINES + 1;
+      if window.valid then
+        offset := window_offset(request.line);
+        if offset < WINDOW_LINES then
+          e := entry_of(request.line);
+          hit := window.entries[e].state = VALID;
         end;
       end;
-      window.rotate := (window.rotate + steps) % WINDOW_LINES;
-    else
-      for j: entry_t do
-        leave_entry(j);
+
+      if offset <= WINDOW_LINES then
+        steps := offset + 1;
+        for j: entry_t do
+          if j < steps then
+            leave_entry((window.rotate + j) % WINDOW_LINES);
+          end;
+        end;
+        window.rotate := (window.rotate + steps) % WINDOW_LINES;
+      else
+        for j: entry_t do
+          leave_entry(j);
+        end;
       end;
+      window.valid := true;
+      window.base := (request.line + 1) % LINE_COUNT;
     end;
-    window.valid := true;
-    window.base := (request.line + 1) % LINE_COUNT;
+
+    rings[r].slots[s].stamp := stamp;
+    rings[r].slots[s].tag := request.tag;
+    rings[r].slots[s].expect := reference(request.line);
+    rings[r].slots[s].covered := request.covered;
+    if hit then
+      rings[r].slots[s].source := BUFFER;
+      rings[r].slots[s].entry := e;
+      undefine rings[r].slots[s].arrived;
+      undefine rings[r].slots[s].data;
+      window.entries[e].hold := window.entries[e].hold + 1;
+    else
+      rings[r].slots[s].source := DEMAND;
+      undefine rings[r].slots[s].entry;
+      rings[r].slots[s].arrived := false;
+      undefine rings[r].slots[s].data;
+      m.kind := READ;
+      m.line := request.line;
+      undefine m.data;
+      m.ring := r;
+      m.slot := s;
+      undefine m.entry;
+      m.generation := generation;
+      push_link(m);
+    end;
+    rings[r].count := rings[r].count + 1;
+    pop_queue(q);
   end;
 
-  rings[r].slots[s].stamp := stamp;
-  rings[r].slots[s].tag := request.tag;
-  rings[r].slots[s].expect := reference(request.line);
-  rings[r].slots[s].covered := false;
-  if hit then
-    rings[r].slots[s].source := BUFFER;
-    rings[r].slots[s].entry := e;
-    undefine rings[r].slots[s].arrived;
-    undefine rings[r].slots[s].data;
-    window.entries[e].hold := window.entries[e].hold + 1;
-  else
-    rings[r].slots[s].source := DEMAND;
-    undefine rings[r].slots[s].entry;
-    rings[r].slots[s].arrived := false;
-    undefine rings[r].slots[s].data;
-    m.kind := READ;
-    m.line := request.line;
-    undefine m.data;
-    m.ring := r;
-    m.slot := s;
+  rule "ingress accepts a write"
+    write_acceptable(q)
+  ==>
+  var
+    m: message_r;
+  begin
+    if window.valid & window_offset(queues[q][0].line) < WINDOW_LINES then
+      leave_entry(entry_of(queues[q][0].line));
+    end;
+
+    m.kind := WRITE;
+    m.line := queues[q][0].line;
+    m.data := queues[q][0].data;
+    undefine m.ring;
+    undefine m.slot;
     undefine m.entry;
     m.generation := generation;
     push_link(m);
+    pop_queue(q);
   end;
-  rings[r].count := rings[r].count + 1;
-
-  for i: ingress_t do
-    if i + 1 < ingress_count then
-      ingress[i] := ingress[i + 1];
-    end;
-  end;
-  ingress_count := ingress_count - 1;
-  undefine ingress[ingress_count];
-end;
-
-rule "ingress accepts a write"
-  ingress_count > 0 & ingress[0].kind = WRITE & link_count < LINK_DEPTH
-==>
-var
-  m: message_r;
-begin
-  if window.valid & window_offset(ingress[0].line) < WINDOW_LINES then
-    leave_entry(entry_of(ingress[0].line));
-  end;
-
-  m.kind := WRITE;
-  m.line := ingress[0].line;
-  m.data := ingress[0].data;
-  undefine m.ring;
-  undefine m.slot;
-  undefine m.entry;
-  m.generation := generation;
-  push_link(m);
-
-  for i: ingress_t do
-    if i + 1 < ingress_count then
-      ingress[i] := ingress[i + 1];
-    end;
-  end;
-  ingress_count := ingress_count - 1;
-  undefine ingress[ingress_count];
 end;
 
 -- Read-ahead fill issue
@@ -684,18 +793,11 @@ ruleset r: ring_t do
   end;
 end;
 
--- Advance credit returns only when neither ring has a due head
+-- Advance credit returns only when neither ring has a due head and no
+-- empty ring has a due read waiting for it
 
 rule "proxy returns the advance credit"
-  !advance_credit_at_emulator &
-#ifdef BROKEN_CREDIT_IGNORES_PRESENT
-  forall r: ring_t do
-    rings[r].count = 0 | !due(rings[r].slots[rings[r].head].stamp) |
-    rings[r].slots[rings[r].head].source = BUFFER | rings[r].slots[rings[r].head].arrived
-  end
-#else
-  forall r: ring_t do ring_clear(r) end
-#endif
+  !advance_credit_at_emulator & credit_may_return()
 ==>
 begin
   advance_credit_at_emulator := true;
@@ -706,9 +808,11 @@ begin
       end;
     end;
   end;
-  for i: ingress_t do
-    if i < ingress_count & ingress[i].kind = READ then
-      ingress[i].covered := true;
+  for q: ring_t do
+    for i: ingress_t do
+      if i < queue_count[q] & queues[q][i].kind = READ then
+        queues[q][i].covered := true;
+      end;
     end;
   end;
 end;
@@ -749,21 +853,19 @@ begin
 end;
 
 invariant "work outstanding always has a rule to move it"
-  (ingress_count > 0 | link_count > 0 |
+  (ingress_used() > 0 | link_count > 0 |
    exists t: tag_t do outstanding[t] end |
    exists a: answer_t do answers[a].valid end)
   ->
-  ((ingress_count > 0 & ingress[0].kind = READ &
-    rings[ring_of(ingress[0].line)].count < RING_SLOTS & link_count < LINK_DEPTH) |
-   (ingress_count > 0 & ingress[0].kind = WRITE & link_count < LINK_DEPTH) |
+  ((exists q: ring_t do read_acceptable(q) | write_acceptable(q) end) |
    (link_count > 0 & (link[0].kind = WRITE | exists a: answer_t do !answers[a].valid end)) |
    (exists a: answer_t do answers[a].valid end) |
    (exists r: ring_t do release_enabled(r) end) |
    (AHEAD > 0 & !response_credit) |
    (AHEAD > 0 & advance_credit_at_emulator) |
-   (!advance_credit_at_emulator & forall r: ring_t do ring_clear(r) end));
+   (!advance_credit_at_emulator & credit_may_return()));
 
 #ifdef CHECK_LIVENESS
 liveness "every outstanding read can complete"
-  ingress_count = 0 & forall t: tag_t do !outstanding[t] end;
+  ingress_used() = 0 & forall t: tag_t do !outstanding[t] end;
 #endif
