@@ -69,11 +69,12 @@ set_max_delay 5000 -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -to $functional_outputs
 
 # Scan flop data inputs. With scan_en high, each scan flop's mux takes SI, so a
-# path that ends on D captures nothing while shifting. Its setup and hold are
-# timed in func, and the paths between hclk and clk that end there have their
-# bound in func too. The shift simulation flushes every chain with D left free.
+# path that ends on D captures nothing while shifting, and its hold check is
+# dropped here. Its setup stays, as the bound of the paths between hclk and clk.
+# make scan-mux proves from the libraries' next-state functions that every scan
+# flop ignores D while SE is 1.
 set scan_flop_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "direction == input && name == D"]
-set_false_path -to $scan_flop_data
+set_false_path -hold -to $scan_flop_data
 
 # Resets. rst_n and hrst_n are asynchronous at the pins and each feeds only
 # the first flop of two-flop synchronizers (vtmp_reset_sync).
