@@ -5,11 +5,10 @@ approved = $(if $(filter-out $(APPROVED_CELLS),$(1)),$(error Cells off the appro
 
 # Clock tree from LVT buffers, the flops' own Vt, with a larger root buffer. The
 # builder's own sink clustering left register arrivals 199 ps apart at the slow
-# corner, and 130 ps without it, so it stays off. Without level balancing, run 07's
-# branches behind clock gates were clocked 60 to 90 ps before their neighbours.
+# corner, and 130 ps without it, so it stays off.
 export CTS_BUF_LIST := $(call approved,BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L)
 CTS_ROOT_BUFFER := $(call approved,BUFx16f_ASAP7_75t_L)
-export CTS_ARGS = -repair_clock_nets -balance_levels -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUFFER)
+export CTS_ARGS = -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUFFER)
 export CLOCK_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(BACKEND_SCRIPTS)/cts/before_tree.tcl
 export MACRO_CLOCK_REACH = 40
@@ -23,7 +22,9 @@ export TREE_SDC_FILE = $(SDC_FILE)
 # Scan chains reordered by clock arrival before repair, in bins of 10 ps at the slow
 # corner, so that no scan input is clocked much later than the flop that drives it
 export SCAN_ARRIVAL_BIN = 10
-export HOLD_BUF_CELL := $(call approved,BUFx2_ASAP7_75t_R)
+# Hold buffers in the SRAM flavour, the kit's highest Vt: at the fast corner its BUFx2
+# gives 15.2 ps for the 12.8 ps of the RVT one, on the same 0.073 um2.
+export HOLD_BUF_CELL := $(call approved,BUFx2_ASAP7_75t_SRAM)
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
@@ -49,7 +50,7 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route/after_global_route.tcl
 # FILLERxp5 off the list, every fill cell is an even number of sites wide, and only the
 # three-site tap with filler closes an odd gap (DPL-0002). The platform appends fill
 # cells of its own, FILLERxp5 among them, hence the override.
-FILL_VTS := $(patsubst %VT,%,$(ASAP7_USE_VT))
+FILL_VTS := $(patsubst %VT,%,$(ASAP7_USE_VT)) SRAM
 FILL_MASTERS = FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10 TAPCELL_WITH_FILLER
 override export FILL_CELLS := $(call approved,$(foreach vt,$(FILL_VTS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS))))
 export PRE_DETAIL_ROUTE_TCL = $(BACKEND_SCRIPTS)/route/fill.tcl

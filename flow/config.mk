@@ -42,10 +42,16 @@ export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 4
 
+# The SRAM flavour serves the hold buffers alone (backend.mk). Its cells enter the
+# database with the others, but synthesis never reads their Liberty.
+SRAM_VT_LIBS = $(ASAP7_HOME)/lib/NLDM/asap7sc7p5t_INVBUF_SRAM_$(1)_nldm_220122.lib.gz
+export ADDITIONAL_LEFS += $(ASAP7_HOME)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
+export ADDITIONAL_GDS = $(ASAP7_HOME)/gds/asap7sc7p5t_28_SRAM_220121a.gds
+
 # Later stages time and repair at the slow and fast corners
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(call SRAM_VT_LIBS,SS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(call SRAM_VT_LIBS,FF)
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan, pins, power grid, macro placement, scan swap and placement hooks

@@ -104,8 +104,8 @@ cts: place
 	  rm -f $(FLOW_DIGESTS)/cts && \
 	  $(ORFS) clean_cts clean_route clean_finish && \
 	  $(ORFS) do-cts && \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/cts/shift_hold.tcl) \
-	    SHIFT_SDC_FILE=$(abspath constraints/vtmp_shift.sdc) RUN_LOG_NAME_STEM=4_2_shift_hold && \
+	  cp constraints/vtmp_shift.sdc $(FLOW_RESULTS)/4_shift.sdc && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/cts/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold && \
 	  cp $(FLOW_DIGESTS)/cts.new $(FLOW_DIGESTS)/cts; \
 	fi
 	$(AUDIT) $(FLOW_RESULTS)/4_cts.odb

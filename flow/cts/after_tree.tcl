@@ -144,6 +144,13 @@ foreach cell [get_lib_cells *] {
 }
 set_dont_use $other_buffers
 repair_timing_helper -hold -allow_setup_violations
+
+# One call leaves endpoints behind (RSZ-0064): after the tree, run 08 ended its first at
+# -48 ps at the fast corner with 2,361 data inputs still missing, which further calls fix.
+for {set round 1} {$round < 4 && [hold_missed]} {incr round} {
+  report_corner_slack "hold round $round"
+  repair_timing_helper -hold -allow_setup_violations
+}
 unset_dont_use $other_buffers
 set_dont_use $::env(DONT_USE_CELLS)
 

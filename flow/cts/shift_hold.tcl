@@ -1,14 +1,15 @@
 # Hold repair in shift mode on the clock-tree database, in a session of its own
 
+# The design loads with the shift constraints alone, which make cts copies beside it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] slack.tcl]
-load_design 4_cts.odb 4_cts.sdc
+set ::clock_tree_built 1
+load_design 4_cts.odb 4_shift.sdc
+set_propagated_clock [all_clocks]
 
 # OpenSTA passes no rising edge through a clock gate whose SE is held at 1, which
 # would leave the gated registers untimed here. So scan_en is free in this session,
 # and its own paths, which the shift SDC holds constant, get no hold repair.
-set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 estimate_parasitics -placement

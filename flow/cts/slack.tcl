@@ -33,3 +33,13 @@ proc report_hold_buffers {stage} {
   puts [format "Hold buffers %s: %d, %.1f um2 of %.1f um2 of cells (%.2f%%)" \
     $stage $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
 }
+
+# Whether hold still misses at some corner
+proc hold_missed {} {
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0.0} {
+      return 1
+    }
+  }
+  return 0
+}

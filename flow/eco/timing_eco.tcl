@@ -52,6 +52,10 @@ foreach cell [get_lib_cells *] {
 set_dont_use $other_buffers
 repair_timing -hold -allow_setup_violations -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+for {set round 1} {$round < 4 && [hold_missed]} {incr round} {
+  repair_timing -hold -allow_setup_violations -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 unset_dont_use $other_buffers
 set_dont_use $::env(DONT_USE_CELLS)
 
