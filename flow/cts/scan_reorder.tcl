@@ -2,7 +2,7 @@
 
 # Each chain keeps its flops, its domains and its lockup latches. Inside each run of
 # flops of one domain, the flops are taken in falling order of clock arrival, in bins
-# of SCAN_ARRIVAL_BIN ps that are walked by location. A scan input is then clocked no
+# of SCAN_ARRIVAL_BIN ps that are walked by clock leaf net and location. A scan input is then clocked no
 # later than the flop that drives it, give or take one bin, so hold on the shift path
 # needs few buffers. Stitched by location alone, neighbours on different branches of
 # the tree differed by up to 150 ps.
@@ -64,6 +64,28 @@ proc serpentine {flops} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Flops of one clock leaf net stay together, so that the hops between them share the
+# tree down to the leaf buffer and the timer's reconvergence credit removes the
+# early and late derates of the whole path. Leaf groups are walked by their centres,
+# and each group's flops by location.
+proc leaf_walk {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[lindex $flop 2] findITerm CLK] getNet] $flop
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+    lappend centres [list $x $y $net]
+  }
+  set walk {}
+  foreach centre [serpentine $centres] {
+    lappend walk {*}[serpentine [dict get $groups [lindex $centre 2]]]
+  }
+  return $walk
+}
+
 proc synchronizer_first_stage {inst} {
   return [regexp {sync\.(meta|sampled)\M} [$inst getName]]
 }
@@ -114,7 +136,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
     }
     set walk {}
     foreach key [lsort -integer [dict keys $bins]] {
-      lappend walk {*}[serpentine [dict get $bins $key]]
+      lappend walk {*}[leaf_walk [dict get $bins $key]]
     }
 
     # A synchronizer's first stage must not end a run, where a latch or port would load it
