@@ -1,4 +1,4 @@
-# Slew, capacitance and hold repair on global-route parasitics
+# Slew, capacitance, hold and setup repair on global-route parasitics
 
 source [file join [file dirname [info script]] .. cts slack.tcl]
 
@@ -27,6 +27,18 @@ for {set round 1} {$round < 4 && [hold_missed]} {incr round} {
 }
 unset_dont_use $other_buffers
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Setup on the same parasitics. Run 09 left the tree stage at -61 ps at the slow corner,
+# and run 07 lost 54 ps between the tree and global routing, which sign-off then read.
+report_corner_slack "after hold repair"
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+if {[hold_missed]} {
+  set_dont_use $other_buffers
+  repair_timing -hold -allow_setup_violations -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  unset_dont_use $other_buffers
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 detailed_placement
 check_placement -verbose
