@@ -4,12 +4,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. cts slack.tcl]
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 
+# The kit has one set of extraction rules, read into each corner on its own: one
+# read for both left fast-corner hold 6 ps off sign-off's.
+define_process_corner -ext_model_index 0 X
 proc extract {} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
 }
 
 # Each net's pins and their places, so that the nets that repair touches are found
