@@ -91,3 +91,13 @@ included. Each run has a record beside this file.
      - 1 router violation; 448 deck markers in 4 rules
      - 14,824
      - 103,096 in the netlist
+   * - 08
+     - 1f7a3b7 (frozen)
+     - clock tree, stopped at global routing
+     - 0 after the tree
+     - 0
+     - -47.9 (FF) after the func repair; met after the shift session
+     - -
+     - -
+     - 14,977
+     - 105,726
