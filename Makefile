@@ -20,7 +20,7 @@ help:
 	@echo "make model       Murphi models of the protocol and the release pipeline"
 	@echo "make synth | floorplan | place | cts | route | final   the flow stages under build/flow"
 	@echo "make signoff     the flow to GDS, the project's own scripts and signoff run (hours)"
-	@echo "make handoff     GDS, LEF, Liberty per corner, netlist, SPEF and SDC under build/handoff"
+	@echo "make handoff     GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and standalone SDCs under build/handoff"
 
 -include flow/flow.mk
 -include flow/scan.mk
@@ -129,20 +129,93 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the project's scripts pass; the command's verdict is above"
 
-# Hand-off views of the final layout. Each timing model comes from a session with
-# its corner alone.
+# Hand-off views of the final layout under build/handoff. Every view that needs
+# timing comes from an openroad session with its corner alone. HANDOFF_RESULTS and
+# HANDOFF_DATABASE point the views at another database, such as a placed copy,
+# whose parasitics are then estimated; HANDOFF_GDS= leaves the GDS out.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_DATABASE ?= 6_final
+HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_JOBS ?= 3
+
+# The flow times at the slow and fast corners only, so the typical corner is
+# defined for the hand-off sessions alone, from the platform's TT Liberty and the
+# hold buffers' flavour at TT, as flow/config.mk defines the other two.
+HANDOFF_SESSION = $(ORFS) run WORK_HOME=$(abspath $(HANDOFF_WORK)) NUM_CORES=1 \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $$(call SRAM_VT_LIBS,TT)' \
+	HANDOFF_RESULTS=$(abspath $(HANDOFF_RESULTS)) HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
+	HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+	HANDOFF_SCRIPTS=$(abspath flow/handoff)
+
+HANDOFF_VIEWS = $(HANDOFF)/vtmp.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/vtmp_$(corner),.spef .lib) \
+	  $(addprefix $(HANDOFF_WORK)/ports_,block_$(corner).tsv model_$(corner).tsv) \
+	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/vtmp_$(mode)_$(corner).sdc \
+	    $(addprefix $(HANDOFF_WORK)/,arrival_$(mode)_$(corner).tsv slack_handoff_$(mode)_$(corner).tsv)))
+
+.PHONY: handoff-views handoff-files
 
 handoff: final
-	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell constraints/vtmp_func.sdc > $(HANDOFF)/views_func.sdc
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff/views.tcl) CORNERS=$$corner \
-	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF)/views_func.sdc) \
-	    RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/vtmp.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/vtmp.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/vtmp.spef
-	cp constraints/vtmp_func.sdc constraints/vtmp_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: cells
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
+
+# Parasitics, then the SDC of each mode, the timing model, and the model read back
+$(HANDOFF)/vtmp_%.spef:
+	$(HANDOFF_SESSION) RUN_SCRIPT=$(abspath flow/handoff/parasitics.tcl) CORNERS=$* \
+	  RUN_LOG_NAME_STEM=parasitics_$*
+
+$(HANDOFF)/vtmp_func_%.sdc $(HANDOFF_WORK)/arrival_func_%.tsv: $(HANDOFF)/vtmp_%.spef
+	$(HANDOFF_SESSION) RUN_SCRIPT=$(abspath flow/handoff/constraints.tcl) CORNERS=$* \
+	  HANDOFF_MODE=func HANDOFF_SDC=$(abspath constraints/vtmp_func.sdc) RUN_LOG_NAME_STEM=constraints_func_$*
+
+$(HANDOFF)/vtmp_shift_%.sdc $(HANDOFF_WORK)/arrival_shift_%.tsv: $(HANDOFF)/vtmp_%.spef
+	$(HANDOFF_SESSION) RUN_SCRIPT=$(abspath flow/handoff/constraints.tcl) CORNERS=$* \
+	  HANDOFF_MODE=shift HANDOFF_SDC=$(abspath constraints/vtmp_shift.sdc) RUN_LOG_NAME_STEM=constraints_shift_$*
+
+# Each hand-off SDC timed on the block, to be held against the committed one
+$(HANDOFF_WORK)/slack_handoff_func_%.tsv: $(HANDOFF)/vtmp_func_%.sdc
+	$(HANDOFF_SESSION) RUN_SCRIPT=$(abspath flow/handoff/recheck.tcl) CORNERS=$* \
+	  HANDOFF_MODE=func HANDOFF_SDC=$(abspath $<) RUN_LOG_NAME_STEM=recheck_func_$*
+
+$(HANDOFF_WORK)/slack_handoff_shift_%.tsv: $(HANDOFF)/vtmp_shift_%.sdc
+	$(HANDOFF_SESSION) RUN_SCRIPT=$(abspath flow/handoff/recheck.tcl) CORNERS=$* \
+	  HANDOFF_MODE=shift HANDOFF_SDC=$(abspath $<) RUN_LOG_NAME_STEM=recheck_shift_$*
+
+$(HANDOFF)/vtmp_%.lib $(HANDOFF_WORK)/ports_block_%.tsv: $(HANDOFF)/vtmp_func_%.sdc
+	grep -v set_driving_cell $< > $(HANDOFF_WORK)/model_$*.sdc
+	$(HANDOFF_SESSION) RUN_SCRIPT=$(abspath flow/handoff/views.tcl) CORNERS=$* \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/model_$*.sdc) RUN_LOG_NAME_STEM=model_$*
+
+# The chip derates the model's arcs as it derates any cell, so the model is read
+# back with the block's derates, less those of the macros that it holds inside.
+$(HANDOFF_WORK)/ports_model_%.tsv: $(HANDOFF)/vtmp_%.lib $(HANDOFF)/vtmp.lef
+	grep -v 'set_timing_derate.*get_lib_cells' $(HANDOFF_WORK)/model_$*.sdc > $(HANDOFF_WORK)/readback_$*.sdc
+	HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+	  HANDOFF_SCRIPTS=$(abspath flow/handoff) sta -no_init -no_splash -exit flow/handoff/readback.tcl \
+	  > $(HANDOFF_WORK)/readback_$*.log 2>&1 || { tail $(HANDOFF_WORK)/readback_$*.log; exit 1; }
+
+# Abstract, netlists with and without the physical-only cells, and the model's top
+$(HANDOFF)/vtmp.lef:
+	$(HANDOFF_SESSION) RUN_SCRIPT=$(abspath flow/handoff/abstract.tcl) RUN_LOG_NAME_STEM=abstract
+
+# Copies, the audit of the final netlist and the tables. An off-list instance
+# fails the target once the tables are written.
+handoff-files: $(HANDOFF_VIEWS)
+	$(if $(HANDOFF_GDS),cp $(HANDOFF_GDS) $(HANDOFF)/vtmp.gds)
+	cp $(HANDOFF_RESULTS)/scan_chains.tsv $(HANDOFF_RESULTS)/scan_order.tsv $(HANDOFF)/
+	mkdir -p $(HANDOFF)/cells
+	cp $(CELL_LIST)/approved.txt $(CELL_LIST)/dont_use.tsv $(CELL_LIST)/removed.tsv $(HANDOFF)/cells/
+	status=0; \
+	$(AUDIT) $(wildcard $(HANDOFF_RESULTS)/$(HANDOFF_DATABASE).v) $(HANDOFF)/vtmp.v $(HANDOFF)/vtmp_physical.v \
+	  > $(HANDOFF)/audit.txt || status=$$?; \
+	tclsh flow/handoff/report.tcl -handoff $(HANDOFF) -database $(HANDOFF_RESULTS)/$(HANDOFF_DATABASE).odb \
+	  -corners "$(HANDOFF_CORNERS)" -modes "$(HANDOFF_MODES)" || exit 1; \
+	cat $(HANDOFF)/audit.txt; exit $$status

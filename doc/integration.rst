@@ -5,40 +5,127 @@ Portree-VTMP integration notes
 The chip carries four instances of ``vtmp``, one per emulated DRAM channel.
 Each instance abuts the emulator-side neighbour on its west edge and faces the
 host link on its east edge. This document gives what chip integration needs
-to place, connect, time and power an instance. The ports, formats and
+to place, connect, time, power and test an instance. The ports, formats and
 registers are in the interface specification, and the design is in the
-specification. Where a figure comes from a run (outline, latencies, timing,
-insertion delay, IR drop), the README's results table gives it.
+specification. A figure from a run names that run. ``make handoff`` also
+writes tables of its own beside the views (``handoff.rst``), with the timing
+figures of the database that the views were written from.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from the final routed database, from a clean
-checkout.
+``make handoff`` writes every view under ``build/handoff`` from the final
+routed database, from a clean checkout after ``make final``. Each view that
+needs timing comes from an OpenROAD session with its corner alone, because
+with several corners loaded the fast model takes the slow corner's
+clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 28 72
 
    * - View
      - Contents
-   * - GDS
-     - Layout of the block. The kit's SRAM macros have no layout of their
-       own and appear as empty cells.
-   * - LEF
-     - Abstract: outline, pins, routing blockages on M1 to M7, supply pins on
-       M9.
-   * - Liberty
-     - Timing model of the block's ports, for the chip's static timing.
-   * - Netlist
-     - Verilog netlist after routing, with the scan chains stitched.
-   * - SPEF
-     - Parasitics of the routed block.
-   * - SDC
-     - Constraints for each mode, ``func`` and ``shift``.
+   * - ``vtmp.gds``
+     - Layout of the block, as the flow streamed it with the platform's layer
+       map. The kit's SRAM macros have no layout and appear as empty cells.
+   * - ``vtmp.lef``
+     - Abstract: outline, signal pins with their layers and positions,
+       obstructions on M1 to M8, supply pins on M9.
+   * - ``vtmp_slow.lib``, ``vtmp_typical.lib``, ``vtmp_fast.lib``
+     - Timing models of the ``func`` mode at SS, TT and FF.
+   * - ``vtmp.v``, ``vtmp_physical.v``
+     - Netlist without the fill, decap and tap cells, and with them and every
+       supply connection.
+   * - ``vtmp_slow.spef``, ``vtmp_typical.spef``, ``vtmp_fast.spef``
+     - Parasitics of the routed block. The kit has one set of extraction
+       rules, so the three files hold the same parasitics.
+   * - ``vtmp_func_*.sdc``, ``vtmp_shift_*.sdc``
+     - Constraints of each mode at each corner, with every port delay as a
+       number from the clock pin (see `Port timing`_).
+   * - ``scan_chains.tsv``, ``scan_order.tsv``
+     - Scan chains with their ports, lengths and lockup latches, and the
+       order of every chain flop by flop.
+   * - ``cells/``, ``audit.txt``
+     - The approved cell list with the removed and dont-use cells, and the
+       cell-list audit of the final netlist and of both hand-off netlists.
+   * - ``handoff.rst``
+     - Clock arrivals, the port delays of each mode and corner, and the port
+       timing of each model against the block's own.
 
-The kit's SRAM views are abstract and typical-only, so every timing figure in
-these views that involves a macro is an estimate.
+Outline and pins
+================
+
+The die is 255.947 x 170.640 um, the core 251.586 x 166.320 um with 2.16 um to
+the die edge on every side, fixed at RTL freeze. Every signal pin is at the die
+edge, 0.384 um deep and three times its layer's minimum width. Pins on the
+west and east edges alternate between M4 and M6. Pins on the north edge are
+on M5, 0.96 um apart, over standard cells and not over macros. Buses run in
+bit order, bit 0 nearest the north on the side edges and nearest the west on
+the north edge. The table gives the pin centres as ``flow/floorplan/pins.tcl``
+places them, and the LEF gives every pin.
+
+.. list-table:: Pins by edge, in order along it
+   :header-rows: 1
+   :widths: 10 54 18 18
+
+   * - Edge
+     - Ports
+     - From (um)
+     - To (um)
+   * - west
+     - ``emu_req_valid``, ``emu_req_hdr``, ``emu_req_data``, ``emu_req_credit``
+     - y 166.33
+     - y 74.90
+   * - west
+     - ``emu_adv_credit``, ``emu_adv_delta``, ``emu_adv_valid``
+     - y 74.65
+     - y 70.48
+   * - west
+     - ``emu_rsp_valid``, ``emu_rsp_last``, ``emu_rsp_tag``, ``emu_rsp_credit``,
+       ``emu_rsp_data``
+     - y 70.19
+     - y 4.33
+   * - east
+     - ``host_tx_valid``, ``host_tx_credit``, ``host_tx_flit``
+     - y 166.35
+     - y 85.50
+   * - east
+     - ``host_rx_credit``, ``host_rx_valid``, ``host_rx_flit``
+     - y 85.14
+     - y 4.33
+   * - north
+     - ``scan_in``, ``scan_en``, ``rst_n``, ``clk``, ``hclk``, ``hrst_n``
+     - x 89.87
+     - x 101.39
+   * - north
+     - ``ahb_sel``, ``ahb_write``, ``ahb_trans``, ``ahb_size``, ``ahb_ready``,
+       ``ahb_addr``, ``ahb_wdata``, ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata``
+     - x 102.35
+     - x 183.95
+   * - north
+     - ``scan_out``
+     - x 184.91
+     - x 191.63
+
+The west edge has 655 pins, the east 516 and the north 107. The emulator-side
+neighbour abuts the west edge, so its pins must face these in the same order.
+
+Supply
+======
+
+The block's supply pins are its M9 straps, which run north-south from
+y 2.151 to 168.489 um, 1.6 um wide, as ``flow/floorplan/power.tcl`` lays
+them. VSS has 24 straps with their west edges at x 4.06 um and every 10.8 um
+after it, to 252.46 um. VDD has 23, from x 9.46 um to 247.06 um at the same
+pitch. The chip's M9 straps must land on these, one net on each, because M9
+carries no obstruction in the LEF, and a strap of the other net would short
+to the block's own. M8 carries the block's straps below them and is
+obstructed. Signals use M1 to M7 only.
+
+The static IR-drop limit is 2.5% per rail, from the chip's supply to every
+cell, and the drops of the block and of the chip add. This section gives the
+source assumption of the block's drop analysis.
 
 Clocks
 ======
@@ -58,11 +145,24 @@ Clocks
 
 In ``func`` mode, ``scan_en`` is low. In ``shift`` mode, the tester drives both
 clock pins from one source and ``scan_en`` is high. The block has no clock of
-its own and divides none. The port budgets below are measured against the
-mean arrival of each clock at the block's port registers, not at its clock
-pin. The chip's clock tree must therefore balance the far side's registers to
-that arrival, which is the pin arrival plus the block's insertion delay. The
-README's results table gives the insertion delay.
+its own and divides none. Each clock enters at its north pin and reaches the
+registers through the block's own tree of LVT buffers and clock gates.
+
+The port budgets count from the clock's mean arrival at the block's
+registers, not from its clock pin. The committed SDCs take the register whose
+arrival is nearest the mean as the reference, at its late arrival for the
+maximum delays and its early arrival for the minimum delays. The chip's clock
+tree must therefore balance the far side's registers to that arrival, which
+is the pin arrival plus the block's insertion delay. The hand-off tables give,
+for each mode and corner, the mean arrival, the reference register and its
+early and late arrival on the database that the views come from.
+
+Run 07's record gives no insertion delay or skew per corner. In run 05, with
+the tree settings that later runs kept (no sink clustering), the register
+arrivals of ``clk`` spread from 323 to 453 ps at the slow corner. In run 07,
+registers behind clock gates were clocked 60 to 90 ps before their
+neighbours, and a scan input was clocked 90 ps after the flop that drives it
+at the fast corner.
 
 Resets
 ======
@@ -77,9 +177,22 @@ The power-up sequence is:
 2. Assert ``rst_n`` and ``hrst_n`` together and hold them for at least four
    cycles of each clock (16 ns at the functional rates).
 3. Release them. The fabric side sees the core leave reset and sends it the
-   configuration, and the proxy then grants its initial credits: 8 request
-   credits, 1 advance credit and 8 receive credits, one pulse a cycle on each
-   channel.
+   configuration by itself.
+4. Software writes ``TIME_LO``, if the low half of the wanted time is not 0,
+   and then ``TIME_HI`` once. The write to ``TIME_HI`` makes a time load owed,
+   and the next configuration transfer carries it to the core.
+5. Once the core has both the configuration and the time load, it grants its
+   initial credits: 8 request credits, 1 advance credit and 8 receive
+   credits, one pulse a cycle on each channel. ``STATUS[2]`` then reads 0.
+
+Steps 4 and 5 follow every core reset, not only power-up, because a core reset
+sets ``now`` to 0 and the core then waits for a time load before it grants a
+credit. Software must write ``TIME_HI`` after the core reset has begun, and a
+safe rule is to write ``TIME_LO`` and ``TIME_HI`` whenever ``STATUS[2]`` reads
+1. A fabric reset returns both registers to 0 and drops an owed load, so after
+a fabric reset that came while ``STATUS[2]`` read 1, software must write them
+again. The interface specification, section Boot and time load, gives the
+rules.
 
 A reset of one domain alone lasts at least four cycles of that domain's clock.
 A core reset alone stops all traffic of the instance, and a fabric reset alone
@@ -101,8 +214,43 @@ The far sides of the five channels must follow ``rst_n``:
   toggling it, so it counts as a power-up for the host link, and the host then
   abandons every request it holds.
 
-Far-side duties
-===============
+Channels and credits
+====================
+
+Every channel on the west and east edges is credit based. A credit is a pulse
+of one cycle and is worth one beat or one flit, and a side sends only while
+it holds a credit.
+
+.. list-table:: Credit rules by channel
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Channel
+     - Credits from
+     - Rules
+   * - ``emu_req_``
+     - proxy
+     - 8 credits, one for each ingress buffer entry. A read is one beat and a
+       write two, the second beat next on the channel. A credit returns when
+       its entry passes allocation.
+   * - ``emu_rsp_``
+     - emulator
+     - At most 255 outstanding. The proxy starts a response only while it
+       holds two credits and sends both beats in consecutive cycles, the
+       second with ``emu_rsp_last``.
+   * - ``emu_adv_``
+     - proxy
+     - Exactly one credit. It returns only when no read is due and still
+       unreleased, at the earliest three cycles after the beat, so beats are
+       at least four cycles apart.
+   * - ``host_tx_``
+     - host
+     - At most 255 outstanding, one flit a cycle at most. Headers share flits
+       with data units.
+   * - ``host_rx_``
+     - proxy
+     - 8 credits, one for each flit of the receive buffer. A credit returns
+       when its flit leaves the buffer.
 
 The proxy's buffers are sized for a far side that turns a credit into a
 transfer within four cycles, from the cycle in which the credit pulse is on the
@@ -131,9 +279,11 @@ beats as emulated time passes, even while it waits for request credits, and
 it must grant response credits independently of both. A ring that is
 full of reads that are not yet due holds the request channel until time
 advances, so an emulator that stops time while it waits for a request credit
-deadlocks. Note that the proxy withholds the advance credit only for reads it
-has allocated. A read still waiting in the ingress buffer can be passed by
-time and is then counted late.
+deadlocks. Note that the advance credit waits for every due read whose beat
+came at least four cycles before the credit pulse, whether the read is
+allocated or still waits in the ingress buffer. Only a read whose beat came
+later can be passed by time (the interface specification, section Time
+advance).
 
 Latencies
 =========
@@ -187,18 +337,53 @@ Port timing
 
 Each input delay is the share of the cycle that the far side uses before the
 pin, and each output delay the share that it uses after the pin, including its
-setup. The minimum delays are 0 for hold on both sides. The west, east and AHB
-budgets are the same in both modes. In ``func`` mode ``scan_en`` is held low,
-and ``scan_in`` and ``scan_out`` keep the west budget of 400 ps, since the
-tester leaves them alone. The resets each reach only a two-flop synchroniser,
-so they are bounded to one ``clk`` period and have no hold check.
+setup. The minimum delays are 0 for hold on both sides. In ``func`` mode
+``scan_en`` is held low, and ``scan_in`` and ``scan_out`` keep the west budget
+of 400 ps, since the tester leaves them alone. In ``shift`` mode the tester
+holds the functional inputs steady and reads no functional output, so those
+ports are only bounded to 5 ns, half the shift period, with no hold check. The
+resets each reach only a two-flop synchroniser, so they are bounded to one
+``clk`` period in both modes and have no hold check.
+
+The committed SDCs count these budgets from the reference register (see
+`Clocks`_) through the sign-off command's ``sdc.tcl``, which the chip's tools
+do not have. The hand-off SDCs are the same constraints with each port delay
+as a number from the clock pin. The reference register's late arrival is
+added to each maximum input delay and taken off each maximum output delay,
+and its early arrival is used in the same way for the minimum delays, so a
+hand-off SDC holds for its corner only. Timed on the block, it gives the same
+port slacks as the committed SDC, and the hand-off tables show the largest
+difference at the compared ports.
+
+Timing models
+=============
+
+The Liberty models are written from the ``func`` constraints without
+``set_driving_cell``, which ``write_timing_model`` would otherwise count into
+every arc from an input. Each was read back into OpenSTA alone and its port
+timing held against the block's own at a few ports of every interface, and
+the hand-off tables give both. Two limits of the models must be known at the
+chip level:
+
+* Each output has one clock-to-output arc, from its latest path, so the model
+  shows no earlier change of an output. Hold at the chip level against the
+  block's outputs must come from flat timing with the netlist and SPEF, or
+  allow for the spread between latest and earliest change that the hand-off
+  tables show at the compared outputs.
+* The models carry no derate. The chip's derates apply to their delay arcs as
+  to any cell, but not to their setup and hold arcs, which therefore lack the
+  block's 5% on the clock and data paths inside.
+
+The ``shift`` mode has no model, so timing of the scan ports at the chip level
+uses the hand-off SDC of that mode.
 
 Drivers and loads
 =================
 
 The block is timed with every input driven by ``BUFx4_ASAP7_75t_R`` and the
 clock pins by ``BUFx8_ASAP7_75t_R``. The chip must drive each input at least as
-strongly and keep the load on each output within the figure below.
+strongly and keep the load on each output within the figure below. In
+``shift`` mode every output is timed with 8 fF.
 
 .. list-table::
    :header-rows: 1
@@ -214,43 +399,6 @@ strongly and keep the load on each output within the figure below.
    * - ``scan_out``, north
      - 8 fF
 
-Pins
-====
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Pins
-   * - west
-     - ``emu_req_*``, ``emu_rsp_*``, ``emu_adv_*``
-     - 655, on M4 and M6
-   * - east
-     - ``host_tx_*``, ``host_rx_*``
-     - 516, on M4 and M6
-   * - north
-     - ``clk``, ``hclk``, ``rst_n``, ``hrst_n``, ``ahb_*``, ``scan_*``
-     - 107, over standard cells and not over macros
-
-The exact pin positions are in the LEF. The outline is a 3:2 rectangle with its
-long side east-west, frozen at RTL freeze. The README's results table gives
-its size.
-
-Power
-=====
-
-The block's supply pins are its M9 straps. Signals use M1 to M7 only, and M8
-and M9 carry the block's power grid.
-
-The static IR-drop limit is 2.5% per rail, from the chip's supply to every
-cell. The block's own drop, from its M9 supply pins to its cells and macros,
-is part of that 2.5%, and the README's results table gives it. The chip level
-must hold its own drop, from the supply to the block's M9 pins, to the rest,
-so that the two add to no more than 2.5% per rail. The block's drop is computed
-with 2.5 mW per 256x128 macro and 1.0 mW per 128x64 macro, and the standard
-cells' power from the sustained workload's activity.
-
 Modes
 =====
 
@@ -264,5 +412,95 @@ The block has two modes, each with its own SDC.
 
 ``shift``
    Both clocks at 100 MHz from one source, timed together. ``scan_en`` is
-   high while the chains shift and is timed with them. Eight chains enter at
-   ``scan_in[7:0]`` and leave at ``scan_out[7:0]``.
+   held high, which holds every scan flop on its scan input and opens every
+   clock gate. Eight chains enter at ``scan_in[7:0]`` and leave at
+   ``scan_out[7:0]``.
+
+Scan
+====
+
+Every flop is on one of eight chains, from ``scan_in[i]`` to ``scan_out[i]``,
+stitched by location after global placement. In run 06 the chains held 2,208
+or 2,209 flops each, with three lockup latches. The hand-off's chain table
+gives each chain's length and latches for the delivered database, and its
+order file every flop in order. Every scan flop is an SDFH cell, which drives
+its next scan input from QN, so a chain of N flops inverts N times and a
+chain of odd length inverts the data that it shifts.
+
+A chain that passes from the ``hclk`` domain to the ``clk`` domain, or back,
+does so through a lockup latch (``DLLx1``). The latch is clocked by the launching
+flop's clock and is open while that clock is low, so the capturing flop takes
+the value half a cycle later, and skew between the two trees cannot break
+hold.
+
+The tester shifts as follows:
+
+#. Hold ``rst_n`` and ``hrst_n`` high and every functional input steady, and
+   set ``scan_en`` high.
+#. Drive ``clk`` and ``hclk`` from one 100 MHz source, in phase. The two
+   clocks must never come from separate sources in ``shift`` mode, because
+   the chains cross between the domains and the ``shift`` SDC times the two
+   clocks in phase.
+#. Change ``scan_in`` no earlier than a rising edge and at most 2 ns after
+   it, and take ``scan_out`` at most 2 ns before the next rising edge. These
+   are the ``shift`` budgets, which count from the reference register as
+   every budget does (see `Port timing`_).
+
+``scan_en`` also drives the test enable of every clock gate, so the gated
+registers shift whatever their functional enables are. ``scripts/scan_shift.tcl``
+with ``scripts/scan_shift_tb.sv`` flushes every chain of a netlist in this way.
+Only shift is constrained, and a capture cycle has no SDC of its own.
+
+Macros
+======
+
+The block holds eight of the kit's SRAM macros: six ``fakeram_256x128``
+(16.72 x 84.0 um) for response data and read-ahead lines, and two
+``fakeram7_128x64`` (16.72 x 21.6 um) for slot metadata. The kit ships them
+with one typical Liberty view, an abstract LEF and no layout, so every
+corner reads the same view with a 10% derate on their cells, and the GDS has
+them as empty cells. The kit's simulation model of ``fakeram7_128x64`` is an
+empty stub, and the project writes its own. Every timing figure that involves
+a macro is therefore an estimate, and so are the models' arcs through them,
+among them the response data outputs ``emu_rsp_data``, which come from the
+macros through the bank mux.
+
+Open items
+==========
+
+The block is not signed off. Run 07, the first whole sign-off run, failed on
+the items below, and the flow has changed since for those marked so. The
+figures are run 07's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - State after run 07
+   * - Setup at SS
+     - -96 ps on 152 endpoints, from ``advance_delta`` to
+       ``data_store.read_readahead``.
+   * - Hold
+     - -49 ps at FF in ``func`` on a scan input clocked 90 ps late, and
+       -177 ps at SS in ``shift`` on paths from ``hclk`` to ``clk``, which the
+       flow does not repair.
+   * - Clock slew
+     - 467 register clock pins over 60 ps at TT, up to 329 ps, behind clock
+       gates.
+   * - Scan-enable tree and chains
+     - Slews up to 1.59 ns, unconnected supply pins of its buffers, and four
+       chains restitched from the wrong heads. The flow has changed for all
+       three, and trial placements pass.
+   * - Static IR drop
+     - 9.0% on VDD and 7.4% on VSS on a copy with the scan-enable buffers
+       connected, against 2.5%. The grid needs more metal.
+   * - Routing and DRC
+     - One M4 spacing violation at a metadata macro's edge, and 448 DRC
+       markers. The pins are now three times the minimum width, and the M6
+       pads of the via stacks stay open.
+   * - Hold-buffer area
+     - 8.8% of cell area against under 8%.
+   * - Views
+     - The models' clock-to-output arcs and their missing derate (see
+       `Timing models`_), and no model or capture constraints for test.

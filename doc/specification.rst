@@ -21,8 +21,9 @@ response that the host has not yet delivered. As long as the host answers
 within the round-trip budget, the emulator never waits.
 
 We build one level, ``vtmp``, hardened flat, on the ASAP7 kit at 1.0 GHz in
-the slow corner, with eight SRAM macros. The estimate was about 50,000 cells,
-and the first synthesis gave about 75,000 (see `Units and pipeline`_).
+the slow corner, with eight SRAM macros. The requirements estimated about
+50,000 cells. The frozen RTL synthesises to 81,109 cells, so the estimate is
+corrected to about 81,000 (see `Cells by unit`_).
 Everything seen at the ports and registers (formats, credits, ordering and
 reset behaviour) is specified in the interface specification. This document
 covers how the block is built and why its sizes and budgets are what they are.
@@ -1097,3 +1098,100 @@ groups of eight rows, and the outline is fixed at that size
    * - Utilisation at the floorplan
      - 51.5% (cells, scan and macros over the core)
 
+Cells by unit
+-------------
+
+The requirements estimated about 50,000 cells. The flow's synthesis of the
+frozen RTL at ``STREAMS`` = 8 reports 81,109 cells, eight of them macros, so
+the estimate is corrected to about 81,000 cells, 1.6 times the first figure.
+No logic was cut or added to move it. The flow synthesises flat, so its report
+has no figure per unit. To see where the cells go, we ran the same synthesis
+with the hierarchy kept and read Yosys's ``stat`` for each unit. The Liberty
+is the flow's (SS, LVT, RVT and SLVT, and both macros), and the dont-use cells
+are those of the cell list. These are the Yosys steps, without the flow's
+clean-up passes between them:
+
+.. code-block:: text
+
+   read_liberty -lib <that Liberty>
+   read_slang -D SYNTHESIS --keep-hierarchy --top vtmp -G STREAMS=8 <design.json files>
+   hierarchy -check -top vtmp
+   synth -top vtmp -run :fine -noabc -nofsm
+   synth -top vtmp -run fine: -noabc -nofsm
+   clockgate -pos ICGx2_ASAP7_75t_L ENA:CLK:GCLK -min_net_size 4
+   techmap -map cells_latch_L.v
+   dfflibmap <that Liberty, the dont-use cells>
+   abc -script abc_speed.script -D 1000 <that Liberty, the dont-use cells>
+   stat <that Liberty>
+
+It gives 81,100 cells, within nine of the flat synthesis.
+
+.. list-table:: Cells by unit, synthesis with the hierarchy kept
+   :header-rows: 1
+   :widths: 30 24 16 14 16
+
+   * - Unit
+     - Module
+     - Cells
+     - Flip-flops
+     - Share of cells
+   * - Read-ahead buffer
+     - ``vtmp_readahead``
+     - 20,727
+     - 2,767
+     - 25.6%
+   * - Data store (with 6 macros)
+     - ``vtmp_data_store``
+     - 19,582
+     - 4,873
+     - 24.1%
+   * - Request ingress
+     - ``vtmp_ingress``
+     - 18,042
+     - 4,337
+     - 22.2%
+   * - Host framer, transmit
+     - ``vtmp_tx_framer``
+     - 6,248
+     - 1,300
+     - 7.7%
+   * - Response queues (with 2 macros)
+     - ``vtmp_rspq``
+     - 5,745
+     - 1,376
+     - 7.1%
+   * - Host framer, receive
+     - ``vtmp_rx_steer``
+     - 5,629
+     - 2,080
+     - 6.9%
+   * - Release scheduler
+     - ``vtmp_release``
+     - 3,500
+     - 479
+     - 4.3%
+   * - Register block
+     - ``vtmp_regs``
+     - 1,612
+     - 449
+     - 2.0%
+   * - Reset synchronisers
+     - ``vtmp_reset_sync``
+     - 15
+     - 6
+     - under 0.1%
+   * - Total
+     -
+     - 81,100
+     - 17,667
+     - 100%
+
+Three units hold 72% of the cells. The read-ahead buffer is mostly logic, about
+7.5 cells for each of its flops, because every request's line is compared
+against all eight windows in one stage, and each of the 128 buffer lines has
+its state and hold count with their update and fill-issue logic. The data
+store and ingress are built around wide registers and the multiplexers that
+read them. The data store's write buffers of four units on six macros hold 3,072 bits of data and
+its arrival bits 256 more, and ingress's eight entries of 368 bits hold 2,944.
+None of these scale with ``STREAMS``, which is why every stream count that
+the plan accepts stays far above the estimate.
