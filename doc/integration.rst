@@ -124,8 +124,15 @@ to the block's own. M8 carries the block's straps below them and is
 obstructed. Signals use M1 to M7 only.
 
 The static IR-drop limit is 2.5% per rail, from the chip's supply to every
-cell, and the drops of the block and of the chip add. This section gives the
-source assumption of the block's drop analysis.
+cell, and the drops of the block and of the chip add. The block's analysis
+covers the path from the bumps to the cells. It assumes that the chip's
+flip-chip array, with bumps 50 um apart in rows and columns and VDD and VSS
+alternating every 25 um along each row, is centred on the instance. Four rows
+of bumps then stand over the block, 10.3 um inside its north and south
+edges, and each bump's 16 um pad lands on the M9 straps of its net under it.
+An instance placed otherwise on the array must have its drop analysed again
+with its own feed points (``scripts/power_sources.tcl`` writes them from the
+straps). Drop in the package and above the bumps is the chip's share.
 
 Clocks
 ======

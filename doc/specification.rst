@@ -996,15 +996,104 @@ macro row. The framer holds the east third, full height. Request data crosses
 the north half going east, and response data crosses the south channels going
 west.
 
-**Power grid.** Standard-cell rails are on M1 and M2. A macro grid on M5 runs
-over the macros' M4 supply pins. Straps on M8 and M9 connect down to the rails
-by via stacks. The block's supply pins are its M9 straps. Static IR drop is at
-most 2.5% per rail, computed with 2.5 mW per 256x128 macro and 1.0 mW per
-128x64 macro (17 mW of macros in all) and the standard cells' power from the
-sustained workload's activity. The integration notes say how this limit is
-shared with the chip level.
+**Power grid.** The block's supply pins are its M9 straps, and the
+section `Power grid`_ below sizes the grid from the block's current.
 
 **Routing layers.** Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+==========
+
+The grid carries the block's current from the chip's bumps to every cell
+and macro pin within 2.5% of the supply on each rail, which is 17.5 mV at the
+typical corner's 0.7 V. The drop analysis takes the power of the sustained
+workload. Each macro counts with its Liberty power, about 2.7 mW at 1 GHz,
+which is above the 2.5 mW (256x128) and 1.0 mW (128x64) that the
+requirements give, so nothing is added to it.
+
+Layers
+------
+
+.. list-table:: Grid layers
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Layer
+     - Shapes
+     - Role
+   * - M1, M2
+     - 18 nm rails on every row
+     - cell supply pins
+   * - M5
+     - 0.12 um straps, one for each net every 10.8 um
+     - pick the rails up between the M8 straps
+   * - M5 over macros
+     - 0.12 um straps every 4.32 um
+     - cross the macros' M4 supply pins
+   * - M8
+     - 1.6 um straps, east-west, one for each net every 10.8 um
+     - spread the current across the block
+   * - M9
+     - 1.6 um straps, north-south, one for each net every 10.8 um
+     - the block's supply pins, where the bumps land
+
+The via stacks from M5 to M8 have at most eight rows of cuts, so that the
+M6 pad of each stack is 0.6 um tall, under the 640 nm that M6 allows. The
+stacks from M6 to M7 and from M8 to M9 keep the cut pitches that the deck
+needs between cuts (0.078 and 0.114 um).
+
+Sizing
+------
+
+The workload of run 07 drew 59 mW at the typical corner once the macro
+power is counted once, 84 mA on each rail, or 2.0 uA for each um2 of the
+core. The kit's sheet resistance is about 1.3 ohm a square on M1, 0.46 on M5
+and 0.34 to 0.4 on M8 and M9, from the platform's resistance for each um of a
+minimum-width wire. A cut costs 11.8 ohm from M4 to M6 and 8.2 ohm above.
+
+.. list-table:: Drop budget by part of the grid, at 2.0 uA/um2
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Part
+     - Model
+     - Drop
+   * - M8 and M9 mesh
+     - each bump feeds 50 x 50 um, 5.0 mA, into a sheet of 2.3 ohm a square
+       (0.34 x 10.8 / 1.6)
+     - 1.5 mV
+   * - M5 straps
+     - 22 uA/um along 3.8 ohm/um, fed every 10.8 um from both ends
+     - 1.2 mV
+   * - stacks from M5 to M8
+     - 0.23 mA through 3.5 ohm (eight cuts on each level)
+     - 0.8 mV
+   * - stacks from M2 to M5 and the rails
+     - 12 uA through 46 ohm, and the rails between the M5 straps
+     - 0.8 mV
+
+The sum, about 4.3 mV (0.6%), holds for a uniform load. Clock buffers,
+macro pins and dense register banks draw several times the mean, so the
+grid keeps a margin of about four to the limit. Run 07's grid had 0.8 um
+straps on M8 and M9 every 21.6 um, a mesh of 9.1 ohm a square, which alone
+cost four times as much, and the flow's own drop estimate on run 08's
+placement fell from 15.8% to 3.7% on VDD with the new grid at the same
+power and bumps (see run 08's record).
+
+Supply feed
+-----------
+
+The drop analysis feeds the grid where we assume the chip's bumps land. The
+chip's flip-chip array has bumps 50 um apart in rows and columns, and along
+each row the bumps alternate between VDD and VSS every 25 um. We assume that
+chip integration centres the array on each instance, which puts four rows
+of bumps over the block, 10.3 um inside the north and south edges and 50 um
+apart, and five VDD and six VSS columns. Each bump's pad, 16 um across,
+lands on every M9 strap of its net that passes under it.
+``scripts/power_sources.tcl`` writes these feed points from the floorplan's
+M9 straps into ``signoff/power_sources.toml``, and the floorplan stage
+fails when the two disagree. An instance that sits elsewhere on the array
+has other feed points, and its drop must be analysed again.
 
 Protocol models
 ===============
@@ -1042,8 +1131,9 @@ The models made us decide the following, and the RTL follows each point.
    ring's head would never become due. Ingress therefore serves each
    pseudo-channel in its own order (see `Request ingress`_), and the advance
    credit also waits for due reads in ingress. The deadlock argument is in
-   the interface specification, section Time advance. The models have not
-   been extended to the two queues, and the bench covers them.
+   the interface specification, section Time advance. The message model
+   now has the two queues (see the protocol models document), and the bench
+   covers them too.
 #. A read allocated in the cycle in which the advance credit returns counts as
    allocated after the return for the rings. It is protected all the same
    when its beat came at least four cycles before the credit pulse, through
