@@ -38,4 +38,7 @@ set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells $macro_masters -halo $halo
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid macro -layers {M4 M5}
-add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+# Over the macros, wires that cross east-west have M6 alone, and run 09's global
+# routing overflowed there with eight rows of cuts, whose pads took about a tenth of
+# M6. Four rows keep each pad 0.29 um tall.
+add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch 0.078 -max_rows 4

@@ -7,8 +7,9 @@ foreach {layer adjustment} $::env(GLOBAL_ROUTE_LAYER_ADJUSTMENTS) {
 }
 
 # Over the macros, wires that cross east-west have M6 alone, and the M6 pads of the
-# grid's stacks already take about a tenth of its tracks there. Run 09 ended 30 extra
-# iterations with one overflow on M6 over data_store.macro[0] at 0.2.
+# grid's stacks take some of its tracks there. Run 09 ended 30 extra iterations with
+# one overflow on M6 over data_store.macro[0] at 0.2, and with seven at 0.15, before
+# the macros' stacks were cut to four rows.
 set_global_routing_layer_adjustment M6 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
