@@ -47,8 +47,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
-# Setup first with every approved cell, then hold with the hold buffer alone
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# Setup first with every approved cell, then hold with the hold buffer alone. Buffer
+# removal crashed the resizer on run 09's routed database (a segmentation fault in
+# Resizer::stitchTrees from UnbufferMove), so setup repair leaves buffers in place.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
 set other_buffers {}
 foreach cell [get_lib_cells *] {
   if {[$cell is_buffer] && [get_name $cell] ne $::env(HOLD_BUF_CELL)} {
