@@ -1092,6 +1092,8 @@
     quiesce("readahead full", 0);
     split_fills();
     quiesce("split fills", 0);
+    fill_spacing_cases();
+    quiesce("fill spacing", 0);
   endtask
 
   // Reads of every window line, spaced for their fills, all of which must hit
@@ -1599,6 +1601,7 @@
     check_configuration("register block end");
     quiesce("ahb", 0);
     time_load_cases();
+    last_stamp_cases();
   endtask
 
   // Random traffic with back-pressure everywhere
@@ -2277,6 +2280,217 @@
     fabric_reload_cases();
   endtask
 
+  // Fills taken back to back on an idle transmit link, where each fill header leaves in a fixed cycle after its take
+  task automatic fill_spacing_cases();
+    logic [41:0] line;
+    longint fills_seen;
+    longint last_fill;
+    longint start;
+    int gaps;
+    int gap_low;
+    int gap_high;
+    latency_low = 8;
+    latency_high = 12;
+    tx_stall_percent = 0;
+    tx_hold_high = 0;
+    advance_auto_low = 50;
+    advance_auto_high = 100;
+    advance_idle_percent = 0;
+    for (int round = 0; round < 4; round++) begin
+      vtmp_request takeover;
+      vtmp_request slide;
+      line = random_line();
+      takeover = new_read_from_now(line_address(line), 48'd100);
+      slide = new_read_from_now(line_address(line + 1), 48'd100);
+      start = cycle;
+      while (!(takeover.seen_on_link && slide.seen_on_link) && cycle - start < 400) @(negedge clk);
+      fills_seen = fill_headers;
+      last_fill = -1;
+      gaps = 0;
+      gap_low = 1000;
+      gap_high = 0;
+      start = cycle;
+      while (fill_headers - fills_seen < WINDOW_LINES - 2 && cycle - start < 400) begin
+        @(negedge clk);
+        if (fill_headers == fills_seen) continue;
+        if (fill_headers - fills_seen > 1) fail("fill spacing: two fill headers in one flit");
+        if (last_fill >= 0) begin
+          if (cycle - last_fill < gap_low) gap_low = int'(cycle - last_fill);
+          if (cycle - last_fill > gap_high) gap_high = int'(cycle - last_fill);
+          gaps++;
+        end
+        last_fill = cycle;
+        fills_seen = fill_headers;
+      end
+      $display("fill spacing, round %0d: %0d gaps between fills, %0d to %0d cycles", round, gaps, gap_low, gap_high);
+      if (gaps < WINDOW_LINES - 4) fail($sformatf("fill spacing, round %0d: %0d fills after the first slide", round, gaps + 1));
+      if (gaps > 0 && gap_low < 4)
+        fail($sformatf("fill spacing, round %0d: fills %0d cycles apart, at least four required", round, gap_low));
+      drain(3000);
+      wait_link_quiet(60);
+    end
+    stop_advancing();
+  endtask
+
+  task automatic test_fill_spacing();
+    power_up();
+    fill_spacing_cases();
+    quiesce("fill spacing", 0);
+  endtask
+
+  // A last stamp from before a core reset never raises a read after it, even when the time load puts it just ahead
+  // of now. While the core waits for that load, with now at 0, the old last stamps are more than 2^46 behind.
+  task automatic core_reset_at(logic [47:0] load, int load_delay);
+    time_kept = 1;
+    time_load_delay = load_delay;
+    credit_delay = 2;
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(12);
+    now_sampled = load;
+    rst_n = 1;
+    wait_credits(1000);
+    time_load_delay = 0;
+    wait_transfer_done();
+  endtask
+
+  task automatic last_stamp_cases();
+    vtmp_request reads[$];
+    vtmp_request first;
+    vtmp_request second;
+    logic [47:0] loaded;
+    logic [47:0] base;
+    longint beat_edge;
+    latency_low = 10;
+    latency_high = 40;
+    configure(RTT_BUDGET, 32'h400);
+
+    // A read on each pseudo-channel at a time above 2^47. The bench writes TIME_LO only when the low half is not 0,
+    // so the load keeps it nonzero.
+    loaded = 48'hA000_0000_4000;
+    core_reset_at(loaded, 0);
+    for (int p = 0; p < 2; p++) void'(new_read(address_for(random_line(), p), loaded + 48'd100 + 48'(p)));
+    drain(4000);
+    quiesce("last stamp, reads above 2^47", 0);
+
+    // A time load 2000 cycles behind those stamps after 100 cycles at 0
+    core_reset_at(loaded - 48'd1900, 100);
+    base = now_sampled;
+    for (int p = 0; p < 2; p++) reads.push_back(new_read(address_for(random_line(), p), base + 48'd500));
+    wait_until_accepted(1000);
+    foreach (reads[i]) wait_answered(reads[i], 1000);
+    advance_and_wait(16'd499, beat_edge);
+    wait_advance_credit(100, "last stamp, one cycle before the stamps");
+    foreach (reads[i]) if (reads[i].release_cycle >= 0) fail("last stamp: read released one cycle before its stamp");
+    advance_and_wait(16'd1, beat_edge);
+    foreach (reads[i]) wait_released(reads[i], 200);
+    foreach (reads[i])
+      if (reads[i].release_cycle - beat_edge > 6)
+        fail($sformatf("last stamp: read %0d on pc %0d released %0d cycles after the beat that reached its stamp",
+                       reads[i].id, reads[i].pc, reads[i].release_cycle - beat_edge));
+    quiesce("last stamp, time load behind the old stamps", 0);
+
+    // The worked example of the specification, section Stamp arithmetic, across the wrap of now
+    core_reset_at(48'hFFFF_FFFF_FF00, 0);
+    first = new_read(address_for(random_line(), 0), 48'h0000_0000_0200);
+    second = new_read(address_for(random_line(), 0), 48'hFFFF_FFFF_FFF0);
+    wait_until_accepted(1000);
+    wait_answered(first, 1000);
+    wait_answered(second, 1000);
+    if (!second.order_error || second.raised_stamp != 48'h200) fail("bench: stamp example, B not raised to 0x200");
+    if (model.late_low != 2 || model.late_high != 2) fail("bench: stamp example, late count not exact");
+    advance_and_wait(16'd512, beat_edge);
+    wait_advance_credit(100, "stamp example, now past the wrap");
+    if (now_sampled != 48'h100) fail($sformatf("bench: stamp example, now %h after the wrap", now_sampled));
+    if (first.release_cycle >= 0) fail("stamp example: A released with a gap of 256");
+    advance_and_wait(16'd256, beat_edge);
+    wait_released(second, 200);
+    if (first.release_cycle - beat_edge != 4)
+      fail($sformatf("stamp example: A released %0d cycles after the beat that made it due, expected 4", first.release_cycle - beat_edge));
+    if (second.release_cycle - first.release_cycle != 2)
+      fail($sformatf("stamp example: B released %0d cycles after A, expected 2", second.release_cycle - first.release_cycle));
+    quiesce("stamp example across the wrap", 0);
+    time_kept = 0;
+  endtask
+
+  task automatic test_last_stamp();
+    power_up();
+    last_stamp_cases();
+  endtask
+
+  // A single sequential stream offered at 0.4 reads a cycle, whose host round trip is longer than the lead that a
+  // window of WINDOW_LINES lines gives it (DR-17). The specification's read-ahead goal is that a sequential stream
+  // keeps the receive link full of data that it reads, so we expect every fill to be hit and the stream to be served
+  // at 0.4 reads a cycle. The figures are taken over the last reads, once the rings have filled and the proxy's
+  // request credits set the stream's rate.
+  task automatic test_readahead_lead();
+    int stream_reads;
+    int first_measured;
+    vtmp_request reads[$];
+    logic [41:0] line;
+    longint start;
+    longint window_cycles;
+    int measured;
+    int demand;
+    int fills;
+    int wasted;
+    real read_rate;
+    real demand_rate;
+    real fill_rate;
+    stream_reads = 4000;
+    first_measured = 3000;
+    latency_low = 60;
+    latency_high = 80;
+    void'($value$plusargs("lead_low=%d", latency_low));
+    void'($value$plusargs("lead_high=%d", latency_high));
+    tx_capacity = 24;
+    response_credit_limit = 32;
+    power_up();
+
+    // Read k goes at 2.5 k cycles, plus 0 to 2 cycles that do not add up
+    advance_auto_low = 300;
+    advance_auto_high = 800;
+    fill_spacing_check = 1;
+    line = random_line();
+    start = cycle;
+    for (int k = 0; k < stream_reads; k++) begin
+      reads.push_back(new_read_from_now(line_address(line + 42'(k)), 48'd20000));
+      while (cycle < start + longint'(5 * (k + 1) / 2) + longint'(rng.below(3))) @(negedge clk);
+    end
+    wait_queue_below(0, 4000);
+    drain(8000);
+    stop_advancing();
+    wait_link_quiet(200);
+    fill_spacing_check = 0;
+
+    // Figures over the measured reads, by the cycles of their beats
+    window_cycles = reads[stream_reads - 1].beat_cycle - reads[first_measured].beat_cycle;
+    measured = stream_reads - first_measured;
+    demand = 0;
+    fills = 0;
+    for (int k = first_measured; k < stream_reads; k++) begin
+      if (reads[k].seen_on_link) demand++;
+      if (fill_line_count.exists(reads[k].line())) fills += int'(fill_line_count[reads[k].line()]);
+    end
+    wasted = fills - (measured - demand);
+    read_rate = real'(measured - 1) / real'(window_cycles);
+    demand_rate = real'(demand) / real'(window_cycles);
+    fill_rate = real'(fills) / real'(window_cycles);
+    $display("readahead lead: host answers %0d to %0d cycles after the request's header, window lead %0.0f cycles",
+             latency_low, latency_high, 2.5 * real'(WINDOW_LINES));
+    $display("readahead lead: reads %0d to %0d of the stream, %0d cycles, %0.3f reads a cycle against 0.400 offered",
+             first_measured, stream_reads - 1, window_cycles, read_rate);
+    $display("readahead lead: %0d demand reads (%0.3f a cycle), %0d hits", demand, demand_rate, measured - demand);
+    $display("readahead lead: %0d fills of the measured lines, %0d wasted, %0.3f fills a cycle", fills, wasted, fill_rate);
+    $display("readahead lead: answers take %0.2f flits a cycle of the receive link, %0.2f of them fills",
+             2.5 * (demand_rate + fill_rate), 2.5 * fill_rate);
+
+    if (wasted > 0 || read_rate < 0.39)
+      fail($sformatf("DR-17: %0d of %0d fills wasted and %0.3f reads a cycle, expected no fill wasted and 0.4 reads a cycle",
+                     wasted, fills, read_rate));
+    quiesce("readahead lead", 0);
+  endtask
+
   task automatic test_smoke();
     power_up();
     advance_auto_low = 100;
@@ -2305,6 +2519,9 @@
       "time_load": test_time_load();
       "credit_phase": test_credit_phase();
       "fabric_reload": test_fabric_reload();
+      "fill_spacing": test_fill_spacing();
+      "last_stamp": test_last_stamp();
+      "readahead_lead": test_readahead_lead();
       default: test_smoke();
     endcase
   endtask
