@@ -101,3 +101,13 @@ included. Each run has a record beside this file.
      - -
      - 14,977
      - 105,726
+   * - 09
+     - 1f7a3b7 (frozen)
+     - GDS and sign-off (SIGNOFF FAIL); ECO stage not completed
+     - -17.9 at sign-off; -5.3 at global route
+     - -0.25
+     - -29.7 (FF), -20.6 (TT) in both modes
+     - 0
+     - 0 router violations; 0 judged deck markers
+     - 14,225
+     - 94,311 in the netlist

@@ -73,13 +73,6 @@ scheme = "qualified"
 from = ["config_readahead_enable", "config_pc_select", "config_rtt_budget", "regs.configuration_valid", "regs.snapshot_now", "regs.snapshot_late_count", "regs.snapshot_order_count", "regs.snapshot_hit_count", "regs.snapshot_withheld_count"]
 reason = "core values that hold still while a snapshot or reload handshake runs; the fabric takes them on its synchronized acknowledge"
 
-# Crossings in shift mode
-[[crossing]]
-scheme = "static"
-from = ["rst_n", "hrst_n", "emu_req_*", "emu_rsp_credit", "emu_adv_*", "host_tx_credit", "host_rx_*", "ahb_sel", "ahb_write", "ahb_ready", "ahb_addr", "ahb_trans", "ahb_wdata", "core_reset_sync.reset"]
-modes = ["shift"]
-reason = "the tester holds both resets and every functional input steady while it shifts, so the core's synchronized reset stays still too"
-
 [[allow]]
 what = "unread_input"
 names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_size", "ahb_trans[0]"]
