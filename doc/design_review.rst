@@ -82,10 +82,9 @@ protocol model is ``model/protocol.m`` and the release pipeline model is
        due head holds back the advance credit. Stamps are ordered by the sign
        of their 48-bit difference.
      - ``+test=late``, with stamps far behind and far ahead of ``now``, so
-       that an unsigned gap would lie near 2^48. Note that ``now`` itself
-       cannot be brought near 2^48 through the ports in a short run (about
-       4.3 billion beats of the largest delta), so the wrap of ``now`` is
-       checked only by the release pipeline model.
+       that an unsigned gap would lie near 2^48. ``+test=ahb`` loads ``now``
+       with 0xFFFF_FFFF_FF00 through the time load and runs the worked
+       example of the specification across the wrap of ``now``.
    * - DR-7
      - serious
      - After a core reset, the host answers host tag 0x000 from before the
@@ -207,7 +206,14 @@ failing cases worked out in numbers.
        the line as its source, holds it, and the release waits for the fill's
        data. That changes the release's data-present test and is listed as
        open.
-     - Not covered. The bench's host answers within the window's lead.
+     - Open, a listed miss. ``+test=readahead_lead`` (run by hand, see the
+       test plan) offers one stream at 0.4 reads a cycle with the host
+       answering in 60 to 80 cycles. Over reads 3000 to 3999 it measures 0.345
+       demand reads a cycle and no hit, and all 160 fills of those lines
+       wasted (0.055 a cycle, 0.14 flits a cycle of the receive link),
+       against no fill wasted and 0.4 reads a cycle. With answers in 10 to 20
+       cycles it wastes 176 fills at 0.336 reads a cycle, because fills go to
+       the line nearest the base and never run ahead of the stream.
    * - DR-18
      - serious
      - Two windows cover the same lines after a slide onto another window's

@@ -197,3 +197,160 @@ repository.
      - ``PC_SELECT`` read back 7, and reads went to the pseudo-channel of bit 7.
    * - Register block that drops an address phase in the reset's last cycles
      - The write of 9 did not wait, and ``PC_SELECT`` read back 7.
+
+Fill spacing and last stamps
+----------------------------
+
+Three more phases run inside existing bench runs, so the bench check runs
+them on every landing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 30 10
+
+   * - Run
+     - What it drives
+     - What it checks
+     - Alone
+   * - ``readahead_full``
+     - Four rounds in which a window is taken over and slid by two reads, so
+       that it issues its 16 fills back to back while nothing else is queued
+       for the host link.
+     - Every gap between two fill headers on the link is at least four
+       cycles, the spacing that the specification states. With the framer
+       otherwise empty, a fill header reaches the link a fixed number of
+       cycles after its take, so the link shows the take's spacing exactly.
+       The run prints the gaps, 4 cycles in every round.
+     - ``fill_spacing``
+   * - ``ahb``
+     - A time load of 0xA000_0000_4000 and a read on each pseudo-channel
+       there. Then a core reset, 100 cycles in which the core waits for its
+       time load with ``now`` at 0, and a load 1900 cycles behind those
+       reads' stamps, followed by a read on each pseudo-channel stamped 500
+       ahead.
+     - Neither read is raised or counted in ``ORDER_COUNT``, and both are
+       released within 6 cycles of the beat that reaches their stamp and not
+       one cycle before. While ``now`` was 0, the last stamps from before the
+       reset lay more than 2^46 behind it, so this is the case that the clear
+       of a stale last stamp decides.
+     - ``last_stamp``
+   * - ``ahb``
+     - The worked example of the specification, section Stamp arithmetic: a
+       time load of 0xFFFF_FFFF_FF00, ``RTT_BUDGET`` 1024, reads A and B on
+       pseudo-channel 0 and beats of 512 and 256.
+     - ``LATE_COUNT`` 2 and ``ORDER_COUNT`` 1. ``now`` wraps to 0x100 and A
+       stays held, then A's first beat is 4 cycles after the second beat and
+       B's 2 cycles after A's.
+     - ``last_stamp``
+
+Note that the bench writes ``TIME_LO`` only when the low half of the time to
+load is not 0, as the boot sequence allows, so a phase that loads a time must
+keep its low half nonzero once ``TIME_LO`` holds another value.
+
+Read-ahead lead (DR-17)
+-----------------------
+
+The run ``+test=readahead_lead`` measures the case of DR-17, which stays open
+on the frozen RTL. It is not one of the twelve runs in ``design.json``, which
+is the most the bench check takes, and it fails. A failing run in the sign-off
+configuration, as a bench run or as an extra bench, stops the coverage and
+mutant checks too, because both need every run to pass. So it is run by hand
+on the bench that ``make bench`` builds:
+
+.. code-block:: text
+
+   build/signoff/bench/bench/obj/bench +test=readahead_lead +period_ns=1
+
+One sequential stream of 4000 reads is offered at 0.4 reads a cycle (read k
+goes 2.5k cycles after the first, plus 0 to 2 cycles that do not add up), with
+stamps 20,000 ahead and the host answering 60 to 80 cycles after each header,
+against a window lead of 40 cycles (16 lines at 0.4 reads a cycle). The
+specification's read-ahead goal is that a sequential stream keeps the receive
+link full of data that it reads. So the run expects no fill wasted and at
+least 0.39 reads a cycle, the offered 0.4 less the edges of the window. The
+figures are taken over reads 3000 to 3999, once the rings have filled and the
+request credits set the stream's rate. A fill counts as wasted when its line
+was read from the host, so every fill of a line that the stream read without
+a hit.
+
+.. list-table:: ``+test=readahead_lead``, reads 3000 to 3999
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - host answers in 60 to 80 cycles
+     - in 10 to 20 cycles
+   * - reads a cycle (offered 0.4)
+     - 0.345
+     - 0.336
+   * - demand reads a cycle
+     - 0.345
+     - 0.336
+   * - hits
+     - 0
+     - 0
+   * - fills of the measured lines, all wasted
+     - 160 (0.055 a cycle)
+     - 176 (0.059 a cycle)
+   * - receive link taken by answers, of it by wasted fills
+     - 1.00 flit a cycle, 0.14
+     - 0.99 flit a cycle, 0.15
+
+The second column comes from the same command with ``+lead_low=10
++lead_high=20``, a round trip well within the lead. It wastes as many fills,
+so the loss does not come from the round trip alone. Fills go to the empty
+line nearest the base at one every four cycles, which a stream at 0.4 reads a
+cycle always reaches before the fill returns, and a pick whose line leaves the
+window within two cycles is dropped. A stream paced at exactly 2.5 cycles a
+read therefore gets no fill at all and keeps 0.4 demand reads a cycle. Any
+jitter lets some picks through, every one of them is wasted, the wasted fills
+take their share of the receive link, and the stream slows, which lets more
+fills through. The run ends with BENCH FAIL on the DR-17 expectation, and it
+stays as a listed miss until the pending hit of DR-17 is built.
+
+Mutant survivors
+----------------
+
+The mutants check of ``signoff run signoff/vtmp.toml --only
+lock,design,bench,coverage,mutants`` caught 27 of 30 mutants over all
+modules and 19 of 20 in control logic before these phases, and 27 of 30 and
+20 of 20 after. Of the four survivors of the fixed draw, one now fails a run,
+and no test written from the specifications can catch the other three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Mutant
+     - What it changes
+     - Verdict
+   * - ``last_stamp_valid`` set instead of cleared on a stale last stamp
+       (ingress, control logic)
+     - A last stamp from before a core reset becomes valid again while it is
+       more than 2^46 behind ``now``.
+     - Caught by the last-stamp phase of ``+test=ahb``: the read after the
+       time load is raised to the old stamp, and the credit returns while it
+       is due.
+   * - ``fill_wait`` bit 1 inverted (read-ahead)
+     - After a take the count still reaches 0 in the fourth cycle, so fills
+       stay at least four cycles apart. A fill that misses that cycle waits
+       three more cycles instead of one.
+     - Not caught. The specifications bound fill spacing from below only
+       (at least four cycles apart) and leave free when a fill goes after
+       that, so the mutant is within the specification. The fill spacing
+       phase prints 4-cycle gaps with it as without it.
+   * - Unit 1 of buffer line 47 counted as written on every drain of
+       read-ahead macro 1
+     - The unit's flag is set before the unit is written.
+     - Not caught. The host sends a fill's four data units in order, units
+       0 and 2 go to read-ahead macro 0 and units 1 and 3 to macro 1, and
+       both write buffers drain in the same cycles, so a line's units are
+       written in order or two at once. Unit 1 is always written by the time
+       unit 3 completes the line, so its early flag is never read. The split
+       fills phase of ``+test=readahead_full`` already holds back each line's
+       last unit, which is the only order the interface leaves open.
+   * - Unit 3 of buffer line 97 never counted as written
+     - The unit's flag stays clear.
+     - Not caught, for the same reason. Unit 3 is always written last, or
+       together with unit 2, and the drain that writes it counts itself, so
+       its flag is never read before the line is complete.
