@@ -128,10 +128,11 @@ route: cts
 	$(AUDIT) $(FLOW_RESULTS)/5_3_fillcell.odb
 	-$(CELL_MIX) $(FLOW_RESULTS)/5_3_fillcell.odb
 
-# Setup and hold repair on the routed database against extracted parasitics. It
-# starts from the router's own result, so that a rerun repeats exactly, and hands
-# its database on as 5_route.odb.
-ECO_INPUTS = $(ROUTE_INPUTS) $(wildcard flow/eco/*.tcl)
+# Repair on the routed database against extracted parasitics, then detailed routing
+# in a session of its own and a report. It starts from the router's own result, so
+# that a rerun repeats exactly, and hands its database on as 5_route.odb.
+include flow/eco/eco.mk
+ECO_INPUTS = $(ROUTE_INPUTS) flow/eco/eco.mk $(wildcard flow/eco/*.tcl)
 
 eco: route
 	@if $(call same_inputs,$(FLOW_DIGESTS)/eco,$(ECO_INPUTS),,$(FLOW_DIGESTS)/route) \
@@ -141,6 +142,8 @@ eco: route
 	  rm -f $(FLOW_DIGESTS)/eco && \
 	  $(ORFS) clean_finish && \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco/timing_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco/eco_report.tcl) RUN_LOG_NAME_STEM=5_6_eco_report && \
 	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
 	  cp $(FLOW_DIGESTS)/eco.new $(FLOW_DIGESTS)/eco; \
 	fi
