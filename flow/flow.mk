@@ -28,7 +28,7 @@ mkdir -p $(dir $(1)) && \
 cmp -s $(1).new $(1)
 endef
 
-.PHONY: cells synth floorplan place cts route eco final audit test-audit cell-mix test-cell-mix elaborate
+.PHONY: cells synth floorplan place cts route eco swap final audit test-audit cell-mix test-cell-mix elaborate
 
 # Approved cell list
 cells: $(CELL_LIST)/approved.txt
@@ -130,7 +130,7 @@ route: cts
 
 # Repair on the routed database against extracted parasitics, then detailed routing
 # in a session of its own and a report. It starts from the router's own result, so
-# that a rerun repeats exactly, and hands its database on as 5_route.odb.
+# that a rerun repeats exactly.
 include flow/eco/eco.mk
 ECO_INPUTS = $(ROUTE_INPUTS) flow/eco/eco.mk $(wildcard flow/eco/*.tcl)
 
@@ -144,17 +144,35 @@ eco: route
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco/timing_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco/eco_route.tcl) RUN_LOG_NAME_STEM=5_5_eco_route && \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco/eco_report.tcl) RUN_LOG_NAME_STEM=5_6_eco_report && \
-	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
 	  cp $(FLOW_DIGESTS)/eco.new $(FLOW_DIGESTS)/eco; \
+	fi
+	$(AUDIT) $(FLOW_RESULTS)/5_4_eco.odb
+	-$(CELL_MIX) $(FLOW_RESULTS)/5_4_eco.odb
+
+# Threshold-voltage swaps on the ECO's routed database and its extracted parasitics,
+# which move no pin and no wire. The result goes on as 5_route.odb.
+SWAP_INPUTS = $(ECO_INPUTS) $(wildcard flow/swap/*.tcl)
+
+swap: eco
+	@if $(call same_inputs,$(FLOW_DIGESTS)/swap,$(SWAP_INPUTS),,$(FLOW_DIGESTS)/eco) \
+	    && [ -f $(FLOW_RESULTS)/5_5_swap.odb ]; then \
+	  echo "swap: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIGESTS)/swap && \
+	  $(ORFS) clean_finish && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/swap/vt_swap.tcl) RUN_LOG_NAME_STEM=5_7_swap \
+	    APPROVED_CELLS_FILE=$(abspath $(CELL_LIST)/approved.txt) && \
+	  cp $(FLOW_RESULTS)/5_5_swap.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_DIGESTS)/swap.new $(FLOW_DIGESTS)/swap; \
 	fi
 	$(AUDIT) $(FLOW_RESULTS)/5_route.odb
 	-$(CELL_MIX) $(FLOW_RESULTS)/5_route.odb
 
 # Final report, netlist and GDS
-FINAL_INPUTS = $(ECO_INPUTS) $(wildcard flow/final/*.tcl)
+FINAL_INPUTS = $(SWAP_INPUTS) $(wildcard flow/final/*.tcl)
 
-final: eco
-	@if $(call same_inputs,$(FLOW_DIGESTS)/final,$(FINAL_INPUTS),,$(FLOW_DIGESTS)/eco) \
+final: swap
+	@if $(call same_inputs,$(FLOW_DIGESTS)/final,$(FINAL_INPUTS),,$(FLOW_DIGESTS)/swap) \
 	    && [ -f $(FLOW_RESULTS)/6_final.gds ]; then \
 	  echo "final: inputs unchanged"; \
 	else \
