@@ -247,6 +247,124 @@ Note that the bench writes ``TIME_LO`` only when the low half of the time to
 load is not 0, as the boot sequence allows, so a phase that loads a time must
 keep its low half nonzero once ``TIME_LO`` holds another value.
 
+Latency figures
+---------------
+
+The latency limits of the specification are fixed latencies, for a request
+or a response that finds its path idle, and ``+test=latency`` measures them
+(``FIGURE forward_latency_cycles`` and ``release_latency_cycles``, 6 and 6).
+Under load, every run also keeps the worst latency of all its traffic and
+prints it at its end in one line, for example:
+
+.. code-block:: text
+
+   figure forward_latency_worst=17 release_latency_worst=36 (test workload, 1900 requests and 204 of 1219 responses measured)
+
+The forward latency of a request runs from its first beat on the west pins
+to the first flit on the east pins that holds its header. Every request that
+reaches the host link counts, and read-ahead hits never reach it. The release
+latency of a response runs from the advance beat that made it due to its
+first beat on the west pins. The specification defines it with the data
+present, so it counts only for a read whose request credit and data were on
+the pins by that beat, as was the data of every read ahead of it in its ring.
+Reads that were due when they arrived or while they waited in ingress, and
+reads whose data came after the beat, are left out. In ``+test=workload``
+emulated time runs far ahead of the host's answers, so most responses are due
+before their data arrives. ``FIGURE release_wait_max_cycles`` gives their
+wait, counted from the data.
+
+Every run also checks each release against the specification, section Waits
+under load. A response leaves at most 4 cycles after the beat, plus two
+cycles for each response whose first beat comes between the beat and its
+own, plus every cycle in which the proxy may hold fewer than two response
+credits. The bound holds for heads that were prefetched with their arrival
+bits set, which the pins cannot show, so the bench holds to it only reads
+whose request credit and data came at least 16 cycles before the beat. Closer
+to the beat, allocation and the receive buffer add up to three cycles in
+``core_reset``, ``fabric_reset``, ``readahead`` and ``readahead_full``, and
+the figures include them. The forward waits are not checked, because most terms of the
+specification's rule (units queued in the transmit framer, reads that go
+back to their queue, fills in the decision stage) cannot be seen at the pins.
+
+.. list-table:: Worst latencies of ``make bench`` on the frozen RTL, in cycles
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Run
+     - Forward
+     - Release
+     - Responses measured
+   * - ``latency``, fixed figures on an idle path
+     - 6
+     - 6
+     -
+   * - ``latency``
+     - 7
+     - 14
+     - 44 of 65
+   * - ``workload``
+     - 17
+     - 36
+     - 204 of 1219
+   * - ``late``
+     - 664
+     - 318
+     - 717 of 1036
+   * - ``ring``
+     - 404
+     - 282
+     - 1073 of 1152
+   * - ``readahead``
+     - 17
+     - 24
+     - 972 of 1436
+   * - ``readahead_full``
+     - 17
+     - 254
+     - 730 of 1058
+   * - ``core_reset``
+     - 53
+     - 88
+     - 329 of 682
+   * - ``fabric_reset``
+     - 19
+     - 44
+     - 715 of 816
+   * - ``ahb``
+     - 18
+     - 74
+     - 222 of 321
+   * - ``random``, seed 1
+     - 277
+     - 166
+     - 393 of 646
+   * - ``random``, seed 2, two response credits
+     - 582
+     - 1023
+     - 546 of 660
+   * - ``random``, seed 3, three response credits
+     - 258
+     - 483
+     - 622 of 631
+
+The worst figures describe each run's traffic more than the pipelines. When
+one beat makes many responses due, the k-th leaves 4 + 2(k - 1) cycles after
+it, so the 17th of ``workload`` leaves after 36 cycles, the sixth of
+``latency`` after 14 and the 140th of ``ring`` after 282. In the ``random``
+runs with two and three response credits, the emulator's credits set the
+pace. The large forward figures of ``late``, ``ring`` and ``random`` belong to
+reads that waited in ingress for a full ring of 128 slots, and to writes
+behind them on their pseudo-channel, and in ``core_reset`` the proxy held a
+single transmit credit. Every run passes, as it did before the figures were
+added, with the same traffic.
+
+We ran the bench once on a copy of the release scheduler, outside the
+repository, that idles for one cycle after every response. The wait check
+failed in ten of the twelve runs, and in ``workload``, ``readahead``,
+``readahead_full``, ``core_reset`` and ``fabric_reset`` no other check fails.
+The runs with two and three response credits passed, because their credits
+already keep responses apart.
+
 Read-ahead lead (DR-17)
 -----------------------
 

@@ -252,6 +252,18 @@ module vtmp_tb;
   longint release_wait_sum = '0;
   longint release_wait_count = '0;
 
+  // Worst latencies under load. A read's due cycle is that of the advance beat that made it due, or its own beat's.
+  longint forward_latency_count = '0;
+  int release_latency_worst = '0;
+  longint release_latency_count = '0;
+  longint due_cycle[int];
+  longint ring_data_cycle[2] = '{0, 0};
+  longint response_starts = '0;
+  longint start_history[4096];
+  longint credit_short_cycles = '0;
+  longint credit_short_history[4096];
+  localparam int SETTLED_CYCLES = 16;
+
   // Next values of the inputs, applied at the falling edge
   logic next_req_valid = '0;
   logic [111:0] next_req_hdr = '0;
@@ -309,6 +321,8 @@ module vtmp_tb;
     for (int p = 0; p < 2; p++) pending[p].delete();
     outstanding.delete();
     watch.delete();
+    due_cycle.delete();
+    ring_data_cycle = '{0, 0};
     tx_outstanding = 0;
     rx_credits = 0;
     while (rx_units.size() > 0 && rx_unit_index[0] != 0) begin
@@ -631,6 +645,7 @@ module vtmp_tb;
       second_beat = request;
     end else begin
       model.process_read(request, now_sampled);
+      if (signed48(request.raised_stamp, now_sampled) <= 0) due_cycle[request.id] = request.beat_cycle;
       request.slow = slow_reads;
       pending[request.pc].push_back(request);
     end
@@ -659,6 +674,15 @@ module vtmp_tb;
     outstanding = kept;
     foreach (accept_queue[i])
       if (accept_beat[i] == 0 && !accept_queue[i].is_write) watch_if_due(accept_queue[i]);
+  endfunction
+
+  // Each ring is in stamp order, so the scan stops at its first read that is not due
+  function automatic void mark_due_reads();
+    for (int p = 0; p < 2; p++)
+      foreach (pending[p][i]) begin
+        if (signed48(pending[p][i].raised_stamp, now_sampled) > 0) break;
+        if (!due_cycle.exists(pending[p][i].id)) due_cycle[pending[p][i].id] = cycle;
+      end
   endfunction
 
   function automatic void sample_advance_credit();
@@ -725,6 +749,7 @@ module vtmp_tb;
         fail($sformatf("response started with %0d credits granted by its select cycle",
                        response_grant_history[(cycle - 3) % 16] - (response_beats - 1)));
       if (emu_rsp_last !== 1'b0) fail("emu_rsp_last set on beat 0");
+      response_starts++;
       pc = emu_rsp_tag[7];
       if (pending[pc].size() == 0) begin
         fail($sformatf("response with tag %02h matches no outstanding read", emu_rsp_tag));
@@ -743,6 +768,7 @@ module vtmp_tb;
           fail($sformatf("read %0d released before now reached its stamp %0d (now %0d four cycles earlier)",
                          request.id, request.raised_stamp, now_history[(cycle - 4) % 1024]));
         request.release_cycle = cycle;
+        measure_release(request);
         if (request.answer_cycle >= 0 && signed48(request.raised_stamp, now_history[request.answer_cycle % 1024]) <= 0 &&
             cycle - request.answer_cycle < 1024) begin
           int wait_cycles;
@@ -768,6 +794,47 @@ module vtmp_tb;
         last_response_cycle = cycle;
       end
     end
+  endfunction
+
+  // Release latency: from the advance beat that made a read due to its first beat, for a read whose request credit
+  // and data, and the data of every read ahead of it in its ring, were on the pins by that beat
+  function automatic void measure_release(vtmp_request request);
+    longint due;
+    longint data_cycle;
+    int latency;
+    longint ahead;
+    longint short_cycles;
+    data_cycle = (request.answer_cycle > ring_data_cycle[request.pc]) ? request.answer_cycle : ring_data_cycle[request.pc];
+    ring_data_cycle[request.pc] = data_cycle;
+    if (!due_cycle.exists(request.id)) return;
+    due = due_cycle[request.id];
+    due_cycle.delete(request.id);
+    if (request.accept_cycle < 0 || request.accept_cycle > due || data_cycle > due) return;
+    latency = int'(cycle - due);
+    release_latency_count++;
+    if (latency > release_latency_worst) release_latency_worst = latency;
+
+    // Waits under load: two cycles for each response ahead on the channel and each cycle short of two credits.
+    // The bound holds for heads prefetched with their arrival bits set, which the pins cannot show, so only reads
+    // credited and answered SETTLED_CYCLES before the beat are held to it. Allocation into an empty ring and the
+    // eight-flit receive buffer take less than that.
+    ahead = start_history[(cycle - 1) % 4096] - start_history[due % 4096];
+    short_cycles = (latency > 4) ? credit_short_history[(cycle - 4) % 4096] - credit_short_history[due % 4096] : 0;
+    if (trace)
+      $display("%0d release latency of read %0d: %0d cycles, %0d responses ahead, %0d cycles short of credits, credit %0d and data %0d cycles before the beat",
+               cycle, request.id, latency, ahead, short_cycles, due - request.accept_cycle, due - data_cycle);
+    if (due - request.accept_cycle < SETTLED_CYCLES || due - data_cycle < SETTLED_CYCLES || latency >= 4000) return;
+    if (latency > 4 + 2 * ahead + short_cycles)
+      fail($sformatf("read %0d released %0d cycles after the advance beat that made it due, with %0d responses ahead and %0d cycles short of two response credits",
+                     request.id, latency, ahead, short_cycles));
+  endfunction
+
+  // The proxy's credits for a select in cycle s, whose first beat is on the pins in cycle s + 3, count the grants
+  // of cycle s - 2 and every beat up to that first beat, so that no cycle in which the proxy may be short is missed
+  function automatic void count_credit_short();
+    start_history[cycle % 4096] = response_starts;
+    if (response_grant_history[(cycle - 5) % 16] - response_beats < 2) credit_short_cycles++;
+    credit_short_history[(cycle - 3) % 4096] = credit_short_cycles;
   endfunction
 
   function automatic void drive_response_credit();
@@ -847,6 +914,7 @@ module vtmp_tb;
     request.seen_on_link = 1;
     request.header_cycle = cycle;
     if (cycle - request.beat_cycle > forward_wait_max) forward_wait_max = int'(cycle - request.beat_cycle);
+    forward_latency_count++;
     if (request.measure_forward && cycle - request.beat_cycle > forward_fixed_max)
       forward_fixed_max = int'(cycle - request.beat_cycle);
     return request;
@@ -1075,6 +1143,7 @@ module vtmp_tb;
       now_sampled = now_sampled + 48'(emu_adv_delta);
       last_advance_edge = cycle;
       model.expire_last_stamps(now_sampled);
+      mark_due_reads();
     end
     now_history[cycle % 1024] = now_sampled;
     track_resets();
@@ -1094,6 +1163,7 @@ module vtmp_tb;
       sample_response();
     end
     sample_host_transmit();
+    count_credit_short();
     check_watch();
     check_reset_outputs();
     drive_requests();
@@ -1224,6 +1294,9 @@ module vtmp_tb;
   task automatic finish_run();
     $display("summary: %0d responses, %0d request beats, %0d advance beats, %0d transmit flits (%0d demand, %0d fill, %0d write headers), %0d receive flits, %0d core resets, %0d answers of an earlier generation",
              responses, beats_sent, advance_beats, tx_flits, demand_headers, fill_headers, write_headers, rx_flits, core_resets, stale_answers);
+    $display("figure forward_latency_worst=%0d release_latency_worst=%0d (test %s%s, %0d requests and %0d of %0d responses measured)",
+             forward_wait_max, release_latency_worst, test_name, $test$plusargs("seed=") ? $sformatf(" seed %0d", seed) : "",
+             forward_latency_count, release_latency_count, responses);
     if (fills_loosely_checked > 0)
       $display("%0d fills checked against every window, after reads allocated in free order", fills_loosely_checked);
     $display("FIGURE run_cycles %0d", cycle);
