@@ -164,12 +164,14 @@ is the pin arrival plus the block's insertion delay. The hand-off tables give,
 for each mode and corner, the mean arrival, the reference register and its
 early and late arrival on the database that the views come from.
 
-Run 07's record gives no insertion delay or skew per corner. In run 05, with
-the tree settings that later runs kept (no sink clustering), the register
-arrivals of ``clk`` spread from 323 to 453 ps at the slow corner. In run 07,
-registers behind clock gates were clocked 60 to 90 ps before their
-neighbours, and a scan input was clocked 90 ps after the flop that drives it
-at the fast corner.
+In run 10, the released layout, the registers' arrivals of ``clk`` in
+``func`` mode spread from 308.6 to 419.2 ps at SS (mean 343.9 ps), from 232.7
+to 321.0 ps at TT (mean 260.7 ps) and from 189.7 to 269.9 ps at FF (mean
+214.6 ps). Those of ``hclk`` spread from 112.4 to 122.9 ps at SS (mean
+116.1 ps). The registers on the port paths of ``clk`` are clocked within
+34.2 ps of the mean at SS, where sign-off allows 50 ps, and those of ``hclk``
+within 6.8 ps. Every register clock pin has at most 41.9 ps of slew at TT. The hand-off tables give
+the same figures for every mode and corner of the delivered database.
 
 Resets
 ======
@@ -305,7 +307,11 @@ due, is at most 6 cycles, and the pipeline has 4 stages, so the second of two
 responses made due by one beat starts in cycle 6. This holds for responses
 allocated, with their data, before the beat. The README's results table gives
 the measured figures. Waits behind earlier traffic come on top, as the
-specification, section Waits under load, describes. Reads enter at most one
+specification, section Waits under load, describes. When one beat makes k
+responses due, the k-th leaves 4 + 2(k - 1) cycles after it while the
+emulator grants two or more response credits. Under the bench's workload the
+worst figures were 17 cycles forward and 36 cycles for release (the test
+plan, section Latency figures, gives every run). Reads enter at most one
 every two cycles, which is more than the 0.4 a cycle that fills the receive
 link.
 
@@ -427,7 +433,7 @@ Scan
 ====
 
 Every flop is on one of eight chains, from ``scan_in[i]`` to ``scan_out[i]``,
-stitched by location after global placement. In run 06 the chains held 2,208
+stitched by location after global placement. In run 10 the chains held 2,208
 or 2,209 flops each, with three lockup latches. The hand-off's chain table
 gives each chain's length and latches for the delivered database, and its
 order file every flop in order. Every scan flop is an SDFH cell, which drives
@@ -475,39 +481,32 @@ macros through the bank mux.
 Open items
 ==========
 
-The block is not signed off. Run 07, the first whole sign-off run, failed on
-the items below, and the flow has changed since for those marked so. The
-figures are run 07's.
+Release 1.0 is signed off: run 10's ``make signoff`` gave SIGNOFF PASS, and
+the views come from its database. What integration must still allow for:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - Item
-     - State after run 07
-   * - Setup at SS
-     - -96 ps on 152 endpoints, from ``advance_delta`` to
-       ``data_store.read_readahead``.
-   * - Hold
-     - -49 ps at FF in ``func`` on a scan input clocked 90 ps late, and
-       -177 ps at SS in ``shift`` on paths from ``hclk`` to ``clk``, which the
-       flow does not repair.
-   * - Clock slew
-     - 467 register clock pins over 60 ps at TT, up to 329 ps, behind clock
-       gates.
-   * - Scan-enable tree and chains
-     - Slews up to 1.59 ns, unconnected supply pins of its buffers, and four
-       chains restitched from the wrong heads. The flow has changed for all
-       three, and trial placements pass.
-   * - Static IR drop
-     - 9.0% on VDD and 7.4% on VSS on a copy with the scan-enable buffers
-       connected, against 2.5%. The grid needs more metal.
-   * - Routing and DRC
-     - One M4 spacing violation at a metadata macro's edge, and 448 DRC
-       markers. The pins are now three times the minimum width, and the M6
-       pads of the via stacks stay open.
-   * - Hold-buffer area
-     - 8.8% of cell area against under 8%.
-   * - Views
-     - The models' clock-to-output arcs and their missing derate (see
-       `Timing models`_), and no model or capture constraints for test.
+     - State at release 1.0
+   * - Pending hit (DR-17)
+     - A read-ahead hit on a line whose fill is still outstanding is missed.
+       With the host answering in 60 to 80 cycles, one stream at 0.4 reads a
+       cycle gets 0.345 reads a cycle and wastes every fill (bench run
+       ``+test=readahead_lead``, a listed miss in the test plan).
+   * - Macros
+     - Typical-only timing views and no layout, so every figure through a
+       macro is an estimate (see `Macros`_).
+   * - Timing models
+     - One clock-to-output arc an output, and no derate on setup and hold
+       arcs (see `Timing models`_). Chip-level hold against the block's
+       outputs needs flat timing or the spread in the hand-off tables, up to
+       398 ps at SS.
+   * - Test
+     - Only shift is constrained. A capture cycle has no SDC and no timing
+       model.
+   * - Slack margin
+     - Setup at SS and hold at FF pass by about 1 ps. The chip's own
+       wiring and clock can move either by more than that, so chip
+       integration must time the block flat with its netlist and SPEF.

@@ -111,3 +111,13 @@ included. Each run has a record beside this file.
      - 0 router violations; 0 judged deck markers
      - 14,225
      - 94,311 in the netlist
+   * - 10
+     - 1f7a3b7 (frozen)
+     - run 09's routing, then ECO, swaps, GDS and sign-off (SIGNOFF PASS)
+     - +1.2 at sign-off; -28.7 after the ECO's reroute
+     - 0
+     - +1.0 in both modes
+     - 0
+     - 0 router violations; 0 judged deck markers
+     - 14,311
+     - 95,266 in the netlist
