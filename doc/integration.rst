@@ -132,7 +132,9 @@ of bumps then stand over the block, 10.3 um inside its north and south
 edges, and each bump's 16 um pad lands on the M9 straps of its net under it.
 An instance placed otherwise on the array must have its drop analysed again
 with its own feed points (``scripts/power_sources.tcl`` writes them from the
-straps). Drop in the package and above the bumps is the chip's share.
+straps). Drop in the package and above the bumps is the chip's share. On
+run 10's layout, at the workload's 58.8 mW at TT, sign-off read 1.95%
+(13.7 mV) on VDD and 1.72% (12 mV) on VSS, both near x = 36 um, y = 129 um.
 
 Clocks
 ======
