@@ -13,9 +13,9 @@ Run 09's third ECO attempt stripped the wires of the 408 nets that its repair
 had touched and called the router in the same session. The router's first
 pass reached 1,480,399 violations at 30% and 3,742,450 at 100%, and its
 post-processing stopped with ``DRT-0206``. Track assignment had laid 454,572
-vertical wires, as many as the full routing of run 09, so the router, in a
-session of its own, routed every net that had a guide again on top of the
-wires that the net kept. Its memory reached 45.8 GB with the extracted
+vertical wires, as many as the full routing of run 09. A router that has not
+routed the database in the same session takes it up anew, and it routed
+every net that had a guide again on top of the wires that the net kept. Its memory reached 45.8 GB with the extracted
 parasitics of both corners held beside it.
 
 The ECO stage is now three sessions.
