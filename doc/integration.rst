@@ -368,7 +368,59 @@ added to each maximum input delay and taken off each maximum output delay,
 and its early arrival is used in the same way for the minimum delays, so a
 hand-off SDC holds for its corner only. Timed on the block, it gives the same
 port slacks as the committed SDC, and the hand-off tables show the largest
-difference at the compared ports.
+difference at the compared ports. On release 1.0's database that difference
+was 0.0 ps in both modes at every corner.
+
+The reference arrivals of the ``func`` mode on release 1.0's database are
+below, in ps. For example, the west inputs' maximum delay at SS becomes
+400 + 373.7 = 773.7 ps from the ``clk`` pin, and their minimum delay 314.0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Corner
+     - Clock
+     - Early arrival
+     - Late arrival
+     - Mean of all registers
+     - Skew of all registers
+   * - SS
+     - ``clk``
+     - 314.0
+     - 373.7
+     - 343.9
+     - 110.6
+   * - TT
+     - ``clk``
+     - 239.7
+     - 281.8
+     - 260.7
+     - 88.3
+   * - FF
+     - ``clk``
+     - 197.3
+     - 232.0
+     - 214.6
+     - 80.2
+   * - SS
+     - ``hclk``
+     - 106.3
+     - 125.9
+     - 116.1
+     - 10.5
+   * - TT
+     - ``hclk``
+     - 80.0
+     - 94.4
+     - 87.2
+     - 7.7
+   * - FF
+     - ``hclk``
+     - 65.6
+     - 76.9
+     - 71.2
+     - 6.5
 
 Timing models
 =============
