@@ -24,6 +24,7 @@ help:
 
 -include flow/flow.mk
 -include flow/scan.mk
+-include eco/eco1/eco1.mk
 
 # Function
 bench:

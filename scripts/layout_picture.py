@@ -10,6 +10,7 @@ COLOURS = {
     "die": 0xffffff, "macro": 0x707070, "blockage": 0xff00ff, "pin": 0x000000,
     "ingress": 0xe41a1c, "readahead": 0xff7f00, "rspq": 0x4daf4a, "data_store": 0x377eb8,
     "release_scheduler": 0x984ea3, "tx_framer": 0xa65628, "rx_steer": 0xf781bf, "regs": 0xd4c400, "other": 0xb0b0b0,
+    "eco": 0x00e5ff,
 }
 
 boxes, picture = sys.argv[1], sys.argv[2]

@@ -21,12 +21,17 @@ foreach inst [$block getInsts] {
       continue
     }
     set kind [lindex [split [string map {\\ ""} [$inst getName]] .] 0]
-    if {$kind ni $units} {
+    if {[string match eco1_* $kind]} {
+      set kind eco
+    } elseif {$kind ni $units} {
       set kind other
     }
   }
   set box [$inst getBBox]
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+
+  # An ECO cell is drawn 1 um wider on each side, or it would not show at this scale
+  set grow [expr {$kind eq "eco" ? [$block getDbUnitsPerMicron] : 0}]
+  puts $out "$kind [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]"
 }
 
 # Placement blockages and signal pins
