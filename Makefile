@@ -114,8 +114,9 @@ check-final:
 	  openroad -no_init -exit signoff/check_floorplan.tcl
 
 # Sign-off from a clean checkout: the flow to GDS, the project's own scripts on the
-# final layout, then the command. Every step runs even after a failure, so that one
-# pass lists every miss. SIGNOFF_RECORD=--record writes runs/signoff.csv.
+# final layout, then the command, for release 1.0 and then for ECO 1 on its
+# database. Every step runs even after a failure, so that one pass lists every miss.
+# SIGNOFF_RECORD=--record writes runs/signoff.csv.
 SIGNOFF_SCRIPTS = audit-6_final.odb audit-6_final.v cell-mix-6_final.odb check-final \
 	scan-shift test-scan-shift xcheck test-xcheck
 SIGNOFF_RECORD ?=
@@ -127,8 +128,9 @@ signoff: final
 	done; \
 	signoff run signoff/vtmp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/vtmp \
 	  || failed="$$failed signoff-run"; \
+	$(MAKE) --no-print-directory eco1-signoff || failed="$$failed eco1-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the project's scripts pass; the command's verdict is above"
+	echo "make signoff: the project's scripts pass at both levels; the command's verdicts are above"
 
 # Hand-off views of the final layout under build/handoff. Every view that needs
 # timing comes from an openroad session with its corner alone. HANDOFF_RESULTS and

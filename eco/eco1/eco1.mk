@@ -91,21 +91,28 @@ eco1-synth: eco1-sources cells synth
 	$(AUDIT) $(ECO1_RESULTS)/1_2_yosys.v
 
 # The ECO on release 1.0's final database: the patch placed and routed incrementally,
-# then release 1.0's own report and threshold-voltage swap stages on its result, and
-# the final stage.
+# then release 1.0's report and threshold-voltage swap stages, which read and write the
+# release's file names (5_4_eco.odb, 5_5_swap.odb), a repair round of its own for what
+# the swaps leave, the report and swaps once more, and the final stage.
 export ECO1_TIE_HIGH = TIEHIx1_ASAP7_75t_R
 export ECO1_TIE_LOW = TIELOx1_ASAP7_75t_R
+export ECO1_SETUP_MARGIN = 10
+export ECO1_HOLD_MARGIN = 10
 ECO1_LIBERTY = $(ASAP7_LIBERTY)/asap7sc7p5t_*_TT_*.lib* $(ASAP7_LIBERTY)/fakeram*.lib
 ECO1_RUN = $(ECO1_ORFS) FLOW_VARIANT=eco1 run
 ECO1_PATCH_INPUTS = eco/eco1/eco1.mk eco/eco1/cones.py eco/eco1/database_names.tcl eco/eco1/patch.tcl \
-	$(ECO1)/digests/eco1 $(ECO1)/digests/eco1_registers
-ECO1_FINAL_INPUTS = $(SWAP_INPUTS) $(FINAL_INPUTS)
+	eco/eco1/incremental.tcl $(ECO1)/digests/eco1 $(ECO1)/digests/eco1_registers
+ECO1_FINAL_INPUTS = eco/eco1/repair.tcl $(SWAP_INPUTS) $(FINAL_INPUTS)
+ECO1_REPORT_AND_SWAP = \
+	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco/eco_report.tcl) RUN_LOG_NAME_STEM=5_6_eco_report_$(1) && \
+	$(ECO1_RUN) RUN_SCRIPT=$(abspath flow/swap/vt_swap.tcl) RUN_LOG_NAME_STEM=5_7_swap_$(1) \
+	  APPROVED_CELLS_FILE=$(abspath $(CELL_LIST)/approved.txt)
 
 .PHONY: eco1-patch eco1-final
 
 eco1-patch: eco1-synth final
 	@if $(call same_inputs,$(ECO1)/digests/patch,$(ECO1_PATCH_INPUTS) $(FLOW_DIGESTS)/final,) \
-	    && [ -f $(ECO1_RESULTS)/5_4_eco.odb ]; then \
+	    && [ -f $(ECO1_RESULTS)/5_4_eco1_patch.odb ]; then \
 	  echo "eco1-patch: inputs unchanged"; \
 	else \
 	  rm -f $(ECO1)/digests/patch $(ECO1)/digests/final && \
@@ -122,7 +129,7 @@ eco1-patch: eco1-synth final
 	    ECO1_PATCH=$(abspath $(ECO1)/patch_cones.tcl) && \
 	  cp $(ECO1)/digests/patch.new $(ECO1)/digests/patch; \
 	fi
-	$(AUDIT) $(ECO1_RESULTS)/5_4_eco.odb
+	$(AUDIT) $(ECO1_RESULTS)/5_4_eco1_patch.odb
 
 eco1-final: eco1-patch
 	@if $(call same_inputs,$(ECO1)/digests/final,$(ECO1_FINAL_INPUTS),,$(ECO1)/digests/patch) \
@@ -130,9 +137,10 @@ eco1-final: eco1-patch
 	  echo "eco1-final: inputs unchanged"; \
 	else \
 	  rm -f $(ECO1)/digests/final && \
-	  $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/eco/eco_report.tcl) RUN_LOG_NAME_STEM=5_6_eco_report && \
-	  $(ECO1_RUN) RUN_SCRIPT=$(abspath flow/swap/vt_swap.tcl) RUN_LOG_NAME_STEM=5_7_swap \
-	    APPROVED_CELLS_FILE=$(abspath $(CELL_LIST)/approved.txt) && \
+	  cp $(ECO1_RESULTS)/5_4_eco1_patch.odb $(ECO1_RESULTS)/5_4_eco.odb && \
+	  $(call ECO1_REPORT_AND_SWAP,patch) && \
+	  $(ECO1_RUN) RUN_SCRIPT=$(abspath eco/eco1/repair.tcl) RUN_LOG_NAME_STEM=5_8_eco1_repair && \
+	  $(call ECO1_REPORT_AND_SWAP,repair) && \
 	  cp $(ECO1_RESULTS)/5_5_swap.odb $(ECO1_RESULTS)/5_route.odb && \
 	  $(ECO1_ORFS) FLOW_VARIANT=eco1 do-finish && \
 	  $(ECO1_ORFS) FLOW_VARIANT=eco1 do-gds && \

@@ -1,44 +1,24 @@
 # Functional patch of ECO 1 on release 1.0's final database, placed and routed incrementally
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] incremental.tcl]
 load_design 5_0_release.odb 5_route.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Names of the start database
 set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
-set start_locations [dict create]
-foreach inst [$block getInsts] {
-  dict set start_locations [$inst getName] [$inst getLocation]
-}
-
-# Fill comes out so that new cells find free sites, and goes back below where they don't land
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-remove_fillers
-foreach inst [$block getInsts] {
-  dict unset before [$inst getName]
-}
-set removed_fill $before
+set fill [take_out_fill]
+set start [connection_state]
 global_route -start_incremental
 
-# Edits that the generated patch calls. Every net whose pins change is kept in touched.
-set touched [dict create]
+# Edits that the generated patch calls
 set added {}
 set is_added [dict create]
 set ties 0
-
-proc touch {net} {
-  if {$net ne "NULL"} {
-    dict set ::touched [$net getName] 1
-  }
-}
 
 proc find_net {name} {
   set net [$::block findNet $name]
@@ -78,12 +58,25 @@ proc pin_net {inst_name pin {bit {}}} {
   return $net
 }
 
+# An input port's buffered net, because the port itself drives its input buffer alone
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "ECO 1: port $name is not in the database"
   }
-  return [$bterm getNet]
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match input* [$buffer getName]]} {
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $net
 }
 
 # A tie cell of its own for each constant input
@@ -113,7 +106,6 @@ proc add_cell {name master output net_name} {
 
 proc connect {inst_name pin net} {
   [find_pin $inst_name $pin] connect $net
-  touch $net
 }
 
 proc rewire {inst_name pin net {bit {}}} {
@@ -121,12 +113,9 @@ proc rewire {inst_name pin net {bit {}}} {
     set pin "$pin\[$bit\]"
   }
   set iterm [find_pin $inst_name $pin]
-  set old [$iterm getNet]
-  touch $old
-  lappend ::released $old
+  lappend ::released [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
-  touch $net
 }
 
 proc rewire_output {port net} {
@@ -180,7 +169,6 @@ while {[llength $work] > 0} {
     foreach iterm [$inst getITerms] {
       set input [$iterm getNet]
       if {$input ne "NULL" && ![$input isSpecial] && [$iterm isInputSignal]} {
-        touch $input
         lappend work $input
       }
     }
@@ -189,7 +177,6 @@ while {[llength $work] > 0} {
     incr removed
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    dict unset touched [$net getName]
     odb::dbNet_destroy $net
   }
 }
@@ -265,98 +252,27 @@ if {[llength $waiting] > 0} {
 }
 
 # Only new cells move in legalisation
-foreach inst [$block getInsts] {
-  if {![dict exists $is_added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# Cells moved against the start, which must be the new ones alone
+legalise $is_added
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start_locations $name] && [dict get $start_locations $name] ne [$inst getLocation]} {
+  if {![dict exists $is_added $name] && [dict exists $start inst:$name]
+      && [lindex [dict get $start inst:$name] 1] ne [$inst getLocation]} {
     incr moved
     puts "ECO 1: start cell $name moved"
-  }
-}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
   }
 }
 set worst_move 0.0
 foreach inst $added {
   lassign [$inst getLocation] x y
-  set name [$inst getName]
-  if {[dict exists $placed $name]} {
-    lassign [dict get $placed $name] x0 y0
-    set worst_move [expr {max($worst_move, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
-  }
+  lassign [dict get $placed [$inst getName]] x0 y0
+  set worst_move [expr {max($worst_move, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
 }
 puts [format "ECO 1: %d start cells moved, new cells legalised up to %.1f um from their centres" $moved $worst_move]
 
-# Fill back in its own place wherever no new cell landed, then in the gaps left
-set new_spans [dict create]
-foreach inst $added {
-  set box [$inst getBBox]
-  dict lappend new_spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-dict for {name entry} $removed_fill {
-  lassign $entry master_name location orient
-  set master [$db findMaster $master_name]
-  lassign $location x y
-  set x_end [expr {$x + [$master getWidth]}]
-  set clear 1
-  if {[dict exists $new_spans $y]} {
-    foreach span [dict get $new_spans $y] {
-      if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} {
-        set clear 0
-        break
-      }
-    }
-  }
-  if {$clear} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-}
-puts "ECO 1: [dict size $removed_fill] fill cells taken out, $restored put back in place"
-source $::env(PRE_DETAIL_ROUTE_TCL)
-
-# Reroute the touched nets alone
-set rerouted 0
-dict for {name _} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-puts "ECO 1: $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
-if {![design_is_routed]} {
-  error "ECO 1: nets left unrouted"
-}
-global_connect
+set touched [touched_nets $start]
+put_back_fill $fill $is_added
+set rerouted [route_nets $touched 5_4_eco1]
 
 # Size of the ECO
 set file [open $::env(REPORTS_DIR)/eco1_size.txt w]
@@ -368,4 +284,4 @@ foreach name $removed_names {
   puts $file "removed $name [dict get $start_masters $name]"
 }
 close $file
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco1_patch.odb
