@@ -74,43 +74,19 @@ proc legalise {movable} {
   check_placement -verbose
 }
 
-# Put each fill cell back in its own place where nothing else landed, then fill the gaps
-proc put_back_fill {fill movable} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set spans [dict create]
-  foreach name [dict keys $movable] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      set box [$inst getBBox]
-      dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-  }
-  set restored 0
-  dict for {name entry} $fill {
-    lassign $entry master_name location orient
-    set master [$db findMaster $master_name]
-    lassign $location x y
-    set x_end [expr {$x + [$master getWidth]}]
-    set clear 1
-    if {[dict exists $spans $y]} {
-      foreach span [dict get $spans $y] {
-        if {[lindex $span 0] < $x_end && [lindex $span 1] > $x} {
-          set clear 0
-          break
-        }
-      }
-    }
-    if {$clear} {
-      set inst [odb::dbInst_create $block $master $name]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr restored
-    }
-  }
-  puts "ECO 1: [dict size $fill] fill cells taken out, $restored put back in place"
+# Fill the gaps again. The filler names each cell by its row and place, so where a gap is
+# unchanged the same fill comes back under the same name.
+proc put_back_fill {fill} {
   source $::env(PRE_DETAIL_ROUTE_TCL)
+  set block [ord::get_db_block]
+  set same 0
+  dict for {name entry} $fill {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] eq $entry} {
+      incr same
+    }
+  }
+  puts "ECO 1: [dict size $fill] fill cells taken out, $same back unchanged"
 }
 
 # Route the named nets again and nothing else. The router runs in the session that started

@@ -271,7 +271,7 @@ foreach inst $added {
 puts [format "ECO 1: %d start cells moved, new cells legalised up to %.1f um from their centres" $moved $worst_move]
 
 set touched [touched_nets $start]
-put_back_fill $fill $is_added
+put_back_fill $fill
 set rerouted [route_nets $touched 5_4_eco1]
 
 # Size of the ECO
