@@ -11,6 +11,13 @@ a configuration reports an error or does not finish inside 300 s, or when a
 broken variant does not fail with its expected message. The build goes to
 ``build/model``.
 
+Both models describe release 1.0, which is signed off, and each has a switch,
+``PENDING_HIT``, that adds the pending read-ahead hit of release 1.1. Release
+1.0's configurations are built without the switch, so they keep checking
+release 1.0 exactly as before. The section `Release 1.1: the pending
+read-ahead hit`_ describes what the switch adds and the configurations that
+use it.
+
 Message model
 -------------
 
@@ -124,22 +131,22 @@ configuration of their own without core reset.
      - the read-ahead window (``READAHEAD_ENABLE`` = 0), and with one ingress
        entry the two queues never hold requests at once
      - 8,827,200
-     - 113 s
+     - 159 s
    * - ``protocol_queues``
      - as ``protocol_timing``, but two ingress entries (two requests in one
        queue, or one in each)
      - the read-ahead window and core reset
      - 9,741,244
-     - 130 s
+     - 209 s
    * - ``protocol_readahead``
      - one ring of one slot, window of two lines over four lines, one ingress
        entry, link of two headers, two host answers, core reset
      - stamps, advance beats and response credits (every read is due on
        acceptance), and the second pseudo-channel, so there is one queue
      - 15,016,080
-     - 113 s
+     - 165 s
 
-The figures come from one ``make model THREADS=3`` run with the options of
+The figures come from one ``make model THREADS=2`` run with the options of
 ``model/Makefile``, which found no error in any configuration. Note that no
 configuration has a ring of two slots with read-ahead, so two hits held on one
 line at once are not covered, and a read that hits while an older hit of the
@@ -196,8 +203,9 @@ It holds every table of the release side as the contract orders it:
 
 Ring 0 has three slots, the smallest size at which the prefetch, the
 allocation buffer and the macro all hold entries at once; ring 1 has one or
-two. The model leaves out read-ahead sources (every slot is a demand read),
-the data path of the response macros, and out-of-order arrival within a ring.
+two. Release 1.0's configurations leave out read-ahead sources (every slot is
+a demand read), and every configuration leaves out the data path of the
+response macros and out-of-order arrival within a ring.
 
 Properties
 ~~~~~~~~~~
@@ -235,14 +243,14 @@ Configurations and results
      - entries in the macro (with two slots the prefetch holds the whole
        ring, so the macro port is never used)
      - 1,717,026
-     - 92 s on three threads
+     - 143 s on two threads
    * - ``release_allocation``
      - both rings of two slots, two response credits, every stamp at now
        when allocated (then raised), time modulo four
      - the latency checks (they need four credits), stamps ahead of now, and
        entries in the macro (two slots fit in the prefetch)
      - 593,212
-     - 28 s on three threads
+     - 39 s on two threads
 
 With ring 0 at three slots and ring 1 at one, the ``release_allocation``
 configuration passed 41 million states without an error but did not finish
@@ -395,11 +403,308 @@ withholding the credit under strict acceptance order. Its case is the first
 phase of the ``waiting_reads`` run already. The model with the two queues
 found no new counterexample, so no phase was added for them.
 
+Release 1.1: the pending read-ahead hit
+---------------------------------------
+
+Release 1.1 makes a read of a line whose fill is outstanding a pending hit
+(the specification, section Release 1.1: the pending read-ahead hit). With
+``PENDING_HIT`` defined, the message model takes such reads as hits, and the
+release pipeline model gets each ring's read-ahead present flag. Both were
+run before the RTL patch. Neither found a counterexample against the planned
+behaviour, so every scenario at the end of this section comes from a broken
+variant.
+
+Message model with pending hits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The switch changes three rules of the message model:
+
+* The lookup hits an entry that is valid or requested. A pending hit takes
+  the hold at its lookup, and its own slide then makes the entry stale with
+  the hold kept.
+* A fill's answer is written into its line whatever the entry's state, and
+  makes a requested entry valid and a stale one empty. Release 1.0's check
+  that no answer lands on a held line is dropped, because a stale line can
+  now be held.
+* A read-ahead head is released only once its line has no fill outstanding,
+  that is once its entry is neither requested nor stale.
+
+The fill issuer keeps release 1.0's rule and takes only an empty entry with
+hold 0.
+
+Three checker fields come with the switch. Every answer carries the line that
+the host read, the entry records that line and the answer's generation when
+it takes the data, and every read-ahead slot records the line that its read
+asked for. Nothing reads the data of an empty line that no slot holds, so the
+model undefines it. That is why ``protocol_pending_hit`` has fewer states
+than ``protocol_readahead`` at the same size.
+
+These properties are added, and every other property of release 1.0 stays:
+
+* A pending hit returns the line as the accepted writes left it when the
+  read was accepted, also when a write to the line is accepted after the hit.
+  This holds because the fill's header is on the link ahead of the write's
+  and the host serves one address in link order. The data check at release
+  covers it.
+* A read-ahead response carries the data of the line that its read asked
+  for, taken by a fill of the current generation. So no fill enters a held
+  line before its release, and no answer from before a core reset reaches a
+  line.
+* A stale entry keeps its hold count (the hold-count invariant), and its
+  fill's data is written when it arrives (a response released before its
+  line has data is an error).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - size
+     - leaves out
+     - states
+     - time
+   * - ``protocol_pending_hit``
+     - as ``protocol_readahead``: one ring of one slot, window of two lines
+       over four lines, one ingress entry, link of two headers, two host
+       answers, core reset
+     - stamps, advance beats and response credits, and the second ring. With
+       one slot no read is accepted while a pending hit is held, so only
+       writes meet a held pending hit here.
+     - 9,565,160
+     - 102 s on two threads
+   * - ``protocol_pending_rings``
+     - as ``protocol_pending_hit``, but two rings of one slot
+     - core reset, stamps, advance beats and response credits
+     - 4,872,680
+     - 81 s on two threads
+
+In ``protocol_pending_rings`` one ring can hold a pending hit while reads on
+the other ring slide its window further or take it over, and each ring can
+hold a pending hit at once. The two configurations are split because two
+rings with core reset together had passed 18.7 million states after 300 s on
+two threads without an error, and one ring of two slots with core reset had
+passed 23 million, both still growing.
+
+Release pipeline model with the present flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the switch, an allocation is a demand read or a read-ahead hit, in
+either ring. A read-ahead slot starts with its line's fill outstanding, so
+its entry is stale. A hit on a valid line is the case in which the fill's
+last unit is written in the allocation's own edge. The inputs of a cycle
+gain the last unit of the oldest outstanding fill of one ring, or of each
+ring in the same cycle, in place of a demand arrival.
+
+The data store's timing is as in the RTL. A demand slot's arrival bit sets at
+the edge that writes its last unit. A fill's last unit registers a fill-done
+event at that edge, and at the next edge the entry leaves the stale state.
+Each ring has its ``arrived_ahead`` register, and at every edge it takes the
+flag of the slot that heads the ring after the edge (head 1 on a pop, or the
+entry that a refill read or the bypass loads into an empty head register).
+For a demand slot that flag is the arrival bit. For a read-ahead slot it is
+the line's flag, which is 1 when the fill is no longer outstanding or when a
+fill-done event for the line is in that cycle. ``present`` is
+``arrived_ahead`` alone. The missing flag that ``WITHHELD_COUNT`` counts is,
+for the current head, a clear arrival bit or a read-ahead line whose fill is
+outstanding with no fill-done event in that cycle.
+
+A read-ahead slot holds its buffer line alone, so the model keeps the line's
+entry state and fill-done event with the slot. This holds in the design
+because every hit slides its window past its own line. A held line is stale
+or empty, and it can be hit again only after a new fill, which waits for
+hold 0.
+
+Two reductions keep the run short, and neither changes an outcome. At the end
+of every edge the model moves ``now`` and every stamp back by ``now``. Every
+comparison takes the difference of two counters modulo the span, so states
+that differ only in ``now`` are merged, while stamps still wrap. The lap bits
+stay 0 (``NO_LAPS``), because at two slots a ring the prefetch holds the whole
+ring, the metadata macro is never written and a stale word cannot occur.
+With lap bits and with both sources in both rings, the configuration took
+3,325,741 states and 528 s, which is past the limit.
+
+These properties are added, and every property of release 1.0 stays:
+
+* The present flag is set only for a head whose data was written at an
+  earlier edge. It is never 1 for a head whose fill is outstanding, and
+  read-ahead data never counts as present earlier than demand data would.
+* A response is selected only when its data has been written.
+* DR-27: the latency probe of release 1.0 now takes responses whose data came
+  by either path. A response counts when its last unit was written in the
+  cycle before the beat's cycle or earlier. The first beats must be on the
+  pins in cycles 4 and 6.
+* ``WITHHELD_COUNT``: in every cycle in which the advance credit is owed, the
+  count's condition holds exactly when a due head's data is not yet written.
+* A due head whose fill is outstanding holds the advance credit (the DR-1
+  check, since the clear test does not look at data), and the other ring's
+  due head with its data and credits is selected within four edges (the
+  bounded wait, which now measures from the data being written).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - size
+     - leaves out
+     - states
+     - time
+   * - ``release_pending_hit``
+     - ring 0 of two slots, ring 1 of one, four response credits, demand and
+       read-ahead slots in both rings, stamps at now or one after, lap bits
+       at 0
+     - entries in the metadata macro, and a ring of three slots
+     - 845,684
+     - 108 s on two threads
+
+What the release 1.1 models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the sizes in the tables, neither model checks these:
+
+* More than one window, and ``READAHEAD_ENABLE`` changing while pending hits
+  are held.
+* A fill that completes in the read's own decision cycle. The message model
+  applies an answer in one step, and the release model starts every
+  read-ahead slot with its fill outstanding or with the last unit in the
+  allocation's edge.
+* The 128-to-1 flag lookup's timing, the read-ahead data macros and the bank
+  mux.
+* Two slots holding one line, which the design never has (see above).
+* Fills of one ring that complete out of allocation order. Within a ring,
+  fills complete in order and demand data arrives in order, in any order
+  against each other.
+* In the message model, stamps and credits (every read is due on acceptance,
+  and the withheld credit is checked in the release model), two slots in a
+  ring, and a core reset with both rings.
+
+What the release 1.1 models forced us to decide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. A held entry is never requested, because the pending hit's own slide
+   makes it stale. So the present flag and the missing flag must treat a
+   stale entry as outstanding. A flag that tested for requested alone would
+   take every pending hit as present at once.
+#. A stale line's fill data must be written. Release 1.0's plan calls a
+   stale fill "dropped on return", which now means its entry state only.
+   Dropping the data makes every pending hit return nothing
+   (``protocol_stale_fill_dropped``).
+#. The hold of a pending hit is taken although its entry turns stale in the
+   same step (``protocol_pending_no_hold``).
+#. ``arrived_ahead`` must take the flag of the slot that will head the ring
+   after a pop, not of the head it has. A register that keeps the popped
+   head's flag presents the next head before its data
+   (``release_flag_current_head``).
+#. The flag lookup takes the fill-done events of its own cycle (DR-27).
+   Without them the first beat is on the pins in cycle 5
+   (``release_flag_without_fill_done``).
+#. For ``WITHHELD_COUNT``, a read-ahead head is missing until the cycle of
+   its fill-done event, as a demand head is missing until the cycle after its
+   arrival bit sets. A missing flag from the entry state alone counts the
+   fill-done cycle too, one cycle more than a demand head gets
+   (``release_missing_from_state``). The specification's "whose line's fill
+   is outstanding" must be read that way.
+
+Broken variants as bench scenarios
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trace below is the shortened counterexample of a broken variant, and
+the test plan's case that covers it is named. In the message traces every
+read is due on acceptance and read-ahead is on. In the release traces,
+cycles count from the first cycle of the trace, ``now`` starts at 0 and
+every ring is empty.
+
+P7, pending hit before its fill (``protocol_pending_always_present``). Read
+line 0, which misses and moves the window to lines 1 and 2, and a fill for
+line 1 goes out. Answer the demand read and release it. Read line 1 while the
+host holds the fill. It is a pending hit, and its response must not leave
+until the fill's answer is written. Test plan case: pending hit due before
+its fill.
+
+P8, write after a pending hit (``protocol_write_ahead_of_fill``). Read line
+2 (the window moves to lines 3 and 0, and a fill for line 0 goes out), and
+answer and release it. Read line 0, a pending hit, then write line 0 with
+new data. The fill's header is ahead of the write's on the link, so the
+pending hit returns the data from before the write. A write header that
+overtakes the fill makes it return the new data. Test plan case: pending
+hit, then a write.
+
+P9, data of a stale fill (``protocol_stale_fill_dropped``). Read line 0, let
+the host take the fill for line 1, and answer and release the read. Read
+line 1, a pending hit whose slide makes its entry stale. Then send the
+fill's answer. Its data must be written into the buffer line, and the hit
+returns it. Test plan case: pending hit, then a slide past its line.
+
+P10, fill into a held line (``protocol_fill_ignores_hold``). Read line 0 and
+let the fill for line 1 return, so line 1 is valid. Read line 1, a hit that
+slides the window to lines 2 and 3, so that the hit's buffer line now stands
+for line 3. No fill for line 3 may enter that buffer line before the read of
+line 1 is released. A fill that does makes the read return line 3's data.
+Test plan cases: pending hit, then a slide past its line, and then a
+takeover.
+
+P11, hold of a pending hit (``protocol_pending_no_hold``). Read line 0, let
+the fill for line 1 go out, and read line 1. The hold count of the line
+becomes 1 although its entry is stale.
+
+P12, fill answer across a core reset (``protocol_fill_no_generation``). Read
+line 2 (the window moves to lines 3 and 0, and a fill for line 3 goes out),
+let the host take both headers, and reset the core. Then send the fill's
+answer. The generation compare drops it. Without the compare it reaches an
+empty entry. Test plan case: pending hit across a core reset.
+
+R5, pending hit selected without data (``release_source_present``). Send a
+response credit in cycles 0 and 1, and in cycle 0 allocate a pending hit to
+pseudo-channel 0 with stamp 0. In cycle 2 the head is due and its fill is
+outstanding, so it must not be selected. Release 1.0's rule, which takes a
+read-ahead source as present, selects it. Test plan case: pending hit due
+before its fill.
+
+R6, present flag after a pop (``release_flag_current_head``). Allocate a
+pending hit to pseudo-channel 0 with stamp 0 in cycle 0, write its fill's
+last unit in cycle 1, and send response credits in cycles 1 and 2. In cycle
+3 allocate a demand read to pseudo-channel 0 with stamp 0, whose data never
+comes. The pending hit is selected in cycle 3. When it pops, the present
+register must take the demand head's arrival bit, and the demand response
+must not leave. This belongs in the case pending hit due before its fill.
+
+R7, DR-27 (``release_flag_without_fill_done``). Send response credits in
+cycles 0 to 3. In cycle 1 allocate a pending hit to pseudo-channel 0 with
+stamp 1, write its fill's last unit in cycle 2, and send an advance beat of
+1 in cycle 3. The first beat must be on the pins in cycle 7, four cycles
+after the beat. A flag without the fill-done event puts it in cycle 8. Test
+plan case: two pending hits due on one beat.
+
+R8, withheld count for a pending hit (``release_missing_demand_only``).
+Allocate a pending hit to pseudo-channel 0 with stamp 1 in cycle 0 and send
+an advance beat of 1 in cycle 1. From cycle 2 the head is due with its fill
+outstanding, and ``WITHHELD_COUNT`` must count every such cycle. Release
+1.0's missing flag, which covers demand heads only, counts none. Test plan
+case: pending hit due before its fill.
+
+R9, withheld count in the fill-done cycle (``release_missing_from_state``).
+Allocate a pending hit to pseudo-channel 0 with stamp 0 in cycle 0, and in
+cycle 1 send an advance beat of 1 and write the fill's last unit. Cycle 2
+holds the fill-done event, and ``WITHHELD_COUNT`` must not count it, as it
+does not count a demand head whose last unit was written in cycle 1. Test
+plan case: pending hit due before its fill.
+
+R10, the other ring goes on (``release_select_blocked_by_missing``). Send
+response credits in cycles 0 and 1. In cycle 0 allocate a read to
+pseudo-channel 0 with stamp 1. In cycle 1 send an advance beat of 1,
+allocate a read to pseudo-channel 1 with stamp 0 whose data never comes, and
+deliver the data of the pseudo-channel 0 read. The pseudo-channel 0 response
+must leave while the older pseudo-channel 1 head waits. A select that orders
+the due heads before it asks for data holds both. The model's shortest trace
+has a demand read on pseudo-channel 1, and the bench case puts a pending hit
+there. Test plan case: pending hit due before its fill.
+
 Running the models
 ------------------
 
-``make -C model all`` runs the five configurations and then every line of
+``make -C model all`` runs the eight configurations and then every line of
 the broken-variant list in the test cases (name, model, switches and the
-message that the checker must report). A single configuration runs with
-``make -C model protocol_timing`` and so on. ``THREADS`` (default 4) and
-``LIMIT`` (default 300 s) may be set on the command line.
+message that the checker must report). ``make -C model release-1.0`` runs
+release 1.0's five configurations alone, and ``make -C model release-1.1``
+release 1.1's three. A single configuration runs with ``make -C model
+protocol_timing`` and so on. ``THREADS`` (default 4) and ``LIMIT`` (default
+300 s) may be set on the command line. Every figure in this document comes
+from one ``make model THREADS=2`` run, which took 21 minutes.

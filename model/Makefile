@@ -9,8 +9,12 @@ CPP := cpp -x c -P -traditional-cpp -undef -nostdinc
 RUMUR := rumur --threads $(THREADS) --value-type int16_t --pack-state off --deadlock-detection stuck
 CC := cc -O2 -mcx16
 
-# name, source and switches of every configuration that must pass
-CONFIGS := protocol_timing protocol_queues protocol_readahead release_allocation release_latency
+# name, source and switches of every configuration that must pass, for
+# release 1.0 and for release 1.1 with the pending read-ahead hit
+RELEASE_1_0 := protocol_timing protocol_queues protocol_readahead release_allocation release_latency
+RELEASE_1_1 := protocol_pending_hit protocol_pending_rings release_pending_hit
+CONFIGS := $(RELEASE_1_0) $(RELEASE_1_1)
+
 protocol_timing_SOURCE := protocol.m
 protocol_timing_DEFINES := -DRINGS=2 -DSLOTS=1 -DREADAHEAD=0 -DLINES=2
 protocol_queues_SOURCE := protocol.m
@@ -21,10 +25,20 @@ release_allocation_SOURCE := release_pipeline.m
 release_allocation_DEFINES := -DSLOTS=2 -DSECOND_SLOTS=2 -DCREDITS=2 -DAHEAD_GAP=0 -DSPAN=4
 release_latency_SOURCE := release_pipeline.m
 release_latency_DEFINES := -DSLOTS=2 -DSECOND_SLOTS=1 -DCREDITS=4
+protocol_pending_hit_SOURCE := protocol.m
+protocol_pending_hit_DEFINES := -DRINGS=1 -DSLOTS=1 -DAHEAD_GAP=0 -DLAG_GAP=0 -DPENDING_HIT
+protocol_pending_rings_SOURCE := protocol.m
+protocol_pending_rings_DEFINES := -DRINGS=2 -DSLOTS=1 -DAHEAD_GAP=0 -DLAG_GAP=0 -DNO_RESET -DPENDING_HIT
+release_pending_hit_SOURCE := release_pipeline.m
+release_pending_hit_DEFINES := -DSLOTS=2 -DSECOND_SLOTS=1 -DCREDITS=4 -DNO_LAPS -DPENDING_HIT
 
-.PHONY: all broken clean $(CONFIGS)
+.PHONY: all release-1.0 release-1.1 broken clean $(CONFIGS)
 
 all: $(CONFIGS) broken
+
+release-1.0: $(RELEASE_1_0)
+
+release-1.1: $(RELEASE_1_1)
 
 # A run passes only when the verifier finishes inside LIMIT seconds and
 # reports no error.

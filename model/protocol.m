@@ -73,7 +73,7 @@ type
     covered: boolean;
   end;
 
-  -- tag, expect and covered are checker fields, not proxy state
+  -- tag, expect, covered and line are checker fields, not proxy state
   slot_r: record
     stamp: gap_t;
     source: source_t;
@@ -83,6 +83,9 @@ type
     tag: tag_t;
     expect: data_t;
     covered: boolean;
+#ifdef PENDING_HIT
+    line: line_t;
+#endif
   end;
 
   ring_r: record
@@ -95,10 +98,15 @@ type
     released_stamp: gap_t;
   end;
 
+  -- filled_line and filled_generation are checker fields
   entry_r: record
     state: entry_state_t;
     hold: hold_t;
     data: data_t;
+#ifdef PENDING_HIT
+    filled_line: line_t;
+    filled_generation: boolean;
+#endif
   end;
 
   window_r: record
@@ -119,6 +127,7 @@ type
     generation: boolean;
   end;
 
+  -- line is a checker field
   answer_r: record
     valid: boolean;
     kind: kind_t;
@@ -127,6 +136,9 @@ type
     slot: slot_t;
     entry: entry_t;
     generation: boolean;
+#ifdef PENDING_HIT
+    line: line_t;
+#endif
   end;
 
 var
@@ -302,12 +314,62 @@ begin
   return n;
 end;
 
+-- A read-ahead slot's data is present once its line has no fill
+-- outstanding. Release 1.0 hits only valid lines, so there its data is
+-- always present.
+function buffer_present(e: entry_t): boolean;
+begin
+#if defined(PENDING_HIT) && !defined(BROKEN_PENDING_ALWAYS_PRESENT)
+  return window.entries[e].state != REQUESTED & window.entries[e].state != STALE;
+#else
+  return true;
+#endif
+end;
+
+#ifdef PENDING_HIT
+-- Nothing reads the data of an empty line that no slot holds, so it is
+-- undefined to keep such states together.
+procedure drop_idle_data(e: entry_t);
+begin
+  if window.entries[e].state = EMPTY & window.entries[e].hold = 0 then
+    undefine window.entries[e].data;
+    undefine window.entries[e].filled_line;
+    undefine window.entries[e].filled_generation;
+  end;
+end;
+#endif
+
 procedure push_link(m: message_r);
 begin
   assert link_count < LINK_DEPTH "link overflow";
   link[link_count] := m;
   link_count := link_count + 1;
 end;
+
+#ifdef BROKEN_WRITE_AHEAD_OF_FILL
+procedure push_link_ahead_of_fills(m: message_r);
+var
+  position: link_count_t;
+  found: boolean;
+begin
+  assert link_count < LINK_DEPTH "link overflow";
+  position := link_count;
+  found := false;
+  for i: link_t do
+    if !found & i < link_count & link[i].kind = FILL then
+      found := true;
+      position := i;
+    end;
+  end;
+  for i: link_t do
+    if LINK_DEPTH - 1 - i > position & LINK_DEPTH - 1 - i <= link_count then
+      link[LINK_DEPTH - 1 - i] := link[LINK_DEPTH - 2 - i];
+    end;
+  end;
+  link[position] := m;
+  link_count := link_count + 1;
+end;
+#endif
 
 procedure push_queue(q: ring_t; request: request_r);
 begin
@@ -332,6 +394,9 @@ begin
   switch window.entries[e].state
   case VALID:
     window.entries[e].state := EMPTY;
+#ifdef PENDING_HIT
+    drop_idle_data(e);
+#endif
   case REQUESTED:
     window.entries[e].state := STALE;
   else
@@ -407,6 +472,10 @@ begin
     window.entries[e].state := EMPTY;
     window.entries[e].hold := 0;
     undefine window.entries[e].data;
+#ifdef PENDING_HIT
+    undefine window.entries[e].filled_line;
+    undefine window.entries[e].filled_generation;
+#endif
   end;
 end;
 
@@ -429,6 +498,9 @@ begin
     undefine answers[a].slot;
     undefine answers[a].entry;
     undefine answers[a].generation;
+#ifdef PENDING_HIT
+    undefine answers[a].line;
+#endif
   end;
 end;
 
@@ -560,9 +632,25 @@ ruleset q: ring_t do
         offset := window_offset(request.line);
         if offset < WINDOW_LINES then
           e := entry_of(request.line);
+#ifdef PENDING_HIT
+          hit := window.entries[e].state = VALID | window.entries[e].state = REQUESTED;
+#else
           hit := window.entries[e].state = VALID;
+#endif
         end;
       end;
+
+#ifdef PENDING_HIT
+      -- Take the hold before the slide, which would drop the data of a
+      -- valid line that nothing holds
+#ifdef BROKEN_PENDING_NO_HOLD
+      if hit & window.entries[e].state = VALID then
+#else
+      if hit then
+#endif
+        window.entries[e].hold := window.entries[e].hold + 1;
+      end;
+#endif
 
       if offset <= WINDOW_LINES then
         steps := offset + 1;
@@ -590,12 +678,19 @@ ruleset q: ring_t do
       rings[r].slots[s].entry := e;
       undefine rings[r].slots[s].arrived;
       undefine rings[r].slots[s].data;
+#ifdef PENDING_HIT
+      rings[r].slots[s].line := request.line;
+#else
       window.entries[e].hold := window.entries[e].hold + 1;
+#endif
     else
       rings[r].slots[s].source := DEMAND;
       undefine rings[r].slots[s].entry;
       rings[r].slots[s].arrived := false;
       undefine rings[r].slots[s].data;
+#ifdef PENDING_HIT
+      undefine rings[r].slots[s].line;
+#endif
       m.kind := READ;
       m.line := request.line;
       undefine m.data;
@@ -626,7 +721,11 @@ ruleset q: ring_t do
     undefine m.slot;
     undefine m.entry;
     m.generation := generation;
+#ifdef BROKEN_WRITE_AHEAD_OF_FILL
+    push_link_ahead_of_fills(m);
+#else
     push_link(m);
+#endif
     pop_queue(q);
   end;
 end;
@@ -641,7 +740,11 @@ ruleset e: entry_t do
 #else
     window.entries[e].state = EMPTY &
 #endif
+#ifdef BROKEN_FILL_IGNORES_HOLD
+    true
+#else
     window.entries[e].hold = 0
+#endif
   ==>
   var
     m: message_r;
@@ -695,6 +798,9 @@ begin
         answers[a].kind := m.kind;
         answers[a].data := memory[m.line];
         answers[a].generation := m.generation;
+#ifdef PENDING_HIT
+        answers[a].line := m.line;
+#endif
         if m.kind = READ then
           answers[a].ring := m.ring;
           answers[a].slot := m.slot;
@@ -715,7 +821,9 @@ ruleset a: answer_t do
     s: slot_t;
     e: entry_t;
   begin
-#ifndef BROKEN_NO_GENERATION
+#ifdef BROKEN_FILL_NO_GENERATION
+    if answers[a].generation = generation | answers[a].kind = FILL then
+#elif !defined(BROKEN_NO_GENERATION)
     if answers[a].generation = generation then
 #endif
     if answers[a].kind = READ then
@@ -734,15 +842,32 @@ ruleset a: answer_t do
       if window.entries[e].state != REQUESTED & window.entries[e].state != STALE then
         error "fill answer for a line that expects none";
       end;
+#ifdef PENDING_HIT
+      -- Write the data whatever the state, because a stale line may hold
+      -- pending hits.
+#ifdef BROKEN_STALE_FILL_DROPPED
+      if window.entries[e].state = REQUESTED then
+#endif
+      window.entries[e].data := answers[a].data;
+      window.entries[e].filled_line := answers[a].line;
+      window.entries[e].filled_generation := answers[a].generation;
+#ifdef BROKEN_STALE_FILL_DROPPED
+      end;
+#endif
+#else
       assert window.entries[e].hold = 0 "line filled while held";
       window.entries[e].data := answers[a].data;
+#endif
       if window.entries[e].state = REQUESTED then
         window.entries[e].state := VALID;
       else
         window.entries[e].state := EMPTY;
+#ifdef PENDING_HIT
+        drop_idle_data(e);
+#endif
       end;
     end;
-#ifndef BROKEN_NO_GENERATION
+#if defined(BROKEN_FILL_NO_GENERATION) || !defined(BROKEN_NO_GENERATION)
     end;
 #endif
     answers[a].valid := false;
@@ -752,25 +877,44 @@ ruleset a: answer_t do
     undefine answers[a].slot;
     undefine answers[a].entry;
     undefine answers[a].generation;
+#ifdef PENDING_HIT
+    undefine answers[a].line;
+#endif
   end;
 end;
 
 -- Release of a due head with its data present, and the emulator's checks
 
+function release_enabled(r: ring_t): boolean;
+begin
+  return rings[r].count > 0 & (response_credit | AHEAD = 0) &
+         due(rings[r].slots[rings[r].head].stamp) &
+         (rings[r].slots[rings[r].head].source = BUFFER & buffer_present(rings[r].slots[rings[r].head].entry) |
+          rings[r].slots[rings[r].head].source = DEMAND & rings[r].slots[rings[r].head].arrived);
+end;
+
 ruleset r: ring_t do
   rule "proxy releases a head"
-    rings[r].count > 0 & (response_credit | AHEAD = 0) &
-    due(rings[r].slots[rings[r].head].stamp) &
-    (rings[r].slots[rings[r].head].source = BUFFER | rings[r].slots[rings[r].head].arrived)
+    release_enabled(r)
   ==>
   var
     s: slot_t;
+    e: entry_t;
     value: data_t;
   begin
     s := rings[r].head;
     if rings[r].slots[s].source = BUFFER then
-      value := window.entries[rings[r].slots[s].entry].data;
-      window.entries[rings[r].slots[s].entry].hold := window.entries[rings[r].slots[s].entry].hold - 1;
+      e := rings[r].slots[s].entry;
+#ifdef PENDING_HIT
+      assert !isundefined(window.entries[e].filled_line) "response released before its line has data";
+      assert window.entries[e].filled_line = rings[r].slots[s].line "response carries the data of another line";
+      assert window.entries[e].filled_generation = generation "response carries data from before a core reset";
+#endif
+      value := window.entries[e].data;
+      window.entries[e].hold := window.entries[e].hold - 1;
+#ifdef PENDING_HIT
+      drop_idle_data(e);
+#endif
     else
       value := rings[r].slots[s].data;
     end;
@@ -845,13 +989,6 @@ invariant "each ring is in stamp order"
 -- Deadlock: while work is outstanding, some rule other than a new request
 -- must be enabled. The liveness form (every read can still complete from
 -- every state) is left to a switch because its proof takes far longer.
-function release_enabled(r: ring_t): boolean;
-begin
-  return rings[r].count > 0 & (response_credit | AHEAD = 0) &
-         due(rings[r].slots[rings[r].head].stamp) &
-         (rings[r].slots[rings[r].head].source = BUFFER | rings[r].slots[rings[r].head].arrived);
-end;
-
 invariant "work outstanding always has a rule to move it"
   (ingress_used() > 0 | link_count > 0 |
    exists t: tag_t do outstanding[t] end |

@@ -35,6 +35,17 @@ const
   DELTA: 1;
   LAG: 0;
 
+  -- An allocation is a demand read or, with pending hits, a read-ahead
+  -- hit. With pending hits an arrival is also the last unit of one ring's
+  -- fill or of both rings' fills.
+#ifdef PENDING_HIT
+  SOURCES: 2;
+  ARRIVALS: RING_COUNT + 3;
+#else
+  SOURCES: 1;
+  ARRIVALS: RING_COUNT;
+#endif
+
 type
   ring_t: 0..RING_COUNT-1;
   slot_t: 0..RING_SLOTS-1;
@@ -56,6 +67,9 @@ type
   word_r: record
     stamp: time_t;
     lap: boolean;
+#ifdef PENDING_HIT
+    readahead: boolean;
+#endif
   end;
 
   entry_r: record
@@ -64,12 +78,18 @@ type
     stamp: time_t;
     lap: boolean;
     gap: gap_t;
+#ifdef PENDING_HIT
+    readahead: boolean;
+#endif
   end;
 
   alloc_r: record
     slot: slot_t;
     stamp: time_t;
     lap: boolean;
+#ifdef PENDING_HIT
+    readahead: boolean;
+#endif
   end;
 
   ring_r: record
@@ -85,6 +105,13 @@ type
     arrived: array [slot_t] of boolean;
     last_valid: boolean;
     last_stamp: time_t;
+#ifdef PENDING_HIT
+    -- A read-ahead slot holds its buffer line alone, so the line's stale
+    -- state (fill outstanding) and its fill-done event are kept by slot.
+    line_outstanding: array [slot_t] of boolean;
+    fill_done: array [slot_t] of boolean;
+    arrived_ahead: boolean;
+#endif
   end;
 
   stage_r: record
@@ -101,6 +128,10 @@ type
     lap: boolean;
     covered: boolean;
     probed: boolean;
+#ifdef PENDING_HIT
+    readahead: boolean;
+    written: boolean;
+#endif
   end;
 
 var
@@ -171,12 +202,96 @@ var
 begin
   n := RING_SLOTS;
   for k: slot_t do
+#ifdef PENDING_HIT
+    if n = RING_SLOTS & k < rings[r].count & !truth[r][(rings[r].head + k) % capacity(r)].readahead &
+       !rings[r].arrived[(rings[r].head + k) % capacity(r)] then
+#else
     if n = RING_SLOTS & k < rings[r].count & !rings[r].arrived[(rings[r].head + k) % capacity(r)] then
+#endif
       n := k;
     end;
   end;
   return n;
 end;
+
+-- Ring and stamp offset of an allocation choice
+function alloc_ring(choice: 1..RING_COUNT*(AHEAD+1)*SOURCES): ring_t;
+begin
+  return (choice - 1) / ((AHEAD + 1) * SOURCES);
+end;
+
+function alloc_offset(choice: 1..RING_COUNT*(AHEAD+1)*SOURCES): offset_t;
+begin
+  return ((choice - 1) / SOURCES) % (AHEAD + 1);
+end;
+
+#ifdef PENDING_HIT
+-- Position of the oldest read-ahead slot whose fill is outstanding, or
+-- RING_SLOTS when none is. Fills complete in allocation order within a
+-- ring, in any order against demand data.
+function unfilled(r: ring_t): slot_count_t;
+var
+  n: slot_count_t;
+  s: slot_t;
+begin
+  n := RING_SLOTS;
+  for k: slot_t do
+    if n = RING_SLOTS & k < rings[r].count then
+      s := (rings[r].head + k) % capacity(r);
+      if truth[r][s].readahead & !truth[r][s].written then
+        n := k;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function fill_chosen(choice: 0..ARRIVALS; r: ring_t): boolean;
+begin
+  return choice = RING_COUNT + 1 + r | choice = RING_COUNT + 3;
+end;
+
+-- Present flag of a slot for arrived_ahead: the arrival bit of a demand
+-- slot, the line's flag of a read-ahead slot
+function next_present(r: ring_t; s: slot_t; readahead: boolean): boolean;
+begin
+  if !readahead then
+    return rings[r].arrived[s];
+  end;
+#ifdef BROKEN_FLAG_WITHOUT_FILL_DONE
+  return !rings[r].line_outstanding[s];
+#else
+  return !rings[r].line_outstanding[s] | rings[r].fill_done[s];
+#endif
+end;
+
+function present(r: ring_t): boolean;
+begin
+#ifdef BROKEN_SOURCE_PRESENT
+  return rings[r].arrived_ahead | rings[r].prefetch[0].readahead;
+#else
+  return rings[r].arrived_ahead;
+#endif
+end;
+
+-- Missing flag of a due head, for WITHHELD_COUNT
+function head_missing(r: ring_t): boolean;
+var
+  s: slot_t;
+begin
+  s := rings[r].prefetch[0].slot;
+  if !rings[r].prefetch[0].readahead then
+    return !rings[r].arrived[s];
+  end;
+#ifdef BROKEN_MISSING_DEMAND_ONLY
+  return false;
+#elif defined(BROKEN_MISSING_FROM_STATE)
+  return rings[r].line_outstanding[s];
+#else
+  return rings[r].line_outstanding[s] & !rings[r].fill_done[s];
+#endif
+end;
+#endif
 
 -- A ring is clear when it is empty, or its head is prefetched and not due.
 -- A head being refilled is not clear.
@@ -186,7 +301,7 @@ begin
          (rings[r].prefetch[0].valid & rings[r].prefetch[0].gap > 0);
 end;
 
-procedure load_prefetch(r: ring_t; s: slot_t; stamp: time_t; lap: boolean; now_next: time_t);
+procedure load_prefetch(r: ring_t; s: slot_t; stamp: time_t; lap: boolean; readahead: boolean; now_next: time_t);
 var
   placed: boolean;
 begin
@@ -198,6 +313,9 @@ begin
       rings[r].prefetch[k].slot := s;
       rings[r].prefetch[k].stamp := stamp;
       rings[r].prefetch[k].lap := lap;
+#ifdef PENDING_HIT
+      rings[r].prefetch[k].readahead := readahead;
+#endif
 #ifdef BROKEN_GAP_OLD_NOW
       rings[r].prefetch[k].gap := difference(stamp, now);
 #else
@@ -215,6 +333,9 @@ begin
   undefine e.stamp;
   undefine e.lap;
   undefine e.gap;
+#ifdef PENDING_HIT
+  undefine e.readahead;
+#endif
 end;
 
 procedure clear_stage(var st: stage_r);
@@ -258,6 +379,13 @@ begin
     rings[r].fetched := 0;
     rings[r].last_valid := false;
     undefine rings[r].last_stamp;
+#ifdef PENDING_HIT
+    for s: slot_t do
+      rings[r].line_outstanding[s] := false;
+      rings[r].fill_done[s] := false;
+    end;
+    rings[r].arrived_ahead := false;
+#endif
   end;
   probe_active := false;
   undefine probe_age;
@@ -268,17 +396,24 @@ begin
 end;
 
 -- One clock edge. Inputs of the cycle: an advance beat (delta 0 is none),
--- a response credit pulse, an allocation from ingress (ring, stamp offset)
--- and the arrival of one ring's next missing data.
-ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
-        arrival_choice: 0..RING_COUNT do
+-- a response credit pulse, an allocation from ingress (ring, stamp offset
+-- and source), the arrival of one ring's next missing data, and with
+-- pending hits the last unit of each ring's next outstanding fill.
+ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1)*SOURCES;
+        arrival_choice: 0..ARRIVALS do
   rule "clock edge"
     (beat = 0 | advance_credit_at_emulator) &
     (!pulse | response_credits < CREDIT_MAX) &
     (alloc_choice = 0 |
-     (rings[(alloc_choice - 1) / (AHEAD + 1)].count < capacity((alloc_choice - 1) / (AHEAD + 1)) &
-      rings[(alloc_choice - 1) / (AHEAD + 1)].alloc_count < ALLOC_DEPTH)) &
+     (rings[alloc_ring(alloc_choice)].count < capacity(alloc_ring(alloc_choice)) &
+      rings[alloc_ring(alloc_choice)].alloc_count < ALLOC_DEPTH)) &
+#ifdef PENDING_HIT
+    (arrival_choice = 0 |
+     arrival_choice <= RING_COUNT & missing(arrival_choice - 1) < RING_SLOTS |
+     arrival_choice > RING_COUNT & forall r: ring_t do !fill_chosen(arrival_choice, r) | unfilled(r) < RING_SLOTS end)
+#else
     (arrival_choice = 0 | missing(arrival_choice - 1) < RING_SLOTS)
+#endif
   ==>
   var
     delta: delta_t;
@@ -302,6 +437,16 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
     made_due: 0..RING_COUNT*RING_SLOTS;
     probe_ok: boolean;
     waiting: boolean;
+#ifdef PENDING_HIT
+    a_source: 0..SOURCES-1;
+    flag: boolean;
+    truly_missing: boolean;
+    counted_missing: boolean;
+    target: slot_t;
+#ifdef BROKEN_FLAG_CURRENT_HEAD
+    current_flag: array [ring_t] of boolean;
+#endif
+#endif
   begin
     delta := 0;
     if advance_valid then
@@ -332,15 +477,36 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
       end;
     end;
 
+#ifdef BROKEN_FLAG_CURRENT_HEAD
+    -- flag of the head before this edge's pop and loads
+    for r: ring_t do
+      current_flag[r] := rings[r].prefetch[0].valid &
+                         next_present(r, rings[r].prefetch[0].slot, rings[r].prefetch[0].readahead);
+    end;
+#endif
+
     -- select
     busy := issue.valid & issue.beat = 0;
     chosen := false;
+#if defined(PENDING_HIT) && defined(BROKEN_SELECT_BLOCKED_BY_MISSING)
+    -- Order the due heads first and then ask for the chosen one's data
+    for r: ring_t do
+      eligible[r] := !busy & response_credits >= 2 &
+                     rings[r].prefetch[0].valid &
+                     rings[r].prefetch[0].gap <= delta;
+    end;
+#else
     for r: ring_t do
       eligible[r] := !busy & response_credits >= 2 &
                      rings[r].prefetch[0].valid &
                      rings[r].prefetch[0].gap <= delta &
+#ifdef PENDING_HIT
+                     present(r);
+#else
                      rings[r].arrived[rings[r].prefetch[0].slot];
+#endif
     end;
+#endif
     if eligible[0] & eligible[1] then
       chosen := true;
       if difference(rings[0].prefetch[0].stamp, rings[1].prefetch[0].stamp) < 0 then
@@ -357,6 +523,12 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
       chosen := true;
       choice := 1;
     end;
+#if defined(PENDING_HIT) && defined(BROKEN_SELECT_BLOCKED_BY_MISSING)
+    if chosen & !present(choice) then
+      chosen := false;
+      undefine choice;
+    end;
+#endif
 
     -- checks on the selected response
     if chosen then
@@ -365,8 +537,15 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
              rings[choice].prefetch[0].stamp = truth[choice][rings[choice].head].stamp
         "selected head is not the oldest allocation of its ring";
       assert difference(truth[choice][rings[choice].head].stamp, now_next) <= 0 "response released before due";
+#ifdef PENDING_HIT
+      assert truth[choice][rings[choice].head].written "response selected before its data is written";
+#endif
       o := 1 - choice;
+#ifdef PENDING_HIT
+      if rings[o].count > 0 & rings[o].prefetch[0].valid & present(o) then
+#else
       if rings[o].count > 0 & rings[o].arrived[rings[o].head] then
+#endif
         assert difference(truth[o][rings[o].head].stamp, now_next) > 0 |
                difference(truth[o][rings[o].head].stamp, truth[choice][rings[choice].head].stamp) >= 0
           "a younger response leaves ahead of an older due response with its data";
@@ -380,7 +559,11 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
     if !busy & !chosen & response_credits >= 2 then
       for r: ring_t do
         if rings[r].count > 0 then
+#ifdef PENDING_HIT
+          if truth[r][rings[r].head].written & difference(truth[r][rings[r].head].stamp, now_next) <= 0 then
+#else
           if rings[r].arrived[rings[r].head] & difference(truth[r][rings[r].head].stamp, now_next) <= 0 then
+#endif
             waiting := true;
           end;
         end;
@@ -408,6 +591,27 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
     else
       credit_stall := 0;
     end;
+
+#ifdef PENDING_HIT
+    -- WITHHELD_COUNT takes the cycles in which the credit is owed and a due
+    -- head's data is missing
+    truly_missing := false;
+    counted_missing := false;
+    for r: ring_t do
+      if rings[r].prefetch[0].valid & rings[r].prefetch[0].gap <= delta then
+        if !truth[r][rings[r].prefetch[0].slot].written then
+          truly_missing := true;
+        end;
+        if head_missing(r) then
+          counted_missing := true;
+        end;
+      end;
+    end;
+    if !advance_credit_at_emulator then
+      assert !truly_missing | counted_missing "WITHHELD_COUNT misses a cycle in which a due head's data is missing";
+      assert !counted_missing | truly_missing "WITHHELD_COUNT counts a cycle in which every due head has its data";
+    end;
+#endif
 
     -- release pipeline
     popping := busy;
@@ -451,6 +655,10 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
     -- pop after beat 1 issues
     if popping then
       rings[pop_ring].arrived[rings[pop_ring].head] := false;
+#ifdef PENDING_HIT
+      rings[pop_ring].line_outstanding[rings[pop_ring].head] := false;
+      rings[pop_ring].fill_done[rings[pop_ring].head] := false;
+#endif
       undefine truth[pop_ring][rings[pop_ring].head];
       rings[pop_ring].prefetch[0] := rings[pop_ring].prefetch[1];
       clear_entry(rings[pop_ring].prefetch[1]);
@@ -485,7 +693,11 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
       undefine rings[r].read_slot;
 
       if pending_valid then
-        load_prefetch(r, pending_slot, word.stamp, word.lap, now_next);
+#ifdef PENDING_HIT
+        load_prefetch(r, pending_slot, word.stamp, word.lap, word.readahead, now_next);
+#else
+        load_prefetch(r, pending_slot, word.stamp, word.lap, false, now_next);
+#endif
       end;
 
       if free > 0 & rings[r].count - rings[r].fetched > rings[r].alloc_count then
@@ -502,17 +714,54 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
       elsif rings[r].alloc_count > 0 then
         if free > 0 & rings[r].count - rings[r].fetched = rings[r].alloc_count then
           assert rings[r].alloc[0].slot = next_slot "bypass takes the wrong allocation";
-          load_prefetch(r, rings[r].alloc[0].slot, rings[r].alloc[0].stamp, rings[r].alloc[0].lap, now_next);
+#ifdef PENDING_HIT
+          load_prefetch(r, rings[r].alloc[0].slot, rings[r].alloc[0].stamp, rings[r].alloc[0].lap, rings[r].alloc[0].readahead, now_next);
+#else
+          load_prefetch(r, rings[r].alloc[0].slot, rings[r].alloc[0].stamp, rings[r].alloc[0].lap, false, now_next);
+#endif
           rings[r].fetched := rings[r].fetched + 1;
         else
           rings[r].macro[rings[r].alloc[0].slot].stamp := rings[r].alloc[0].stamp;
           rings[r].macro[rings[r].alloc[0].slot].lap := rings[r].alloc[0].lap;
+#ifdef PENDING_HIT
+          rings[r].macro[rings[r].alloc[0].slot].readahead := rings[r].alloc[0].readahead;
+#endif
         end;
         rings[r].alloc[0] := rings[r].alloc[1];
         undefine rings[r].alloc[1];
         rings[r].alloc_count := rings[r].alloc_count - 1;
       end;
     end;
+
+#ifdef PENDING_HIT
+    -- arrived_ahead takes the flag of the slot that heads each ring after
+    -- this edge, from the arrival bits, entry states and fill-done events
+    -- of this cycle
+    for r: ring_t do
+      if rings[r].prefetch[0].valid then
+        target := rings[r].prefetch[0].slot;
+#ifdef BROKEN_FLAG_CURRENT_HEAD
+        flag := current_flag[r];
+#else
+        flag := next_present(r, target, rings[r].prefetch[0].readahead);
+#endif
+        assert !flag | truth[r][target].written "present flag set for a head whose data is not yet written";
+        rings[r].arrived_ahead := flag;
+      else
+        rings[r].arrived_ahead := false;
+      end;
+    end;
+
+    -- a fill-done event ends the line's stale state
+    for r: ring_t do
+      for k: slot_t do
+        if rings[r].fill_done[k] then
+          rings[r].line_outstanding[k] := false;
+          rings[r].fill_done[k] := false;
+        end;
+      end;
+    end;
+#endif
 
     -- advance: the input register takes this cycle's beat
     if delta > 0 then
@@ -552,15 +801,17 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
 
     -- allocation from ingress, raised to keep the ring in stamp order
     if alloc_choice > 0 then
-      a_ring := (alloc_choice - 1) / (AHEAD + 1);
-      a_stamp := (now + (alloc_choice - 1) % (AHEAD + 1)) % TIME_SPAN;
+      a_ring := alloc_ring(alloc_choice);
+      a_stamp := (now + alloc_offset(alloc_choice)) % TIME_SPAN;
       if rings[a_ring].last_valid & difference(a_stamp, rings[a_ring].last_stamp) < 0 then
         a_stamp := rings[a_ring].last_stamp;
       end;
       rings[a_ring].last_valid := true;
       rings[a_ring].last_stamp := a_stamp;
       a_slot := (rings[a_ring].head + rings[a_ring].count) % capacity(a_ring);
+#ifndef NO_LAPS
       laps[a_ring][a_slot] := !laps[a_ring][a_slot];
+#endif
       rings[a_ring].alloc[rings[a_ring].alloc_count].slot := a_slot;
       rings[a_ring].alloc[rings[a_ring].alloc_count].stamp := a_stamp;
       rings[a_ring].alloc[rings[a_ring].alloc_count].lap := laps[a_ring][a_slot];
@@ -570,6 +821,17 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
       truth[a_ring][a_slot].lap := laps[a_ring][a_slot];
       truth[a_ring][a_slot].covered := false;
       truth[a_ring][a_slot].probed := false;
+#ifdef PENDING_HIT
+      -- A read-ahead slot starts with its line's fill outstanding. A hit on
+      -- a valid line is the case in which the fill's last unit comes in
+      -- this edge.
+      a_source := (alloc_choice - 1) % SOURCES;
+      rings[a_ring].alloc[rings[a_ring].alloc_count - 1].readahead := a_source = 1;
+      truth[a_ring][a_slot].readahead := a_source = 1;
+      truth[a_ring][a_slot].written := false;
+      rings[a_ring].line_outstanding[a_slot] := a_source = 1;
+      rings[a_ring].fill_done[a_slot] := false;
+#endif
 
       -- A read that is late on arrival competes with the probed responses
       -- (on a tie it takes its turn), so the latency bound no longer holds.
@@ -597,10 +859,12 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
       end;
     end;
 
+#ifndef PENDING_HIT
     -- arrival of one slot's data
     if arrival_choice > 0 then
       rings[arrival_choice - 1].arrived[(rings[arrival_choice - 1].head + missing(arrival_choice - 1)) % capacity(arrival_choice - 1)] := true;
     end;
+#endif
 
     -- a new probe starts when a beat finds the path idle, two credit pairs
     -- and the responses that it makes due prefetched with their data
@@ -615,7 +879,11 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
               probe_ok := false;
             elsif difference(truth[r][s].stamp, now) <= beat then
               made_due := made_due + 1;
+#ifdef PENDING_HIT
+              if !truth[r][s].written |
+#else
               if !rings[r].arrived[s] |
+#endif
                  !((rings[r].prefetch[0].valid & rings[r].prefetch[0].slot = s) |
                    (rings[r].prefetch[1].valid & rings[r].prefetch[1].slot = s)) then
                 probe_ok := false;
@@ -638,6 +906,55 @@ ruleset beat: delta_t; pulse: boolean; alloc_choice: 0..RING_COUNT*(AHEAD+1);
         end;
       end;
     end;
+
+#ifdef PENDING_HIT
+    -- Keep time relative to now. Every comparison takes the difference of
+    -- two counters modulo TIME_SPAN, so moving all of them by now changes no
+    -- outcome and merges states that differ only in now.
+    if now != 0 then
+      for r: ring_t do
+        for s: slot_t do
+          if !isundefined(rings[r].macro[s].stamp) then
+            rings[r].macro[s].stamp := (rings[r].macro[s].stamp + TIME_SPAN - now) % TIME_SPAN;
+          end;
+          if live(r, s) then
+            truth[r][s].stamp := (truth[r][s].stamp + TIME_SPAN - now) % TIME_SPAN;
+          end;
+        end;
+        for k: prefetch_t do
+          if rings[r].prefetch[k].valid then
+            rings[r].prefetch[k].stamp := (rings[r].prefetch[k].stamp + TIME_SPAN - now) % TIME_SPAN;
+          end;
+        end;
+        for a: alloc_t do
+          if a < rings[r].alloc_count then
+            rings[r].alloc[a].stamp := (rings[r].alloc[a].stamp + TIME_SPAN - now) % TIME_SPAN;
+          end;
+        end;
+        if rings[r].last_valid then
+          rings[r].last_stamp := (rings[r].last_stamp + TIME_SPAN - now) % TIME_SPAN;
+        end;
+      end;
+      now := 0;
+    end;
+
+    -- Data written at this edge: the arrival bit of a demand slot, or the
+    -- fill-done event of a read-ahead line, in the next cycle. These come
+    -- after the probe start, which takes data written before the beat's
+    -- cycle.
+    if arrival_choice > 0 & arrival_choice <= RING_COUNT then
+      target := (rings[arrival_choice - 1].head + missing(arrival_choice - 1)) % capacity(arrival_choice - 1);
+      rings[arrival_choice - 1].arrived[target] := true;
+      truth[arrival_choice - 1][target].written := true;
+    end;
+    for r: ring_t do
+      if fill_chosen(arrival_choice, r) then
+        target := (rings[r].head + unfilled(r)) % capacity(r);
+        rings[r].fill_done[target] := true;
+        truth[r][target].written := true;
+      end;
+    end;
+#endif
 
   end;
 end;
