@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 12
 	check-final signoff handoff
 
 help:
-	@echo "make test        the checks that CI runs (about 25 minutes)"
+	@echo "make test        the checks that CI runs, in four lanes (about 21 minutes)"
 	@echo "make bench       testbench runs through signoff (lock, design, bench)"
 	@echo "make function    the bench with coverage and mutants"
 	@echo "make xcheck      four-state simulation: no unknown control output after reset"
@@ -25,6 +25,7 @@ help:
 -include flow/flow.mk
 -include flow/scan.mk
 -include eco/eco1/eco1.mk
+-include tests/release_wait.mk
 
 # Function
 bench:
@@ -96,16 +97,61 @@ test-check-floorplan:
 early:
 	signoff run signoff/vtmp.toml -j $(SIGNOFF_CORES) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
-# What CI runs on every landing: the function checks beside the flow to placement
-test:
-	$(MAKE) --no-print-directory -j2 test-function test-layout
+# What CI runs on every landing, in four lanes side by side. Every check runs even
+# after another fails, so that one run lists every miss, and each check's output goes
+# to build/tests/logs. The flow to placement and the early run set the time, so the
+# other lanes run at lower priority and with fewer signoff cores.
+TEST_LOGS := $(BUILD)/tests/logs
+TEST_LAYOUT := place check-floorplan test-check-floorplan early
+TEST_FUNCTION := xcheck scan-mux elaborate function
+TEST_CASES := test-audit test-cell-mix test-xcheck test-scan-mux test-release-wait
+TEST_ECO1 := eco1-sources eco1-elaborate eco1-xcheck eco1-bench
+TEST_CHECKS = $(TEST_LAYOUT) $(TEST_FUNCTION) $(TEST_CASES) $(TEST_ECO1)
+TEST_PRIORITY := nice -n 10
 
-test-function:
-	$(MAKE) --no-print-directory -j1 function xcheck test-xcheck scan-mux test-scan-mux
+.PHONY: test-eco1 test-cases
+
+# $(1) checks in order, $(2) command before make, $(3) make variables. Each check's
+# make runs with -j1, because the flow's makes name their steps as goals in order and
+# would start them at once in the lanes' job slots.
+define run_checks
+@mkdir -p $(TEST_LOGS); failed=0; \
+for check in $(1); do \
+  start=$$(date +%s); \
+  if $(2) $(MAKE) --no-print-directory -j1 $$check $(3) > $(TEST_LOGS)/$$check.log 2>&1; then \
+    result=PASS; \
+  else \
+    result=FAIL; failed=1; \
+    echo "--- the last lines of $(TEST_LOGS)/$$check.log"; tail -n 30 $(TEST_LOGS)/$$check.log; \
+  fi; \
+  echo "$$result $$check, $$(( $$(date +%s) - start )) s" | tee $(TEST_LOGS)/$$check.result; \
+done; \
+exit $$failed
+endef
+
+# Cells first, because every lane's make would otherwise write the list at once
+test:
+	@rm -rf $(TEST_LOGS)
+	$(MAKE) --no-print-directory cells
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j4 test-layout test-function test-cases test-eco1; \
+	passed=$$(cat $(TEST_LOGS)/*.result 2>/dev/null | grep -c '^PASS'); \
+	total=$(words $(TEST_CHECKS)); \
+	echo "test: every lane done in $$(( $$(date +%s) - start )) s"; \
+	echo "test: $$passed passed, $$((total - passed)) failed"; \
+	[ $$passed -eq $$total ]
 
 test-layout:
-	$(MAKE) --no-print-directory -j1 test-audit test-cell-mix elaborate place check-floorplan \
-	  test-check-floorplan early
+	$(call run_checks,$(TEST_LAYOUT),,SIGNOFF_CORES=6)
+
+test-function:
+	$(call run_checks,$(TEST_FUNCTION),$(TEST_PRIORITY),SIGNOFF_CORES=3)
+
+test-cases:
+	$(call run_checks,$(TEST_CASES),$(TEST_PRIORITY))
+
+test-eco1:
+	$(call run_checks,$(TEST_ECO1),$(TEST_PRIORITY),SIGNOFF_CORES=2)
 
 # Floorplan and scan targets held against the final layout
 check-final:
