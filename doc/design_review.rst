@@ -202,18 +202,23 @@ failing cases worked out in numbers.
        longer, the line is still requested, the read goes to the host and the
        slide makes the fill stale, so fills are spent and demand reads fall
        toward 0.15 a cycle.
-     - None yet. The fix is a pending hit: a read of a requested line names
-       the line as its source, holds it, and the release waits for the fill's
-       data. That changes the release's data-present test and is listed as
-       open.
-     - Open, a listed miss. ``+test=readahead_lead`` (run by hand, see the
+     - None in release 1.0, where it stays open. ECO 1 (release 1.1) is the
+       change that closes it. There a read of a requested line is a pending
+       hit, which names the line as its source and holds it, and its release
+       waits for the fill's data, which changes the release's data-present
+       test. The specification's section Release 1.1: the pending read-ahead
+       hit gives the rules, and DR-27 to DR-29 review them.
+     - Open on release 1.0, a listed miss. ``+test=readahead_lead`` (run by hand, see the
        test plan) offers one stream at 0.4 reads a cycle with the host
        answering in 60 to 80 cycles. Over reads 3000 to 3999 it measures 0.345
        demand reads a cycle and no hit, and all 160 fills of those lines
        wasted (0.055 a cycle, 0.14 flits a cycle of the receive link),
        against no fill wasted and 0.4 reads a cycle. With answers in 10 to 20
        cycles it wastes 176 fills at 0.336 reads a cycle, because fills go to
-       the line nearest the base and never run ahead of the stream.
+       the line nearest the base and never run ahead of the stream. On
+       release 1.1 the same run is part of ECO 1's bench and must reach at
+       least 0.39 reads a cycle with no fill wasted. The run that closes
+       DR-17 is ECO 1's sign-off run, run 11.
    * - DR-18
      - serious
      - Two windows cover the same lines after a slide onto another window's
@@ -341,3 +346,63 @@ and the specification now states the reason where it was missing.
      - ``+test=fabric_reset`` (alone ``+test=fabric_reload``), with writes in
        the first cycles after the reset and during the reload. It fails on a
        copy in which the write completes during the reload.
+
+Review of ECO 1
+===============
+
+The pending hit of ECO 1 (release 1.1) changes the architecture, so its plan
+had a review on the same terms, looking for faults where the pending hit
+meets the parts that it touches: ordinary operation, limits, errors and mode
+changes, and the mechanics of the ECO itself. These cases held as planned:
+hold counts (a pending hit slides its own window, so its requested entry
+turns stale and keeps its count), writes after a pending hit, a fill that
+completes in the decision cycle, core resets and ``READAHEAD_ENABLE`` set to
+0 while pending hits are held, pops and head loads, and the data store's
+write buffers. Three cases failed, and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-27
+     - minor, with a target at stake
+     - One pending hit on each ring, both fills' last units written in cycle
+       b - 1, and both heads due on the beat in cycle b. The entry states
+       change at the end of cycle b, and a present flag that follows them is
+       1 in cycle b + 2, so the first beats leave in cycles b + 5 and b + 7.
+       Demand data written in cycle b - 1 leaves in b + 4 and b + 6. The
+       6-cycle release latency fails.
+     - Read-ahead data counts as present exactly when demand data would,
+       from the cycle after its last unit is written. The flag lookup takes
+       the fill-done events of its own cycle as well as the entry states.
+     - ECO 1's bench: two pending-hit responses due on one beat, with the
+       fills' last units written in the cycle before the beat, and first
+       beats in cycles 4 and 6 (the test plan, section ECO 1's bench).
+   * - DR-28
+     - minor
+     - The change sits behind ``lookup_hit`` and ``lookup_buffer_line``,
+       combinational unit ports that a flat synthesis does not keep. Patch
+       points at unit ports would name nets that release 1.0's netlist
+       lacks, and the locked RTL cannot gain a keep attribute.
+     - Patch points are register outputs and D pins only, found by name. The
+       real changed cone is counted in release 1.0's netlist before the cell
+       bound is set.
+     - ECO 1's run record, with the patch points, the cone size counted and
+       the cells added and removed. Equivalence of the ECO's final netlist
+       against the resynthesised patched RTL.
+   * - DR-29
+     - minor
+     - A new present-flag flop in each ring would add a sink to a gated
+       clock leaf, while the ``[frozen]`` table of ECO 1's sign-off keeps the
+       clock tree.
+     - No flop is added. Each ring's existing ``arrived_ahead`` register
+       takes the line's flag for a read-ahead slot, and ``present`` is that
+       register alone. The clock tree and the scan chains stay frozen.
+     - ECO 1's sign-off, in which the frozen clock tree passes. The scan
+       chains are traced and the shift simulation passes on the ECO's
+       layout.

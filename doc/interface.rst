@@ -8,6 +8,11 @@ a reset does at each port, and what happens wherever two requests can meet on
 one address or resource. The testbench and the reference model are written
 from it.
 
+The ports and registers are the same in both releases of the block. Release
+1.1, built by ECO 1, adds the pending read-ahead hit to release 1.0. Where the
+two releases behave differently, this document gives release 1.1's behaviour
+and states release 1.0's beside it, naming the release.
+
 Conventions
 ===========
 
@@ -402,12 +407,21 @@ goes first, whatever that release's stamps were, and the first tie after a
 core reset goes to pseudo-channel 0. A head that is due but whose data is
 missing is not eligible and does not hold back the other pseudo-channel, so a
 younger response with its data may leave ahead of an older one whose data is
-missing.
+missing. In release 1.1 this includes a read-ahead head whose line's fill is
+still outstanding. In release 1.0 only a demand head can miss its data.
 
-A response's data counts as present from the cycle after its last data unit
-is written into the response macros. So data that completes while its
-response is already due, with credits held and nothing ahead of it, puts the
-first beat on the pins four cycles after that write.
+A demand response's data counts as present from the cycle after its last data
+unit is written into the response macros. A read-ahead response's data counts
+as present once its buffer line has no fill outstanding. For a hit on a valid
+line that holds from the start. For a pending hit (see `Lookup of reads`_) it
+holds from the cycle after the last data unit of the line's fill is written
+into the read-ahead macros, which is exactly when demand data would count as
+present (DR-27). No new fill enters a line that a slot names, so data that
+counts as present stays present until its response is released. Data that
+completes while its response is already due, with credits held and nothing
+ahead of it, puts the first beat on the pins four cycles after that write,
+whether it came by a demand answer or by a fill. In release 1.0 every hit is
+a hit on a valid line, so a read-ahead response's data is always present.
 
 Time advance
 ============
@@ -463,6 +477,11 @@ than the read's raised stamp, so when the read is due, that head is due too
 and leaves with response credits alone. The other pseudo-channel holds the
 read back only for the few cycles in which the two beats of a write pass, and
 only once the write's second beat has arrived.
+
+In release 1.1 a due pending hit whose fill is outstanding is a missing
+response like a demand read whose answer has not arrived, and it holds back
+the advance credit in the same way. Its fill's header was taken for the host
+link before the hit was made, so the hit waits only for the host's progress.
 
 While the emulator holds the advance credit, it must keep sending advance
 beats as emulated time passes, even while it waits for request credits. A
@@ -631,15 +650,21 @@ When ``READAHEAD_ENABLE`` is 1 in the cycle in which a read passes
 allocation, the read is looked up against all windows at once, with ``y`` its
 line:
 
-* If ``y`` is in ``[B, B + L)`` of a valid window and its entry is valid, the
-  read is a hit. Its slot names the buffer line, the entry's hold count goes up
-  by one, ``HIT_COUNT`` goes up by one, and no host request is sent.
-* Otherwise the read is a miss and goes to the host as a demand read.
+* If ``y`` is in ``[B, B + L)`` of a valid window and its entry is valid or
+  requested, the read is a hit. Its slot names the buffer line, the entry's
+  hold count goes up by one, ``HIT_COUNT`` goes up by one, and no host request
+  is sent. A hit on a requested entry is a pending hit, because its line's
+  fill is still outstanding. Its response waits until the fill's data is
+  present (see `Response channel`_), and in every other way it is a hit.
+* Otherwise the read is a miss and goes to the host as a demand read. So a
+  read of a stale entry, or of a line outside every window, misses.
 * If ``y`` is in ``[B, B + L]`` of a valid window (in it, or one line past),
   the window slides so that its new base is ``y + 1``. The ``d = y + 1 - B``
   lines that leave go from valid to empty and from requested to stale, and
-  other states stay. ``h`` becomes ``(h + d) mod L``. With ``d = L + 1`` every
-  entry leaves. The window becomes the most recently used.
+  other states and every hold count stay. ``h`` becomes ``(h + d) mod L``.
+  With ``d = L + 1`` every entry leaves. The window becomes the most recently
+  used. A pending hit therefore slides its own line out of the window at once,
+  and its entry turns stale with the hit in its hold count.
 * If ``y`` matches no window, the least recently used window is taken over
   (invalid windows first, the lowest index among them). Its base becomes
   ``y + 1``, every valid entry becomes empty, every requested entry becomes
@@ -649,13 +674,28 @@ line:
 * If two windows match, the lowest index wins. This happens only after
   overlapping takeovers.
 
+A read looked up in the cycle in which its entry's fill is done (see `Writes,
+fills and releases`_) still finds the entry requested, so it is a pending hit
+whose data is already present.
+
+In release 1.0 only a valid entry gives a hit. A read of a requested entry
+misses and goes to the host as a demand read, and its slide makes the entry
+stale, so the fill's answer is written but never read. That includes a read
+looked up in the cycle in which the fill is done. A sequential stream that
+reaches its lines before their fills return then wastes every fill (DR-17),
+which the pending hit of release 1.1 avoids.
+
 Writes, fills and releases
 --------------------------
 
 * Every write to a line ``y`` in ``[B, B + L)`` of a valid window makes that
   entry empty if it was valid and stale if it was requested, in every window
-  that holds ``y``. Windows do not move. This holds whatever the value of
-  ``READAHEAD_ENABLE``.
+  that holds ``y``. Hold counts stay, and windows do not move. This holds
+  whatever the value of ``READAHEAD_ENABLE``. A pending hit accepted before
+  the write still returns the data from before the write, as every read
+  accepted before a write must. Its fill's header entered the host link ahead
+  of the write's, and the host serves one address in link order, so the fill
+  carries the old data.
 * An entry of a valid window that has slid at least once since it was taken
   over, and that is empty with hold 0, needs a fill for its line
   ``y = B + ((e - h) mod L)``. The fill issuer sends a fill header with host
@@ -665,19 +705,25 @@ Writes, fills and releases
   and never between the two beats of a write, so a burst of writes holds fills
   back until it ends. Within a window the line nearest the base goes first,
   and windows take turns, but the order of issue is not part of the
-  interface, and a check must accept any order.
+  interface, and a check must accept any order. Because only an entry with
+  hold 0 gets a fill, no new fill enters a line while a slot names it, and the
+  data that a pending hit waits for is never replaced before its release.
 * When a fill's answer arrives, its data is written into the buffer line
-  whatever the entry's state. When its last data unit is written, a requested
-  entry becomes valid and a stale entry becomes empty. If a write, slide or
-  takeover invalidates the entry in the same cycle, a requested entry ends
-  empty, as if the fill had completed first.
+  whatever the entry's state. The fill is done in the cycle after its last
+  data unit is written, and from that cycle the line's data counts as present
+  for every pending hit on it. At the end of that cycle a requested entry
+  becomes valid and a stale entry becomes empty. If a write, slide or takeover
+  invalidates the entry in the cycle in which its fill is done, a requested
+  entry ends empty, as if the fill had completed first.
 * When a read-ahead response is released, the line's hold count goes down by
   one.
 
 When ``READAHEAD_ENABLE`` is 0 there are no lookups, hits, slides, takeovers or
 new fills, and writes still invalidate. Fills already issued complete as
-usual. A core reset makes every window invalid and every entry empty with hold
-0.
+usual, so pending hits already held get their data and are released. A core
+reset makes every window invalid and every entry empty with hold 0, and it
+clears the slots, pending hits among them. The answer to a fill from before
+the reset carries the old generation bit and is dropped.
 
 Registers
 =========
@@ -736,14 +782,17 @@ core.
      - HIT_COUNT
      - RO, core
      - 0
-     - Reads served from the read-ahead buffer. The read takes a fresh
-       snapshot.
+     - Reads served from the read-ahead buffer, pending hits included, each
+       counted at its lookup. In release 1.0, hits on valid lines only. The
+       read takes a fresh snapshot.
    * - 0x024
      - WITHHELD_COUNT
      - RO, core
      - 0
      - Core cycles in which a due head's data was missing while the advance
-       credit was withheld. The read takes a fresh snapshot.
+       credit was withheld. A read-ahead head whose fill is outstanding is
+       missing, which in release 1.0 never happens. The read takes a fresh
+       snapshot.
    * - 0x028
      - STATUS
      - RO
@@ -915,7 +964,9 @@ Where requests meet
 The table lists every case in which two requests, or a request and an event,
 can meet on one address or resource, and its outcome. Where the outcome
 depends on an order that the proxy does not fix, the table says the order is
-free, and a check must accept every order.
+free, and a check must accept every order. The outcomes are release 1.1's.
+Where release 1.0's outcome differs, the row gives it too, in sentences that
+begin with "In release 1.0".
 
 .. list-table::
    :header-rows: 1
@@ -927,28 +978,39 @@ free, and a check must accept every order.
      - Acceptance order decides, because both fall on one pseudo-channel
        while ``PC_SELECT`` is 6 or more. A read accepted before the write returns the
        data from before the write, and a read accepted after it returns the
-       written data. This holds for demand reads (the link order follows
-       acceptance order) and for hits (a hit accepted before the write reads
-       the buffer line, which the write does not change, and a read after the
-       write misses).
+       written data. This holds for demand reads, because the link order
+       follows acceptance order. It holds for a hit on a valid line, which
+       reads the buffer line that the write does not change, and for a
+       pending hit, whose fill went to the host ahead of the write and so
+       carries the data from before it. A read accepted after the write
+       misses.
    * - Two writes to one line
      - The later accepted write wins, because both fall on one
        pseudo-channel, which keeps acceptance order on the link, and the
        host serves them in link order.
+   * - A read of a line whose fill is outstanding
+     - When the line lies in a valid window at a requested entry, the read is
+       a pending hit, also when the fill is done in the read's own lookup
+       cycle. Its slot names the buffer line, the hold count goes up,
+       ``HIT_COUNT`` counts it and no host request is sent. Its slide makes
+       the entry stale, and its response waits until the fill's data is
+       present. When the entry is already stale, the read misses and goes to
+       the host as a demand read. In release 1.0 the read misses in both
+       cases. The demand answer fills the slot, and the fill's answer fills
+       the buffer line, which no read then uses.
    * - A write into a read-ahead window
      - A valid line becomes empty, so the next read of it misses and goes to
        the host behind the write. A requested line becomes stale, so its
        fill's answer, which carries the old data, is written but never makes
-       the line valid. Reads that hit the line before the write still release
-       the old data. The window does not move.
+       the line valid. Hold counts stay. Reads that hit the line before the
+       write still release the old data, pending hits included, which get it
+       from the fill. The window does not move.
    * - A fill's answer against a slide or takeover
-     - A slide or takeover makes a requested line stale. The answer is
-       written into the buffer line and the entry becomes empty. No new fill
-       is issued into the line until the old answer has arrived and its hold
-       count is 0.
-   * - A read of a line whose fill is outstanding
-     - The read misses and goes to the host as a demand read. The demand
-       answer fills the slot, and the fill's answer fills the buffer line.
+     - A slide or takeover makes a requested line stale and leaves its hold
+       count. The answer is written into the buffer line and the entry
+       becomes empty. Pending hits on the line are released with the answer's
+       data. No new fill is issued into the line until the old answer has
+       arrived and its hold count is 0.
    * - A fill and an ingress request in one cycle
      - The request goes first and the fill waits for a cycle in which no
        request passes allocation. Between the two beats of a write the
@@ -961,11 +1023,15 @@ free, and a check must accept every order.
        first tie after a core reset. With both responses allocated and their
        data present by the beat's cycle, and four response credits held,
        the first beat of the first response is on the pins in cycle 4 after
-       the beat's cycle, and that of the second in cycle 6.
+       the beat's cycle, and that of the second in cycle 6. This holds
+       whether the data came by a demand answer or by a fill, with the last
+       units written as late as the cycle before the beat's cycle (DR-27).
    * - A due head whose data is missing
      - The advance credit is withheld and ``WITHHELD_COUNT`` counts each
        cycle. The other pseudo-channel's due heads with data are still
-       released, even if their stamps are later.
+       released, even if their stamps are later. A pending hit whose fill is
+       outstanding is such a head. In release 1.0 only a demand head can miss
+       its data.
    * - The advance credit and due reads
      - A credit pulse in cycle x needs, in cycle x - 1 with the last beat
        applied, both rings clear and no due read waiting in ingress whose
@@ -1005,8 +1071,8 @@ free, and a check must accept every order.
      - The windows see reads in the order in which they pass allocation,
        which between the pseudo-channels is free. So when two reads of
        different pseudo-channels fall in or near one window, which of them
-       slides it or takes it over first, and so their hits, their misses and
-       the lines that get fills, can follow either order.
+       slides it or takes it over first, and so their hits, pending hits,
+       misses and the lines that get fills, can follow either order.
    * - ``PC_SELECT`` changed while requests wait in ingress
      - Each request keeps the pseudo-channel of the ``PC_SELECT`` in force
        when it was taken. Two requests to one line can then fall on
@@ -1047,7 +1113,8 @@ free, and a check must accept every order.
        and earlier reads their rings and slots. ``READAHEAD_ENABLE`` applies to reads as they pass
        allocation. When it goes to 0, the windows keep their state, fills
        already issued complete, and hits, slides, takeovers and new fills
-       stop.
+       stop. Pending hits already held get their data from those fills and
+       are released.
    * - A configuration write while a transfer is in flight
      - The write waits until the transfer ends, then starts a new transfer
        with all three registers. Writes to ``TIME_LO`` and ``TIME_HI`` wait in
@@ -1073,7 +1140,11 @@ free, and a check must accept every order.
        reset.
    * - A fill into a line whose fill from before a core reset is unanswered
      - The new fill may use the same buffer line. The old answer carries the
-       old generation, and its header and data units are dropped.
+       old generation, and its header and data units are dropped. Pending
+       hits on the old fill were cleared with their slots, so no response
+       waits for it.
    * - A fill completing as its entry is invalidated
-     - A requested entry whose fill completes in the cycle in which a write,
-       slide or takeover invalidates it ends empty.
+     - A requested entry whose fill is done in the cycle in which a write,
+       slide or takeover invalidates it ends empty and keeps its hold count.
+       Pending hits on the line count their data as present from that
+       cycle.

@@ -28,6 +28,11 @@ Everything seen at the ports and registers (formats, credits, ordering and
 reset behaviour) is specified in the interface specification. This document
 covers how the block is built and why its sizes and budgets are what they are.
 
+Release 1.0 is the signed-off design. Release 1.1 adds the pending read-ahead
+hit, built by ECO 1 on release 1.0's routed database. Where the two releases
+differ, the sections below describe release 1.0, and the section
+`Release 1.1: the pending read-ahead hit`_ gives what release 1.1 changes.
+
 .. code-block:: text
 
                  clocks, resets, AHB-Lite and scan (north)
@@ -162,7 +167,9 @@ line against all windows and registers, for each window, whether the line is
 inside it or one past it, which entries it falls on, and the rotate pointer
 and base that a slide would give. The decision stage picks the lowest matching
 window, reads the entry states and decides the hit. A hit on a valid line
-takes no host request, and the slot's source names the buffer line. A read in
+takes no host request, and the slot's source names the buffer line. In release
+1.0 only a valid line gives a hit, and release 1.1 adds the pending hit on a
+requested line (see `Lookup of reads`_). A read in
 a window, or one line past it, slides the window to start just after the read,
 and a read that matches nothing takes over the least recently used window.
 These updates are made when ingress accepts the request. The hold count and
@@ -215,7 +222,11 @@ present flag from a register that release fills a cycle ahead, by looking up
 the arrival bit of the slot that will head the ring next. Release keeps its
 own head pointer for that, which equals the head's slot because slots leave
 each ring in allocation order. So data counts as present one cycle after its
-arrival bit sets, and the 256-bit lookup stays out of the select loop. The two
+arrival bit sets, and the 256-bit lookup stays out of the select loop. In
+release 1.0 the register serves demand slots only, and a read-ahead head
+counts as present from its source code, because its line was valid when it
+hit. Release 1.1 fills the same register for read-ahead slots too (see
+`Present flag`_). The two
 response credits come off in the beat-1 cycle, and the flag "at least two
 credits" is a register. Of two such heads, the older stamp
 goes first. On equal stamps, the ring that the previous release (of any
@@ -234,7 +245,8 @@ the input register, so the credit never returns in that register's cycle, and
 its pulse is on the pins three cycles after the beat at the earliest. Two
 advance beats are therefore at least four cycles apart.
 ``WITHHELD_COUNT`` counts, one cycle late, the cycles in which the credit is
-owed and a due head has no data.
+owed and a due head has no data. In release 1.0 only a demand head can lack
+its data.
 
 Register block
 --------------
@@ -584,8 +596,11 @@ of line 901 then misses too, goes to the host and slides the window to base
 line 902 that comes after its fill has returned is a hit.
 
 A read of the line just past a window (``y`` = ``B + L``) slides it by
-``L + 1``, so every entry leaves. A read of a requested line in a window is a
-miss and goes to the host as a demand read, and the window slides past it.
+``L + 1``, so every entry leaves. In release 1.0 a read of a requested line in
+a window is a miss and goes to the host as a demand read, and the window
+slides past it, which wastes the fill (design review DR-17). Release 1.1 makes
+it a pending hit, and the section `Lookup of reads`_ follows this window
+through one.
 
 Latency budgets
 ===============
@@ -678,7 +693,9 @@ so its first beat is on the pins in cycle 6, within the limit.
 These figures hold for responses that were allocated and prefetched into the
 head registers before the beat's cycle, with their arrival bits set by that
 cycle. Data that completes while its response is already due puts the first
-beat on the pins four cycles after its arrival bit sets. Into an empty ring, a
+beat on the pins four cycles after its arrival bit sets. In release 1.1 both
+figures hold in the same way for a pending hit, counted from its fill's last
+unit (see `Present flag`_). Into an empty ring, a
 read passes the allocation buffer, the bypass register, the capture register
 and the gap stage, and it is in a head register five cycles after the cycle of
 its allocation. So a read that is due when it is allocated, with its data
@@ -1285,3 +1302,330 @@ read them. The data store's write buffers of four units on six macros hold 3,072
 its arrival bits 256 more, and ingress's eight entries of 368 bits hold 2,944.
 None of these scale with ``STREAMS``, which is why every stream count that
 the plan accepts stays far above the estimate.
+
+Release 1.1: the pending read-ahead hit
+=======================================
+
+Release 1.0 misses a read of a line whose fill is still outstanding (design
+review DR-17). The read goes to the host as a demand read and slides its
+window past the line, so the fill turns stale and its answer is written but
+never read. A sequential stream faster than the fill rate of one line every
+four cycles reaches every line before its fill returns, so every fill is
+wasted and takes receive bandwidth from the demand reads. On release 1.0's
+RTL, the bench run ``+test=readahead_lead`` offers one stream at 0.4 reads a
+cycle with the host answering in 60 to 80 cycles, and over reads 3000 to 3999
+it gets 0.345 reads a cycle, no hit, and all 160 fills of those lines
+wasted. The test plan's section Read-ahead lead (DR-17) describes the run.
+
+Release 1.1 makes such a read a pending hit. The release is built by ECO 1,
+a functional ECO on release 1.0's routed database (see
+`Implementation as an ECO`_). Release 1.0 stays buildable and signed off
+beside it, and its behaviour, as the sections above describe it, does not
+change.
+
+Lookup of reads
+---------------
+
+In release 1.1 a read whose line lies in a valid window is a hit when its
+entry is valid, as before, and also when its entry is requested. We call the
+second case a pending hit. It is a hit in every other way: the slot's source
+names the buffer line, the entry's hold count goes up by one, ``HIT_COUNT``
+counts it, and no host request is sent. Only its release differs, because it
+must wait until the fill's data is present (see `Present flag`_). A read of a
+stale entry, or of a line outside every window, still misses and goes to the
+host as a demand read. A read whose line's fill completes in the read's own
+decision cycle is a hit either way.
+
+Slides and takeovers keep release 1.0's rules. Every read inside a window
+slides it to start just after the read, so a pending hit moves its own entry
+out of the window at once. The entry becomes stale and keeps its hold count,
+and when the fill's answer arrives it goes from stale to empty.
+
+For example, take window 3 of `Read-ahead windows`_ after its slide (``B`` =
+502, ``h`` = 4), where line 504 is requested in entry 6, buffer line 30. In
+release 1.1 a read of line 504 is a pending hit. Its slot names buffer line
+30, the line's hold count becomes 1, and no host request is sent. The read
+slides the window to base 505 (``d`` = 3), so entries 4 and 5 become empty,
+entry 6 becomes stale with hold 1, and ``h`` becomes 7. When the fill's
+answer arrives, it is written into buffer line 30 and entry 6 goes from stale
+to empty, and the read's data counts as present. Entry 6 now stands for line
+512, whose fill waits until the read of line 504 has been released. In
+release 1.0 the same read goes to the host, and the fill's answer in buffer
+line 30 is never read.
+
+Writes, fills and releases
+--------------------------
+
+Writes, fills and releases follow release 1.0's rules, with two points that
+matter once a read can hold a requested line.
+
+A write to a line in a valid window makes its entry empty if it was valid
+and stale if it was requested, in every window that holds the line. A stale
+entry keeps its hold count. A pending hit accepted before the write still
+returns the data from before the write, as every read accepted before a write
+must. This holds because the fill's header went out on the link ahead of the
+write's, and the host serves one address in link order, so the fill carries
+the old data. A read accepted after the write misses and goes to the host
+behind the write.
+
+The fill issuer takes only an entry that is empty with hold 0, so no new fill
+enters a line while its hold count is above 0. The data that a pending hit
+waits for is therefore never replaced before its release. A fill's answer is
+written into its buffer line whatever the entry's state. At the edge that
+writes the last unit, the data store registers a fill-done event, and in the
+next cycle the read-ahead buffer makes a requested entry valid and a stale
+entry empty. When a read-ahead response is released, the line's hold count
+goes down by one, as in release 1.0.
+
+When ``READAHEAD_ENABLE`` goes to 0, no new pending hit is made, and fills
+already issued complete as usual, so the pending hits already held get their
+data and are released. A core reset clears the windows, the entries and the
+slots, pending hits among them, as in release 1.0. The answer to a fill from
+before the reset carries the old generation bit and is dropped.
+
+Present flag
+------------
+
+A read-ahead slot's data is present once its buffer line has no fill
+outstanding, that is once its entry is neither requested nor stale. Because
+no new fill enters a held line, the flag can only rise while a slot waits on
+it, and it is never 1 for a head whose fill is outstanding.
+
+Read-ahead data must count as present exactly when demand data would
+(design review DR-27). The data store sets a demand slot's arrival bit, and
+registers a fill-done event, at the edge that writes the last unit, but the
+entry's state changes one cycle after that. A flag that followed the state
+alone would come one cycle late. Then, with one pending hit on each ring,
+both fills' last units written in the cycle before the beat's cycle and both
+heads due on that beat, the first beats would be on the pins in cycles 5 and
+7, and the 6-cycle release latency would fail. So the lookup also takes the
+fill-done events of its own cycle. A line's flag is 1 when its entry is
+neither requested nor stale, or when a fill-done event for the line is in that
+cycle. The present register then takes read-ahead data as present from the
+cycle after the edge that writes its last unit, exactly as it takes a demand
+slot's arrival bit, and the two responses' first beats are on the pins in
+cycles 4 and 6 whether their data came by demand or by fill.
+
+No flop is added (design review DR-29). Each ring's existing ``arrived_ahead``
+register is filled a cycle ahead from the slot that will head the ring next
+(head 1 on a pop, and the entry in the gap stage when the head register is
+empty or popped). For a demand slot it takes the arrival bit, as in release
+1.0, and for a read-ahead slot it takes the line's flag. ``present`` becomes
+that register alone.
+
+.. list-table:: Present and missing flags of a ring's head
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Signal
+     - Release 1.0
+     - Release 1.1
+   * - ``arrived_ahead``, next value
+     - arrival bit of the next head's slot
+     - arrival bit for a demand slot, the line's flag for a read-ahead slot
+   * - ``present``
+     - ``arrived_ahead``, or the head's source is a read-ahead line
+     - ``arrived_ahead``
+   * - missing, for ``WITHHELD_COUNT``
+     - a demand head whose arrival bit is clear
+     - also a read-ahead head whose line's fill is outstanding
+
+The select loop and the four release stages stay as they are (design review
+DR-5). The flag lookup is a 128-to-1 select of a flag per line, from the
+read-ahead entries in the west half into release at the west edge, and it is
+budgeted as one full cycle at SS. A pending hit whose data completes while
+its response is already due has its first beat on the pins four cycles after
+its fill-done event, as a demand response has four cycles after its arrival
+bit sets.
+
+Counters
+--------
+
+Two counters change their meaning in release 1.1. The registers and their
+offsets do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - ``HIT_COUNT``
+     - Reads that hit a valid line.
+     - Reads served from the read-ahead buffer, pending hits included. A
+       pending hit counts at its lookup, as a hit on a valid line does, and
+       not when its fill returns.
+   * - ``WITHHELD_COUNT``
+     - Cycles in which the advance credit is owed and a due demand head has
+       no data.
+     - Also the cycles in which a due read-ahead head's fill is outstanding.
+       The other ring's due heads with data are still released.
+
+Where requests meet
+-------------------
+
+The interface specification's table of the cases in which two requests, or a
+request and an event, meet on one address or resource gives release 1.1's
+outcomes, with release 1.0's where they differ. The table below gathers the
+cases that differ. The read of a line whose fill is outstanding is the change
+itself, and the others follow from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Case
+     - Release 1.0
+     - Release 1.1
+   * - A read of a line whose fill is outstanding
+     - The read misses and goes to the host as a demand read, and its slide
+       makes the entry stale. The demand answer fills the slot, and the fill's
+       answer fills the buffer line, which nothing reads.
+     - A pending hit when the line lies in a valid window at a requested
+       entry, also when the fill completes in the read's decision cycle. Its
+       slot names the buffer line, the hold count goes up, ``HIT_COUNT``
+       counts it and no host request is sent. Its response waits until the
+       fill's data is present. A read of a stale entry still misses.
+   * - A write into a read-ahead window
+     - A valid line becomes empty and a requested line stale. Reads that hit
+       the line before the write release the old data.
+     - As in release 1.0, and a stale entry keeps its hold count. A pending
+       hit accepted before the write returns the fill's data, which is the
+       data from before the write.
+   * - A fill's answer against a slide or takeover
+     - The entry turns stale, and the answer is written into the buffer line
+       without making it valid. No new fill enters the line until the old
+       answer has arrived and its hold count is 0.
+     - As in release 1.0. A stale entry keeps its hold count, so its pending
+       hits are released with the fill's data.
+   * - Both heads due on one beat
+     - First beats in cycles 4 and 6, with both responses' data present by
+       the beat's cycle.
+     - The same whether the data came by a demand answer or by a fill, with
+       the last units written in the cycle before the beat's cycle.
+   * - A due head whose data is missing
+     - Only a demand head can lack its data. The advance credit is withheld
+       and ``WITHHELD_COUNT`` counts.
+     - Also a read-ahead head whose fill is outstanding. The credit is
+       withheld, ``WITHHELD_COUNT`` counts, and the other ring's due heads
+       with data are still released.
+   * - ``READAHEAD_ENABLE`` set to 0
+     - Hits, slides, takeovers and new fills stop, and fills already issued
+       complete.
+     - As in release 1.0. Pending hits already held get their data from
+       those fills and are released.
+   * - A core reset with fills outstanding
+     - Windows, entries and slots are cleared, and answers from before the
+       reset are dropped by their generation bit.
+     - As in release 1.0, and the pending hits are cleared with their slots.
+
+Models and tests
+----------------
+
+Both protocol models get the pending hit before the RTL is patched. The
+message model covers it at one window of two lines, with a write, a slide, a
+takeover and a core reset against an outstanding fill, and the release
+pipeline model gets the read-ahead present flag. Every counterexample becomes
+a bench test. ECO 1's bench keeps release 1.0's twelve runs and adds
+``readahead_lead``, which must now pass, and directed cases for the pending
+hit (the test plan, section ECO 1's bench).
+
+Implementation as an ECO
+------------------------
+
+Release 1.0's RTL, testbench, constraints and flow scripts stay as they are,
+so that make rebuilds release 1.0's database exactly, and its RTL is locked.
+The RTL and testbench changes of release 1.1 are patches in ``eco/eco1/``,
+which make applies to a copy under ``build/eco1/``. That copy is synthesised
+with release 1.0's synthesis script and settings. Its netlist is the ECO's
+reference, against which equivalence proves the ECO's final netlist.
+
+The block is hardened flat, so unit ports and combinational nets do not
+survive synthesis. The change sits behind ``lookup_hit`` and
+``lookup_buffer_line``, combinational ports of the read-ahead buffer that
+have no net of their own in release 1.0's netlist, and the locked RTL cannot
+gain a keep attribute. So the patch points are register outputs and D pins
+only, found by name (design review DR-28). The changed cones are the hit
+decision behind ``lookup_hit`` and ``lookup_buffer_line``, up to the ingress
+registers that take them, and the D input of each ring's ``arrived_ahead``.
+Their cells are copied from the netlist of the resynthesised patched RTL, and
+their size is counted in release 1.0's netlist before the cell bound is set.
+
+Synthesis names most flip-flops after their registers, but not all of them,
+and ABC maps the whole design anew for any change, so neither names nor gate
+structure can be compared in the final netlists. We therefore run release
+1.0's synthesis script twice on each RTL. One run is whole, and it writes the
+netlist a second time under Yosys's own cell names. The other stops just after
+flip-flop mapping, where every flip-flop still drives its register's wire and
+the logic is still Yosys's own gates, which a small RTL change leaves alike
+outside its cone. That names every flip-flop and clock gate of both netlists
+by register. A register, clock gate, macro input or output whose gate cone
+differs between the two designs at that point is a patch point, and every
+other point keeps exactly its release 1.0 function. The cone of each patch
+point is copied from the patched netlist down to registers, ports, macro
+outputs and those release 1.0 nets whose cone has the same cells and the same
+leaves, so that it reuses what it can. The release 1.0 run's netlist must
+equal the release flow's own, which ``make eco1-synth`` checks.
+
+The ECO script starts from release 1.0's final database and finds its patch
+points by query. It inserts the new cones, removes the cells that no longer
+serve, places the new cells in free sites near their connections, and routes
+only the touched nets, incrementally. No flop is added or removed, so the
+clock tree and the scan chains stay as they are (design review DR-29).
+Extraction, setup and hold repair on approved cells, and the final stage
+follow, each as a make target.
+
+ECO 1 signs off with ``signoff/vtmp_eco1.toml``, level ``vtmp_eco1``. It
+includes release 1.0's locked limits and adds a ``[frozen]`` table, which
+starts from release 1.0's database and keeps at least the pins, the pin order,
+the outline and the clock tree. Its own goals are the ``readahead_lead``
+figures (at least 0.39 reads a cycle and no fill wasted) and the bounds of
+`ECO size and bounds`_. ``make signoff`` builds and signs off both release
+1.0 and ECO 1, and CI keeps checking release 1.0 and adds ECO 1's bench.
+
+ECO size and bounds
+~~~~~~~~~~~~~~~~~~~
+
+The cone size is counted in release 1.0's netlist, and the bounds come from
+the first trial of the ECO script (run 11), which patched release 1.0's routed
+database as the route stage leaves it. Comparing the two designs just after
+flip-flop mapping found 97 patch points: the D pins of 96 registers and the
+enable of one clock gate. They are the read-ahead buffer's ``hit_pending`` and
+``hit_pending_line``, ingress's ``push_valid``, the source bits of the eight
+allocation words of both rings, ``head_source``, the release scheduler's
+``arrived_ahead``, ``busy``, ``last_pick``, ``release_source``,
+``release_tag`` and ``withheld_cycle``, the data store's read request and
+index, ``arrival_clear_index`` with its clock gate, and one read-ahead entry
+state bit, whose gate cone differs only in structure. Their cones hold 2,138
+cells in release 1.0's netlist and 2,872 in the patched RTL's. Of the latter,
+1,407 were copied into the database and the rest reused 292 release nets of
+the same structure, and 785 cells of release 1.0 then drove nothing and were
+removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - First trial
+     - Bound
+   * - Cells of the changed cones, counted in release 1.0's netlist
+     - 2,138
+     - (figure only)
+   * - Cells added
+     - 1,407
+     - at most 1,800
+   * - Cells moved (start cells only)
+     - 0
+     - at most 50
+   * - Nets rerouted
+     - 2,470 touched
+     - at most 5,000
+
+The bounds leave a quarter more cells for the repair that follows the patch,
+and room for the resized cells that it may move. The router also changes the
+wires of some untouched neighbours of the nets that it routes, so the bound
+on rerouted nets is twice the touched count. The trial's own routing was
+stopped for memory beside release 1.0's ECO stage, so its count of rerouted
+nets is the script's, not the sign-off's.

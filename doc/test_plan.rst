@@ -369,7 +369,7 @@ Read-ahead lead (DR-17)
 -----------------------
 
 The run ``+test=readahead_lead`` measures the case of DR-17, which stays open
-on the frozen RTL. It is not one of the twelve runs in ``design.json``, which
+on release 1.0's frozen RTL. It is not one of the twelve runs in ``design.json``, which
 is the most the bench check takes, and it fails. A failing run in the sign-off
 configuration, as a bench run or as an extra bench, stops the coverage and
 mutant checks too, because both need every run to pass. So it is run by hand
@@ -424,7 +424,9 @@ read therefore gets no fill at all and keeps 0.4 demand reads a cycle. Any
 jitter lets some picks through, every one of them is wasted, the wasted fills
 take their share of the receive link, and the stream slows, which lets more
 fills through. The run ends with BENCH FAIL on the DR-17 expectation, and it
-stays as a listed miss until the pending hit of DR-17 is built.
+stays a listed miss on release 1.0, whose RTL does not change. The pending hit
+of release 1.1 is built by ECO 1, whose bench runs ``readahead_lead`` as a
+passing run (see `ECO 1's bench`_).
 
 Mutant survivors
 ----------------
@@ -432,8 +434,9 @@ Mutant survivors
 The mutants check of ``signoff run signoff/vtmp.toml --only
 lock,design,bench,coverage,mutants`` caught 27 of 30 mutants over all
 modules and 19 of 20 in control logic before these phases, and 27 of 30 and
-20 of 20 after. Of the four survivors of the fixed draw, one now fails a run,
-and no test written from the specifications can catch the other three.
+20 of 20 after. Of the four survivors of the fixed draw, one now fails a run.
+We argue below that no test written from the specifications can catch the
+other three, and that argument is reasoning, not proof.
 
 .. list-table::
    :header-rows: 1
@@ -472,3 +475,112 @@ and no test written from the specifications can catch the other three.
      - Not caught, for the same reason. Unit 3 is always written last, or
        together with unit 2, and the drain that writes it counts itself, so
        its flag is never read before the line is complete.
+
+None of the three is shown untestable by a proof. The sign-off's mutant check
+replaces a mutant that its proof shows to change no output under any inputs,
+and it kept all three as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Mutant
+     - Shown by
+     - Why it stands there
+   * - ``fill_wait`` bit 1 inverted
+     - reasoning
+     - The mutant does change an output, the cycle in which a later fill
+       header reaches the host link, so no proof can show it untestable. What
+       stands is the argument that the specifications leave that cycle free.
+   * - Unit 1 of buffer line 47 counted early
+     - reasoning
+     - The argument rests on the order in which a fill's units reach the
+       read-ahead macros, which the link's framing and the write buffers fix.
+       The check's proof allows any inputs and did not settle it, and no
+       proof under the interface's rules has been run.
+   * - Unit 3 of buffer line 97 never counted
+     - reasoning
+     - As for unit 1 of buffer line 47.
+
+ECO 1's bench
+-------------
+
+ECO 1 builds release 1.1, which adds the pending hit of the specification's
+section Release 1.1: the pending read-ahead hit. Its bench is release 1.0's
+testbench and reference model with the ECO's patches, which make applies
+with the RTL's to the copy that it builds. The reference model must predict
+pending hits, so that a read that missed in release 1.0 and is a pending hit
+now is checked as a hit. Release 1.0's bench and its twelve runs stay as they are
+and keep checking release 1.0, where DR-17 stays a listed miss.
+
+The bench is planned with these runs and cases:
+
+* Release 1.0's twelve runs, with every check that they make.
+* ``readahead_lead``, which must pass. Over reads 3000 to 3999 of one stream
+  offered at 0.4 reads a cycle, with the host answering 60 to 80 cycles after
+  each header, it must reach at least 0.39 reads a cycle and waste no fill.
+  ECO 1's sign-off configuration holds both figures as goals
+  (``bench_readahead_lead_reads_per_cycle`` at least 0.39 and
+  ``bench_readahead_lead_fills_wasted`` at most 0).
+* Six directed pending-hit cases, in the table below.
+
+The sign-off command takes at most twelve bench runs. So ``readahead_lead``
+and the six cases run as phases inside those twelve runs, grouped with runs
+that drive similar traffic. The table names the run that holds each case once
+the bench is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 36 12
+
+   * - Case
+     - What it drives
+     - What it checks
+     - Run
+   * - ``readahead_lead``
+     - One sequential stream of 4000 reads at 0.4 reads a cycle, stamps
+       20,000 ahead, host answers in 60 to 80 cycles.
+     - At least 0.39 reads a cycle and no fill wasted over reads 3000 to
+       3999.
+     - (to be filled)
+   * - Pending hit, then a write
+     - A read of a line whose fill the host holds, then a write to that
+       line, a later read of it, and the fill's answer.
+     - The first read sends no host request and counts in ``HIT_COUNT``, and
+       it returns the data from before the write. The later read misses and
+       returns the written data.
+     - (to be filled)
+   * - Pending hit, then a slide past its line
+     - A pending hit, then reads that slide its window further while the
+       fill is held, so that the hit's entry stands for new lines.
+     - The hit returns the fill's data. No fill enters the hit's buffer line
+       before the hit is released.
+     - (to be filled)
+   * - Pending hit, then a takeover
+     - A pending hit, then reads that match no window until its window is
+       taken over, while the fill is held.
+     - The hit returns the fill's data. No fill enters its buffer line before
+       the hit is released, and reads of the new window's lines never return
+       the old line's data.
+     - (to be filled)
+   * - Pending hit across a core reset
+     - Pending hits with their fills held, a core reset, and the old fills'
+       answers sent after the reset.
+     - No response leaves for the reads from before the reset, the old
+       answers are dropped with their credits returned, and reads after the
+       reset into the same buffer lines return their own data.
+     - (to be filled)
+   * - Pending hit due before its fill
+     - A pending hit made due while the host holds its fill, and a due
+       demand read with its data on the other ring.
+     - The advance credit is withheld and ``WITHHELD_COUNT`` counts while the
+       fill is outstanding. The other ring's response is released meanwhile.
+       The pending hit is released once its fill has arrived, and the credit
+       then returns.
+     - (to be filled)
+   * - Two pending hits due on one beat
+     - One pending hit on each ring, both fills' last units written in the
+       cycle before the beat's cycle, and both heads due on that beat.
+     - First beats on the pins in cycles 4 and 6 after the beat's cycle
+       (DR-27).
+     - (to be filled)

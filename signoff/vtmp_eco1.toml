@@ -93,3 +93,18 @@ min = 0.39
 [[goal]]
 figure = "bench_readahead_lead_fills_wasted"
 max = 0
+
+# ECO size, bounded from the first trial on release 1.0's routed database, which
+# added 1,407 cells, removed 785, moved no start cell and routed 2,470 nets again
+# (the specification, section ECO size and bounds)
+[[goal]]
+figure = "cells_added"
+max = 1800
+
+[[goal]]
+figure = "cells_moved"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5000

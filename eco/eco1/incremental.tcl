@@ -89,16 +89,24 @@ proc put_back_fill {fill} {
   puts "ECO 1: [dict size $fill] fill cells taken out, $same back unchanged"
 }
 
-# Route the named nets again and nothing else. The router runs in the session that started
-# the incremental global route, because one taken up in a new session routes every net
-# that has a guide again (run 09).
+# Route the named nets again and nothing else. Every edit is made before the incremental
+# global route starts, because destroying nets inside it crashed the global router
+# (a segmentation fault in updateDirtyRoutes). A disconnect and connect of one pin then
+# marks each net for it. The router runs in the same session, because one taken up in
+# a new session routes every net that has a guide again (run 09).
 proc route_nets {names report} {
   set block [ord::get_db_block]
+  global_route -start_incremental
   set count 0
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

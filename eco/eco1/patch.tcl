@@ -13,7 +13,6 @@ foreach inst [$block getInsts] {
 }
 set fill [take_out_fill]
 set start [connection_state]
-global_route -start_incremental
 
 # Edits that the generated patch calls
 set added {}

@@ -30,7 +30,6 @@ if {![missed max] && ![missed min]} {
 
 set fill [take_out_fill]
 set start [connection_state]
-global_route -start_incremental
 
 # Setup with every approved cell, then hold with the hold buffer alone. New nets carry no
 # extracted parasitics here, hence the margins.
