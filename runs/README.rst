@@ -121,3 +121,14 @@ included. Each run has a record beside this file.
      - 0 router violations; 0 judged deck markers
      - 14,311
      - 95,266 in the netlist
+   * - 11
+     - 1f7a3b7 (frozen), with ECO 1's patch
+     - release 1.0 rebuilt to routing; ECO 1's patch placed on the routed
+       database, routing stopped for memory
+     - -17.9 at routing, as run 10
+     - -0.25
+     - -29.7 (FF) at routing, as run 10
+     - 0
+     - -
+     - -
+     - 1,407 cells added and 785 removed by the patch

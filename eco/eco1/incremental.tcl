@@ -89,11 +89,14 @@ proc put_back_fill {fill} {
   puts "ECO 1: [dict size $fill] fill cells taken out, $same back unchanged"
 }
 
-# Route the named nets again and nothing else. Every edit is made before the incremental
-# global route starts, because destroying nets inside it crashed the global router
-# (a segmentation fault in updateDirtyRoutes). A disconnect and connect of one pin then
-# marks each net for it. The router runs in the same session, because one taken up in
-# a new session routes every net that has a guide again (run 09).
+# Route the named nets again. Every edit is made before the incremental global route
+# starts, because destroying nets inside it crashed the global router (a segmentation
+# fault in updateDirtyRoutes), and a disconnect and connect of one pin then marks each
+# net for it. The detailed router takes up every net that has a guide. It runs in this
+# session, where it reproduced all but a few untouched wires of a test design, because
+# in a new session it routed every net again over the wires that it kept (run 09).
+# With guides on the touched nets alone it left spacing violations that it could not
+# clear (run 11).
 proc route_nets {names report} {
   set block [ord::get_db_block]
   global_route -start_incremental
