@@ -532,6 +532,43 @@ a macro is therefore an estimate, and so are the models' arcs through them,
 among them the response data outputs ``emu_rsp_data``, which come from the
 macros through the bank mux.
 
+Release 1.1
+===========
+
+Release 1.1 (ECO 1) adds the pending read-ahead hit to release 1.0 as a
+functional ECO on its final database. It is not signed off yet, and no views
+of it have been written, so everything above is release 1.0's. What changes
+for chip integration once it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 1.1 against release 1.0
+   * - Outline, pins and supply
+     - Unchanged. The sign-off of ECO 1 holds the ports, the pin shapes, the
+       pin order and the outline to release 1.0's database, so the LEF's
+       outline and pins stay as they are.
+   * - Clock tree and scan
+     - Unchanged. No flop is added or removed, and the sign-off holds the
+       clock tree, so the clock arrivals and the scan chains of this
+       document stay. The chains are traced again on the ECO's layout.
+   * - Port timing and models
+     - The logic behind the hit decision and the release scheduler's present
+       flag changes, about 1,400 cells in the west half (run 11's trial), so
+       the models and SDCs must be taken from release 1.1's own hand-off.
+       Ports far from that logic should keep their timing, but no figure
+       stands until the views are written.
+   * - ``HIT_COUNT``
+     - Counts pending hits too, at their lookup. Software that took hits as
+       reads served from valid lines must take them as reads served from the
+       read-ahead buffer (the interface specification, section Registers).
+   * - ``WITHHELD_COUNT``
+     - Also counts cycles in which a due read-ahead response waits for its
+       fill. A rising count under a sequential stream is then host latency,
+       as it is for demand reads.
+
 Open items
 ==========
 
