@@ -58,9 +58,9 @@
       "+test=workload",
       "+test=late",
       "+test=ring",
-      "+test=readahead",
+      "+test=readahead +then=readahead_lead",
       "+test=readahead_full",
-      "+test=core_reset",
+      "+test=core_reset +then=pending_hits",
       "+test=fabric_reset",
       "+test=ahb",
       "+test=random +seed=1",
