@@ -525,9 +525,10 @@ The bench is planned with these runs and cases:
 * Six directed pending-hit cases, in the table below.
 
 The sign-off command takes at most twelve bench runs. So ``readahead_lead``
-and the six cases run as phases inside those twelve runs, grouped with runs
-that drive similar traffic. The table names the run that holds each case once
-the bench is written.
+and the six cases run after two of release 1.0's tests in the same run, which
+``+then=`` names: ``readahead_lead`` after ``readahead``, and the six cases,
+as the test ``pending_hits``, after ``core_reset``. Each case can also run
+alone, as ``+test=pending_hit_write`` and so on, for debugging.
 
 .. list-table::
    :header-rows: 1
@@ -542,34 +543,34 @@ the bench is written.
        20,000 ahead, host answers in 60 to 80 cycles.
      - At least 0.39 reads a cycle and no fill wasted over reads 3000 to
        3999.
-     - (to be filled)
+     - ``+test=readahead +then=readahead_lead``
    * - Pending hit, then a write
      - A read of a line whose fill the host holds, then a write to that
        line, a later read of it, and the fill's answer.
      - The first read sends no host request and counts in ``HIT_COUNT``, and
        it returns the data from before the write. The later read misses and
        returns the written data.
-     - (to be filled)
+     - ``+test=core_reset +then=pending_hits``
    * - Pending hit, then a slide past its line
      - A pending hit, then reads that slide its window further while the
        fill is held, so that the hit's entry stands for new lines.
      - The hit returns the fill's data. No fill enters the hit's buffer line
        before the hit is released.
-     - (to be filled)
+     - ``+test=core_reset +then=pending_hits``
    * - Pending hit, then a takeover
      - A pending hit, then reads that match no window until its window is
        taken over, while the fill is held.
      - The hit returns the fill's data. No fill enters its buffer line before
        the hit is released, and reads of the new window's lines never return
        the old line's data.
-     - (to be filled)
+     - ``+test=core_reset +then=pending_hits``
    * - Pending hit across a core reset
      - Pending hits with their fills held, a core reset, and the old fills'
        answers sent after the reset.
      - No response leaves for the reads from before the reset, the old
        answers are dropped with their credits returned, and reads after the
        reset into the same buffer lines return their own data.
-     - (to be filled)
+     - ``+test=core_reset +then=pending_hits``
    * - Pending hit due before its fill
      - A pending hit made due while the host holds its fill, and a due
        demand read with its data on the other ring.
@@ -577,10 +578,10 @@ the bench is written.
        fill is outstanding. The other ring's response is released meanwhile.
        The pending hit is released once its fill has arrived, and the credit
        then returns.
-     - (to be filled)
+     - ``+test=core_reset +then=pending_hits``
    * - Two pending hits due on one beat
      - One pending hit on each ring, both fills' last units written in the
        cycle before the beat's cycle, and both heads due on that beat.
      - First beats on the pins in cycles 4 and 6 after the beat's cycle
        (DR-27).
-     - (to be filled)
+     - ``+test=core_reset +then=pending_hits``
