@@ -530,6 +530,13 @@ and the six cases run after two of release 1.0's tests in the same run, which
 as the test ``pending_hits``, after ``core_reset``. Each case can also run
 alone, as ``+test=pending_hit_write`` and so on, for debugging.
 
+On the patched RTL of commit 3321379, ``signoff run signoff/vtmp_eco1.toml
+--only design,bench`` passed all 16 bench items. ``readahead_lead`` gave 0.400
+reads a cycle with no fill wasted, the pending hits' release latency was 6
+cycles, the fixed latencies 6 and 6, and both host links 100%. The bench's C++
+took most of the run's 15 minutes to compile. Coverage and mutants have not
+run on the patched RTL yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 34 36 12
