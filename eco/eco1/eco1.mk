@@ -184,3 +184,9 @@ eco1-signoff: eco1-final
 	  || failed="$$failed signoff-run"; \
 	if [ -n "$$failed" ]; then echo "make eco1-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make eco1-signoff: the project's scripts pass; the command's verdict is above"
+
+# Hand-off views of ECO 1's final database, made as release 1.0's are
+.PHONY: eco1-handoff
+
+eco1-handoff: eco1-final
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff_eco1 HANDOFF_RESULTS=$(ECO1_RESULTS)

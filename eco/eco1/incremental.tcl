@@ -43,6 +43,82 @@ proc touched_nets {before} {
   return [dict keys $nets]
 }
 
+# Signal nets of the cells that abut a changed cell in its row or the rows beside it.
+# Destroy their wires too, because the detailed router stopped on a neighbour's pin
+# that had lost its access point next to a new cell (DRT-1231, run 11), while its old
+# wire was kept.
+proc has_signal_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc neighbour_nets {before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach_x [expr {int(0.25 * $dbu)}]
+  set reach_y [expr {int(0.3 * $dbu)}]
+  set bin [expr {2 * $dbu}]
+  set boxes [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![has_signal_pin $inst] || ([dict exists $before inst:$name]
+        && [dict get $before inst:$name] eq [list [[$inst getMaster] getName] [$inst getLocation]])} {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+    for {set i [expr {[lindex $area 0] / $bin}]} {$i <= [lindex $area 2] / $bin} {incr i} {
+      for {set j [expr {[lindex $area 1] / $bin}]} {$j <= [lindex $area 3] / $bin} {incr j} {
+        dict lappend boxes $i,$j $area
+      }
+    }
+    incr count
+  }
+
+  set nets [dict create]
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {![has_signal_pin $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin && !$near} {incr i} {
+      for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin && !$near} {incr j} {
+        if {![dict exists $boxes $i,$j]} {
+          continue
+        }
+        foreach area [dict get $boxes $i,$j] {
+          lassign $area x0 y0 x1 y1
+          if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  puts "ECO 1: $neighbours cells within reach of $count changed cells, on [dict size $nets] nets"
+  return [dict keys $nets]
+}
+
 # Take the fill out, so that new and resized cells find free sites. Returns what was removed.
 proc take_out_fill {} {
   set block [ord::get_db_block]

@@ -271,13 +271,15 @@ puts [format "ECO 1: %d start cells moved, new cells legalised up to %.1f um fro
 
 set touched [touched_nets $start]
 put_back_fill $fill
-set rerouted [route_nets $touched 5_4_eco1]
+set neighbours [neighbour_nets $start]
+set rerouted [route_nets [lsort -unique [concat $touched $neighbours]] 5_4_eco1]
 
 # Size of the ECO
 set file [open $::env(REPORTS_DIR)/eco1_size.txt w]
 puts $file "cells added [llength $added]"
 puts $file "cells removed $removed"
 puts $file "start cells moved $moved"
+puts $file "nets touched [llength $touched]"
 puts $file "nets rerouted $rerouted"
 foreach name $removed_names {
   puts $file "removed $name [dict get $start_masters $name]"
