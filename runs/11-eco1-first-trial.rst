@@ -114,10 +114,30 @@ M1 next to the new buffer. So ``eco/eco1/incremental.tcl`` keeps the guides on
 every net for now, and the full-size stage needs the memory of a full
 detailed routing, with nothing else of that size beside it.
 
+The first attempt on the final database
+---------------------------------------
+
+Release 1.0's ECO, swap and final stages then completed on the rebuild, and
+``make eco1-final`` ran the patch on release 1.0's final database. The patch
+stage printed the same cone figures, 799 cells removed (785 in the trial)
+and 2,474 nets to route. The detailed router took up every net again, reached 1,112
+violations after its second pass (21 minutes a pass, 39.4 GB at peak), and
+stopped in its third::
+
+    [ERROR DRT-1231] Pin rspq.ring\[0\].bypass_word\[58\]$_DFFE_PP_/SE does not have access point
+
+That flop is untouched, and the trial's placement put a new cell in the row
+beside it. Its scan-enable net kept its old wire, so the router found no
+access point for the pin. ``signoff help closing`` reports the same stop on
+untouched nets in an ECO's routing, cleared by destroying their wires too. So
+the stage now also routes again the nets of every cell that abuts a new or
+moved cell in its row or the rows beside it. On the trial's placement that
+is 6,953 cells on 11,418 nets, and the flop's scan-enable net is among them.
+
 Still to run
 ------------
 
-* Release 1.0's ECO, swap and final stages, and its sign-off.
+* Release 1.0's sign-off on the rebuilt database.
 * ECO 1's routing, extraction, release 1.0's report and swap stages, the
   repair round, the final stage, the project's own scripts and the sign-off of
   ``vtmp_eco1``.

@@ -95,8 +95,9 @@ figure = "bench_readahead_lead_fills_wasted"
 max = 0
 
 # ECO size, bounded from the first trial on release 1.0's routed database, which
-# added 1,407 cells, removed 785, moved no start cell and routed 2,470 nets again
-# (the specification, section ECO size and bounds)
+# added 1,407 cells, removed 785 and moved no start cell, and from the stage that
+# routes the touched nets with their neighbours' nets, 11,484 on release 1.0's final
+# database (the specification, section ECO size and bounds)
 [[goal]]
 figure = "cells_added"
 max = 1800
@@ -107,4 +108,4 @@ max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5000
+max = 23000
