@@ -119,6 +119,48 @@ proc neighbour_nets {before} {
   return [dict keys $nets]
 }
 
+# Signal nets on pins that have a long M2 shape, such as a scan flop's scan enable.
+# Destroy their wires too, because the detailed router twice stopped in its third
+# pass on such a pin that kept its old wire (DRT-1231 on SDFHx1 SE pins, run 12),
+# once 1.9 um from the nearest new cell.
+proc long_m2_pin_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set long [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        continue
+      }
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] == 2
+                && max([$box getDX], [$box getDY]) >= 0.5 * $dbu} {
+              dict set long [$master getName]/[$mterm getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $long [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]} {
+        dict set nets [$net getName] 1
+        break
+      }
+    }
+  }
+  puts "ECO 1: [dict size $long] library pins with a long M2 shape, on [dict size $nets] nets"
+  return [dict keys $nets]
+}
+
 # Take the fill out, so that new and resized cells find free sites. Returns what was removed.
 proc take_out_fill {} {
   set block [ord::get_db_block]

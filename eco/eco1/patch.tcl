@@ -272,7 +272,7 @@ puts [format "ECO 1: %d start cells moved, new cells legalised up to %.1f um fro
 set touched [touched_nets $start]
 put_back_fill $fill
 set neighbours [neighbour_nets $start]
-set rerouted [route_nets [lsort -unique [concat $touched $neighbours]] 5_4_eco1]
+set rerouted [route_nets [lsort -unique [concat $touched $neighbours [long_m2_pin_nets]]] 5_4_eco1]
 
 # Size of the ECO
 set file [open $::env(REPORTS_DIR)/eco1_size.txt w]

@@ -60,5 +60,5 @@ puts "ECO 1: [dict size $movable] cells new or resized in repair"
 legalise $movable
 set touched [touched_nets $start]
 put_back_fill $fill
-route_nets [lsort -unique [concat $touched [neighbour_nets $start]]] 5_6_eco1_repair
+route_nets [lsort -unique [concat $touched [neighbour_nets $start] [long_m2_pin_nets]]] 5_6_eco1_repair
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
