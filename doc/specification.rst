@@ -1620,15 +1620,17 @@ removed.
      - 0
      - at most 50
    * - Nets rerouted
-     - 2,470 touched, 11,484 with the neighbours' nets
-     - at most 23,000
+     - 2,470 touched, 11,982 routed by the stage
+     - at most 24,000
 
 The bounds leave a quarter more cells for the repair that follows the patch,
 and room for the resized cells that it may move. On release 1.0's final
 database the detailed router stopped on an untouched flop's scan-enable pin
 beside a new cell, which had no access point for its kept wire (DRT-1231,
-run 11). So the stage also routes again the nets of every cell that abuts a
-new or moved cell in its row or the rows beside it, 11,484 nets with the
-touched ones. The router changes the wires of some further neighbours, so the
+run 11), and in a second attempt on another scan-enable pin 1.9 um from the
+nearest new cell (run 12). So the stage also routes again the nets of every
+cell that abuts a new or moved cell in its row or the rows beside it, and the
+696 nets on pins with an M2 shape of 0.5 um or more, such as the scan flops'
+scan enables, 11,982 nets with the touched ones. The router changes the wires of some further neighbours, so the
 bound on rerouted nets is twice the number that the stage routes. The counts
 here are the script's, and the sign-off counts its own.

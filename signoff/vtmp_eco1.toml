@@ -96,8 +96,8 @@ max = 0
 
 # ECO size, bounded from the first trial on release 1.0's routed database, which
 # added 1,407 cells, removed 785 and moved no start cell, and from the stage that
-# routes the touched nets with their neighbours' nets, 11,484 on release 1.0's final
-# database (the specification, section ECO size and bounds)
+# routes the touched nets with their neighbours' nets and the nets on long M2 pins,
+# 11,982 on release 1.0's final database (the specification, section ECO size and bounds)
 [[goal]]
 figure = "cells_added"
 max = 1800
@@ -108,4 +108,4 @@ max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 23000
+max = 24000
