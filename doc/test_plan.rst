@@ -592,3 +592,59 @@ run on the patched RTL yet.
      - First beats on the pins in cycles 4 and 6 after the beat's cycle
        (DR-27).
      - ``+test=core_reset +then=pending_hits``
+
+Read-ahead fills behind read-ahead releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release latency check counts a response's wait from the beat, or from
+the cycle its data was on the receive pins if that is later. For a pending
+hit, the data is a read-ahead fill, and the specification's section Derived
+sizes lets a run of read-ahead releases fill the read-ahead pair's write
+buffers until the macros catch up. Such a fill is written late, and its hit is
+released later than data on the pins would allow, which is not a fault. The
+bench therefore models the read-ahead macros' writes (in link order, one unit
+a cycle, no earlier than four cycles after the pins, and never in the two
+cycles before a read-ahead response's first beat) and counts a pending hit's
+data as on the pins no earlier than four cycles before its fill's last unit is
+written. The bound is unchanged, but fewer reads are held to it. Over the
+``readahead`` and ``readahead_full`` runs with seeds 11 to 20, 3,183 reads
+were held to it where 3,256 were before, and the 73 others are the reads whose
+fills the model shows waiting behind read-ahead releases. An RTL altered to
+make a read-ahead head present one cycle late fails the check (``readahead``
+seed 11 with 12 errors, ``readahead_full`` seeds 11 and 14 with 41 each).
+
+Runs outside the list
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs the listed seeds only. Runs of ``readahead``,
+``readahead_full`` and ``random`` with seeds 11 to 20, built outside the
+sign-off at -O0, gave the results below. The misses stay listed until the bench
+is mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - ECO 1's bench on the patched RTL
+     - Release 1.0's bench on release 1.0's RTL
+   * - ``readahead``, seeds 11 to 20
+     - all pass
+     - seeds 14, 15 and 19 fail. Seed 15 fails in cycle 20062, where read
+       1043 hits in the read-ahead buffer before any fill of its line was
+       delivered by the bench's account. The cause is not known yet.
+   * - ``readahead_full``, seeds 11 to 20
+     - all pass
+     - all pass
+   * - ``random``, seeds 11 to 20
+     - seeds 12, 15 and 16 fail. The bench infers the order of credits from
+       the request headers, and a pending hit sends no header, so later
+       headers can push it back by more than the one place that the bench's
+       recovery tries. Its window model then lets another read take over
+       the window ahead of the hit (in seed 15, the fill into buffer line 71
+       in cycle 426 is reported as matching no window). The RTL's order was
+       traced and is legal. This is a miss of the bench.
+     - all pass
+   * - ``core_reset``, seed 12
+     - fails in cycle 10308 (link reset round 1 answer not sent in part)
+     - fails the same way
