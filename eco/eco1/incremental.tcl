@@ -239,9 +239,11 @@ proc route_nets {names report} {
   detailed_route -output_drc $::env(REPORTS_DIR)/${report}_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/${report}_antennas.log
-  if {![design_is_routed]} {
-    error "ECO 1: nets left unrouted"
-  }
   global_connect
+
+  # Keep the routed database for inspection before failing on unrouted nets
+  if {![design_is_routed -verbose]} {
+    set ::eco1_unrouted 1
+  }
   return $count
 }

@@ -285,4 +285,8 @@ foreach name $removed_names {
   puts $file "removed $name [dict get $start_masters $name]"
 }
 close $file
+if {[info exists ::eco1_unrouted]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco1_unrouted.odb
+  error "ECO 1: nets left unrouted, database written as 5_4_eco1_unrouted.odb"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco1_patch.odb

@@ -61,4 +61,8 @@ legalise $movable
 set touched [touched_nets $start]
 put_back_fill $fill
 route_nets [lsort -unique [concat $touched [neighbour_nets $start] [long_m2_pin_nets]]] 5_6_eco1_repair
+if {[info exists ::eco1_unrouted]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco1_repair_unrouted.odb
+  error "ECO 1: nets left unrouted, database written as 5_4_eco1_repair_unrouted.odb"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
