@@ -207,6 +207,26 @@ proc put_back_fill {fill} {
   puts "ECO 1: [dict size $fill] fill cells taken out, $same back unchanged"
 }
 
+# A net made before the incremental global route opened is unknown to it, and a pin's
+# reconnection gets it no guide, so the detailed router leaves it out. Move its pins
+# to a net of the same name made inside the incremental route.
+proc replace_net {net} {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  $net rename ${name}_eco1_old
+  set new [odb::dbNet_create $block $name]
+  $new setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $new
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $new
+  }
+  return $new
+}
+
 # Route the named nets again. Every edit is made before the incremental global route
 # starts, because destroying nets inside it crashed the global router (a segmentation
 # fault in updateDirtyRoutes), and a disconnect and connect of one pin then marks each
@@ -219,23 +239,32 @@ proc route_nets {names report} {
   set block [ord::get_db_block]
   global_route -start_incremental
   set count 0
+  set replaced {}
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
+    if {[llength [$net getGuides]] == 0} {
+      set net [replace_net $net]
+      lappend replaced [$block findNet ${name}_eco1_old]
+    } else {
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     incr count
   }
-  puts "ECO 1: $count nets to route"
+  puts "ECO 1: $count nets to route, [llength $replaced] of them new to the global router"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$report.rpt
+  foreach net $replaced {
+    odb::dbNet_destroy $net
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/${report}_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
   check_antennas -report_file $::env(REPORTS_DIR)/${report}_antennas.log
