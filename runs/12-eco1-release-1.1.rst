@@ -66,3 +66,33 @@ of the same name, made inside the incremental route, and destroys the old one
 after the route closes. On the example design, with one buffer added and 105
 nets routed again, the new net got its guides and the design routed with no
 violation and no unrouted net.
+
+The fourth attempt and a port net
+---------------------------------
+
+The fourth attempt remade the patch's 1,407 new nets inside the incremental
+route, and its detailed router passed three passes (33,228, 2,804 and 1,764
+violations) without a stop on a pin. After the fourth pass, in its own check
+of connectivity, it stopped::
+
+    Error: emu_adv_valid 1 pin not visited #guides = 109
+    [ERROR DRT-0206] checkConnectivity error.
+
+``emu_adv_valid`` is an input port's net, routed again because its input
+buffer ``input71`` abuts a new cell. The router did not reach the port's pin.
+So the stage now keeps the wires of every net on a port, among both the
+neighbours' nets and the nets on long M2 pins. This change has not run yet.
+
+Still to run
+------------
+
+* ECO 1's routing with the port nets kept, then extraction, release 1.0's
+  report and swap stages, the repair round and the final stage.
+* Release 1.0's sign-off on the rebuilt database. The project's own scripts
+  passed on it in a clean clone of commit 0b2b236 (audits, cell mix,
+  floorplan and scan check, shift simulation, four-state check, and the
+  failing cases of the last two). The sign-off command had passed placement,
+  design, lvs and equiv when the kernel killed it for memory beside the ECO's
+  detailed routing.
+* The sign-off of ``vtmp_eco1``, its release run, the hand-off views and the
+  before-and-after table against run 10.

@@ -132,3 +132,16 @@ included. Each run has a record beside this file.
      - -
      - -
      - 1,407 cells added and 785 removed by the patch
+   * - 12
+     - 1f7a3b7 (frozen), with ECO 1's patch
+     - release 1.0 rebuilt to GDS; ECO 1's patch on the final database,
+       detailed routing stopped four times (pin access twice, unrouted new
+       nets, a port net)
+     - 0.0 after swaps, as run 10
+     - 0
+     - 0.0 after swaps, as run 10
+     - 0
+     - -
+     - 14,311
+     - 95,266 in release 1.0's netlist; 1,407 cells added and 799 removed by
+       the patch

@@ -43,7 +43,8 @@ proc touched_nets {before} {
   return [dict keys $nets]
 }
 
-# Signal nets of the cells that abut a changed cell in its row or the rows beside it.
+# Signal nets of the cells that abut a changed cell in its row or the rows beside it,
+# except nets on a port, whose pin the router failed to reach again (DRT-0206, run 12).
 # Destroy their wires too, because the detailed router stopped on a neighbour's pin
 # that had lost its access point next to a new cell (DRT-1231, run 11), while its old
 # wire was kept.
@@ -110,7 +111,7 @@ proc neighbour_nets {before} {
     incr neighbours
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]] == 0} {
         dict set nets [$net getName] 1
       }
     }
@@ -147,7 +148,7 @@ proc long_m2_pin_nets {} {
   }
   set nets [dict create]
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
       continue
     }
     foreach iterm [$net getITerms] {
