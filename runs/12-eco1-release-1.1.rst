@@ -67,6 +67,22 @@ after the route closes. On the example design, with one buffer added and 105
 nets routed again, the new net got its guides and the design routed with no
 violation and no unrouted net.
 
+Release 1.0's sign-off on the rebuilt database
+----------------------------------------------
+
+The project's own scripts passed on the rebuilt database in a clean clone of
+commit 0b2b236 (the cell-list audits, the cell mix, the floorplan and scan
+check with 8 chains traced, the shift simulation and the four-state check,
+each with its failing case). A first sign-off run there was killed by the
+kernel for memory beside the ECO's detailed routing. With the machine free,
+``signoff run signoff/vtmp.toml -j 12 --record`` in the same clone at commit
+eaa0018, whose release 1.0 files are unchanged, gave::
+
+    SIGNOFF PASS vtmp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It took 24 minutes, and the figures that it wrote to ``runs/signoff.csv``
+left the file unchanged, so the rebuild reproduces release 1.0 exactly.
+
 The fourth attempt and a port net
 ---------------------------------
 
@@ -88,11 +104,5 @@ Still to run
 
 * ECO 1's routing with the port nets kept, then extraction, release 1.0's
   report and swap stages, the repair round and the final stage.
-* Release 1.0's sign-off on the rebuilt database. The project's own scripts
-  passed on it in a clean clone of commit 0b2b236 (audits, cell mix,
-  floorplan and scan check, shift simulation, four-state check, and the
-  failing cases of the last two). The sign-off command had passed placement,
-  design, lvs and equiv when the kernel killed it for memory beside the ECO's
-  detailed routing.
 * The sign-off of ``vtmp_eco1``, its release run, the hand-off views and the
   before-and-after table against run 10.
