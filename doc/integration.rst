@@ -271,12 +271,13 @@ flit a cycle. A registered neighbour needs two cycles.
 
 Where the far side grants credits (``emu_rsp_credit``, ``host_tx_credit``), it
 must keep enough outstanding to cover its own turnaround and the proxy's, and
-never more than 255. The proxy's own share of these loops is three cycles on
-the transmit link and five on the response channel, from a credit pulse on its
-pins to the transfer that uses it there. To receive one beat a cycle, an
-emulator that returns a credit R cycles after a beat needs R + 5 response
-credits in circulation. To receive one flit a cycle, the host needs R + 3
-transmit credits in the same way.
+never more than 255. The proxy's own share of these loops, from a credit pulse
+on its pins to the transfer that uses it there, is three cycles on the transmit
+link, and on the response channel five cycles to a response's first beat and
+six to its second, because a response starts only with both credits held. To
+receive one beat a cycle, an emulator that returns a credit R cycles after a
+beat needs R + 6 response credits in circulation. To receive one flit a cycle,
+the host needs R + 3 transmit credits in the same way.
 
 Where the proxy grants credits, its own share is four cycles on both channels
 when nothing holds it up, from a transfer on its pins to the pulse that

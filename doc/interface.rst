@@ -403,8 +403,9 @@ which the reads were accepted and also stamp order. A response is eligible when
 its head is due and its data is present, and it starts only while two credits
 are held. Of two eligible heads, the one with the earlier stamp goes first. On
 equal stamps, the pseudo-channel that the previous release did not choose
-goes first, whatever that release's stamps were, and the first tie after a
-core reset goes to pseudo-channel 0. A head that is due but whose data is
+goes first, whatever that release's stamps were. A core reset counts as a
+release of pseudo-channel 1, so a first tie with no release before it goes to
+pseudo-channel 0. A head that is due but whose data is
 missing is not eligible and does not hold back the other pseudo-channel, so a
 younger response with its data may leave ahead of an older one whose data is
 missing. In release 1.1 this includes a read-ahead head whose line's fill is
@@ -641,7 +642,8 @@ Window w has a valid bit, a base line ``B`` (42 bits), a length ``L`` and a
 rotate pointer ``h`` (0 to ``L`` - 1). Line ``y`` with ``0 <= y - B < L``
 lives in entry ``e = (h + (y - B)) mod L``, which is buffer line ``F_w + e``.
 Each entry has a state (empty, requested, valid or stale) and a 9-bit hold
-count of reads in slots not yet released.
+count of reads in slots not yet released. Line arithmetic is modulo 2^42, so
+a window above line 2^42 - 1 covers lines 0, 1 and on.
 
 Lookup of reads
 ---------------
@@ -830,9 +832,11 @@ at an ``hclk`` edge. Its data phase follows, and a write's data is taken from
   whenever no transfer is in its data phase.
 * A write to a configuration register updates the fabric copy and starts a
   configuration transfer of all three registers to the core, by a four-phase
-  request and acknowledge handshake with the data held. A write that arrives
-  while a transfer is in flight waits (``ahb_readyout`` low) until that
-  transfer ends.
+  request and acknowledge handshake with the data held. The transfer starts
+  in the first cycle after the write in which no other configuration or time
+  write completes, so back-to-back writes complete without wait states and one
+  transfer carries them all. A write that arrives while a transfer is in
+  flight waits (``ahb_readyout`` low) until that transfer ends.
 * A write to ``TIME_LO`` or ``TIME_HI`` waits in the same way while a
   transfer is in flight, because the transfer holds both registers. A write to
   ``TIME_LO`` only updates the register. A write to ``TIME_HI`` also makes a
@@ -847,8 +851,9 @@ phase is open when the reset comes is abandoned. Masters must keep the bus idle
 while ``hrst_n`` is low. After the reset, the fabric reloads the core's
 configuration. A transfer whose address phase falls in the two ``hclk`` cycles
 after ``hrst_n`` rises, or later before the reload ends, is kept and waits in
-its data phase (``ahb_readyout`` low) until the reload ends, then completes
-with the core's values.
+its data phase (``ahb_readyout`` low) until the reload ends, then completes.
+A read returns the reloaded value, and a write is applied after the reload and
+starts a transfer.
 
 Boot and time load
 ------------------
@@ -1019,8 +1024,9 @@ begin with "In release 1.0".
      - The order of issue is free, at most one fill every four cycles.
    * - Both heads due on one beat
      - The earlier stamp goes first. On equal stamps the pseudo-channel not
-       chosen by the previous release goes first, and pseudo-channel 0 on the
-       first tie after a core reset. With both responses allocated and their
+       chosen by the previous release goes first. A core reset counts as a
+       release of pseudo-channel 1, so a first tie with no release before it
+       goes to pseudo-channel 0. With both responses allocated and their
        data present by the beat's cycle, and four response credits held,
        the first beat of the first response is on the pins in cycle 4 after
        the beat's cycle, and that of the second in cycle 6. This holds
@@ -1099,8 +1105,9 @@ begin with "In release 1.0".
      - An access in the first cycle after the fabric reset ends, or in the
        two ``hclk`` cycles after ``hrst_n`` rises, or later during the
        reload, waits (``ahb_readyout`` low) until the fabric has reloaded the
-       core's configuration, then completes with the core's values. If the
-       core is in reset at that time, or has no configuration yet, the fabric
+       core's configuration, then completes. A read returns the reloaded
+       value, and a write is applied after the reload and starts a transfer.
+       If the core is in reset at that time, or has no configuration yet, the fabric
        keeps its reset values and the core receives them by a transfer.
    * - AHB access open when a fabric reset comes
      - The transfer is abandoned, with ``ahb_readyout`` high during the

@@ -230,7 +230,8 @@ hit. Release 1.1 fills the same register for read-ahead slots too (see
 response credits come off in the beat-1 cycle, and the flag "at least two
 credits" is a register. Of two such heads, the older stamp
 goes first. On equal stamps, the ring that the previous release (of any
-stamps) did not choose wins, and the first tie after a core reset goes to
+stamps) did not choose wins. A core reset counts as a release of
+pseudo-channel 1, so a first tie with no release before it goes to
 pseudo-channel 0.
 
 The select issues beat 0 and, in the next cycle, beat 1 of the same response.
@@ -730,8 +731,7 @@ reports these waits beside the fixed figures. Beyond its six stages, a request
 waits two cycles for each earlier read and one cycle for each earlier write
 beat still ahead of it in ingress (at most seven entries, of its own
 pseudo-channel and older ones of the other that can pass), two cycles more
-for each read that goes back to its queue in front of it, one cycle for each
-fill issued while it is in the decision stage, half a cycle for every unit
+for each read that goes back to its queue in front of it, half a cycle for every unit
 queued ahead of it in the transmit framer, and every cycle in which the proxy
 holds no transmit credit. For example, in a run of back-to-back writes every
 write needs 2.5 flits for its two beats, so the framer's queue grows by half a
@@ -781,9 +781,8 @@ reads, so a sequential workload still keeps the receive link full.
 other cycle, because of the bubble after each read (see `Forward`_). That is
 enough: a read's answer is five units, two and a half flits, so 0.4 reads a
 cycle fill the receive link, and reads pass at 0.5 a cycle. A fill takes the
-header-build stage in its cycle and the request in the decision stage waits,
-so while fills run at their limit they take one cycle in four. On the
-transmit link a read needs half a flit and a write two and a half flits for
+header-build stage only in a cycle in which no request leaves the decision
+stage, so it never delays a request. On the transmit link a read needs half a flit and a write two and a half flits for
 its two beats, so writes alone fill the transmit link at 0.8 beats a cycle.
 
 **Metadata macros.** While a ring holds more slots than its two head
@@ -907,7 +906,9 @@ while ``hrst_n`` is low. When the fabric reset ends, the fabric loads the
 core's copy back by a reload handshake, so that both copies agree. An access
 whose address phase comes in the two ``hclk`` cycles after ``hrst_n`` rises,
 while the synchronised reset is still high, or later during the reload, waits
-in its data phase and completes with the core's values. If the core is in
+in its data phase until the reload ends, then completes. A read returns the
+reloaded value, and a write is applied after the reload and starts a transfer.
+If the core is in
 reset at that time, or has no configuration yet, the fabric keeps its reset
 values, and the core receives them by the usual transfer.
 
