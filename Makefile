@@ -21,7 +21,7 @@ help:
 	@echo "make synth | floorplan | place | cts | route | final   the flow stages under build/flow"
 	@echo "make signoff     the flow to GDS, the project's own scripts and signoff run (hours)"
 	@echo "make handoff     GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and standalone SDCs under build/handoff"
-	@echo "make eco1-final  ECO 1 (release 1.1) on release 1.0's final database, under build/eco1"
+	@echo "make eco1-final  release 1.1: release 1.0's flow on the patched RTL, under build/eco1 (eco1-place and so on stop early)"
 	@echo "make eco1-handoff   the same views of ECO 1's final database under build/handoff_eco1"
 
 -include flow/flow.mk

@@ -392,9 +392,9 @@ write buffers. Three cases failed, and the plan was fixed.
      - Patch points are register outputs and D pins only, found by name. The
        real changed cone is counted in release 1.0's netlist before the cell
        bound is set.
-     - ECO 1's run record, with the patch points, the cone size counted and
-       the cells added and removed. Equivalence of the ECO's final netlist
-       against the resynthesised patched RTL.
+     - The records of runs 11 and 12, with the patch points, the cone size
+       counted and the cells added and removed. Release 1.1 is now laid out
+       anew from its own synthesis, so no patch point is used.
    * - DR-29
      - minor
      - A new present-flag flop in each ring would add a sink to a gated
@@ -403,6 +403,8 @@ write buffers. Three cases failed, and the plan was fixed.
      - No flop is added. Each ring's existing ``arrived_ahead`` register
        takes the line's flag for a read-ahead slot, and ``present`` is that
        register alone. The clock tree and the scan chains stay frozen.
-     - ECO 1's sign-off, in which the frozen clock tree passes. The scan
-       chains are traced and the shift simulation passes on the ECO's
-       layout.
+     - The pending hit adds no flop. The repairs of release 1.1 add
+       flip-flops, so release 1.1 is laid out anew and its sign-off keeps
+       release 1.0's ports, pins and outline but not the clock tree (the
+       specification, section Implementation). The scan chains are traced
+       and the shift simulation runs on release 1.1's layout.

@@ -372,7 +372,11 @@ transmit framer has room. A write passes when the framer has room.
   goes first when both can pass, and otherwise the one that can pass. Which of
   them can pass depends on the allocation buffers, which are not seen at the
   ports, so the order of two requests to different pseudo-channels on the
-  host link is free, and a check must accept either order.
+  host link is free, and a check must accept either order. In release 1.1 a
+  read that waits for its ring holds back the younger reads of the other
+  pseudo-channel that are not due, for up to 15 cycles, and writes and due
+  reads of the other pseudo-channel pass. Between the two pseudo-channels the
+  older request then goes first when both can pass.
 * The framer is shared, so a full framer, or a host that withholds transmit
   credits, holds both pseudo-channels.
 * The two beats of a write pass together, the second in the cycle after the
@@ -584,7 +588,8 @@ The proxy grants receive credits by pulses on ``host_rx_credit``, one per flit
 of its receive buffer, which has eight flits. The host sends one flit a cycle
 at most, with ``host_rx_valid``, and only while it holds a credit. A flit's
 credit returns when the flit leaves the receive buffer, which it does only when
-the write buffers can take its data units.
+the write buffers can take its data units. In release 1.1 a full write buffer
+takes a unit in every cycle in which the release does not read its macro.
 
 The host sends only idle units and read responses. Where a header is expected,
 the proxy skips every unit that is not a read response header, so units of
@@ -707,7 +712,11 @@ Writes, fills and releases
   and never between the two beats of a write, so a burst of writes holds fills
   back until it ends. Within a window the line nearest the base goes first,
   and windows take turns, but the order of issue is not part of the
-  interface, and a check must accept any order. Because only an entry with
+  interface, and a check must accept any order. In release 1.1 the line at a
+  window's base goes last while a read is in the compare or decision stage,
+  and while an entry needs a fill, one is issued in the first cycle in which
+  no request passes allocation once four cycles have passed since the last,
+  unless a read slides the picked entry out in the two cycles before. Because only an entry with
   hold 0 gets a fill, no new fill enters a line while a slot names it, and the
   data that a pending hit waits for is never replaced before its release.
 * When a fill's answer arrives, its data is written into the buffer line
@@ -886,7 +895,9 @@ core then waits for another. A safe rule is to write ``TIME_LO`` and
 ``TIME_HI`` whenever ``STATUS[2]`` reads 1. A fabric reset returns both
 registers to 0 and drops an owed load. They are not reloaded from the core,
 so after a fabric reset that came while ``STATUS[2]`` read 1, software must
-write them again.
+write them again. In release 1.1 they return to 0 when the reload ends, and a
+transfer that the fabric reset cut off still carries the time as written, so
+the core loads the whole value or none of it.
 
 Error response
 --------------
@@ -894,8 +905,11 @@ Error response
 A snapshot read while the core is in reset completes with an AHB ERROR and
 ``ahb_rdata`` 0. The error takes two cycles: ``ahb_readyout`` 0 with
 ``ahb_resp`` 1, then ``ahb_readyout`` 1 with ``ahb_resp`` 1. A snapshot read
-that is waiting when the core enters reset also completes with an ERROR. No
-other access gives an ERROR.
+that is waiting when the core enters reset also completes with an ERROR. In
+release 1.1 it may instead return the values of the snapshot that the core
+took before the reset. Which of the two happens is free, and the read never
+mixes values from before and after the reset. No other access gives an
+ERROR.
 
 Resets and credits
 ==================
@@ -916,6 +930,16 @@ receive credits. The credit counters on both sides of every channel reset with
 ``rst_n``. Credit pulses into the proxy (``emu_rsp_credit``,
 ``host_tx_credit``) are counted from the fourth rising edge of ``clk`` after
 ``rst_n`` rises, and the far side must send none earlier.
+
+In release 1.1 a reset of one domain never changes a value that the other
+domain may be sampling. The fabric's configuration and time registers hold
+through a fabric reset until the reload ends, and the core keeps its
+handshake acknowledges through a core reset, so it never answers one request
+twice. After every reset of either domain, both copies end with the core's
+configuration or with the register reset values, never a mix, and ``now`` is
+either still running, held at 0 while the core waits for a time load, or
+loaded with a whole value that software wrote to ``TIME_HI`` and
+``TIME_LO``.
 
 .. list-table:: Reset behaviour by port
    :header-rows: 1
@@ -1059,7 +1083,10 @@ begin with "In release 1.0".
    * - A full ring
      - The read waits in ingress and keeps its credit, and so do the requests
        behind it on its pseudo-channel. Requests to the other pseudo-channel
-       go on passing. The read passes when a release frees a slot.
+       go on passing. The read passes when a release frees a slot. In release
+       1.1 the other pseudo-channel's younger reads that are not due wait
+       behind the read for up to 15 cycles, and its writes and due reads go
+       on passing.
    * - A full allocation buffer
      - As for a full ring.
    * - A full framer, or no transmit credit
@@ -1112,6 +1139,32 @@ begin with "In release 1.0".
    * - AHB access open when a fabric reset comes
      - The transfer is abandoned, with ``ahb_readyout`` high during the
        reset. Masters must keep the bus idle while ``hrst_n`` is low.
+   * - A core reset during the reload after a fabric reset
+     - In release 1.1 the fabric ends with the core's configuration from
+       before the reset, if the core took its snapshot before the reset and
+       the fabric sees the acknowledge first, or else with the reset values.
+       Which of the two is free, and the words never mix. The core then
+       receives the fabric's values by a transfer, so both copies agree. In
+       release 1.0 the fabric can take a mix of the two.
+   * - A fabric reset during a configuration transfer
+     - In release 1.1 the core takes the transfer whole, with the written
+       values and any time load, or not at all. The reload then brings the
+       core's configuration back into the fabric copy, and ``TIME_LO``,
+       ``TIME_HI`` and an owed load return to 0. If the core did not take the
+       load, it still waits for one and ``STATUS[2]`` reads 1. In release 1.0
+       the core can capture a mix of the written and the reset values.
+   * - A core reset during a snapshot read
+     - The read completes with ERROR if the fabric sees the reset first. In
+       release 1.1 it may instead return the values of the snapshot that the
+       core took before the reset, and which of the two happens is free. The
+       core takes at most one snapshot for one request, so a read never
+       mixes values from before and after the reset.
+   * - A core reset during a configuration transfer
+     - In release 1.1, if the fabric sees the core's acknowledge before it
+       sees the reset, the transfer completes and an owed time load is spent,
+       and the core asks for a new transfer after the reset. Otherwise the
+       transfer is aborted and retried with the load still owed. Either way
+       the core ends with the fabric's values.
    * - Configuration changes in mid-traffic
      - The core takes all three registers together when a transfer arrives.
        Beats taken from then on get their pseudo-channel from the new

@@ -1318,11 +1318,11 @@ cycle with the host answering in 60 to 80 cycles, and over reads 3000 to 3999
 it gets 0.345 reads a cycle, no hit, and all 160 fills of those lines
 wasted. The test plan's section Read-ahead lead (DR-17) describes the run.
 
-Release 1.1 makes such a read a pending hit. The release is built by ECO 1,
-a functional ECO on release 1.0's routed database (see
-`Implementation as an ECO`_). Release 1.0 stays buildable and signed off
-beside it, and its behaviour, as the sections above describe it, does not
-change.
+Release 1.1 makes such a read a pending hit, and it repairs four faults of
+release 1.0 that the pending hit alone leaves (see `Repairs`_). We call the
+change ECO 1. It is laid out anew by release 1.0's flow (see
+`Implementation`_). Release 1.0 stays buildable and signed off beside it, and
+its behaviour, as the sections above describe it, does not change.
 
 Lookup of reads
 ---------------
@@ -1521,6 +1521,79 @@ itself, and the others follow from it.
        reset are dropped by their generation bit.
      - As in release 1.0, and the pending hits are cleared with their slots.
 
+Repairs
+-------
+
+Release 1.1 also repairs four faults of release 1.0, each at its cause. The
+sections above keep describing release 1.0, and this section gives what
+release 1.1 does instead.
+
+**Fills under a sequential stream.** In release 1.0 the fill issuer picks the
+empty entry with hold 0 nearest the base, from the state two cycles before
+the fill can be taken. Under a steady stream that entry is the line that the
+stream's next read takes. The pick reaches ingress only in that read's
+allocation cycle, where a fill cannot enter, and is dropped in the next cycle
+because the read has slid the line out. So a stream of one read every two or
+three cycles gets no fill at all. In release 1.1, while a read is in the
+compare or decision stage, the line at a window's base goes last, after every
+other line of the window that needs a fill. At most one read passes the
+decision stage in any two cycles, and a sequential read slides its window by
+one line, so a pick beyond the base survives its two cycles. The fill then
+goes out in the first cycle in which no read passes allocation, once four
+cycles have passed since the last fill, and the read of its line is a hit or
+a pending hit.
+
+**Read order between the pseudo-channels.** In release 1.0 ingress looks
+the heads' age up a cycle late, and a read passes an older read of the other
+pseudo-channel whose ring does not look ready. With ``PC_SELECT`` at 6 a
+stream's lines alternate between the pseudo-channels, so a younger read can
+slide the stream's window past the older read's line. The older read then
+misses, takes over a window, and wastes the fill of its line. In release 1.1
+the age of the next cycle's heads is registered exactly, and a read that is
+not due waits behind an older read of the other pseudo-channel that waits
+for its ring. A read that is due is never held, because the advance credit
+waits for it. The hold ends after 15 cycles in a row in which a queue head
+waits for its ring (``order_wait``, four bits), so a ring that stays full
+never stops the other pseudo-channel for longer. Writes are never held.
+
+**Full write buffers.** In release 1.0 a full write buffer refuses a unit in a
+cycle in which it also drains one into its macro, so the receive head flit and
+its credit wait a cycle. Two back-to-back read-ahead releases during a burst
+of fill answers then cost the receive link a cycle. In release 1.1 each of the
+six write buffers takes a unit when it is full and drains one in the same
+cycle, because the drain reads its oldest entry before the edge that writes
+the new unit into it. A buffer is then full for a unit only while the release
+reads its macro.
+
+**Crossings under a reset of one domain.** In release 1.0 a reset of one
+domain can change words that the other domain is sampling. A core reset
+clears the core's configuration while the fabric may be taking it for the
+reload after a fabric reset, a fabric reset sets the fabric's transfer words
+to their reset values while the core may still be capturing a transfer that
+the reset cut off, and a core reset clears the core's acknowledges, so that
+after a short reset the core takes a snapshot request twice. In release 1.1 no
+value that the other domain may be sampling changes under a reset.
+
+* The snapshot handshake also captures ``configuration_valid`` and the core's
+  configuration into snapshot registers without reset, 40 flip-flops, and
+  the reload takes its words from them.
+* The core's request synchronisers and its two acknowledges keep their state
+  through a core reset, and the core captures a request only outside reset.
+  An acknowledge therefore stays high until its request falls, and the core
+  never answers one request twice.
+* The fabric's configuration copy, ``TIME_LO``, ``TIME_HI`` and the owed time
+  load have no reset. They hold through a fabric reset and take the core's
+  copy, or their reset values, when the reload ends. The reload waits for the
+  guard cycles of both handshakes, so the core has finished any capture
+  before the words change. No access reads them before the reload ends.
+
+After every reset of either domain, both copies end with the core's
+configuration or with the register reset values, never a mix, and ``now`` is
+either still running, held at 0 while the core waits for a time load, or
+loaded with a whole value that software wrote. The interface specification,
+section Where requests meet, gives the cases in which a reset meets a
+handshake.
+
 Models and tests
 ----------------
 
@@ -1532,106 +1605,36 @@ a bench test. ECO 1's bench keeps release 1.0's twelve runs and adds
 ``readahead_lead``, which must now pass, and directed cases for the pending
 hit (the test plan, section ECO 1's bench).
 
-Implementation as an ECO
-------------------------
+Implementation
+--------------
 
-Release 1.0's RTL, testbench, constraints and flow scripts stay as they are,
-so that make rebuilds release 1.0's database exactly, and its RTL is locked.
-The RTL and testbench changes of release 1.1 are patches in ``eco/eco1/``,
-which make applies to a copy under ``build/eco1/``. That copy is synthesised
-with release 1.0's synthesis script and settings. Its netlist is the ECO's
-reference, against which equivalence proves the ECO's final netlist.
+Release 1.0's RTL, constraints and flow scripts stay as they are, so that
+make rebuilds release 1.0's database exactly, and its RTL is locked. The RTL
+and testbench changes of release 1.1 are patches in ``eco/eco1/``, which make
+applies to a copy under ``build/eco1/``.
 
-The block is hardened flat, so unit ports and combinational nets do not
-survive synthesis. The change sits behind ``lookup_hit`` and
-``lookup_buffer_line``, combinational ports of the read-ahead buffer that
-have no net of their own in release 1.0's netlist, and the locked RTL cannot
-gain a keep attribute. So the patch points are register outputs and D pins
-only, found by name (design review DR-28). The changed cones are the hit
-decision behind ``lookup_hit`` and ``lookup_buffer_line``, up to the ingress
-registers that take them, and the D input of each ring's ``arrived_ahead``.
-Their cells are copied from the netlist of the resynthesised patched RTL, and
-their size is counted in release 1.0's netlist before the cell bound is set.
-
-Synthesis names most flip-flops after their registers, but not all of them,
-and ABC maps the whole design anew for any change, so neither names nor gate
-structure can be compared in the final netlists. We therefore run release
-1.0's synthesis script twice on each RTL. One run is whole, and it writes the
-netlist a second time under Yosys's own cell names. The other stops just after
-flip-flop mapping, where every flip-flop still drives its register's wire and
-the logic is still Yosys's own gates, which a small RTL change leaves alike
-outside its cone. That names every flip-flop and clock gate of both netlists
-by register. A register, clock gate, macro input or output whose gate cone
-differs between the two designs at that point is a patch point, and every
-other point keeps exactly its release 1.0 function. The cone of each patch
-point is copied from the patched netlist down to registers, ports, macro
-outputs and those release 1.0 nets whose cone has the same cells and the same
-leaves, so that it reuses what it can. The release 1.0 run's netlist must
-equal the release flow's own, which ``make eco1-synth`` checks.
-
-The ECO script starts from release 1.0's final database and finds its patch
-points by query. It inserts the new cones, removes the cells that no longer
-serve, places the new cells in free sites near their connections, and routes
-only the touched nets, incrementally. No flop is added or removed, so the
-clock tree and the scan chains stay as they are (design review DR-29).
-Extraction, setup and hold repair on approved cells, and the final stage
-follow, each as a make target.
+The repairs of release 1.1 add flip-flops (see `Repairs`_), and a new flop
+needs a clock tree sink and a place on a scan chain. So release 1.1 is not
+placed on release 1.0's routed database. We lay it out with release 1.0's own
+flow, run anew from synthesis on the patched copy under ``build/eco1/flow``,
+with release 1.0's constraints, floorplan, power grid, scan, repair and swap
+scripts. The floorplan fixes the outline and the pin order, so release 1.1
+has release 1.0's ports, pins and outline. ``make eco1-final`` runs every
+stage, and ``make eco1-place`` and the like stop after one.
 
 ECO 1 signs off with ``signoff/vtmp_eco1.toml``, level ``vtmp_eco1``. It
 includes release 1.0's locked limits and adds a ``[frozen]`` table, which
-starts from release 1.0's database and keeps at least the pins, the pin order,
-the outline and the clock tree. Its own goals are the ``readahead_lead``
-figures (at least 0.39 reads a cycle and no fill wasted) and the bounds of
-`ECO size and bounds`_. ``make signoff`` builds and signs off both release
-1.0 and ECO 1, and CI keeps checking release 1.0 and adds ECO 1's bench.
+starts from release 1.0's database and keeps the ports, the pins, the pin
+order and the outline. Its own goals are the ``readahead_lead`` figures.
+``make signoff`` builds and signs off both release 1.0 and ECO 1, and CI
+keeps checking release 1.0 and adds ECO 1's bench.
 
 ECO size and bounds
 ~~~~~~~~~~~~~~~~~~~
 
-The cone size is counted in release 1.0's netlist, and the bounds come from
-the first trial of the ECO script (run 11), which patched release 1.0's routed
-database as the route stage leaves it. Comparing the two designs just after
-flip-flop mapping found 97 patch points: the D pins of 96 registers and the
-enable of one clock gate. They are the read-ahead buffer's ``hit_pending`` and
-``hit_pending_line``, ingress's ``push_valid``, the source bits of the eight
-allocation words of both rings, ``head_source``, the release scheduler's
-``arrived_ahead``, ``busy``, ``last_pick``, ``release_source``,
-``release_tag`` and ``withheld_cycle``, the data store's read request and
-index, ``arrival_clear_index`` with its clock gate, and one read-ahead entry
-state bit, whose gate cone differs only in structure. Their cones hold 2,138
-cells in release 1.0's netlist and 2,872 in the patched RTL's. Of the latter,
-1,407 were copied into the database and the rest reused 292 release nets of
-the same structure, and 785 cells of release 1.0 then drove nothing and were
-removed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - Item
-     - First trial
-     - Bound
-   * - Cells of the changed cones, counted in release 1.0's netlist
-     - 2,138
-     - (figure only)
-   * - Cells added
-     - 1,407
-     - at most 1,800
-   * - Cells moved (start cells only)
-     - 0
-     - at most 50
-   * - Nets rerouted
-     - 2,470 touched, 11,982 routed by the stage
-     - at most 24,000
-
-The bounds leave a quarter more cells for the repair that follows the patch,
-and room for the resized cells that it may move. On release 1.0's final
-database the detailed router stopped on an untouched flop's scan-enable pin
-beside a new cell, which had no access point for its kept wire (DRT-1231,
-run 11), and in a second attempt on another scan-enable pin 1.9 um from the
-nearest new cell (run 12). So the stage also routes again the nets of every
-cell that abuts a new or moved cell in its row or the rows beside it, and the
-696 nets on pins with an M2 shape of 0.5 um or more, such as the scan flops'
-scan enables, 11,982 nets with the touched ones. The router changes the wires of some further neighbours, so the
-bound on rerouted nets is twice the number that the stage routes. The counts
-here are the script's, and the sign-off counts its own.
+Because release 1.1 is laid out anew, no bound on cells added, cells moved
+or nets rerouted applies, and its sign-off configuration sets none. The
+script that places the pending hit alone as a functional ECO on release
+1.0's routed database stays in ``eco/eco1/``, outside the build, and the
+README names the commit at which it runs. The records of runs 11 and 12 give
+its trials.

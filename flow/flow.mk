@@ -4,10 +4,15 @@ FLOW_WORK := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/vtmp/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/vtmp/$(FLOW_VARIANT)
 FLOW_DIGESTS := $(FLOW_RESULTS)/digests
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
 
+# FLOW_DESIGN names another design file whose RTL the stages build, such as release
+# 1.1's patched copy. Release 1.0's runs leave it at design.json and pass no file list.
+FLOW_DESIGN ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 \
+	$(if $(filter-out design.json,$(FLOW_DESIGN)),VERILOG_FILES="$(abspath $(FLOW_RTL))")
 MACRO_CELLS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 CELL_LIST := build/cells
 AUDIT = tclsh scripts/audit_cells.tcl -list $(CELL_LIST)/approved.txt -macros "$(MACRO_CELLS)"
@@ -37,7 +42,7 @@ $(CELL_LIST)/approved.txt $(CELL_LIST)/dont_use.tsv: scripts/cell_list.tcl
 	tclsh scripts/cell_list.tcl $(CELL_LIST)
 
 # Synthesis: Yosys, then the database with the constraints
-YOSYS_INPUTS = design.json $(RTL_FILES) flow/config.mk flow/synth.tcl $(CELL_LIST)/dont_use.tsv
+YOSYS_INPUTS = $(FLOW_DESIGN) $(FLOW_RTL) flow/config.mk flow/synth.tcl $(CELL_LIST)/dont_use.tsv
 SYNTH_INPUTS = constraints/vtmp_func.sdc
 
 synth: cells

@@ -7,11 +7,11 @@ synth = "build/eco1/flow/results/asap7/vtmp/eco1/1_2_yosys.v"
 odb = "build/eco1/flow/results/asap7/vtmp/eco1/6_final.odb"
 gds = "build/eco1/flow/results/asap7/vtmp/eco1/6_final.gds"
 
-# ECO 1 changes logic cones of release 1.0's final database and nothing else
+# Release 1.1 is laid out anew by release 1.0's flow, whose floorplan fixes the outline and pins
 [frozen]
 start = "build/flow/results/asap7/vtmp/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a functional ECO on release 1.0's routed database keeps its ports, pins, outline and clock tree"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 is laid out anew on release 1.0's floorplan, so it keeps release 1.0's ports, pins, pin order and outline, and its new flip-flops get a clock tree and scan chains of their own"
 
 [[mode]]
 name = "func"
@@ -68,17 +68,17 @@ reason = "the fabric sees the core's reset through a two-flop synchronizer that 
 [[crossing]]
 scheme = "synchroniser"
 from = ["regs.transfer_request_sync.d", "regs.snapshot_request_sync.d", "regs.transfer_acknowledge", "regs.snapshot_acknowledge", "regs.configuration_needed", "regs.time_waiting"]
-reason = "request and acknowledge of the configuration and snapshot handshakes, and the core's requests for configuration and for a time load, each a level from a flop into a two-flop synchronizer"
+reason = "request and acknowledge of the configuration and snapshot handshakes, and the core's requests for configuration and for a time load, each a level from a flop into a two-flop synchronizer; the core's request synchronizers and acknowledges keep their state through a core reset, so an acknowledge never falls and rises again on one request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["regs.control_fabric", "regs.pc_select_fabric", "regs.rtt_budget_fabric", "regs.time_low_fabric", "regs.time_high_fabric", "regs.time_load_owed"]
-reason = "configuration words and the time load that the fabric holds from its request until the acknowledge returns; the core takes them on its synchronized request"
+reason = "configuration words and the time load that the fabric holds from its request until the acknowledge returns, and through a fabric reset until the reload ends; the core takes them on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["config_readahead_enable", "config_pc_select", "config_rtt_budget", "regs.configuration_valid", "regs.snapshot_now", "regs.snapshot_late_count", "regs.snapshot_order_count", "regs.snapshot_hit_count", "regs.snapshot_withheld_count"]
-reason = "core values that hold still while a snapshot or reload handshake runs; the fabric takes them on its synchronized acknowledge"
+from = ["regs.snapshot_now", "regs.snapshot_late_count", "regs.snapshot_order_count", "regs.snapshot_hit_count", "regs.snapshot_withheld_count", "regs.snapshot_configuration_valid", "regs.snapshot_readahead_enable", "regs.snapshot_pc_select", "regs.snapshot_rtt_budget"]
+reason = "snapshot registers without reset, loaded once for each snapshot or reload request and held until the request falls, also through a core reset; the fabric takes them on its synchronized acknowledge"
 
 [[allow]]
 what = "unread_input"
@@ -94,18 +94,6 @@ min = 0.39
 figure = "bench_readahead_lead_fills_wasted"
 max = 0
 
-# ECO size, bounded from the first trial on release 1.0's routed database, which
-# added 1,407 cells, removed 785 and moved no start cell, and from the stage that
-# routes the touched nets with their neighbours' nets and the nets on long M2 pins,
-# 11,982 on release 1.0's final database (the specification, section ECO size and bounds)
 [[goal]]
-figure = "cells_added"
-max = 1800
-
-[[goal]]
-figure = "cells_moved"
-max = 50
-
-[[goal]]
-figure = "nets_rerouted"
-max = 24000
+figure = "bench_readahead_lead_hits"
+min = 250
