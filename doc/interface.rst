@@ -715,8 +715,9 @@ Writes, fills and releases
   interface, and a check must accept any order. In release 1.1 the line at a
   window's base goes last while a read is in the compare or decision stage,
   and while an entry needs a fill, one is issued in the first cycle in which
-  no request passes allocation once four cycles have passed since the last,
-  unless a read slides the picked entry out in the two cycles before. Because only an entry with
+  no request passes allocation once five cycles have passed since the last,
+  unless a read slides the picked entry out in the two cycles before. Fills
+  are then at least five cycles apart, which meets the bound above. Because only an entry with
   hold 0 gets a fill, no new fill enters a line while a slot names it, and the
   data that a pending hit waits for is never replaced before its release.
 * When a fill's answer arrives, its data is written into the buffer line

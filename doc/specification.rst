@@ -1539,9 +1539,21 @@ compare or decision stage, the line at a window's base goes last, after every
 other line of the window that needs a fill. At most one read passes the
 decision stage in any two cycles, and a sequential read slides its window by
 one line, so a pick beyond the base survives its two cycles. The fill then
-goes out in the first cycle in which no read passes allocation, once four
+goes out in the first cycle in which no read passes allocation, once five
 cycles have passed since the last fill, and the read of its line is a hit or
 a pending hit.
+
+Release 1.1 keeps fills five cycles apart, one cycle more than release 1.0
+(``fill_wait`` has three bits), so sequential reads beyond one line every
+five cycles go to the host as demand reads. At the read-ahead pair's full
+rate of a line every four cycles no port cycle is left over. The host may
+return fill answers together, at up to 0.8 units a cycle for each macro, and
+hits that fall due together are released back to back, each holding both
+macros for two cycles. After such a run the two read-ahead write buffers stay
+full and the receive head flit waits for them while the link is busy. With a
+port cycle in five to spare, the buffers empty between runs. Note that this
+is headroom, not a bound: a longer run of releases can still hold the link
+back.
 
 **Read order between the pseudo-channels.** In release 1.0 ingress looks
 the heads' age up a cycle late, and a read passes an older read of the other
