@@ -23,11 +23,13 @@ help:
 	@echo "make handoff     GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and standalone SDCs under build/handoff"
 	@echo "make eco1-final  release 1.1: release 1.0's flow on the patched RTL, under build/eco1 (eco1-place and so on stop early)"
 	@echo "make eco1-handoff   the same views of ECO 1's final database under build/handoff_eco1"
+	@echo "make test-repairs   ECO 1's tests of its four repairs at 8, 16 and 24 streams, with the crossing model (outside CI)"
 
 -include flow/flow.mk
 -include flow/scan.mk
 -include eco/eco1/eco1.mk
 -include tests/release_wait.mk
+-include tests/repairs.mk
 
 # Function
 bench:

@@ -35,12 +35,12 @@
       "+test=workload",
       "+test=late",
       "+test=ring",
-      "+test=readahead",
+      "+test=readahead +seeds=1,14,15,19",
       "+test=readahead_full",
-      "+test=core_reset",
+      "+test=core_reset +seeds=1,12",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=random +seed=1",
+      "+test=random +seeds=1,12,15,16",
       "+test=random +seed=2 +rsp_credits=2",
       "+test=random +seed=3 +rsp_credits=3"
     ]

@@ -6,7 +6,9 @@ The self-checking testbench (``tb/vtmp_tb.sv``, with the reference model in
 ``tb/vtmp_model.sv``) runs twelve times, once for each plusarg set in
 ``design.json``: ``latency``, ``workload``, ``late``, ``ring``, ``readahead``,
 ``readahead_full``, ``core_reset``, ``fabric_reset``, ``ahb`` and three
-``random`` seeds, the last two with only two and three response credits. The
+``random`` runs, the last two with only two and three response credits. The
+``readahead``, ``core_reset`` and first ``random`` runs each play their test
+at several seeds (see `Runs outside the list`_). The
 design review names the run that covers each finding. This plan lists the
 phases that the second review of the plan added, and the checks that every
 run makes since.
@@ -52,8 +54,9 @@ reach the link, so their order can stay unknown. Once a fill does not match the
 model's windows in a stretch where the proxy could have passed either
 pseudo-channel, the bench holds fills only to a line that a slid window covered
 and stops checking which window a hit came from, until the next core reset. The
-run prints how many fills it checked this way. None of the bench runs does,
-and one of 36 further random seeds that we tried did.
+run prints how many fills it checked this way. Release 1.0's ``readahead`` run
+does so at every seed from about cycle 2,000 on (4,604 fills at seed 1), and
+none of ECO 1's listed runs does.
 
 Phases
 ~~~~~~
@@ -428,6 +431,71 @@ stays a listed miss on release 1.0, whose RTL does not change. The pending hit
 of release 1.1 is built by ECO 1, whose bench runs ``readahead_lead`` as a
 passing run (see `ECO 1's bench`_).
 
+Release 1.1's run
+~~~~~~~~~~~~~~~~~
+
+In ECO 1's bench the run must also show that the stream is served from the
+read-ahead buffer, because reads a cycle and wasted fills alone are met by a
+proxy that issues no fill at all. Its stream is therefore paced so that the
+buffer can serve it. Read k goes at 2.5k cycles exactly, so the beats are
+alternately 3 and 2 cycles apart, each read is stamped 100 cycles ahead of
+``now``, every register keeps its reset value (``PC_SELECT`` 6, so consecutive
+lines alternate between the pseudo-channels), and time runs ahead in steps of
+300 to 800 cycles, so that a read is due at the next advance and is released
+as soon as its data is present. The host answers 60 to 80 cycles after each
+header, as before. With stamps 20,000 ahead, as in release 1.0's run, every
+hit would hold its buffer line for about 640 cycles (256 slots at 0.4 reads a
+cycle), and the 16 lines of the stream's window would allow about 62 hits in
+the measured reads whatever the fill issuer does.
+
+The run prints ``FIGURE readahead_lead_hits``, the hits among reads 3000 to
+3999, and fails below 250. We derive the bound from the specification as
+follows. A hit holds its buffer line until its response has left, and no fill
+enters the line before that (the interface specification, section Writes,
+fills and releases). Here a response leaves once its fill's data is in, so a
+buffer line is busy for one fill's round trip for each hit: the fill's header
+three cycles after its take, the host's answer within 80 cycles, five units on
+the receive link and a release of two beats, about 95 cycles in all. The line
+that takes the entry next is read at most one window lead later, 40 cycles
+(16 lines at 2.5 cycles a line). So each of the window's 16 entries serves at
+least one hit every 135 cycles, which over the 2,497 cycles of the measured
+reads is 16 x 2,497 / 135, about 296 hits, provided that the fill issuer fills
+every entry that needs it and no fill is wasted. The fill limit of one line
+every four cycles allows 624 and does not bind. The bound of 250 leaves room
+for answers that queue behind others on the full receive link. ECO 1's
+sign-off configuration holds it as the goal ``bench_readahead_lead_hits``
+with a minimum of 250.
+
+.. list-table:: Release 1.1's ``+test=readahead_lead``, reads 3000 to 3999
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - RTL patches of this commit
+     - RTL patch before the read-ahead repairs
+   * - reads a cycle (offered 0.4)
+     - 0.400
+     - 0.400
+   * - fills wasted
+     - 0
+     - 0
+   * - hits
+     - 333
+     - 0
+   * - fills of the measured lines
+     - 333 (0.133 a cycle)
+     - 0
+   * - verdict
+     - BENCH PASS
+     - BENCH FAIL on the hits
+
+The left-hand column comes from ``signoff run signoff/vtmp_eco1.toml --only
+lock,design,bench``, in which ``readahead_lead`` follows four seeds of
+``readahead``. The right-hand column is the release 1.1 RTL of commit fe105f4,
+whose fill issuer drops every pick under an exactly paced stream, run alone on
+a build of ECO 1's bench outside the sign-off, at -O0. It meets the first two
+goals with no fill issued and fails the hits.
+
 Mutant survivors
 ----------------
 
@@ -518,10 +586,12 @@ The bench is planned with these runs and cases:
 * Release 1.0's twelve runs, with every check that they make.
 * ``readahead_lead``, which must pass. Over reads 3000 to 3999 of one stream
   offered at 0.4 reads a cycle, with the host answering 60 to 80 cycles after
-  each header, it must reach at least 0.39 reads a cycle and waste no fill.
-  ECO 1's sign-off configuration holds both figures as goals
-  (``bench_readahead_lead_reads_per_cycle`` at least 0.39 and
-  ``bench_readahead_lead_fills_wasted`` at most 0).
+  each header, it must reach at least 0.39 reads a cycle, waste no fill and
+  serve at least 250 of the reads from the read-ahead buffer (see `Release
+  1.1's run`_). ECO 1's sign-off configuration holds the three figures as
+  goals (``bench_readahead_lead_reads_per_cycle`` at least 0.39,
+  ``bench_readahead_lead_fills_wasted`` at most 0 and
+  ``bench_readahead_lead_hits`` at least 250).
 * Six directed pending-hit cases, in the table below.
 
 The sign-off command takes at most twelve bench runs. So ``readahead_lead``
@@ -531,11 +601,10 @@ as the test ``pending_hits``, after ``core_reset``. Each case can also run
 alone, as ``+test=pending_hit_write`` and so on, for debugging.
 
 On the patched RTL of commit 3321379, ``signoff run signoff/vtmp_eco1.toml
---only design,bench`` passed all 16 bench items. ``readahead_lead`` gave 0.400
-reads a cycle with no fill wasted, the pending hits' release latency was 6
-cycles, the fixed latencies 6 and 6, and both host links 100%. The bench's C++
-took most of the run's 15 minutes to compile. Coverage and mutants have not
-run on the patched RTL yet.
+--only design,bench`` passed all 16 bench items. The pending hits' release
+latency was 6 cycles, the fixed latencies 6 and 6, and both host links 100%.
+The bench's C++ took most of the run's 15 minutes to compile. Coverage and
+mutants have not run on the patched RTL yet.
 
 .. list-table::
    :header-rows: 1
@@ -546,38 +615,39 @@ run on the patched RTL yet.
      - What it checks
      - Run
    * - ``readahead_lead``
-     - One sequential stream of 4000 reads at 0.4 reads a cycle, stamps
-       20,000 ahead, host answers in 60 to 80 cycles.
-     - At least 0.39 reads a cycle and no fill wasted over reads 3000 to
-       3999.
-     - ``+test=readahead +then=readahead_lead``
+     - One sequential stream of 4000 reads at 0.4 reads a cycle, beats
+       alternately 3 and 2 cycles apart, stamps 100 ahead, time in steps of
+       300 to 800, host answers in 60 to 80 cycles.
+     - At least 0.39 reads a cycle, no fill wasted and at least 250 hits over
+       reads 3000 to 3999.
+     - ``+test=readahead +seeds=1,14,15,19 +then=readahead_lead``
    * - Pending hit, then a write
      - A read of a line whose fill the host holds, then a write to that
        line, a later read of it, and the fill's answer.
      - The first read sends no host request and counts in ``HIT_COUNT``, and
        it returns the data from before the write. The later read misses and
        returns the written data.
-     - ``+test=core_reset +then=pending_hits``
+     - ``+test=core_reset +seeds=1,12 +then=pending_hits``
    * - Pending hit, then a slide past its line
      - A pending hit, then reads that slide its window further while the
        fill is held, so that the hit's entry stands for new lines.
      - The hit returns the fill's data. No fill enters the hit's buffer line
        before the hit is released.
-     - ``+test=core_reset +then=pending_hits``
+     - ``+test=core_reset +seeds=1,12 +then=pending_hits``
    * - Pending hit, then a takeover
      - A pending hit, then reads that match no window until its window is
        taken over, while the fill is held.
      - The hit returns the fill's data. No fill enters its buffer line before
        the hit is released, and reads of the new window's lines never return
        the old line's data.
-     - ``+test=core_reset +then=pending_hits``
+     - ``+test=core_reset +seeds=1,12 +then=pending_hits``
    * - Pending hit across a core reset
      - Pending hits with their fills held, a core reset, and the old fills'
        answers sent after the reset.
      - No response leaves for the reads from before the reset, the old
        answers are dropped with their credits returned, and reads after the
        reset into the same buffer lines return their own data.
-     - ``+test=core_reset +then=pending_hits``
+     - ``+test=core_reset +seeds=1,12 +then=pending_hits``
    * - Pending hit due before its fill
      - A pending hit made due while the host holds its fill, and a due
        demand read with its data on the other ring.
@@ -585,13 +655,13 @@ run on the patched RTL yet.
        fill is outstanding. The other ring's response is released meanwhile.
        The pending hit is released once its fill has arrived, and the credit
        then returns.
-     - ``+test=core_reset +then=pending_hits``
+     - ``+test=core_reset +seeds=1,12 +then=pending_hits``
    * - Two pending hits due on one beat
      - One pending hit on each ring, both fills' last units written in the
        cycle before the beat's cycle, and both heads due on that beat.
      - First beats on the pins in cycles 4 and 6 after the beat's cycle
        (DR-27).
-     - ``+test=core_reset +then=pending_hits``
+     - ``+test=core_reset +seeds=1,12 +then=pending_hits``
 
 Read-ahead fills behind read-ahead releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,35 +686,364 @@ seed 11 with 12 errors, ``readahead_full`` seeds 11 and 14 with 41 each).
 Runs outside the list
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off runs the listed seeds only. Runs of ``readahead``,
-``readahead_full`` and ``random`` with seeds 11 to 20, built outside the
-sign-off at -O0, gave the results below. The misses stay listed until the bench
-is mended.
+A run can play its test at several seeds, each from a new power-up, which
+``+seeds=`` lists. The sign-off's bench check runs ``readahead`` at seeds 1,
+14, 15 and 19, ``core_reset`` at 1 and 12 and ``random`` at 1, 12, 15 and 16
+this way, in both benches. Note that a seed in such a run gives the same
+traffic as the seed alone but not in the same cycles, because the clocks'
+phase has moved on. Runs of ``readahead``, ``readahead_full``, ``core_reset``
+and ``random`` at seeds 1 to 40, one seed a run and built outside the sign-off
+at -O0, gave the results below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 20 40 40
 
-   * - Run
-     - ECO 1's bench on the patched RTL
+   * - Run, seeds 1 to 40
      - Release 1.0's bench on release 1.0's RTL
-   * - ``readahead``, seeds 11 to 20
-     - all pass
-     - seeds 14, 15 and 19 fail. Seed 15 fails in cycle 20062, where read
-       1043 hits in the read-ahead buffer before any fill of its line was
-       delivered by the bench's account. The cause is not known yet.
-   * - ``readahead_full``, seeds 11 to 20
+     - ECO 1's bench on the RTL patches of this commit
+   * - ``readahead``
      - all pass
      - all pass
-   * - ``random``, seeds 11 to 20
-     - seeds 12, 15 and 16 fail. The bench infers the order of credits from
-       the request headers, and a pending hit sends no header, so later
-       headers can push it back by more than the one place that the bench's
-       recovery tries. Its window model then lets another read take over
-       the window ahead of the hit (in seed 15, the fill into buffer line 71
-       in cycle 426 is reported as matching no window). The RTL's order was
-       traced and is legal. This is a miss of the bench.
+   * - ``readahead_full``
      - all pass
-   * - ``core_reset``, seed 12
-     - fails in cycle 10308 (link reset round 1 answer not sent in part)
-     - fails the same way
+     - all pass
+   * - ``core_reset``
+     - all pass
+     - all pass
+   * - ``random``
+     - all but seed 10 pass (a miss, below)
+     - all but seed 14 pass, and on the RTL patch before the ingress repair
+       seeds 2, 12, 15, 16, 30, 33, 34 and 35 fail (misses, below)
+
+The runs that failed before have these causes. Each is a fault of the bench,
+and in every case that we traced the proxy's behaviour was legal.
+
+* ``readahead`` at seeds 14, 15 and 19 on release 1.0's bench. In the rounds
+  whose streams cross a multiple of 2^b lines, few random bits are left for
+  large b, so two streams could start on overlapping lines (at seed 14, lines
+  1fffffffffe and 1fffffffffd). Two windows then covered the same lines and
+  the lowest index decided which one a read slid. Which window each stream
+  had taken over depends on the order of reads of the two pseudo-channels,
+  which the bench cannot see for hits, so its model slid the other window and
+  expected a hit where the proxy missed (seed 14, read 1037 of line
+  1ffffffffff). The bench now draws the bases of those rounds at least 80
+  lines apart, the largest b first. At seed 15 a second fault showed as well:
+  the bench kept one delivery cycle for each line and overwrote it with the
+  latest fill, so line 20000000002, filled into one buffer line about 730
+  cycles before read 1043 and into another in the cycle in which the read was
+  accepted, counted as not filled. The bench now records every fill by its
+  buffer line, and a hit needs a fill of its line delivered before the lookup
+  into a buffer line that no later fill had taken by then. Both are mended,
+  in release 1.0's bench and in ECO 1's.
+* ``core_reset`` at seed 12 in both benches (link reset round 1, answer not
+  sent in part). The host had queued the answer of the round's first read
+  ahead of the answer that it was to send in part, so that answer began in
+  the second half of a flit. After its fourth unit the next flit would have
+  needed an idle unit where a data unit is due, which the link's framing
+  forbids, so the host could never stop after four units. The test now waits
+  until the host's receive queue is empty, so the answer starts a flit. It is
+  mended in both benches, and the round now reaches the core reset with one
+  unit of the answer outstanding.
+* ``random`` at seeds 12, 15 and 16 in ECO 1's bench, on the RTL patch
+  before the ingress repair, and the same cause at seed 10 in release 1.0's
+  bench. When a request reaches the host link with a credit that its header
+  cannot follow, the bench gives the credits again with that request at the
+  first credit that it could have had, ahead of the other pseudo-channel's
+  requests that the link has not shown. A hit sends no header, so two later
+  headers of the other pseudo-channel push it back by two places, and the
+  recovery tries one. The model then lets another read take over the hit's
+  window. At seed 15 of ECO 1's bench, read 123 of line 03617c37638 hit while
+  reads 126 and 127 of the other pseudo-channel showed their headers in cycles
+  423 and 425, and the fill of line 03617c3763a into buffer line 71 in cycle
+  426 matched no window. This is not mended. A recovery that moves a read by
+  up to seven places, holding every move to the link (each credit in link
+  order and at least two cycles before its header) and to every outcome seen
+  since, passed seeds 12, 15 and 16 but failed seeds 9, 37 and 39 of
+  ``random`` and 3, 6, 17 and 24 of ``readahead`` on other placements, so it
+  is not in the bench. Note that the one-place recovery does not hold a
+  moved credit to its request's header either. The ingress repair of release
+  1.1 passes the pseudo-channels in age order, and with it seeds 12, 15 and 16
+  pass. On the RTL patch before that repair seeds 2, 12, 15, 16, 30, 33, 34
+  and 35 fail. Release 1.0's bench fails seed 10 in cycle 526 (a fill of line
+  0075bd8a082 into buffer line 53 that matches no window). Both stay listed
+  misses of the bench.
+* ``random`` at seed 14 in ECO 1's bench on the RTL patches of this commit
+  fails in cycle 2601, where read 826 of line 01d9caa4ea5 hits while no window
+  of the bench's model holds the line. Before it the run had one read's
+  outcome explained by the other order of the pseudo-channels and three fills
+  checked against every window. The cause is not traced yet, and it stays a
+  listed miss.
+
+Release 1.1 repairs
+-------------------
+
+Four tests of ECO 1's bench check the repairs of release 1.1: the fill issue under a steady stream, the read-ahead
+goal at every ``PC_SELECT``, the receive link behind two read-ahead releases, and the crossings under a reset of one
+domain. They are written from the specification and the interface specification and drive the ports only, except
+for the crossing model described below. Each runs alone by its name (``+test=fill_stream`` and so on), and
+``+test=repairs`` runs all four in one run. The sign-off's bench runs ``fill_stream`` after ``late``,
+``crossing_resets`` after ``fabric_reset`` and ``release_burst`` after ``ahb`` (``+then=``). ``stream_goal`` fails
+in its case (b), as the results below show, so it stays out of the sign-off's bench and runs in ``make
+test-repairs``, which then fails.
+
+The sign-off's bench is built at the default of 8 streams. ``make test-repairs`` builds ECO 1's patched copy three
+more times with Verilator, at 8, 16 and 24 streams, and runs the four tests on each. Verilator sets the parameters
+of the top module only, which is the bench, and the bench must not override the design's parameters, so the target
+sets the default of ``STREAMS`` in each copy, in the design and in the bench's model alike. These builds also hold
+the crossing model, and at 8 streams the target runs every run of ECO 1's bench with the model built in too, which
+must pass as it does without it. A run fails the target when it prints ``BENCH FAIL`` or ends without
+``BENCH PASS``. The target lists every run's verdict and figures in ``build/tests/repairs/summary.txt``.
+
+Fills under a steady stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fill_stream`` sets ``PC_SELECT`` to 47, so that every request falls on pseudo-channel 0, and keeps the other
+registers at their reset values. The emulator holds 128 response credits and sends an advance beat of delta 4
+whenever it holds the advance credit, and the host answers every header 5 to 10 cycles after it. One stream of 300
+reads of consecutive lines then goes with one read beat every 2 cycles, then one every 3 and one every 4, each read
+stamped 50 cycles ahead of ``now`` at its beat.
+
+The interface specification's section Writes, fills and releases lets fills run at one every four cycles, each in
+a cycle in which no read passes allocation. Release 1.1 keeps them five cycles apart, so the bound below, which
+takes four, is the stricter one. One read every ``g`` cycles therefore leaves a fill period ``P`` of 4
+cycles at ``g`` = 2 and 4, and of 4.5 cycles at ``g`` = 3, where every other fill meets a read and waits a cycle.
+The bench works ``P`` out from the pattern of beats. A hit also keeps its entry from a new fill until its release,
+because no fill enters a line whose hold count is above 0. With ``H`` the hits' mean cycles from their decision to
+their first beat and ``L`` the window's lines, an entry can serve a hit at most once in ``ceil((H + 4) / (L g))``
+passes of the stream over the window, where the 4 cycles run from the release to the next take. So the later reads
+of the stream, from read ``2L + 2`` on, hit at most in the share
+
+.. code-block:: text
+
+   s = min(1, g / P, 1 / ceil((H + 4) / (L g)))
+
+The test requires at least four fifths of that share to hit, which leaves room for the pick's latency and the
+window's edges. It also requires no fill wasted (a fill of a line that the stream then read from the host), fill
+headers at least four cycles apart, and ``HIT_COUNT`` up by exactly the reads that never reached the host. It prints
+``FIGURE fill_stream_gapG_fills``, ``_hits``, ``_hit_count`` and ``_fills_wasted`` for each gap.
+
+Stream goal at each PC_SELECT
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stream_goal`` offers one stream of 4,200 reads of consecutive lines, with beats alternately 3 and 2 cycles apart
+(0.4 reads a cycle), to ``PC_SELECT`` 6, the reset value, at which consecutive lines alternate between the
+pseudo-channels, and to ``PC_SELECT`` 9. Each read is stamped (a) 100 and (b) 300 cycles ahead of ``now`` at its
+beat. The host answers every header 60 to 80 cycles after it, and the emulator holds 128 response credits and sends
+an advance beat of delta 4 whenever it holds the advance credit. As ``readahead_lead`` does, the test measures reads
+3000 to 3999 and requires at least 0.39 reads a cycle and no fill wasted (the specification, section
+Implementation). It bounds the hits from below with the share of ``fill_stream``, with ``g`` = 2.5 and a fill period of 5
+cycles, and prints ``FIGURE stream_goal_pcN_aheadM_reads_per_cycle``, ``_fills_wasted`` and ``_hit_share``, and the
+emulated time per cycle and the most reads of the stream held in the rings.
+
+Note that the read rate here also has a bound that no read-ahead sets. Every response leaves two cycles after the one
+before it, and the advance credit returns only when no head is due, at the earliest three cycles after the beat. So a
+beat of delta ``d`` that makes ``k`` heads due takes at least ``3 + 2k`` cycles, and with ``r`` reads a cycle and
+``t`` units of emulated time a cycle, ``k = d r / t``. The reads wait ``A / t`` cycles in the rings for a stamp ``A``
+cycles ahead, and the rings hold 256. At ``d`` = 4, ``A`` = 300 and full rings this gives ``t`` = 0.41 and ``r`` =
+0.35 reads a cycle, whatever the read-ahead does, and case (b) stays below 0.39.
+
+Receive link behind two read-ahead releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``release_burst`` follows the specification's section Derived sizes. With ``PC_SELECT`` 6, reads of lines ``y`` and
+``y + 1`` start a window's fills, which the host answers in 4 cycles, and reads of ``y + 2`` and ``y + 3``, one on
+each pseudo-channel, stamped 3,000 ahead of ``now``, are hits on valid lines held by their stamp. Reads of two new
+lines in each of further windows start about 80 fills, whose answers the host holds. The host then sends them all,
+one flit a cycle, each flit no earlier than the fourth cycle after the receive credit that it uses, which is the far
+side that the integration notes' section Channels and credits allows. 45 cycles into that stream one advance beat
+makes both hits due, so that the two releases read both read-ahead macros for four consecutive cycles.
+
+The eight receive credits just cover a far side of four cycles, so any cycle in which a write buffer holds a flit
+back makes the host wait for a credit. The test requires no such cycle in the 44 cycles before the beat or in the 40
+after it, and the first beats of the two hits 4 and 6 cycles after the beat. It prints
+``FIGURE release_burst_receive_waits_before``, ``_receive_waits_after``, ``_first_beat_cycles`` and ``_second_beat_cycles``.
+
+Crossings under a reset of one domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A zero-delay simulation samples a word that crosses between ``clk`` and ``hclk`` either wholly before or wholly after
+its change, so it cannot show a word torn by the spread of the crossing paths. The bench therefore models that
+spread. Every register that one domain writes and the other samples, the qualified and synchroniser lists of the
+``[[crossing]]`` entries in ECO 1's sign-off configuration, shows a random mix of its old and new bits for a random
+window after each change, shorter than one period of the writing clock. The writing domain's own logic samples the
+register only at its next edge, after the window, so only the other domain can see the mix. A handshake's request is
+bit 0 of its state register, so the model mixes that register. The model forces the registers through hierarchical
+names, which the sign-off's bench must not use, so it is built only when ``VTMP_CROSSING_TEAR`` is defined, as
+``make test-repairs`` does. In the sign-off's own bench, ``crossing_resets`` runs its rounds without the model and
+says so.
+
+``crossing_resets`` then runs 12 times five rounds, each from a quiet proxy that holds a random configuration with
+every register away from its reset value:
+
+* Two reload rounds (case A). A fabric reset alone, with an access in the first ``hclk`` cycle after ``hrst_n``
+  rises, measures the ``hclk`` edge at which the reload ends, with the crossing model off. In the same reset once
+  more, a core reset acts on the last ``clk`` edge before that ``hclk`` edge, the one before it or the one after it,
+  because the synchronisers can move the reload by an edge from one reset to the next.
+* A write transfer round (case B with a write). Three configuration writes back to back start a transfer, and a
+  fabric reset acts from the second ``hclk`` edge after the transfer starts, with ``hrst_n`` falling only once the
+  last write has completed, so that the bus is idle during the reset.
+* Two reset transfer rounds (case B after a core reset). A core reset with a time load written during it, after which
+  the fabric sends the configuration and the load by itself. A dry run with the model off measures the first request
+  credit after the reset, and in the same sequence once more a fabric reset acts a number of ``hclk`` edges before
+  that credit. The number follows the outcomes: one edge earlier after a round that ends with the fabric's copy, and
+  one later after a round that ends with the reset values, so that the fabric reset keeps meeting the transfer.
+
+After each round the bench waits until no transfer is owed, writes the time load again while ``STATUS[2]`` reads 1,
+and waits for the initial credits. The core's copy is then read back through a fabric reset alone, which reloads it.
+The core's copy and the fabric's must be equal and must be one of the configurations that the documents allow (the
+values written before the round, those of the round's writes, or the register reset values, never a mix), and
+``NOW`` must read the loaded time. Eight reads then check that the core uses that configuration. The test prints the
+rounds' outcomes, ``FIGURE crossing_resets_rounds`` and ``FIGURE crossing_resets_tears_sampled``, the count of
+``clk`` or ``hclk`` edges that fell inside a window of the other domain's registers.
+
+Results
+~~~~~~~
+
+We ran every test with seed 1 on two copies of each stream count, built as ``make test-repairs`` builds them. The
+copy before the mends is release 1.1 as it stood before them, release 1.0's RTL with ECO 1's RTL patch and bench
+patch of commit fe105f4. The mended copy is release 1.1 with all four repairs, before the fills were kept five cycles
+apart; with that change at 8 streams ``fill_stream`` gave 51, 94 and 133 hits of 78, 125 and 167 fills, and the other
+figures below did not change. The crossing model of the copy before the mends leaves out the four snapshot registers of the core's copy,
+which only the crossings patch adds. Every listed figure of ``fill_stream`` is over reads ``2L + 2`` to 299.
+
+.. list-table:: ``fill_stream``, hits of the later reads against the bound, and fills in the whole stream
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Streams, copy
+     - one read every 2 cycles
+     - every 3 cycles
+     - every 4 cycles
+   * - 8, before
+     - 0 hits (at least 106), 16 fills
+     - 0 (at least 141), 16 fills
+     - 130 (at least 106), 170 fills
+   * - 8, mended
+     - 51 (at least 35), 78 fills
+     - 94 (at least 70), 125 fills
+     - 133 (at least 106), 167 fills
+   * - 16, before
+     - 0 (at least 112), 8 fills
+     - 0 (at least 150), 8 fills
+     - 96 (at least 75), 112 fills
+   * - 16, mended
+     - 30 (at least 22), 43 fills
+     - 60 (at least 45), 75 fills
+     - 95 (at least 75), 111 fills
+   * - 24, before
+     - 0 (at least 114), 6 fills
+     - 0 (at least 152), 6 fills
+     - 72 (at least 57), 84 fills
+   * - 24, mended
+     - 24 (at least 16), 34 fills
+     - 45 (at least 38), 56 fills
+     - 72 (at least 57), 84 fills
+
+No fill was wasted in any of these streams. Before the mends, the fills of one window's first lines are the only
+fills at one read every 2 or 3 cycles, and every later read goes to the host, so the run fails. At one read every 4
+cycles the stream already gets nearly all the hits that the hold counts allow, because a hit holds its entry for
+about 75 cycles, longer than the 64 cycles in which the stream passes over a window of 16 lines. So that case passes
+before the mends, and the test fails on the other two. After the mends the hits hold their entries longer (165 and
+104 cycles at 2 and 3 cycles a read), because the pending hits' releases keep time back, and the bound follows.
+
+.. list-table:: ``stream_goal``, reads 3000 to 3999: reads a cycle, fills wasted of the measured lines' fills, hits
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Streams, copy
+     - PC_SELECT 6, (a)
+     - PC_SELECT 6, (b)
+     - PC_SELECT 9, (a)
+     - PC_SELECT 9, (b)
+   * - 8, before
+     - 0.400, 0 of 0, 0 hits
+     - 0.350, 126 of 213, 87
+     - 0.400, 0 of 0, 0
+     - 0.345, 205 of 269, 64
+   * - 8, mended
+     - 0.400, 0 of 102, 102
+     - 0.349, 0 of 64, 64
+     - 0.400, 0 of 98, 98
+     - 0.349, 146 of 202, 56
+   * - 16, before
+     - 0.400, 0 of 0, 0
+     - 0.350, 113 of 159, 46
+     - 0.400, 0 of 0, 0
+     - stopped by 40 errors
+   * - 16, mended
+     - 0.400, 0 of 55, 55
+     - 0.349, 0 of 24, 24
+     - 0.400, 0 of 55, 55
+     - 0.349, 9 of 41, 32
+   * - 24, before
+     - 0.400, 0 of 0, 0
+     - 0.350, 83 of 122, 39
+     - 0.400, 0 of 0, 0
+     - 0.325, 221 of 241, 20
+   * - 24, mended
+     - 0.400, 0 of 42, 42
+     - 0.349, 0 of 24, 24
+     - 0.400, 0 of 42, 42
+     - 0.349, 3 of 27, 24
+
+Case (a) meets the goal on the mended copy at every stream count. Case (b) does not, and it cannot. Emulated time ran
+at 0.40 a cycle there and the rings held 263 reads of the stream, so the run sits at the bound of the note above,
+0.35 reads a cycle. With full rings a read that waits for its ring lets the other pseudo-channel's younger reads pass
+allocation, which the interface specification allows, and at ``PC_SELECT`` 9 those reads slide the window past the
+older read's line, so fills are wasted as well. In the same runs the bench's own window checks report fills and hits
+that its model of the windows cannot place (25 such errors at 8 streams, 16 at 16 and 17 at 24 on the mended copy). Case (b)
+stays in the test and fails, as a miss of the read-ahead goal under that input.
+
+.. list-table:: ``release_burst``: cycles in which the host waited for a receive credit, and the hits' first beats
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Streams, copy
+     - 44 cycles before the beat
+     - 40 cycles after it
+     - first beats after the beat
+   * - 8, before
+     - 0
+     - 1
+     - 4 and 6
+   * - 8, mended
+     - 0
+     - 0
+     - 4 and 6
+   * - 16, before
+     - 0
+     - 1
+     - 4 and 6
+   * - 16, mended
+     - 0
+     - 0
+     - 4 and 6
+   * - 24, before
+     - 0
+     - 1
+     - 4 and 6
+   * - 24, mended
+     - 0
+     - 0
+     - 4 and 6
+
+At 24 streams the copy before the mends also released demand read 32 (slot 16 of pseudo-channel 0) with the data of
+the answer to the fill of buffer line 2, which arrived during the burst, and the bench's data check failed it. The
+mended copy released every read of the run with its own data. Which mend removed the fault, or whether it only no
+longer shows, is not known yet.
+
+``crossing_resets`` failed on the copy before the mends at 8 streams with seeds 1, 2 and 3, with 3, 5 and 6 errors.
+Each seed had torn configurations after reload rounds (for example ``PC_SELECT`` 6 with ``RTT_BUDGET`` 0x182C1212,
+where 22 and another budget were written) and after reset transfer rounds, and seeds 2 and 3 had torn time loads
+(``NOW`` read 0x320200000000 after a load of 0xFE82C13130DE). With the mends the 60 rounds all ended with allowed
+values at 8, 16 and 24 streams: the reload rounds 23 times with the written values and once with the reset values,
+the write transfer rounds 12 times with the new values, and the reset transfer rounds 12 times with the fabric's copy
+and 12 times with the reset values. ECO 1's twelve runs passed with the crossing model built in at 8 streams on the
+mended copy, and on a copy with the read-ahead mends but without the crossings patch.
+
+Note that the write transfer rounds cannot show a tear in this model. The core takes a transfer within three ``clk``
+cycles of its request unless the request's own window delays it, and that window ends before the second ``hclk``
+edge after the request, where the earliest fabric reset with an idle bus acts. These rounds only check that the
+outcome is allowed. The reload and reset transfer rounds meet the hazard in a few rounds in each run, so a seed can
+pass on a torn design by chance. At 8 streams each of three seeds failed before the mends.

@@ -125,6 +125,8 @@ module vtmp_tb;
   // Bench state
   string test_name;
   int seed = '0;
+  int seeds[$];
+  string seed_text;
   int errors = '0;
   bit trace = '0;
   longint cycle = '0;
@@ -225,6 +227,12 @@ module vtmp_tb;
   bit fill_outstanding[128];
 
   // Host receive side
+  typedef struct {
+    logic [41:0] line;
+    longint header_cycle;
+    longint delivered_cycle;
+  } buffer_fill_t;
+
   vtmp_answer answers[$];
   longint line_last_due[logic [41:0]];
   logic [127:0] rx_units[$];
@@ -238,7 +246,7 @@ module vtmp_tb;
   longint answer_sequence = '0;
   longint rx_flits = '0;
   longint stale_answers = '0;
-  longint fill_delivered[logic [41:0]];
+  buffer_fill_t buffer_fills[128][$];
   bit split_fill_line[logic [41:0]];
   vtmp_answer held_fills[logic [41:0]];
   vtmp_answer held_answers[$];
@@ -339,7 +347,7 @@ module vtmp_tb;
     tx_data_left = 0;
     tx_write = null;
     host_expect.delete();
-    fill_delivered.delete();
+    foreach (buffer_fills[n]) buffer_fills[n].delete();
     link_lookups = 0;
     foreach (fill_outstanding[i]) fill_outstanding[i] = 0;
     model.core_reset(host_memory);
@@ -375,13 +383,25 @@ module vtmp_tb;
       fail("a valid or credit output is not low while the core is in reset");
   endfunction
 
+  // A fill of the line delivered before the lookup, into a buffer line that no later fill had taken by then
+  function automatic bit filled_before(logic [41:0] line, longint lookup_cycle);
+    foreach (buffer_fills[n])
+      foreach (buffer_fills[n][i]) begin
+        if (buffer_fills[n][i].line != line || buffer_fills[n][i].delivered_cycle < 0) continue;
+        if (buffer_fills[n][i].delivered_cycle >= lookup_cycle) continue;
+        if (i + 1 < buffer_fills[n].size() && buffer_fills[n][i+1].header_cycle < lookup_cycle) continue;
+        return 1;
+      end
+    return 0;
+  endfunction
+
   // Request channel
   function automatic void request_accepted(vtmp_request request, int beat, longint credit_cycle);
     if (beat != 0) return;
     request.credited = 1;
     request.credit_cycle = credit_cycle;
     if (!request.is_write && request.lookup_enable) model.windows.lookup(request);
-    request.filled_before = fill_delivered.exists(request.line()) && fill_delivered[request.line()] < credit_cycle;
+    request.filled_before = filled_before(request.line(), credit_cycle);
     request.lookup_count = model.windows.lookups;
     if (trace) $display("%0d lookup %0d: %s %0d line %h", credit_cycle, request.lookup_count, request.is_write ? "write" : "read",
                         request.id, request.line());
@@ -855,7 +875,7 @@ module vtmp_tb;
     if (trace && hit) $display("%0d hit read %0d line %h", cycle, request.id, request.line());
     // A hit needs the line's fill data in the buffer before the lookup
     if (hit && request.accept_cycle >= 0 && !request.filled_before)
-      fail($sformatf("read %0d of line %h hit in the read-ahead buffer before any fill of the line was delivered",
+      fail($sformatf("read %0d of line %h hit in the read-ahead buffer before a fill of the line was delivered into a buffer line that still held it",
                      request.id, request.line()));
     if (hit && request.fill_withheld)
       fail($sformatf("read %0d of line %h hit while the host still withheld the last data unit of the line's fill",
@@ -982,6 +1002,8 @@ module vtmp_tb;
     if (fill_outstanding[buffer_line])
       fail($sformatf("fill into buffer line %0d while its previous fill is unanswered", buffer_line));
     fill_outstanding[buffer_line] = 1;
+    buffer_fills[buffer_line].push_back('{line, cycle, -1});
+    if (buffer_fills[buffer_line].size() > 8) void'(buffer_fills[buffer_line].pop_front());
     model.windows.prune(link_lookups - 64);
   endfunction
 
@@ -1122,7 +1144,8 @@ module vtmp_tb;
         answer.units_sent++;
         if (index == 4 && answer.request != null) answer.request.answer_cycle = cycle + 1;
         if (index == 4 && answer.host_tag[8] && !(generation_known && answer.generation != generation_expected)) begin
-          fill_delivered[answer.line] = cycle + 1;
+          foreach (buffer_fills[answer.host_tag[6:0]][i])
+            if (buffer_fills[answer.host_tag[6:0]][i].delivered_cycle < 0) buffer_fills[answer.host_tag[6:0]][i].delivered_cycle = cycle + 1;
           fill_outstanding[answer.host_tag[6:0]] = 0;
         end
         if (index == 0 && generation_known && answer.generation != generation_expected) stale_answers++;
@@ -1282,8 +1305,10 @@ module vtmp_tb;
 
   // Watchdog
   longint watchdog_cycles = '0;
+  longint watchdog_test_cycles = '0;
   initial begin
-    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 60000;
+    if (!$value$plusargs("watchdog=%d", watchdog_test_cycles)) watchdog_test_cycles = 60000;
+    watchdog_cycles = watchdog_test_cycles;
     #1;
     wait (cycle >= watchdog_cycles);
     fail($sformatf("watchdog: run did not finish in %0d cycles", watchdog_cycles));
@@ -1295,7 +1320,7 @@ module vtmp_tb;
     $display("summary: %0d responses, %0d request beats, %0d advance beats, %0d transmit flits (%0d demand, %0d fill, %0d write headers), %0d receive flits, %0d core resets, %0d answers of an earlier generation",
              responses, beats_sent, advance_beats, tx_flits, demand_headers, fill_headers, write_headers, rx_flits, core_resets, stale_answers);
     $display("figure forward_latency_worst=%0d release_latency_worst=%0d (test %s%s, %0d requests and %0d of %0d responses measured)",
-             forward_wait_max, release_latency_worst, test_name, $test$plusargs("seed=") ? $sformatf(" seed %0d", seed) : "",
+             forward_wait_max, release_latency_worst, test_name, (seed_text != "") ? $sformatf(" seed %s", seed_text) : "",
              forward_latency_count, release_latency_count, responses);
     if (fills_loosely_checked > 0)
       $display("%0d fills checked against every window, after reads allocated in free order", fills_loosely_checked);
@@ -1558,7 +1583,25 @@ module vtmp_tb;
     end
   endtask
 
+  // A later test of the run powers up again: both resets, at which the host abandons every request and the
+  // registers reset
+  function automatic void power_up_again();
+    if (core_resets == 0) return;
+    host_abandon();
+    held_answers.delete();
+    fabric_control = 32'h1;
+    fabric_pc_select = 32'h6;
+    fabric_rtt_budget = 32'h400;
+    model.readahead_enable = 1;
+    model.pc_select = 6;
+    model.rtt_budget = 32'h400;
+    time_kept = 0;
+    boot_time_load = 1;
+    time_load_delay = 0;
+  endfunction
+
   task automatic power_up();
+    power_up_again();
     rst_n = 0;
     hrst_n = 0;
     wait_cycles(24);
@@ -1609,13 +1652,43 @@ module vtmp_tb;
     advance_idle_percent = 0;
   endfunction
 
+  // Random numbers of a seed, one sequence for each test name
+  function automatic vtmp_random seeded(int number);
+    vtmp_random numbers;
+    numbers = new(longint'(number) * 1000003 + longint'(test_name.len()) * 7919 + longint'(test_name[0]));
+    return numbers;
+  endfunction
+
+  // The next test of a run starts with the host's defaults and its own time limit
+  task automatic next_test(string name);
+    $display("%0d then test %s seed %0d", cycle, name, seed);
+    host_defaults();
+    watchdog_cycles = cycle + watchdog_test_cycles;
+  endtask
+
+  // Seeds in a list such as 1,14,15
+  function automatic void parse_seeds(string text);
+    int value;
+    value = 0;
+    seeds.delete();
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == 8'h2C) begin
+        seeds.push_back(value);
+        value = 0;
+      end else value = value * 10 + int'(text[i]) - 48;
+  endfunction
+
   `include "vtmp_tests.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("seeds=%s", seed_text)) parse_seeds(seed_text);
+    else if ($value$plusargs("seed=%d", seed)) seed_text = $sformatf("%0d", seed);
+    else seed = 1;
+    if (seeds.size() > 0) seed = seeds[0];
+    else seeds.push_back(seed);
     trace = $test$plusargs("trace");
-    rng = new(longint'(seed) * 1000003 + longint'(test_name.len()) * 7919 + longint'(test_name[0]));
+    rng = seeded(seed);
     model = new();
     host_memory = new();
     for (int i = 0; i < 1024; i++) now_history[i] = '0;

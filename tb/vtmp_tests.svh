@@ -746,10 +746,36 @@
     quiesce("ring", 0);
   endtask
 
+  // Stream k of the carry rounds starts just below a multiple of 2^b lines, b = 1 + k mod 41. Streams must keep
+  // apart by more than their windows' reach, or two windows cover one line and the lowest index decides which one a
+  // read slides, which depends on takeovers that the bench cannot order. With few free bits, as for b = 40 or 41,
+  // the bases are nearly fixed, so they are drawn with the largest b first.
+  localparam int CARRY_SPACING = 4 * WINDOW_LINES + 16;
+
+  function automatic void carry_bases(output logic [41:0] bases[6 * STREAMS]);
+    for (int b = 41; b >= 1; b--)
+      foreach (bases[k])
+        if (1 + k % 41 == b) begin
+          int tries;
+          bit apart;
+          tries = 0;
+          do begin
+            bases[k] = ((42'(rng.next64()) & ~(42'd1 << 41)) | ((42'd1 << b) - 42'd1)) - 42'(rng.below(3));
+            apart = 1;
+            foreach (bases[j])
+              if (1 + j % 41 > b || (1 + j % 41 == b && j < k))
+                if (bases[k] - bases[j] < 42'(CARRY_SPACING) || bases[j] - bases[k] < 42'(CARRY_SPACING)) apart = 0;
+            tries++;
+          end while (!apart && tries < 1000);
+          if (!apart) fail($sformatf("bench: no base %0d lines apart from the others below a multiple of 2^%0d", CARRY_SPACING, b));
+        end
+  endfunction
+
   // Read-ahead streams, writes ahead of windows, takeovers
   task automatic test_readahead();
     logic [41:0] line;
     logic [41:0] bases[STREAMS + 1];
+    logic [41:0] boundary_bases[6 * STREAMS];
     longint hits_before;
     longint fills_before;
     latency_low = 8;
@@ -880,11 +906,10 @@
     advance_auto_low = 50;
     advance_auto_high = 100;
     advance_idle_percent = 0;
+    carry_bases(boundary_bases);
     for (int round = 0; round < 6; round++) begin
       foreach (bases[s]) if (s < STREAMS) begin
-        logic [41:0] ones;
-        ones = (42'd1 << (1 + (round * STREAMS + s) % 41)) - 42'd1;
-        bases[s] = ((42'(rng.next64()) & ~(42'd1 << 41)) | ones) - 42'(rng.below(3));
+        bases[s] = boundary_bases[round * STREAMS + s];
         void'(new_read_from_now(line_address(bases[s]), 48'd100));
         void'(new_read_from_now(line_address(bases[s] + 1), 48'd100));
         bases[s] = bases[s] + 1;
@@ -1839,7 +1864,9 @@
       if (tx_write != write || tx_data_left == 0)
         fail($sformatf("bench: link reset round %0d write not in flight on the transmit link (%0d data units left)", round, tx_data_left));
 
-      // The answer goes out in part
+      // The answer goes out in part, from the start of a flit, since a flit may end idle only where a header is due
+      start = cycle;
+      while (rx_units.size() > 0 && cycle - start < 500) @(negedge clk);
       partial.units_allowed = units;
       for (int u = 0; u < 5; u++) begin
         rx_units.push_back(partial.unit(u));
@@ -2096,6 +2123,7 @@
 
   // Power-up released at a phase of clk, with the response and transmit credits that the caller allows
   task automatic power_up_at_phase(real phase);
+    power_up_again();
     rst_n = 0;
     hrst_n = 0;
     wait_cycles(24);
@@ -2502,8 +2530,8 @@
     quiesce("smoke", 0);
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  task automatic run_named(string name);
+    case (name)
       "latency": test_latency();
       "workload": test_workload();
       "late": test_late();
@@ -2524,4 +2552,17 @@
       "readahead_lead": test_readahead_lead();
       default: test_smoke();
     endcase
+  endtask
+
+  // A run may play its test at several seeds (+seeds=1,14,15), each from a new power-up. Every test goes through one
+  // call of run_named, because Verilator inlines every test at each call and two calls double the compile's memory.
+  task automatic run_test();
+    foreach (seeds[i]) begin
+      if (i > 0) begin
+        seed = seeds[i];
+        rng = seeded(seed);
+        next_test(test_name);
+      end
+      run_named(test_name);
+    end
   endtask

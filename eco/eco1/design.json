@@ -56,14 +56,14 @@
     "plusargs": [
       "+test=latency",
       "+test=workload",
-      "+test=late",
+      "+test=late +then=fill_stream",
       "+test=ring",
-      "+test=readahead +then=readahead_lead",
+      "+test=readahead +seeds=1,14,15,19 +then=readahead_lead",
       "+test=readahead_full",
-      "+test=core_reset +then=pending_hits",
-      "+test=fabric_reset",
-      "+test=ahb",
-      "+test=random +seed=1",
+      "+test=core_reset +seeds=1,12 +then=pending_hits",
+      "+test=fabric_reset +then=crossing_resets",
+      "+test=ahb +then=release_burst",
+      "+test=random +seeds=1,12,15,16",
       "+test=random +seed=2 +rsp_credits=2",
       "+test=random +seed=3 +rsp_credits=3"
     ]
