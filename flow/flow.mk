@@ -41,8 +41,9 @@ cells: $(CELL_LIST)/approved.txt
 $(CELL_LIST)/approved.txt $(CELL_LIST)/dont_use.tsv: scripts/cell_list.tcl
 	tclsh scripts/cell_list.tcl $(CELL_LIST)
 
-# Synthesis: Yosys, then the database with the constraints
-YOSYS_INPUTS = $(FLOW_DESIGN) $(FLOW_RTL) flow/config.mk flow/synth.tcl $(CELL_LIST)/dont_use.tsv
+# Synthesis: Yosys, then the database with the constraints. The digest covers the RTL
+# files by name and content but not the design file, whose bench runs synthesis never reads.
+YOSYS_INPUTS = $(FLOW_RTL) flow/config.mk flow/synth.tcl $(CELL_LIST)/dont_use.tsv
 SYNTH_INPUTS = constraints/vtmp_func.sdc
 
 synth: cells
