@@ -504,7 +504,13 @@ lock,design,bench,coverage,mutants`` caught 27 of 30 mutants over all
 modules and 19 of 20 in control logic before these phases, and 27 of 30 and
 20 of 20 after. Of the four survivors of the fixed draw, one now fails a run.
 We argue below that no test written from the specifications can catch the
-other three, and that argument is reasoning, not proof.
+other three, and that argument is reasoning, not proof. With the bench runs
+of several seeds, release 1.0's draw still gives 27 of 30 and every
+control-logic mutant. ECO 1's bench on release 1.1 (``make eco1-function``)
+catches 28 of 30 and every control-logic mutant. Its two survivors are in
+the data store's line-set decode, one that counts a unit as written on every
+drain and one that never counts it, of the kind that the table below argues
+no test can catch.
 
 .. list-table::
    :header-rows: 1

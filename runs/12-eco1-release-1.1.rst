@@ -99,10 +99,10 @@ buffer ``input71`` abuts a new cell. The router did not reach the port's pin.
 So the stage now keeps the wires of every net on a port, among both the
 neighbours' nets and the nets on long M2 pins. This change has not run yet.
 
-Still to run
-------------
+What came next
+--------------
 
-* ECO 1's routing with the port nets kept, then extraction, release 1.0's
-  report and swap stages, the repair round and the final stage.
-* The sign-off of ``vtmp_eco1``, its release run, the hand-off views and the
-  before-and-after table against run 10.
+ECO 1's routing with the port nets kept never ran. The repairs that release
+1.1 then took up add flip-flops, so release 1.1 is laid out anew by release
+1.0's flow, and run 13 begins that. The ECO stage's scripts stay in the tree
+at the commit that the README names.

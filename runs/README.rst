@@ -145,3 +145,14 @@ included. Each run has a record beside this file.
      - 14,311
      - 95,266 in release 1.0's netlist; 1,407 cells added and 799 removed by
        the patch
+   * - 13
+     - 1f7a3b7 (frozen), with release 1.1's patch of commit bed8d23
+     - release 1.0 rebuilt to GDS, as run 10; release 1.1 laid out anew to
+       global routing
+     - -9.7 after the route stage's repair (release 1.1)
+     - -0.02
+     - -11.8 (FF) after the route stage's repair
+     - 0
+     - -
+     - 14,491
+     - 101,812 at the clock tree (release 1.1)
