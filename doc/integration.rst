@@ -536,10 +536,11 @@ macros through the bank mux.
 Release 1.1
 ===========
 
-Release 1.1 (ECO 1) adds the pending read-ahead hit to release 1.0 as a
-functional ECO on its final database. It is not signed off yet, and no views
-of it have been written, so everything above is release 1.0's. What changes
-for chip integration once it is:
+Release 1.1 (ECO 1) adds the pending read-ahead hit to release 1.0 and
+repairs four of its faults (the specification, section Repairs). It is laid
+out anew by release 1.0's flow on release 1.0's floorplan. It is not signed
+off yet, and no views of it have been written, so everything above is release
+1.0's. What changes for chip integration once it is:
 
 .. list-table::
    :header-rows: 1
@@ -552,15 +553,24 @@ for chip integration once it is:
        pin order and the outline to release 1.0's database, so the LEF's
        outline and pins stay as they are.
    * - Clock tree and scan
-     - Unchanged. No flop is added or removed, and the sign-off holds the
-       clock tree, so the clock arrivals and the scan chains of this
-       document stay. The chains are traced again on the ECO's layout.
+     - Built anew. The repairs add 45 flip-flops, so the clock arrivals and
+       the scan chains' order differ from release 1.0's. The placed database
+       has eight chains of 2,213 or 2,214 flops, 17,711 in all, with three
+       lockup latches (run 13).
    * - Port timing and models
-     - The logic behind the hit decision and the release scheduler's present
-       flag changes, about 1,400 cells in the west half (run 11's trial), so
-       the models and SDCs must be taken from release 1.1's own hand-off.
-       Ports far from that logic should keep their timing, but no figure
-       stands until the views are written.
+     - Every cell is placed and routed anew, so the models and SDCs must be
+       taken from release 1.1's own hand-off. No figure stands until its
+       views are written.
+   * - Order between the pseudo-channels
+     - A read that waits for its full ring holds back the other
+       pseudo-channel's younger reads that are not due, for up to 15 cycles.
+       Writes and due reads still pass (the interface specification, section
+       Acceptance).
+   * - Resets of one domain
+     - A fabric reset holds the configuration copy and the time registers
+       until the reload ends, and a snapshot read that meets a core reset
+       may return the values from before the reset instead of an ERROR (the
+       interface specification, section Where requests meet).
    * - ``HIT_COUNT``
      - Counts pending hits too, at their lookup. Software that took hits as
        reads served from valid lines must take them as reads served from the

@@ -1407,7 +1407,7 @@ cycle after the edge that writes its last unit, exactly as it takes a demand
 slot's arrival bit, and the two responses' first beats are on the pins in
 cycles 4 and 6 whether their data came by demand or by fill.
 
-No flop is added (design review DR-29). Each ring's existing ``arrived_ahead``
+The present flag adds no flop (design review DR-29). Each ring's existing ``arrived_ahead``
 register is filled a cycle ahead from the slot that will head the ring next
 (head 1 on a pop, and the entry in the gap stage when the head register is
 empty or popped). For a demand slot it takes the arrival bit, as in release
