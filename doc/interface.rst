@@ -1013,7 +1013,9 @@ begin with "In release 1.0".
        reads the buffer line that the write does not change, and for a
        pending hit, whose fill went to the host ahead of the write and so
        carries the data from before it. A read accepted after the write
-       misses.
+       misses, unless a fill of the line was issued after the write. It is
+       then a hit or a pending hit on that fill, which went to the host
+       behind the write and so carries the written data.
    * - Two writes to one line
      - The later accepted write wins, because both fall on one
        pseudo-channel, which keeps acceptance order on the link, and the
@@ -1030,7 +1032,8 @@ begin with "In release 1.0".
        the buffer line, which no read then uses.
    * - A write into a read-ahead window
      - A valid line becomes empty, so the next read of it misses and goes to
-       the host behind the write. A requested line becomes stale, so its
+       the host behind the write, unless a fill of the line has been issued
+       after the write, which carries the written data. A requested line becomes stale, so its
        fill's answer, which carries the old data, is written but never makes
        the line valid. Hold counts stay. Reads that hit the line before the
        write still release the old data, pending hits included, which get it

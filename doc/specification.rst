@@ -1367,7 +1367,9 @@ returns the data from before the write, as every read accepted before a write
 must. This holds because the fill's header went out on the link ahead of the
 write's, and the host serves one address in link order, so the fill carries
 the old data. A read accepted after the write misses and goes to the host
-behind the write.
+behind the write, unless a fill of the line was issued after the write. That
+fill went to the host behind the write, so a hit or pending hit on it returns
+the written data.
 
 The fill issuer takes only an entry that is empty with hold 0, so no new fill
 enters a line while its hold count is above 0. The data that a pending hit

@@ -776,10 +776,18 @@ and in every case that we traced the proxy's behaviour was legal.
   misses of the bench.
 * ``random`` at seed 14 in ECO 1's bench on the RTL patches of this commit
   fails in cycle 2601, where read 826 of line 01d9caa4ea5 hits while no window
-  of the bench's model holds the line. Before it the run had one read's
-  outcome explained by the other order of the pseudo-channels and three fills
-  checked against every window. The cause is not traced yet, and it stays a
-  listed miss.
+  of the bench's model holds the line. The proxy is right. In the RTL the read
+  was a pending hit on window 0, which still held the line, on the fill of
+  buffer line 12 that went out behind write 817 to the same line and carried
+  its data. The bench had given the credits again after write 831's header
+  showed an order that its guess could not explain, and because a hit never
+  shows on the link, the seen requests of the other pseudo-channel went ahead
+  of read 826, which ended seven places late, behind three takeovers that
+  evicted the line from the model's window. The run had already marked that
+  stretch as one of free order, and the prediction of the read's buffer line
+  is skipped there, but the check that some window holds a hit's line is not.
+  This is the same weakness of the credit-order inference as above, and it
+  stays a listed miss.
 
 Release 1.1 repairs
 -------------------
