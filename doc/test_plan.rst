@@ -914,7 +914,9 @@ rounds' outcomes, ``FIGURE crossing_resets_rounds`` and ``FIGURE crossing_resets
 Results
 ~~~~~~~
 
-We ran every test with seed 1 on two copies of each stream count, built as ``make test-repairs`` builds them. The
+We ran every test with seed 1 on two copies of each stream count, built as ``make test-repairs`` builds them.
+``make test-repairs`` on the patches of run 13 passed 21 of its 24 runs, and failed the three ``stream_goal`` runs at
+8, 16 and 24 streams in case (b), with the figures below. The
 copy before the mends is release 1.1 as it stood before them, release 1.0's RTL with ECO 1's RTL patch and bench
 patch of commit fe105f4. The mended copy is release 1.1 with all four repairs, before the fills were kept five cycles
 apart; with that change at 8 streams ``fill_stream`` gave 51, 94 and 133 hits of 78, 125 and 167 fills, and the other
