@@ -30,6 +30,7 @@ help:
 -include eco/eco1/eco1.mk
 -include tests/release_wait.mk
 -include tests/repairs.mk
+-include tests/window_check.mk
 
 # Function
 bench:
@@ -108,7 +109,7 @@ early:
 TEST_LOGS := $(BUILD)/tests/logs
 TEST_LAYOUT := place check-floorplan test-check-floorplan early
 TEST_FUNCTION := xcheck scan-mux elaborate function
-TEST_CASES := test-audit test-cell-mix test-xcheck test-scan-mux test-release-wait
+TEST_CASES := test-audit test-cell-mix test-xcheck test-scan-mux test-release-wait test-window-check
 TEST_ECO1 := eco1-sources eco1-elaborate eco1-xcheck eco1-bench
 TEST_CHECKS = $(TEST_LAYOUT) $(TEST_FUNCTION) $(TEST_CASES) $(TEST_ECO1)
 TEST_PRIORITY := nice -n 10

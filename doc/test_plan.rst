@@ -46,17 +46,52 @@ pseudo-channel fails the run. Requests of the other pseudo-channel are left
 waiting. ``STATUS`` reads are expected with bit 2 set during a core reset.
 
 Because the order between the pseudo-channels is free, the bench cannot tell
-from a request credit alone which entry left ingress. It gives each credit by
-the model's rule (the older queue head, unless it is a read whose ring the
-bench counts as full) and gives the credits again, with the read-ahead lookups
-replayed, whenever the host link shows another order. Read-ahead hits never
-reach the link, so their order can stay unknown. Once a fill does not match the
-model's windows in a stretch where the proxy could have passed either
-pseudo-channel, the bench holds fills only to a line that a slid window covered
-and stops checking which window a hit came from, until the next core reset. The
-run prints how many fills it checked this way. Release 1.0's ``readahead`` run
-does so at every seed from about cycle 2,000 on (4,604 fills at seed 1), and
-none of ECO 1's listed runs does.
+from a request credit alone which entry left ingress, and a read-ahead hit
+never shows on the host link. For the credit-based checks (lateness, the
+advance credit and the release waits) the bench gives each credit by the
+model's rule (the older queue head, unless it is a read whose ring the bench
+counts as full) and gives the credits again whenever the host link shows
+another order. The read-ahead checks are judged against every order that the
+link and the interface specification allow. We follow each such order of the
+two pseudo-channels through allocation, with its own read-ahead windows:
+
+* Each credit pulse extends every order by either queue head that could have
+  left, that is, a beat whose credit comes at least four cycles after it.
+  The second beat of a write always follows its first.
+* A header keeps the orders that passed its request at least two cycles
+  before the header and after every request seen on the link before it. In
+  such an order every request that passed in between was a hit, and the
+  order's windows must allow that hit.
+* A fill keeps the orders whose windows mapped its line to its buffer line in
+  some state since the lookup of the last header. With the proxy quiet, every
+  request that an order passed without a header must be a hit that the order
+  allows.
+
+So a hit, a miss or a fill fails a run only when no order explains it, and
+the message is that of the order that follows the model's rule most closely.
+Where the link leaves one order, the checks are those that the model's rule
+alone gives. In ECO 1's bench each order also keeps its own fill takes, slides
+and hits, so that the pending-hit prediction, the check that no fill enters a
+line that a hit holds, and the check that a hit's data was present at its
+release are judged in every order as well. The release wait of a hit counts
+from the latest fill data that a remaining order allows, and a hit whose fill
+some order does not know is held to no wait bound.
+
+The orders can grow in number while hits of both pseudo-channels go unseen,
+so the bench keeps the 48 that least often let a younger head pass right
+after a beat of its own pseudo-channel, since the proxy mostly alternates.
+It logs every credit, header and fill since the last point at which a single
+order was left and none had been dropped. When no kept order explains an
+observation, the bench plays the log again from that point with up to 256
+and then 2048 orders, and the check fails only when that finds none either.
+For 32 cycles after a request reached the link ahead of its credit, which
+happens behind the initial grants after a reset, a credit is not held to two
+cycles before its header. Every run prints how many orders it followed at
+most, how many it dropped and how often a replay explained an observation.
+Following the orders costs run time. In the sign-off's bench check, ECO 1's
+``readahead`` run (four seeds, then ``readahead_lead``) took 34 s of its 40 s,
+and the twelve runs took 60 s together, where release 1.0's ``readahead`` run
+took 20 s.
 
 Phases
 ~~~~~~
@@ -709,85 +744,77 @@ at -O0, gave the results below.
      - Release 1.0's bench on release 1.0's RTL
      - ECO 1's bench on the RTL patches of this commit
    * - ``readahead``
-     - all pass
-     - all pass
+     - all pass, 53 replays at 35 seeds, two of them with 2048 orders
+     - all pass, no replay
    * - ``readahead_full``
-     - all pass
-     - all pass
+     - all pass, one replay at each of 8 seeds
+     - all pass, one replay at each of 14 seeds, two of them with 2048 orders
    * - ``core_reset``
-     - all pass
-     - all pass
+     - all pass, no replay
+     - all pass, no replay
    * - ``random``
-     - all but seed 10 pass (a miss, below)
-     - all but seed 14 pass, and on the RTL patch before the ingress repair
-       seeds 2, 12, 15, 16, 30, 33, 34 and 35 fail (misses, below)
+     - all pass, no replay
+     - all pass, no replay
 
-The runs that failed before have these causes. Each is a fault of the bench,
-and in every case that we traced the proxy's behaviour was legal.
+A replay is counted where no kept order explained an observation and the
+log played again did. Every replay explained its observation. A replay with
+2048 orders is slow, and ``readahead_full`` at seeds 31 and 36 of ECO 1's
+bench took 125 s and 139 s at -O0 for their one replay each.
+
+The runs that failed before have these causes. Each was a fault of the bench,
+and in every case that we traced the proxy's behaviour was legal. Each is
+mended, in both benches.
 
 * ``readahead`` at seeds 14, 15 and 19 on release 1.0's bench. In the rounds
   whose streams cross a multiple of 2^b lines, few random bits are left for
   large b, so two streams could start on overlapping lines (at seed 14, lines
   1fffffffffe and 1fffffffffd). Two windows then covered the same lines and
-  the lowest index decided which one a read slid. Which window each stream
-  had taken over depends on the order of reads of the two pseudo-channels,
-  which the bench cannot see for hits, so its model slid the other window and
-  expected a hit where the proxy missed (seed 14, read 1037 of line
-  1ffffffffff). The bench now draws the bases of those rounds at least 80
-  lines apart, the largest b first. At seed 15 a second fault showed as well:
-  the bench kept one delivery cycle for each line and overwrote it with the
-  latest fill, so line 20000000002, filled into one buffer line about 730
-  cycles before read 1043 and into another in the cycle in which the read was
-  accepted, counted as not filled. The bench now records every fill by its
-  buffer line, and a hit needs a fill of its line delivered before the lookup
-  into a buffer line that no later fill had taken by then. Both are mended,
-  in release 1.0's bench and in ECO 1's.
-* ``core_reset`` at seed 12 in both benches (link reset round 1, answer not
-  sent in part). The host had queued the answer of the round's first read
-  ahead of the answer that it was to send in part, so that answer began in
-  the second half of a flit. After its fourth unit the next flit would have
-  needed an idle unit where a data unit is due, which the link's framing
-  forbids, so the host could never stop after four units. The test now waits
-  until the host's receive queue is empty, so the answer starts a flit. It is
-  mended in both benches, and the round now reaches the core reset with one
-  unit of the answer outstanding.
-* ``random`` at seeds 12, 15 and 16 in ECO 1's bench, on the RTL patch
-  before the ingress repair, and the same cause at seed 10 in release 1.0's
-  bench. When a request reaches the host link with a credit that its header
-  cannot follow, the bench gives the credits again with that request at the
-  first credit that it could have had, ahead of the other pseudo-channel's
-  requests that the link has not shown. A hit sends no header, so two later
-  headers of the other pseudo-channel push it back by two places, and the
-  recovery tries one. The model then lets another read take over the hit's
-  window. At seed 15 of ECO 1's bench, read 123 of line 03617c37638 hit while
-  reads 126 and 127 of the other pseudo-channel showed their headers in cycles
-  423 and 425, and the fill of line 03617c3763a into buffer line 71 in cycle
-  426 matched no window. This is not mended. A recovery that moves a read by
-  up to seven places, holding every move to the link (each credit in link
-  order and at least two cycles before its header) and to every outcome seen
-  since, passed seeds 12, 15 and 16 but failed seeds 9, 37 and 39 of
-  ``random`` and 3, 6, 17 and 24 of ``readahead`` on other placements, so it
-  is not in the bench. Note that the one-place recovery does not hold a
-  moved credit to its request's header either. The ingress repair of release
-  1.1 passes the pseudo-channels in age order, and with it seeds 12, 15 and 16
-  pass. On the RTL patch before that repair seeds 2, 12, 15, 16, 30, 33, 34
-  and 35 fail. Release 1.0's bench fails seed 10 in cycle 526 (a fill of line
-  0075bd8a082 into buffer line 53 that matches no window). Both stay listed
-  misses of the bench.
-* ``random`` at seed 14 in ECO 1's bench on the RTL patches of this commit
-  fails in cycle 2601, where read 826 of line 01d9caa4ea5 hits while no window
-  of the bench's model holds the line. The proxy is right. In the RTL the read
-  was a pending hit on window 0, which still held the line, on the fill of
-  buffer line 12 that went out behind write 817 to the same line and carried
-  its data. The bench had given the credits again after write 831's header
-  showed an order that its guess could not explain, and because a hit never
-  shows on the link, the seen requests of the other pseudo-channel went ahead
-  of read 826, which ended seven places late, behind three takeovers that
-  evicted the line from the model's window. The run had already marked that
-  stretch as one of free order, and the prediction of the read's buffer line
-  is skipped there, but the check that some window holds a hit's line is not.
-  This is the same weakness of the credit-order inference as above, and it
-  stays a listed miss.
+  the lowest index decided which one a read slid, and the bench's model slid
+  the other window and expected a hit where the proxy missed (seed 14, read
+  1037 of line 1ffffffffff). The bench draws the bases of those rounds at
+  least 80 lines apart, the largest b first. At seed 15 the bench also kept
+  one delivery cycle for each line and overwrote it with the latest fill, so
+  line 20000000002, filled into one buffer line about 730 cycles before read
+  1043 and into another in the cycle in which the read was accepted, counted
+  as not filled. The bench records every fill by its buffer line, and a hit
+  needs a fill of its line delivered before the lookup into a buffer line
+  that no later fill had taken by then.
+* ``core_reset`` at seed 12 (link reset round 1, answer not sent in part).
+  The host had queued the answer of the round's first read ahead of the
+  answer that it was to send in part, so that answer began in the second
+  half of a flit, and the link's framing then never let the host stop after
+  four units. The test waits until the host's receive queue is empty, so the
+  answer starts a flit, and the round reaches the core reset with one unit of
+  the answer outstanding.
+* ``random`` at seed 10 of release 1.0's bench, seed 14 of ECO 1's bench,
+  and seeds 2, 12, 15, 16, 30, 33, 34 and 35 of ECO 1's bench on the RTL
+  patch before the ingress repair. The bench followed one order of the
+  pseudo-channels, the model's rule corrected by the host link. A read-ahead
+  hit sends no header, so when the link showed an order that this guess could
+  not explain, the bench gave the credits again and could place a hit several
+  places late, where its model let other reads take over or slide the hit's
+  window. Release 1.0's bench then failed seed 10 in cycle 526 on a fill of
+  line 0075bd8a082 into buffer line 53 that matched no window. At seed 14 of
+  ECO 1's bench read 826 of line 01d9caa4ea5 was a legal pending hit on
+  window 0, and the bench, which had placed it seven places late behind three
+  takeovers, failed it in cycle 2601 because no window of its model held the
+  line. A search that moved one read by up to seven places was not enough
+  either, because a placement that explained one observation failed a later
+  one. The bench now keeps every order that explains all observations so far
+  (see `What every run now checks`_), and release 1.0's seed 10 and ECO 1's
+  seed 14 pass. The seeds of ECO 1's bench on the RTL patch before the
+  ingress repair have not been run with this bench.
+
+We ran the read-ahead checks once on a proxy that hits lines that no window
+holds. ``tests/cases/readahead_hit_outside_window.patch`` lets release 1.0's
+read-ahead buffer hit any valid entry at the read's offset from a window's
+base, whether or not that window holds the line, and ``make
+test-window-check`` builds that copy with release 1.0's bench, runs
+``readahead`` at seed 1 and expects BENCH FAIL with a failed hit. The run
+fails the data check of read 4 of line 025a9b10ede in cycle 402, and in cycle
+1875, when a later header shows that the read hit, the hit check fails it in
+every order ("read 4 of line 025a9b10ede hit in the read-ahead buffer before
+a fill of the line was delivered into a buffer line that still held it").
 
 Release 1.1 repairs
 -------------------

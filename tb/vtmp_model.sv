@@ -124,10 +124,8 @@ package vtmp_model;
     logic [47:0] stamp_offset;
     bit window_hit;
     bit window_filling;
-    bit filled_before;
     bit window_match;
     bit lookup_enable;
-    longint lookup_count;
     bit slow;
     bit fill_withheld;
     bit hold_answer;
@@ -292,14 +290,16 @@ package vtmp_model;
     endfunction
   endclass
 
-  // One state of a window, in force from the lookup count in its field lookups on
-  typedef struct {
+  // One state of a window, in force from the lookup count in its field lookups on. Each links to the state before it,
+  // so that orders of the pseudo-channels that share a past share its states.
+  class vtmp_window_state;
     longint lookups;
     bit valid;
     bit slid;
     logic [41:0] base;
     int rotate;
-  } window_state_t;
+    vtmp_window_state earlier;
+  endclass
 
   // Read-ahead windows: base, rotate pointer, validity and recency follow the accepted reads alone.
   // A window taken over issues fills only from its first slide on.
@@ -313,7 +313,7 @@ package vtmp_model;
     int first[];
     longint last_use[];
     longint lookups;
-    window_state_t history[][$];
+    vtmp_window_state history[];
 
     function new(int stream_count);
       streams = stream_count;
@@ -333,13 +333,15 @@ package vtmp_model;
     endfunction
 
     function void record(int w);
-      window_state_t state;
+      vtmp_window_state state;
+      state = new();
       state.lookups = lookups;
       state.valid = valid[w];
       state.slid = slid[w];
       state.base = base[w];
       state.rotate = rotate[w];
-      history[w].push_back(state);
+      state.earlier = history[w];
+      history[w] = state;
     endfunction
 
     function void reset();
@@ -350,7 +352,7 @@ package vtmp_model;
         base[w] = '0;
         rotate[w] = 0;
         last_use[w] = 0;
-        history[w].delete();
+        history[w] = null;
         record(w);
       end
     endfunction
@@ -410,32 +412,91 @@ package vtmp_model;
       w = 0;
       while (w + 1 < streams && n >= first[w+1]) w++;
       entry = n - first[w];
-      for (int i = 0; i < history[w].size(); i++) begin
-        window_state_t state;
-        state = history[w][i];
-        if (i + 1 < history[w].size() && history[w][i+1].lookups <= oldest) continue;
+      for (vtmp_window_state state = history[w]; state != null; state = state.earlier) begin
         if (state.valid && state.slid && y == state.base + 42'((entry - state.rotate + length[w]) % length[w])) return 1;
+        if (state.lookups <= oldest) break;
       end
       return 0;
     endfunction
 
-    // Where reads of the two pseudo-channels were allocated in an order that the bench could not see, the window
-    // that a stream took over is not known: a fill is then only held to a line that a slid window covered
-    function bit fill_in_some_window(logic [41:0] y, longint oldest);
-      for (int w = 0; w < streams; w++)
-        for (int i = 0; i < history[w].size(); i++) begin
-          window_state_t state;
-          state = history[w][i];
-          if (i + 1 < history[w].size() && history[w][i+1].lookups <= oldest) continue;
-          if (state.valid && state.slid && y - state.base < 42'(length[w])) return 1;
-        end
-      return 0;
-    endfunction
-
-    // States older than lookup count oldest are no longer needed
+    // States older than lookup count oldest are no longer needed, in this order or any that shares them
     function void prune(longint oldest);
       for (int w = 0; w < streams; w++)
-        while (history[w].size() > 1 && history[w][1].lookups <= oldest) void'(history[w].pop_front());
+        for (vtmp_window_state state = history[w]; state != null; state = state.earlier)
+          if (state.lookups <= oldest) begin
+            state.earlier = null;
+            break;
+          end
+    endfunction
+  endclass
+
+  // Where one order of the pseudo-channels put a request through allocation, and what its lookup found there
+  class vtmp_placement;
+    int position;
+    longint credit_cycle;
+    bit credited_early;
+    longint lookup_count;
+    bit window_hit;
+    bit window_filling;
+    bit filled_before;
+  endclass
+
+  // One order of the two pseudo-channels through allocation that explains everything seen so far, with the
+  // read-ahead windows that it leads to. The lanes hold each pseudo-channel's beats in acceptance order, and taken
+  // counts the beats of each that this order has passed.
+  class vtmp_order;
+    vtmp_windows windows;
+    int taken[2];
+    int allocations;
+    int early_debt;
+    vtmp_request write_open;
+    int last_pc;
+    int cost;
+    int last_link_position = -1;
+    longint link_lookups;
+    vtmp_placement placed[int];
+    vtmp_request unseen[$];
+
+    function new(vtmp_windows start);
+      windows = start;
+    endfunction
+
+    function vtmp_order copy();
+      vtmp_order other;
+      other = new this;
+      other.windows = new windows;
+      return other;
+    endfunction
+
+    // Everything that later checks read, so that two orders with equal signatures stay equal from here on
+    function logic [63:0] signature();
+      logic [63:0] value;
+      int rank;
+      value = mix(64'h2545_F491_4F6C_DD1D, {32'(taken[0]), 32'(taken[1])});
+      value = mix(value, {32'(early_debt), 32'((write_open == null) ? -1 : write_open.id)});
+      value = mix(value, {32'(last_link_position), 32'(windows.lookups)});
+      value = mix(value, 64'(link_lookups));
+      for (int w = 0; w < windows.streams; w++) begin
+        rank = 0;
+        for (int v = 0; v < windows.streams; v++) if (windows.last_use[v] < windows.last_use[w]) rank++;
+        value = mix(value, {22'(windows.base[w]), 8'(rank), 8'(windows.rotate[w]), 1'(windows.valid[w]), 1'(windows.slid[w]), 24'(w)});
+        for (vtmp_window_state state = windows.history[w]; state != null; state = state.earlier) begin
+          value = mix(value, {14'(state.lookups), 42'(state.base), 6'(state.rotate), 1'(state.valid), 1'(state.slid)});
+          if (state.lookups <= link_lookups) break;
+        end
+      end
+      foreach (unseen[i]) begin
+        vtmp_placement place;
+        place = placed[unseen[i].id];
+        value = mix(value, {32'(unseen[i].id), 29'(place.position), 1'(place.window_hit), 1'(place.window_filling),
+                            1'(place.filled_before)});
+      end
+      return value;
+    endfunction
+
+    static function logic [63:0] mix(logic [63:0] value, logic [63:0] word);
+      value = (value ^ word) * 64'h0000_0100_0000_01B3;
+      return value ^ (value >> 29);
     endfunction
   endclass
 

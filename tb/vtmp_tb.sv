@@ -223,7 +223,6 @@ module vtmp_tb;
   longint write_headers = '0;
   bit generation_known = '0;
   bit generation_expected = '0;
-  longint link_lookups = '0;
   bit fill_outstanding[128];
 
   // Host receive side
@@ -321,11 +320,15 @@ module vtmp_tb;
     given_entry_cycle.delete();
     given_cycle.delete();
     given_ring_full.delete();
-    given_windows.delete();
     credits_counted_early = 0;
-    credits_in_free_order = 0;
-    window_order_open = 0;
     last_header_credit_cycle = 0;
+    for (int p = 0; p < 2; p++) begin
+      lane_request[p].delete();
+      lane_beat[p].delete();
+      lane_entry[p].delete();
+      lane_base[p] = 0;
+    end
+    orders_reset();
     for (int p = 0; p < 2; p++) pending[p].delete();
     outstanding.delete();
     watch.delete();
@@ -348,9 +351,9 @@ module vtmp_tb;
     tx_write = null;
     host_expect.delete();
     foreach (buffer_fills[n]) buffer_fills[n].delete();
-    link_lookups = 0;
     foreach (fill_outstanding[i]) fill_outstanding[i] = 0;
     model.core_reset(host_memory);
+    orders_reset();
     if (!time_kept) now_sampled = '0;
     for (int i = 0; i < 1024; i++) now_history[i] = now_sampled;
     time_load_owed = boot_time_load;
@@ -400,11 +403,8 @@ module vtmp_tb;
     if (beat != 0) return;
     request.credited = 1;
     request.credit_cycle = credit_cycle;
-    if (!request.is_write && request.lookup_enable) model.windows.lookup(request);
-    request.filled_before = filled_before(request.line(), credit_cycle);
-    request.lookup_count = model.windows.lookups;
-    if (trace) $display("%0d lookup %0d: %s %0d line %h", credit_cycle, request.lookup_count, request.is_write ? "write" : "read",
-                        request.id, request.line());
+    if (trace) $display("%0d request credit: %s %0d line %h", credit_cycle, request.is_write ? "write" : "read", request.id,
+                        request.line());
     if (request.is_write) return;
     request.accept_cycle = credit_cycle;
     reads_accepted++;
@@ -429,13 +429,12 @@ module vtmp_tb;
       end
   endfunction
 
-  // Credits as given, with the read-ahead windows before each, to give them again in the order that the link shows
+  // Credits as given, to give them again in the order that the link shows
   vtmp_request given_request[$];
   int given_beat[$];
   longint given_entry_cycle[$];
   longint given_cycle[$];
   bit given_ring_full[$][2];
-  vtmp_windows given_windows[$];
   longint link_sequence = '0;
   longint last_header_credit_cycle = '0;
   int credits_counted_early = '0;
@@ -460,26 +459,6 @@ module vtmp_tb;
 
   function automatic bit in_ingress(vtmp_request request);
     foreach (accept_queue[i]) if (accept_queue[i] == request) return 1;
-    return 0;
-  endfunction
-
-  // The older queue head is a read whose ring is nearly full or has just released a slot. Its ring or allocation
-  // buffer may then hold it, and the proxy may pass either head.
-  int credits_in_free_order = '0;
-  bit window_order_open = '0;
-  longint fills_loosely_checked = '0;
-
-  function automatic bit order_open(longint at_cycle);
-    int head[2];
-    int older;
-    head = '{-1, -1};
-    foreach (accept_queue[i])
-      if (accept_entry_cycle[i] <= at_cycle - CREDIT_CYCLES && head[accept_queue[i].pc] < 0) head[accept_queue[i].pc] = i;
-    if (head[0] < 0 || head[1] < 0) return 0;
-    older = (head[0] < head[1]) ? 0 : 1;
-    if (accept_queue[head[older]].is_write || accept_beat[head[older]] != 0) return 0;
-    if (ring_allocated[older] - ring_released[older] >= 120) return 1;
-    foreach (ring_release_cycles[older][i]) if (ring_release_cycles[older][i] > at_cycle - 12) return 1;
     return 0;
   endfunction
 
@@ -513,18 +492,11 @@ module vtmp_tb;
     int beat;
     request = accept_queue[index];
     beat = accept_beat[index];
-    if (credits_in_free_order > 0) credits_in_free_order--;
-    if (order_open(at_cycle)) credits_in_free_order = 48;
     given_request.push_back(request);
     given_beat.push_back(beat);
     given_entry_cycle.push_back(accept_entry_cycle[index]);
     given_cycle.push_back(at_cycle);
     given_ring_full.push_back(ring_full);
-    begin
-      vtmp_windows snapshot;
-      snapshot = new model.windows;
-      given_windows.push_back(snapshot);
-    end
     take_entry(index);
     while (given_request.size() > 48) begin
       void'(given_request.pop_front());
@@ -532,7 +504,6 @@ module vtmp_tb;
       void'(given_entry_cycle.pop_front());
       void'(given_cycle.pop_front());
       void'(given_ring_full.pop_front());
-      void'(given_windows.pop_front());
     end
     if (trace) $display("%0d request credit of cycle %0d for request %0d beat %0d", cycle, at_cycle, request.id, beat);
     request_accepted(request, beat, at_cycle);
@@ -548,14 +519,12 @@ module vtmp_tb;
       cycles.push_front(given_cycle[i]);
       full.push_front(given_ring_full[i]);
     end
-    model.windows = new given_windows[k];
     while (given_request.size() > k) begin
       void'(given_request.pop_back());
       void'(given_beat.pop_back());
       void'(given_entry_cycle.pop_back());
       void'(given_cycle.pop_back());
       void'(given_ring_full.pop_back());
-      void'(given_windows.pop_back());
     end
     foreach (cycles[i]) give_credit(choose_entry(cycles[i], full[i]), cycles[i], full[i]);
   endfunction
@@ -563,8 +532,10 @@ module vtmp_tb;
   // Give the credits again when a request reaches the host link without its credit, or with a credit later than
   // that of a request seen before it. A credit still missing after that is a pulse still to come, because the
   // initial grants after a reset delay the pulses, and the request is counted now.
-  function automatic void order_by_link(vtmp_request request);
+  function automatic bit order_by_link(vtmp_request request);
     int k;
+    bit early;
+    early = 0;
     request.link_sequence = link_sequence++;
     k = -1;
     if (request.credited && request.credit_cycle < last_header_credit_cycle) begin
@@ -597,6 +568,8 @@ module vtmp_tb;
       end
       if (trace) $display("%0d request %0d beat %0d counted ahead of its credit", cycle, accept_queue[head].id, accept_beat[head]);
       credits_counted_early++;
+      early = 1;
+      credits_lag_until = cycle + CREDIT_LAG_CYCLES;
       begin
         vtmp_request early;
         int beat;
@@ -607,6 +580,431 @@ module vtmp_tb;
       end
     end
     if (request.credit_cycle > last_header_credit_cycle) last_header_credit_cycle = request.credit_cycle;
+    return early;
+  endfunction
+
+  // Every order of the pseudo-channels through allocation that the link and the interface allow, each with its own
+  // read-ahead windows. Each credit pulse extends every order by either queue head that could have left, and every
+  // header, hit and fill keeps only the orders that explain it. A check fails only when no order is left, and then
+  // with the message of the order that follows the model's rule most closely.
+  localparam int ORDERS_KEPT = 48;
+  localparam int ORDERS_MERGED_ABOVE = 16;
+
+  // Beyond ORDERS_KEPT the costliest orders are dropped. So every credit, header and fill since the last point at
+  // which a single order was left with none dropped is logged, and when no order explains an observation, the log is
+  // played again from that point, first with up to 256 orders and then with up to 2048, before the check fails. The
+  // orders that explain it become the next start point.
+  int orders_replayed = '0;
+  longint dropped_in_replay = '0;
+  localparam int ORDER_EVENTS_KEPT = 20000;
+  typedef enum {ORDER_CREDIT, ORDER_HEADER, ORDER_FILL, ORDER_QUIET} order_event_kind_t;
+  typedef struct {
+    order_event_kind_t kind;
+    longint at_cycle;
+    bit ring_full[2];
+    vtmp_request request;
+    bit early;
+    longint lag_until;
+    int buffer_line;
+    logic [41:0] line;
+  } order_event_t;
+  order_event_t order_events[$];
+  vtmp_order order_start[$];
+  bit replaying = '0;
+  bit replay_failed = '0;
+  bit replay_wanted = '0;
+  string replay_problem;
+  longint dropped_since_start = '0;
+  longint orders_replays = '0;
+  longint orders_replays_explained = '0;
+  longint order_starts_forced = '0;
+
+  // Behind the initial grants after a reset the credit pulses lag their beats' allocation, so for a while after a
+  // request reached the link ahead of its credit, a credit is not held to two cycles before its header
+  localparam int CREDIT_LAG_CYCLES = 32;
+  longint credits_lag_until = '0;
+  vtmp_request lane_request[2][$];
+  int lane_beat[2][$];
+  longint lane_entry[2][$];
+  int lane_base[2];
+  vtmp_order orders[$];
+  int orders_most = '0;
+  longint orders_dropped = '0;
+  longint orders_branched = '0;
+  longint orders_merged = '0;
+
+  function automatic void orders_reset();
+    vtmp_order first;
+    first = new(model.windows);
+    orders.delete();
+    orders.push_back(first);
+    order_start_here();
+  endfunction
+
+  function automatic void order_start_here();
+    order_start.delete();
+    foreach (orders[h]) order_start.push_back(orders[h].copy());
+    order_events.delete();
+    dropped_since_start = 0;
+  endfunction
+
+  function automatic void order_log(order_event_t event_record);
+    if (!replaying) order_events.push_back(event_record);
+  endfunction
+
+  // After an observation that no kept order explains, the log is played again once the observation's own checks are
+  // done, and the check fails only when that finds no order either
+  function automatic void orders_resolve();
+    if (!replay_wanted) return;
+    replay_wanted = 0;
+    if (orders_replay()) return;
+    fail(replay_problem);
+    order_start_here();
+  endfunction
+
+  // Plays the log again from the start point with a wider beam. The orders that explain it replace the present ones.
+  function automatic bit orders_replay();
+    vtmp_order present[$];
+    present = orders;
+    orders_replays++;
+    for (orders_replayed = 256; orders_replayed <= 2048; orders_replayed *= 8) begin
+      if (replay_with_beam()) begin
+        orders_replays_explained++;
+        if (trace) $display("%0d orders played again from %0d events with %0d kept: %0d explain them", cycle, order_events.size(),
+                            orders_replayed, orders.size());
+        order_start_here();
+        dropped_since_start = dropped_in_replay;
+        return 1;
+      end
+    end
+    orders = present;
+    return 0;
+  endfunction
+
+  function automatic bit replay_with_beam();
+    replaying = 1;
+    replay_failed = 0;
+    dropped_in_replay = 0;
+    orders.delete();
+    foreach (order_start[h]) orders.push_back(order_start[h].copy());
+    foreach (order_events[i]) begin
+      case (order_events[i].kind)
+        ORDER_CREDIT: orders_credit(order_events[i].at_cycle, order_events[i].ring_full);
+        ORDER_HEADER: orders_header(order_events[i].request, order_events[i].early, order_events[i].at_cycle, order_events[i].lag_until);
+        ORDER_FILL: orders_fill(order_events[i].buffer_line, order_events[i].line);
+        default: orders_quiet();
+      endcase
+      if (replay_failed) break;
+    end
+    replaying = 0;
+    return !replay_failed;
+  endfunction
+
+  function automatic void lane_push(vtmp_request request, int beat, longint entry_cycle);
+    lane_request[request.pc].push_back(request);
+    lane_beat[request.pc].push_back(beat);
+    lane_entry[request.pc].push_back(entry_cycle);
+  endfunction
+
+  // Lane entries that every order has passed are no longer needed
+  function automatic void lanes_trim();
+    for (int p = 0; p < 2; p++) begin
+      int least;
+      least = lane_base[p] + lane_request[p].size();
+      foreach (orders[h]) if (orders[h].taken[p] < least) least = orders[h].taken[p];
+      foreach (order_start[h]) if (order_start[h].taken[p] < least) least = order_start[h].taken[p];
+      while (lane_base[p] < least) begin
+        void'(lane_request[p].pop_front());
+        void'(lane_beat[p].pop_front());
+        void'(lane_entry[p].pop_front());
+        lane_base[p]++;
+      end
+    end
+  endfunction
+
+  // Passes the next beat of lane p through allocation in order h, with its credit in credit_cycle
+  function automatic void order_take(vtmp_order order, int p, longint credit_cycle, bit early);
+    vtmp_request request;
+    int beat;
+    request = lane_request[p][order.taken[p] - lane_base[p]];
+    beat = lane_beat[p][order.taken[p] - lane_base[p]];
+    order.taken[p]++;
+    order.allocations++;
+    order.last_pc = p;
+    if (early) order.early_debt++;
+    if (beat == 0) begin
+      vtmp_placement place;
+      place = new();
+      place.position = order.allocations;
+      place.credit_cycle = credit_cycle;
+      place.credited_early = early;
+      if (!request.is_write && request.lookup_enable) begin
+        order.windows.lookup(request);
+        place.window_hit = request.window_hit;
+        place.window_filling = request.window_filling;
+      end
+      place.lookup_count = order.windows.lookups;
+      place.filled_before = filled_before(request.line(), credit_cycle);
+      order.placed[request.id] = place;
+      order.unseen.push_back(request);
+      order.write_open = request.is_write ? request : null;
+    end else order.write_open = null;
+  endfunction
+
+  // The queue heads that could take a credit of cycle at_cycle in this order, the model's pick first
+  function automatic void order_heads(vtmp_order order, longint at_cycle, bit ring_full[2], output int heads[$]);
+    int index[2];
+    bit ready[2];
+    bit waits[2];
+    int older;
+    heads.delete();
+    for (int p = 0; p < 2; p++) begin
+      index[p] = order.taken[p] - lane_base[p];
+      ready[p] = index[p] < lane_request[p].size();
+    end
+
+    // The second beat of a write follows its first, with nothing between them
+    if (order.write_open != null) begin
+      if (ready[order.write_open.pc]) heads.push_back(order.write_open.pc);
+      return;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (!ready[p]) continue;
+      waits[p] = lane_entry[p][index[p]] > at_cycle - CREDIT_CYCLES;
+      if (lane_request[p][index[p]].is_write)
+        waits[p] = waits[p] || index[p] + 1 >= lane_request[p].size();
+      else waits[p] = waits[p] || ring_full[p];
+    end
+    if (!ready[0] && !ready[1]) return;
+    if (!ready[0] || !ready[1]) begin
+      heads.push_back(ready[0] ? 0 : 1);
+      return;
+    end
+    older = (lane_entry[0][index[0]] <= lane_entry[1][index[1]]) ? 0 : 1;
+    if (waits[older] && !waits[1 - older]) older = 1 - older;
+    heads.push_back(older);
+    if (!(lane_request[1 - older][index[1 - older]].is_write && index[1 - older] + 1 >= lane_request[1 - older].size()) &&
+        lane_entry[1 - older][index[1 - older]] <= at_cycle - CREDIT_CYCLES)
+      heads.push_back(1 - older);
+  endfunction
+
+  // Orders with equal signatures are merged, and the cheapest ORDERS_KEPT stay. The RTL mostly alternates between the
+  // pseudo-channels and sometimes lets one run ahead for a while, so an order costs one for each younger head that
+  // passes right after a beat of its own pseudo-channel.
+  function automatic void orders_settle(vtmp_order grown[$]);
+    bit seen[logic [63:0]];
+    vtmp_order kept[$];
+    grown.sort() with (item.cost);
+    foreach (grown[h]) begin
+      if (grown.size() > ORDERS_MERGED_ABOVE) begin
+        logic [63:0] key;
+        key = grown[h].signature();
+        if (seen.exists(key)) begin
+          orders_merged++;
+          continue;
+        end
+        seen[key] = 1;
+      end
+      if (kept.size() >= (replaying ? orders_replayed : ORDERS_KEPT)) begin
+        orders_dropped++;
+        if (replaying) dropped_in_replay++;
+        else dropped_since_start++;
+        continue;
+      end
+      kept.push_back(grown[h]);
+    end
+    orders = kept;
+    if (orders.size() > orders_most) orders_most = orders.size();
+    model.windows = orders[0].windows;
+    if (replaying) return;
+    if (orders.size() == 1 && dropped_since_start == 0) order_start_here();
+    else if (order_events.size() > ORDER_EVENTS_KEPT) begin
+      order_starts_forced++;
+      order_start_here();
+    end
+    lanes_trim();
+  endfunction
+
+  function automatic void orders_credit(longint at_cycle, bit ring_full[2]);
+    vtmp_order grown[$];
+    order_event_t event_record;
+    event_record.kind = ORDER_CREDIT;
+    event_record.at_cycle = at_cycle;
+    event_record.ring_full = ring_full;
+    order_log(event_record);
+    foreach (orders[h]) begin
+      vtmp_order order;
+      int heads[$];
+      order = orders[h];
+      if (order.early_debt > 0) begin
+        order.early_debt--;
+        grown.push_back(order);
+        continue;
+      end
+      order_heads(order, at_cycle, ring_full, heads);
+      if (heads.size() == 0) begin
+        // A credit for no beat: the proxy's own fault, reported by the credit check
+        grown.push_back(order);
+        continue;
+      end
+      for (int i = heads.size() - 1; i >= 0; i--) begin
+        vtmp_order next;
+        next = (i == 0) ? order : order.copy();
+        if (i > 0) begin
+          if (heads[i] == order.last_pc) next.cost++;
+          orders_branched++;
+        end
+        order_take(next, heads[i], at_cycle, 0);
+        grown.push_back(next);
+      end
+    end
+    orders_settle(grown);
+  endfunction
+
+  // A read that an order passed through allocation without a header on the link is a hit there
+  function automatic string hit_problem(vtmp_request request, vtmp_placement place);
+    if (request.is_write) return $sformatf("write %0d to line %h overtaken on the host link", request.id, request.line());
+    if (!place.filled_before)
+      return $sformatf("read %0d of line %h hit in the read-ahead buffer before a fill of the line was delivered into a buffer line that still held it",
+                       request.id, request.line());
+    if (!place.window_hit)
+      return $sformatf("read %0d of line %h hit in the read-ahead buffer, but no window holds the line", request.id, request.line());
+    if (!place.window_filling)
+      return $sformatf("read %0d of line %h hit in a window that has not slid since it was taken over", request.id, request.line());
+    return "";
+  endfunction
+
+  function automatic string miss_problem(vtmp_request request, vtmp_placement place);
+    if (place.window_filling && request.slow)
+      return $sformatf("read %0d of line %h went to the host, though a window held the line long enough for its fill",
+                       request.id, request.line());
+    return "";
+  endfunction
+
+  // The orders share older window states, so every order is cut at the oldest state that any of them still needs
+  function automatic void orders_prune();
+    longint oldest;
+    oldest = orders[0].link_lookups;
+    foreach (orders[h]) if (orders[h].link_lookups < oldest) oldest = orders[h].link_lookups;
+    foreach (order_start[h]) if (order_start[h].link_lookups < oldest) oldest = order_start[h].link_lookups;
+    foreach (orders[h]) orders[h].windows.prune(oldest - 64);
+  endfunction
+
+  // Keeps the orders whose problem is empty; with none left, fails with the first order's problem and keeps all
+  function automatic void orders_judge(vtmp_order judged[$], string problems[$]);
+    vtmp_order kept[$];
+    foreach (judged[h]) if (problems[h] == "") kept.push_back(judged[h]);
+    if (kept.size() == 0 && replaying) begin
+      replay_failed = 1;
+      orders = judged;
+      return;
+    end
+    if (kept.size() == 0 && dropped_since_start > 0) begin
+      replay_wanted = 1;
+      replay_problem = problems[0];
+      orders = judged;
+      return;
+    end
+    if (kept.size() == 0) begin
+      fail(problems[0]);
+      orders = judged;
+      order_start_here();
+      return;
+    end
+    orders_settle(kept);
+  endfunction
+
+  // The request's header on the host link: the order passed it at least two cycles before, after every request seen
+  // before it, and every request that it passed since then was a hit
+  function automatic void orders_header(vtmp_request request, bit early, longint at_cycle, longint lag_until);
+    string problems[$];
+    string kind;
+    order_event_t event_record;
+    event_record.kind = ORDER_HEADER;
+    event_record.request = request;
+    event_record.early = early;
+    event_record.at_cycle = at_cycle;
+    event_record.lag_until = lag_until;
+    order_log(event_record);
+    kind = request.is_write ? "write" : "read";
+    foreach (orders[h]) begin
+      vtmp_order order;
+      vtmp_placement place;
+      string problem;
+      order = orders[h];
+      problem = "";
+      while (!order.placed.exists(request.id) && early) begin
+        int index;
+        index = order.taken[request.pc] - lane_base[request.pc];
+        if (index >= lane_request[request.pc].size()) break;
+        order_take(order, request.pc, at_cycle, 1);
+      end
+      if (request.is_write && order.write_open == request && early &&
+          order.taken[request.pc] - lane_base[request.pc] < lane_request[request.pc].size())
+        order_take(order, request.pc, at_cycle, 1);
+      if (!order.placed.exists(request.id) || order.placed[request.id].position <= order.last_link_position) begin
+        problems.push_back($sformatf("%s %0d reached the host link out of order with the requests of the other pseudo-channel",
+                                     kind, request.id));
+        continue;
+      end
+      place = order.placed[request.id];
+      if (!place.credited_early && place.credit_cycle > at_cycle - 2 && at_cycle >= lag_until)
+        problem = $sformatf("%s %0d reached the host link %0d cycles after its request credit", kind, request.id,
+                            at_cycle - place.credit_cycle);
+      while (order.unseen.size() > 0 && order.unseen[0] != request) begin
+        vtmp_request passed;
+        passed = order.unseen.pop_front();
+        if (problem == "") problem = hit_problem(passed, order.placed[passed.id]);
+        order.placed.delete(passed.id);
+      end
+      void'(order.unseen.pop_front());
+      if (!request.is_write && problem == "") problem = miss_problem(request, place);
+      order.placed.delete(request.id);
+      order.last_link_position = place.position;
+      if (place.lookup_count > order.link_lookups) order.link_lookups = place.lookup_count;
+      problems.push_back(problem);
+    end
+    orders_judge(orders, problems);
+  endfunction
+
+  // With the proxy quiet, every request that an order passed without a header was a hit
+  function automatic void orders_quiet();
+    string problems[$];
+    order_event_t event_record;
+    event_record.kind = ORDER_QUIET;
+    order_log(event_record);
+    foreach (orders[h]) begin
+      string problem;
+      problem = "";
+      foreach (orders[h].unseen[i])
+        if (problem == "") problem = hit_problem(orders[h].unseen[i], orders[h].placed[orders[h].unseen[i].id]);
+      orders[h].unseen.delete();
+      orders[h].placed.delete();
+      problems.push_back(problem);
+    end
+    orders_judge(orders, problems);
+  endfunction
+
+  // A fill names a buffer line of a window that held its line, in a state since the lookup of the last header
+  function automatic void orders_fill(int buffer_line, logic [41:0] line);
+    string problems[$];
+    order_event_t event_record;
+    event_record.kind = ORDER_FILL;
+    event_record.buffer_line = buffer_line;
+    event_record.line = line;
+    order_log(event_record);
+    foreach (orders[h]) begin
+      if (orders[h].windows.fill_matches(buffer_line, line, orders[h].link_lookups)) problems.push_back("");
+      else problems.push_back($sformatf("fill of line %h into buffer line %0d, which no slid window since lookup %0d maps to that line",
+                                        line, buffer_line, orders[h].link_lookups));
+    end
+    if (trace && !replaying && problems[0] != "")
+      for (int w = 0; w < STREAMS; w++)
+        for (vtmp_window_state state = orders[0].windows.history[w]; state != null; state = state.earlier)
+          $display("  window %0d from lookup %0d: valid %0d slid %0d base %h rotate %0d", w, state.lookups, state.valid, state.slid,
+                   state.base, state.rotate);
+    orders_judge(orders, problems);
+    orders_prune();
   endfunction
 
   function automatic void sample_request_credit();
@@ -614,8 +1012,12 @@ module vtmp_tb;
     request_credits++;
     request_credit_pulses++;
     if (request_credits > INGRESS_DEPTH) fail($sformatf("request credits exceed %0d", INGRESS_DEPTH));
-    if (request_credit_pulses > INGRESS_DEPTH && credits_counted_early > 0) credits_counted_early--;
-    else if (request_credit_pulses > INGRESS_DEPTH) begin
+    if (request_credit_pulses > INGRESS_DEPTH && credits_counted_early > 0) begin
+      bit no_ring_full[2];
+      no_ring_full = '{0, 0};
+      credits_counted_early--;
+      orders_credit(cycle, no_ring_full);
+    end else if (request_credit_pulses > INGRESS_DEPTH) begin
       if (accept_queue.size() == 0) fail("request credit returned for no beat in the ingress buffer");
       else begin
         bit ring_full[2];
@@ -627,6 +1029,7 @@ module vtmp_tb;
           ring_full[p] = ring_allocated[p] - (ring_released[p] - recent) >= 128;
         end
         give_credit(choose_entry(cycle, ring_full), cycle, ring_full);
+        orders_credit(cycle, ring_full);
       end
     end
   endfunction
@@ -642,6 +1045,7 @@ module vtmp_tb;
     accept_queue.push_back(request);
     accept_beat.push_back(beat);
     accept_entry_cycle.push_back(cycle + 1);
+    lane_push(request, beat, cycle + 1);
   endfunction
 
   function automatic void drive_requests();
@@ -873,22 +1277,8 @@ module vtmp_tb;
   function automatic void check_hit(vtmp_request request, bit hit);
     request.hit = hit;
     if (trace && hit) $display("%0d hit read %0d line %h", cycle, request.id, request.line());
-    // A hit needs the line's fill data in the buffer before the lookup
-    if (hit && request.accept_cycle >= 0 && !request.filled_before)
-      fail($sformatf("read %0d of line %h hit in the read-ahead buffer before a fill of the line was delivered into a buffer line that still held it",
-                     request.id, request.line()));
     if (hit && request.fill_withheld)
       fail($sformatf("read %0d of line %h hit while the host still withheld the last data unit of the line's fill",
-                     request.id, request.line()));
-    if (window_order_open) ;
-    else if (hit && !request.window_hit)
-      fail($sformatf("read %0d of line %h hit in the read-ahead buffer, but no window holds the line", request.id,
-                     request.line()));
-    else if (hit && !request.window_filling)
-      fail($sformatf("read %0d of line %h hit in a window that has not slid since it was taken over", request.id,
-                     request.line()));
-    if (!hit && request.window_filling && request.slow)
-      fail($sformatf("read %0d of line %h went to the host, though a window held the line long enough for its fill",
                      request.id, request.line()));
   endfunction
 
@@ -907,6 +1297,7 @@ module vtmp_tb;
 
   function automatic vtmp_request match_header(bit is_write, logic [111:0] header);
     int index;
+    bit early;
     vtmp_request request;
     index = find_expected(is_write, header);
     if (index < 0) begin
@@ -927,10 +1318,11 @@ module vtmp_tb;
       for (int i = index + 1; i < host_expect.size(); i++) kept.push_back(host_expect[i]);
       host_expect = kept;
     end
-    order_by_link(request);
-    if (trace) $display("%0d link header of %s %0d, lookup %0d", cycle, is_write ? "write" : "read", request.id, request.lookup_count);
-    if (request.lookup_count > link_lookups) link_lookups = request.lookup_count;
+    early = order_by_link(request);
+    if (trace) $display("%0d link header of %s %0d, %0d orders", cycle, is_write ? "write" : "read", request.id, orders.size());
     if (!is_write) check_hit(request, 0);
+    orders_header(request, early, cycle, credits_lag_until);
+    orders_resolve();
     request.seen_on_link = 1;
     request.header_cycle = cycle;
     if (cycle - request.beat_cycle > forward_wait_max) forward_wait_max = int'(cycle - request.beat_cycle);
@@ -985,26 +1377,13 @@ module vtmp_tb;
     int buffer_line;
     buffer_line = int'(host_tag[6:0]);
     if (host_tag[7] !== 1'b0) fail($sformatf("fill host tag %03h has bit 7 set", host_tag));
-    if (!window_order_open && model.windows.fill_matches(buffer_line, line, link_lookups)) ;
-    else if ((window_order_open || credits_in_free_order > 0) && model.windows.fill_in_some_window(line, link_lookups - 64)) begin
-      window_order_open = 1;
-      fills_loosely_checked++;
-    end else begin
-      fail($sformatf("fill of line %h into buffer line %0d, which no slid window since lookup %0d maps to that line",
-                     line, buffer_line, link_lookups));
-      if (trace)
-        for (int w = 0; w < STREAMS; w++)
-          foreach (model.windows.history[w][i])
-            $display("  window %0d from lookup %0d: valid %0d slid %0d base %h rotate %0d", w, model.windows.history[w][i].lookups,
-                     model.windows.history[w][i].valid, model.windows.history[w][i].slid, model.windows.history[w][i].base,
-                     model.windows.history[w][i].rotate);
-    end
+    orders_fill(buffer_line, line);
+    orders_resolve();
     if (fill_outstanding[buffer_line])
       fail($sformatf("fill into buffer line %0d while its previous fill is unanswered", buffer_line));
     fill_outstanding[buffer_line] = 1;
     buffer_fills[buffer_line].push_back('{line, cycle, -1});
     if (buffer_fills[buffer_line].size() > 8) void'(buffer_fills[buffer_line].pop_front());
-    model.windows.prune(link_lookups - 64);
   endfunction
 
   function automatic void parse_unit(logic [127:0] unit, int position);
@@ -1322,8 +1701,8 @@ module vtmp_tb;
     $display("figure forward_latency_worst=%0d release_latency_worst=%0d (test %s%s, %0d requests and %0d of %0d responses measured)",
              forward_wait_max, release_latency_worst, test_name, (seed_text != "") ? $sformatf(" seed %s", seed_text) : "",
              forward_latency_count, release_latency_count, responses);
-    if (fills_loosely_checked > 0)
-      $display("%0d fills checked against every window, after reads allocated in free order", fills_loosely_checked);
+    $display("orders of the pseudo-channels: at most %0d at once, %0d branches, %0d merged, %0d dropped, %0d replays of which %0d explained, %0d forced starts",
+             orders_most, orders_branched, orders_merged, orders_dropped, orders_replays, orders_replays_explained, order_starts_forced);
     $display("FIGURE run_cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
@@ -1545,6 +1924,8 @@ module vtmp_tb;
       else check_hit(host_expect[i], 1);
     end
     host_expect.delete();
+    orders_quiet();
+    orders_resolve();
     ahb_access(0, HIT_COUNT, '0, transfer);
     hits = reads_accepted - demand_headers;
     if (transfer.read_data != hits)
@@ -1691,6 +2072,7 @@ module vtmp_tb;
     rng = seeded(seed);
     model = new();
     host_memory = new();
+    orders_reset();
     for (int i = 0; i < 1024; i++) now_history[i] = '0;
     fabric_control = 32'h1;
     fabric_pc_select = 32'h6;
