@@ -943,7 +943,8 @@ Results
 
 We ran every test with seed 1 on two copies of each stream count, built as ``make test-repairs`` builds them.
 ``make test-repairs`` on the patches of run 13 passed 21 of its 24 runs, and failed the three ``stream_goal`` runs at
-8, 16 and 24 streams in case (b), with the figures below. The
+8, 16 and 24 streams in case (b), with the figures below. With the bench of commit af986ae, whose read-ahead checks
+follow every order of the pseudo-channels, it gave the same result and the same figures. The
 copy before the mends is release 1.1 as it stood before them, release 1.0's RTL with ECO 1's RTL patch and bench
 patch of commit fe105f4. The mended copy is release 1.1 with all four repairs, before the fills were kept five cycles
 apart; with that change at 8 streams ``fill_stream`` gave 51, 94 and 133 hits of 78, 125 and 167 fills, and the other
@@ -1034,9 +1035,9 @@ Case (a) meets the goal on the mended copy at every stream count. Case (b) does 
 at 0.40 a cycle there and the rings held 263 reads of the stream, so the run sits at the bound of the note above,
 0.35 reads a cycle. With full rings a read that waits for its ring lets the other pseudo-channel's younger reads pass
 allocation, which the interface specification allows, and at ``PC_SELECT`` 9 those reads slide the window past the
-older read's line, so fills are wasted as well. In the same runs the bench's own window checks report fills and hits
-that its model of the windows cannot place (25 such errors at 8 streams, 16 at 16 and 17 at 24 on the mended copy). Case (b)
-stays in the test and fails, as a miss of the read-ahead goal under that input.
+older read's line, so fills are wasted as well. The bench's window checks, which follow every order of the
+pseudo-channels that the link allows, find no fault of the proxy in these runs. Case (b) stays in the test and fails,
+as a miss of the read-ahead goal under that input.
 
 .. list-table:: ``release_burst``: cycles in which the host waited for a receive credit, and the hits' first beats
    :header-rows: 1
