@@ -156,3 +156,14 @@ included. Each run has a record beside this file.
      - -
      - 14,491
      - 101,812 at the clock tree (release 1.1)
+   * - 14
+     - 1f7a3b7 (frozen), with release 1.1's patch of commit bed8d23
+     - release 1.1 routed, through the ECO and swap stages to GDS; its
+       sign-off fails on slew (29 pins at SS)
+     - 0.0 after swaps (release 1.1)
+     - 0
+     - 0.0 after swaps (release 1.1)
+     - 0
+     - 0 router violations
+     - 14,571
+     - 97,705 in the final netlist (release 1.1)
