@@ -802,8 +802,9 @@ mended, in both benches.
   either, because a placement that explained one observation failed a later
   one. The bench now keeps every order that explains all observations so far
   (see `What every run now checks`_), and release 1.0's seed 10 and ECO 1's
-  seed 14 pass. The seeds of ECO 1's bench on the RTL patch before the
-  ingress repair have not been run with this bench.
+  seed 14 pass. On the RTL patch of commit fe105f4, before the ingress
+  repair, ECO 1's bench now passes ``random`` at seeds 2, 12, 15, 16, 30, 33,
+  34 and 35 as well.
 
 We ran the read-ahead checks once on a proxy that hits lines that no window
 holds. ``tests/cases/readahead_hit_outside_window.patch`` lets release 1.0's
