@@ -540,8 +540,10 @@ Release 1.1 (ECO 1) adds the pending read-ahead hit to release 1.0 and
 repairs four of its faults (the specification, section Repairs). It is laid
 out anew by release 1.0's flow on release 1.0's floorplan (run 14), and
 ``make eco1-handoff`` writes its views, as ``make handoff`` does release
-1.0's, under ``build/handoff_eco1``. Everything above is release 1.0's. What
-changes for chip integration:
+1.0's, under ``build/handoff_eco1``. It is not signed off: run 14's sign-off
+fails on slew at 29 pins and on a VSS drop of 2.60%, so its views are not for
+integration yet. Everything above is release 1.0's. What changes for chip
+integration once release 1.1 is signed off, with run 14's figures:
 
 .. list-table::
    :header-rows: 1

@@ -102,7 +102,10 @@ Sign-off
 --------
 
 ``signoff run signoff/vtmp_eco1.toml -j 12 --record`` ran in the same clone
-with sign-off command 1.6d. It fails on the electrical check::
+with sign-off command 1.6d, in 65 minutes. Its verdict is **SIGNOFF FAIL**,
+with 26 checks passed and the electrical and IR checks failed. Because the
+run failed, its figures were not committed to ``runs/signoff.csv``, and the
+release run was not started. The electrical check::
 
     FAIL  electrical   7 of 13 items passed, 1662 s
             fail slew/func/SS: 29 pins over; worst place14147/A 0.4038 ns (at most 0.32), place14146/A 0.4031 ns (at most 0.32)
@@ -117,3 +120,45 @@ The ECO stage's repair session repairs slew with a margin of 10% on the
 routed wires, and its reroute then routes every net again, so a net whose new
 route is longer can end over the limit. Release 1.0's worst slew after the
 same stages was 310.4 ps (run 10).
+
+Every other measured check passed. Setup and hold are met in both modes at
+every corner (slack check, 36 of 36 items), with worst slacks of::
+
+    func   setup  SS +0.5 ps   TT +160.6 ps   FF +230.7 ps
+    func   hold   SS +19.4 ps  TT +13.8 ps    FF +0.9 ps
+    shift  setup  SS +866.9 ps, hold as in func
+
+The frozen check (4 of 4) holds ports, pins, pin order and outline to
+release 1.0's database. LVS, DRC, routing, equivalence, crossings, the bench
+(16 of 16 runs), coverage, mutants, the gate-level simulation (24 of 24),
+clocks, constraints and power passed as well. The goals passed, among them
+``readahead_lead`` with 0.4 reads a cycle, no fill wasted and 333 hits.
+Power on the workload at TT is 59.1 mW, against release 1.0's 58.8 mW.
+
+The IR check fails on VSS::
+
+    FAIL  ir           1 of 2 items passed, 3894 s
+            fail drop/VSS: 2.6007 % (at most 2.5), 18.2 mV at delaybuf_26_clk (45.576, 122.04)
+
+VDD drops 1.80% at worst, at ``rspq.ring[0].metadata.sram`` (45.5, 133.9) um.
+Release 1.0 read 1.95% on VDD and 1.72% on VSS (run 10). Both worst points
+lie beside the north-west macros, and the cause of the higher VSS drop is not
+analysed yet.
+
+Hand-off views
+--------------
+
+``make eco1-handoff`` wrote the views from the same database in about 12
+minutes. Each hand-off SDC reproduced the committed SDC's port slacks to 0.0
+ps in both modes at every corner. The models' setup, hold and latest output
+change are within 34.6 ps of the block's at SS, 25.9 ps at TT and 21.4 ps at
+FF, and the earliest output change differs by up to 461.4 ps at SS. The
+views are of a database that fails sign-off.
+
+Still to run
+------------
+
+* A repair of the slew misses on the routed database that routes only the
+  nets that it changes, and an analysis of the VSS drop.
+* Then the sign-off of ``vtmp_eco1`` with ``--record``, its release run and
+  the hand-off views again, and the before-and-after table against run 10.

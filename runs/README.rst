@@ -159,7 +159,7 @@ included. Each run has a record beside this file.
    * - 14
      - 1f7a3b7 (frozen), with release 1.1's patch of commit bed8d23
      - release 1.1 routed, through the ECO and swap stages to GDS; its
-       sign-off fails on slew (29 pins at SS)
+       sign-off fails on slew (29 pins at SS) and VSS drop (2.60%)
      - 0.0 after swaps (release 1.1)
      - 0
      - 0.0 after swaps (release 1.1)
