@@ -174,11 +174,40 @@ swap: eco
 	$(AUDIT) $(FLOW_RESULTS)/5_route.odb
 	-$(CELL_MIX) $(FLOW_RESULTS)/5_route.odb
 
-# Final report, netlist and GDS
-FINAL_INPUTS = $(SWAP_INPUTS) $(wildcard flow/final/*.tcl)
+# Release 1.1 alone: slew repair and clock cells off the macros' cut rails on the
+# swapped database, a full detailed routing, and the swap script again on the result,
+# which goes on as 5_route.odb. Release 1.0 goes from swap to final.
+ELECTRICAL_REPAIR ?=
+export ELECTRICAL_SLEW_MARGIN = 30
+ELECTRICAL_INPUTS = $(SWAP_INPUTS) $(wildcard flow/electrical/*.tcl)
+ELECTRICAL_SWAP := $(FLOW_RESULTS)/electrical
 
-final: swap
-	@if $(call same_inputs,$(FLOW_DIGESTS)/final,$(FINAL_INPUTS),,$(FLOW_DIGESTS)/swap) \
+.PHONY: electrical
+
+electrical: swap
+	@if $(call same_inputs,$(FLOW_DIGESTS)/electrical,$(ELECTRICAL_INPUTS),$(ELECTRICAL_SLEW_MARGIN),$(FLOW_DIGESTS)/swap) \
+	    && [ -f $(ELECTRICAL_SWAP)/5_5_swap.odb ]; then \
+	  echo "electrical: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIGESTS)/electrical && \
+	  $(ORFS) clean_finish && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/electrical/repair.tcl) RUN_LOG_NAME_STEM=5_8_electrical && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/electrical/route.tcl) RUN_LOG_NAME_STEM=5_9_electrical_route && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/electrical/report.tcl) RUN_LOG_NAME_STEM=5_10_electrical_report && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/swap/vt_swap.tcl) RUN_LOG_NAME_STEM=5_11_electrical_swap \
+	    RESULTS_DIR=$(ELECTRICAL_SWAP) APPROVED_CELLS_FILE=$(abspath $(CELL_LIST)/approved.txt) && \
+	  cp $(ELECTRICAL_SWAP)/5_5_swap.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_DIGESTS)/electrical.new $(FLOW_DIGESTS)/electrical; \
+	fi
+	$(AUDIT) $(FLOW_RESULTS)/5_route.odb
+	-$(CELL_MIX) $(FLOW_RESULTS)/5_route.odb
+
+# Final report, netlist and GDS
+FINAL_AFTER := $(if $(ELECTRICAL_REPAIR),electrical,swap)
+FINAL_INPUTS = $(if $(ELECTRICAL_REPAIR),$(ELECTRICAL_INPUTS),$(SWAP_INPUTS)) $(wildcard flow/final/*.tcl)
+
+final: $(FINAL_AFTER)
+	@if $(call same_inputs,$(FLOW_DIGESTS)/final,$(FINAL_INPUTS),,$(FLOW_DIGESTS)/$(FINAL_AFTER)) \
 	    && [ -f $(FLOW_RESULTS)/6_final.gds ]; then \
 	  echo "final: inputs unchanged"; \
 	else \

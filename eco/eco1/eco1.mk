@@ -46,12 +46,13 @@ eco1-function: eco1-sources
 # make eco1-place and the like stop after a stage.
 ECO1_FLOW := $(abspath $(ECO1)/flow)
 ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/vtmp/eco1
-ECO1_STAGES := synth floorplan place cts route eco swap final
+ECO1_STAGES := synth floorplan place cts route eco swap electrical final
 
 .PHONY: $(addprefix eco1-,$(ECO1_STAGES))
 
 $(addprefix eco1-,$(ECO1_STAGES)): eco1-%: eco1-sources cells
-	$(MAKE) --no-print-directory $* FLOW_WORK=$(ECO1_FLOW) FLOW_VARIANT=eco1 FLOW_DESIGN=eco/eco1/design.json
+	$(MAKE) --no-print-directory $* FLOW_WORK=$(ECO1_FLOW) FLOW_VARIANT=eco1 FLOW_DESIGN=eco/eco1/design.json \
+	  ELECTRICAL_REPAIR=1
 
 # The project's own checks on release 1.1: four-state simulation of the patched RTL,
 # and the cell list, Vt mix, floorplan, scan chains and shift simulation of its layout

@@ -1,0 +1,24 @@
+# Slack, slew and hold buffers of the routed repair on extracted parasitics, and the
+# inputs of the swap script, which runs again in a folder of its own
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. cts slack.tcl]
+load_design 5_6_electrical.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set swap $::env(RESULTS_DIR)/electrical
+file mkdir $swap
+write_spef $swap/5_4_eco_routed.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $swap/5_4_eco_routed.spef
+}
+report_corner_slack "after electrical repair"
+report_hold_buffers "after electrical repair"
+unset_case_analysis [get_ports scan_en]
+puts "Routed slew and capacitance after repair, scan_en free:"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+file copy -force $::env(RESULTS_DIR)/5_6_electrical.odb $swap/5_4_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $swap/5_route.sdc
