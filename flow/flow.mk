@@ -178,7 +178,7 @@ swap: eco
 # swapped database, a full detailed routing, and the swap script again on the result,
 # which goes on as 5_route.odb. Release 1.0 goes from swap to final.
 ELECTRICAL_REPAIR ?=
-export ELECTRICAL_SLEW_MARGIN = 30
+export ELECTRICAL_SLEW_MARGIN = 40
 ELECTRICAL_INPUTS = $(SWAP_INPUTS) $(wildcard flow/electrical/*.tcl)
 ELECTRICAL_SWAP := $(FLOW_RESULTS)/electrical
 

@@ -157,7 +157,8 @@ place_changed
 # leaves out a net that has wires. Run 14's repair judged new nets with wire-load
 # models and old nets on wires that were then routed again, and a 147 um wire went
 # unbuffered. Placement estimates read a third of the routed slew there, global
-# routes the routed slew within a quarter either way, hence the margin.
+# routes the routed slew within a quarter either way, and a first routing
+# with a margin of 30% left three pins 2 ps over, hence the margin.
 set stripped 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -176,7 +177,29 @@ report_check_types -max_slew -max_capacitance -violators
 global_route -start_incremental
 repair_design -slew_margin $::env(ELECTRICAL_SLEW_MARGIN) -cap_margin $::env(ELECTRICAL_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
+
+# Setup, then hold with the hold buffer alone, on the same routes and with the ECO
+# stage's margins. The global routes read the routed slack within about 7 ps at both
+# checks, and a first routing without this step left -21.2 ps of setup at SS and
+# -21.8 ps of hold at FF. Buffer removal stays off, as in the ECO stage. Hold repair
+# must keep setup: allowed to break it, it put three hold buffers on the launch of a
+# path from data_store.macro[5] to fill_done_valid[1] and left -87.4 ps at SS.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+set other_buffers {}
+foreach cell [get_lib_cells *] {
+  if {[$cell is_buffer] && [get_name $cell] ne $::env(HOLD_BUF_CELL)} {
+    lappend other_buffers $cell
+  }
+}
+set_dont_use $other_buffers
+for {set round 0} {$round < 4 && ($round == 0 || [hold_missed])} {incr round} {
+  repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -verbose
+}
+unset_dont_use $other_buffers
+set_dont_use $::env(DONT_USE_CELLS)
 report_corner_slack "repaired, global-route parasitics"
+report_hold_buffers "repaired"
 
 place_changed
 
