@@ -167,3 +167,14 @@ included. Each run has a record beside this file.
      - 0 router violations
      - 14,571
      - 97,705 in the final netlist (release 1.1)
+   * - 15
+     - 1f7a3b7 (frozen), with release 1.1's patch of commit bed8d23
+     - release 1.1's electrical stage (clock cells off a cut rail, every net
+       routed again, slew, setup and hold repaired on global routes) to GDS
+     - 0.0 after swaps (release 1.1)
+     - 0
+     - 0.0 after swaps (release 1.1)
+     - 0
+     - 0 router violations
+     - 14,858
+     - 99,136 in the final netlist (release 1.1)
