@@ -538,12 +538,12 @@ Release 1.1
 
 Release 1.1 (ECO 1) adds the pending read-ahead hit to release 1.0 and
 repairs four of its faults (the specification, section Repairs). It is laid
-out anew by release 1.0's flow on release 1.0's floorplan (run 14), and
-``make eco1-handoff`` writes its views, as ``make handoff`` does release
-1.0's, under ``build/handoff_eco1``. It is not signed off: run 14's sign-off
-fails on slew at 29 pins and on a VSS drop of 2.60%, so its views are not for
-integration yet. Everything above is release 1.0's. What changes for chip
-integration once release 1.1 is signed off, with run 14's figures:
+out anew by release 1.0's flow on release 1.0's floorplan, with an
+electrical stage of its own after the swap stage (run 15), and ``make
+eco1-handoff`` writes its views, as ``make handoff`` does release 1.0's,
+under ``build/handoff_eco1``. It is not signed off yet, so its views are not
+for integration. Everything above is release 1.0's. What changes for chip
+integration once release 1.1 is signed off, with run 15's figures:
 
 .. list-table::
    :header-rows: 1
@@ -559,17 +559,17 @@ integration once release 1.1 is signed off, with run 14's figures:
      - Built anew. The repairs add 45 flip-flops, so the clock arrivals and
        the scan chains' order differ from release 1.0's. The final database
        has eight chains of 2,213 or 2,214 flops, 17,711 in all, with three
-       lockup latches (run 14). The mean clock arrival at the registers of
-       ``clk`` in function mode is 325.7 ps at SS, 247.5 ps at TT and
-       204.2 ps at FF, against release 1.0's 343.9 ps at SS.
+       lockup latches. The mean clock arrival at the registers of ``clk`` in
+       function mode is 325.0 ps at SS, 246.8 ps at TT and 203.5 ps at FF,
+       against release 1.0's 343.9 ps at SS.
    * - Port timing and models
      - Every cell is placed and routed anew, so the models and SDCs must be
        taken from release 1.1's own hand-off. Its hand-off SDCs reproduce the
        committed SDCs' port slacks to 0.0 ps in both modes at every corner.
-       The models' setup, hold and latest output change are within 34.6 ps
-       of the block's at SS, 25.9 ps at TT and 21.4 ps at FF, and the
-       earliest output change differs by up to 461.4 ps at SS, for the
-       reason that `Timing models`_ gives (run 14).
+       The models' setup, hold and latest output change are within 32.5 ps
+       of the block's at SS, 24.5 ps at TT and 20.0 ps at FF, and the
+       earliest output change differs by up to 417.2 ps at SS, for the
+       reason that `Timing models`_ gives.
    * - Order between the pseudo-channels
      - A read that waits for its full ring holds back the other
        pseudo-channel's younger reads that are not due, for up to 15 cycles.

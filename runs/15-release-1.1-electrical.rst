@@ -180,10 +180,20 @@ The final stage wrote the GDS and the netlist::
 The picture shows the final database coloured by unit, as in run 14's
 record.
 
+Hand-off views
+--------------
+
+``make eco1-handoff`` wrote the views from this database beside the
+sign-off run. Each hand-off SDC reproduced the committed SDC's port slacks to
+0.0 ps in both modes at every corner. The models' setup, hold and latest
+output change are within 32.5 ps of the block's at SS, 24.5 ps at TT and
+20.0 ps at FF, and the earliest output change differs by up to 417.2 ps at
+SS. The mean clock arrival of ``clk`` at the registers in function mode is
+325.0 ps at SS, 246.8 ps at TT and 203.5 ps at FF.
+
 Still to run
 ------------
 
 * The project's own scripts and ``signoff run signoff/vtmp_eco1.toml
   --record`` on this database, in a clean clone of commit 8f257f9.
-* Then the release run, the hand-off views and the before-and-after table
-  against run 10.
+* Then the release run and the before-and-after table against run 10.
