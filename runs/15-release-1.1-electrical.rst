@@ -191,9 +191,57 @@ output change are within 32.5 ps of the block's at SS, 24.5 ps at TT and
 SS. The mean clock arrival of ``clk`` at the registers in function mode is
 325.0 ps at SS, 246.8 ps at TT and 203.5 ps at FF.
 
+Sign-off
+--------
+
+``make eco1-signoff SIGNOFF_RECORD=--record`` ran in a clean clone of commit
+8f257f9 with the build folder of this run, and every stage of both releases
+found its inputs unchanged there. The project's own scripts all passed: the
+cell-list audits, the SLVT share and hold-buffer area, the floorplan and scan
+check (8 chains of 2,213 or 2,214 flops, all 17,711 flops on them), the shift
+simulation (``SCAN SHIFT PASS: 8 chains, 2310 cycles``) and its failing case,
+and the four-state check of the patched RTL.
+
+``signoff run signoff/vtmp_eco1.toml -j 12 --record`` (sign-off command 1.6d)
+then took 62 minutes. Its verdict is **SIGNOFF FAIL**, with 27 checks passed
+and the clocks check failed::
+
+    PASS  electrical   13 of 13 items passed, 2322 s
+    PASS  slack        36 of 36 items passed, 2325 s
+    PASS  ir           2 of 2 items passed, 2789 s
+    FAIL  clocks       14 of 16 items passed, 3075 s
+            fail slew/func/TT: 137.62 ps (at most 60), rspq.ring[1].capture_word[8]$_DFFE_PP_/CLK; 9 of 17714 pins over
+            fail slew/shift/TT: 137.62 ps (at most 60), rspq.ring[1].capture_word[8]$_DFFE_PP_/CLK; 9 of 17714 pins over
+    SIGNOFF FAIL vtmp_eco1 (not signed off): 27 passed; failed: clocks; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+So the stage cleared both of run 14's failures. No pin is over the slew
+limit, and the drop is 1.29% on VSS and 1.80% on VDD, where run 14 read
+2.60% and 1.80%. The nine clock pins over 60 ps are all
+``rspq.ring[1].capture_word`` registers (0, 1, 2, 5 to 8, 45 and 46), at 131
+to 138 ps. The new global routing routed the clock nets again as well, and
+the stage, unlike the ECO stage, splits no clock leaf net whose sinks' slew
+the new routes raise. Because the run failed, its figures were not committed
+to ``runs/signoff.csv``.
+
+Every other measured check passed. Setup and hold are met in both modes at
+every corner, with worst slacks of::
+
+    func   setup  SS +1.6 ps   TT +161.3 ps   FF +232.4 ps
+    func   hold   SS +26.7 ps  TT +15.3 ps    FF +5.0 ps
+    shift  setup  SS +855.5 ps, hold as in func
+
+Frozen (4 of 4), LVS, DRC, routing, equivalence, crossings, the bench (16 of
+16), coverage, mutants (the same two survivors in the data store's line-set
+decode), the gate-level simulation (24 of 24), constraints and power
+(59.3 mW) passed, and the goals passed, ``readahead_lead`` with 0.4 reads a
+cycle, no fill wasted and 333 hits. Port skew is 43.9 ps and clock skew
+98.1 ps.
+
 Still to run
 ------------
 
-* The project's own scripts and ``signoff run signoff/vtmp_eco1.toml
-  --record`` on this database, in a clean clone of commit 8f257f9.
-* Then the release run and the before-and-after table against run 10.
+* A split of the clock leaf net of ``rspq.ring[1].capture_word`` in the
+  electrical stage, as the ECO stage splits leaf nets whose sinks' slew is
+  over 45 ps, then the routing, the sign-off with ``--record``, the release
+  run and the hand-off views again.
+* The before-and-after table against run 10.
