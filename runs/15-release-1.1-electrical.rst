@@ -53,8 +53,8 @@ Four of the six are the ECO stage's own long-wire buffers (``wire24356`` and
 the like), whose output nets it had never seen routed. Its repair reads the
 routed parasitics, but it judges every net that it changes with wire-load
 models (``EST-0027 no estimated parasitics. Using wire load models.``), which
-give a 147 um wire almost no load. The router then laid those nets over M2
-and M3 at about 0.28 fF and 53 ohm for each micron of their span. The ECO
+give a 147 um wire almost no load. Once routed, those nets came out at
+about 0.28 fF and 53 ohm for each micron of their span. The ECO
 stage then strips every wire and routes again, so old nets such as
 ``net14147`` can come back longer too.
 
