@@ -175,6 +175,42 @@ puts "Slew and capacitance on the new global routes, scan_en free:"
 report_check_types -max_slew -max_capacitance -violators
 
 global_route -start_incremental
+
+# Split clock leaf nets whose far sinks' slew the new routes raise, as the ECO stage
+# does on extracted parasitics. Run 15 routed the clock nets again without this, and
+# nine sinks of one leaf net under rspq.ring[1] saw up to 138 ps at TT.
+set far [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock]
+      && [get_property $pin slew_max] > $::env(ECO_CLOCK_SINK_SLEW)} {
+    dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set split 0
+dict for {name pins} $far {
+  set worst 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+    set sum_x [expr {$sum_x + [lindex $location 0]}]
+    set sum_y [expr {$sum_y + [lindex $location 1]}]
+  }
+  if {$worst <= $::env(ECO_CLOCK_NET_SLEW)} {
+    continue
+  }
+  set x [expr {$sum_x / [llength $pins] / $dbu}]
+  set y [expr {$sum_y / [llength $pins] / $dbu}]
+  puts [format "Electrical: clock net %s, %d sinks up to %.1f ps, buffer at (%.2f, %.2f)" \
+    $name [llength $pins] $worst $x $y]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $name] -load_pins $pins \
+    -location [list $x $y] -buffer_name electrical_clock_buffer_$split -net_name electrical_clock_net_$split
+  dict set clock_cells electrical_clock_buffer_$split [$block findInst electrical_clock_buffer_$split]
+  incr split
+}
+puts "Electrical: $split clock nets split"
+
 repair_design -slew_margin $::env(ELECTRICAL_SLEW_MARGIN) -cap_margin $::env(ELECTRICAL_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 

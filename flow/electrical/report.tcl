@@ -20,5 +20,20 @@ unset_case_analysis [get_ports scan_en]
 puts "Routed slew and capacitance after repair, scan_en free:"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Clock slew at the register clock pins, worst corner
+set worst 0.0
+set over 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock]} {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 60.0} {
+      puts [format "Register clock pin %s: %.1f ps" [get_full_name $pin] $slew]
+      incr over
+    }
+  }
+}
+puts [format "Register clock pins: worst slew %.1f ps, %d over 60 ps" $worst $over]
+
 file copy -force $::env(RESULTS_DIR)/5_6_electrical.odb $swap/5_4_eco.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $swap/5_route.sdc
