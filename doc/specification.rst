@@ -1566,9 +1566,12 @@ misses, takes over a window, and wastes the fill of its line. In release 1.1
 the age of the next cycle's heads is registered exactly, and a read that is
 not due waits behind an older read of the other pseudo-channel that waits
 for its ring. A read that is due is never held, because the advance credit
-waits for it. The hold ends after 15 cycles in a row in which a queue head
-waits for its ring (``order_wait``, four bits), so a ring that stays full
-never stops the other pseudo-channel for longer. Writes are never held.
+waits for it. Each queue counts the cycles in a row in which its head waits
+for its ring (``order_wait``, four bits for each queue), and the count starts
+again when the head changes. So every read that waits holds the other
+pseudo-channel's younger reads for up to 15 cycles, also when both rings are
+full and the heads take turns to wait, and a ring that stays full never stops
+the other pseudo-channel for longer. Writes are never held.
 
 **Full write buffers.** In release 1.0 a full write buffer refuses a unit in a
 cycle in which it also drains one into its macro, so the receive head flit and
@@ -1635,6 +1638,19 @@ with release 1.0's constraints, floorplan, power grid, scan, repair and swap
 scripts. The floorplan fixes the outline and the pin order, so release 1.1
 has release 1.0's ports, pins and outline. ``make eco1-final`` runs every
 stage, and ``make eco1-place`` and the like stop after one.
+
+Release 1.1 adds one stage of its own, the electrical stage
+(``flow/electrical/``), between the swap and final stages. Release 1.0's
+stages judge their last repairs with extracted parasitics on wires that they
+then route again, and on release 1.1 that left pins over the slew limit and
+clock buffers on a row rail that no M5 strap reaches. The electrical stage
+moves clock cells off the rails that run inside a macro's halo, strips every
+signal wire and routes every net globally again. On those routes it splits
+clock leaf nets whose far sinks' slew the new routes raise, repairs slew and
+capacitance with a 40% margin, then setup, then hold with the hold buffer
+alone and without breaking setup. It then legalises the new cells, routes
+every net in detail, extracts and runs the swap script once more on the
+result. Release 1.0's stages and their digests are unchanged by it.
 
 ECO 1 signs off with ``signoff/vtmp_eco1.toml``, level ``vtmp_eco1``. It
 includes release 1.0's locked limits and adds a ``[frozen]`` table, which

@@ -88,7 +88,7 @@ diff -ru a/rtl/vtmp_ingress.sv b/rtl/vtmp_ingress.sv
    logic         decide_accept;
    logic         decide_return;
 +  logic [1:0]   queue_back;
-+  logic         order_hold;
++  logic [1:0]   order_hold;
  
    // Pseudo-channel queues of buffer indices, in acceptance order. Entries between the
    // leave and fetch pointers are in the compare or decision stage; a read sent back from
@@ -115,7 +115,7 @@ diff -ru a/rtl/vtmp_ingress.sv b/rtl/vtmp_ingress.sv
 +  // A read of the other queue in the compare stage goes back with a read that goes back, on the
 +  // terms on which the fetch holds it (see the fetch)
 +  assign compare_back = decide_read && compare_valid && compare_read && (compare_pc != decide_pc)
-+                     && order_hold && !waiting_due[compare_pc];
++                     && order_hold[decide_pc] && !waiting_due[compare_pc];
 +
 +  for (genvar p = 0; p < 2; p++) begin : g_back
 +    assign queue_back[p] = decide_return && ((decide_pc == p[0]) || (compare_back && (compare_pc == p[0])));
@@ -124,44 +124,45 @@ diff -ru a/rtl/vtmp_ingress.sv b/rtl/vtmp_ingress.sv
    // Fetch. Each queue offers its oldest unfetched entry, and the input register offers its
    // beat when its queue has none. After a write's first beat only its own queue is served
    // until the second beat is fetched, so that nothing comes between them. A queue offers a
-@@ -373,6 +386,36 @@
+@@ -373,6 +386,37 @@
    logic [2:0] fetch_index;
    logic [111:0] fetch_hdr;
  
 +  // Reads of the two queues pass in age order, also while the older waits for its ring, so that
 +  // a stream whose lines alternate between the pseudo-channels slides its window in line order.
-+  // The hold ends after 15 cycles in a row with a head waiting for its ring, so that a full ring
-+  // never stops the other pseudo-channel.
++  // Each queue counts the cycles in a row in which its head waits for its ring, and the count
++  // starts again when the head changes, so that every waiting read holds the other queue for up
++  // to 15 cycles and a full ring never stops the other pseudo-channel for longer.
 +  // A read that is due is not held, because the advance credit waits for it while its ring is
 +  // empty, and the older read's ring may need that advance to free a slot.
-+  logic [1:0] older_waits;
-+  logic       input_waits;
-+  logic [3:0] order_wait;
-+
-+  assign order_hold = order_wait != 4'd15;
-+
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      order_wait <= '0;
-+    end else if (|(queue_pending & head_read & ~ring_ready_registered)) begin
-+      order_wait <= order_wait + {3'b0, order_hold};
-+    end else begin
-+      order_wait <= '0;
-+    end
-+  end
++  logic [1:0]      head_waits;
++  logic [1:0]      older_waits;
++  logic            input_waits;
++  logic [1:0][3:0] order_wait;
 +
 +  for (genvar p = 0; p < 2; p++) begin : g_order_wait
-+    assign older_waits[p] = order_hold && queue_pending[!p] && head_read[!p] && !ring_ready_registered[!p]
-+                         && (p[0] ? first_older : !first_older) && !waiting_due[p];
++    assign head_waits[p] = queue_pending[p] && head_read[p] && !ring_ready_registered[p];
++    assign order_hold[p] = order_wait[p] != 4'd15;
++
++    always_ff @(posedge clk) begin
++      if (reset) begin
++        order_wait[p] <= '0;
++      end else if (head_waits[p] && !queue_back[p]) begin
++        order_wait[p] <= order_wait[p] + {3'b0, order_hold[p]};
++      end else begin
++        order_wait[p] <= '0;
++      end
++    end
++
++    assign older_waits[p] = order_hold[!p] && head_waits[!p] && (p[0] ? first_older : !first_older) && !waiting_due[p];
 +  end
 +
-+  assign input_waits = order_hold && queue_pending[!input_pc] && head_read[!input_pc]
-+                    && !ring_ready_registered[!input_pc] && !waiting_due[input_pc];
++  assign input_waits = order_hold[!input_pc] && head_waits[!input_pc] && !waiting_due[input_pc];
 +
    // Both queue heads read the buffer in parallel, so that the pick only steers the last mux
    for (genvar p = 0; p < 2; p++) begin : g_offer
      logic [3:0] unfetched;
-@@ -383,25 +426,58 @@
+@@ -383,25 +427,58 @@
      assign unfetched = queue_tail[p] - queue_fetch[p];
      assign second_present = (unfetched > 4'd1) || (input_valid && expect_second_beat && (input_pc == p[0]));
      assign lock_allows[p] = !lock_valid || (lock_pc == p[0]);
@@ -228,7 +229,7 @@ diff -ru a/rtl/vtmp_ingress.sv b/rtl/vtmp_ingress.sv
      end
    end
    assign take_queue = |queue_offer;
-@@ -436,14 +512,14 @@
+@@ -436,14 +513,14 @@
      end
    end
  
