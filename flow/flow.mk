@@ -12,7 +12,9 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 \
-	$(if $(filter-out design.json,$(FLOW_DESIGN)),VERILOG_FILES="$(abspath $(FLOW_RTL))")
+	$(if $(filter-out design.json,$(FLOW_DESIGN)),VERILOG_FILES="$(abspath $(FLOW_RTL))") \
+	$(if $(PLACEMENT_DENSITY),PLACE_DENSITY=$(PLACEMENT_DENSITY)) \
+	$(if $(GLOBAL_ROUTE_ITERATIONS),GLOBAL_ROUTE_ARGS="-congestion_iterations $(GLOBAL_ROUTE_ITERATIONS) -congestion_report_iter_step 5 -verbose")
 MACRO_CELLS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 CELL_LIST := build/cells
 AUDIT = tclsh scripts/audit_cells.tcl -list $(CELL_LIST)/approved.txt -macros "$(MACRO_CELLS)"
@@ -85,9 +87,14 @@ floorplan: synth
 	@cmp -s $(FLOW_RESULTS)/power_sources.toml signoff/power_sources.toml || \
 	  { echo "floorplan: the M9 straps moved; run make power-sources and commit signoff/power_sources.toml"; exit 1; }
 
-# Global and detailed placement
+# Global and detailed placement. PLACEMENT_DENSITY replaces the floorplan settings'
+# target density for release 1.1, whose run 16 at 0.62 needed 38 of the global
+# router's extra iterations and then failed its incremental route after repair
+# (GRT-0116). Release 1.0 leaves it empty, which keeps its settings and digests.
+PLACEMENT_DENSITY ?=
+
 place: floorplan
-	@if $(call same_inputs,$(FLOW_DIGESTS)/place,$(PLACE_INPUTS),,$(FLOW_DIGESTS)/floorplan) \
+	@if $(call same_inputs,$(FLOW_DIGESTS)/place,$(PLACE_INPUTS),$(PLACEMENT_DENSITY),$(FLOW_DIGESTS)/floorplan) \
 	    && [ -f $(FLOW_RESULTS)/3_place.odb ]; then \
 	  echo "place: inputs unchanged"; \
 	else \
@@ -119,10 +126,15 @@ cts: place
 
 # Global and detailed routing. The flow never passes -allow_congestion, so global
 # routing stops with GRT-0116 on any overflow and detailed routing never starts.
+# Release 1.0's rebuild needed 29 of the router's 30 extra iterations to remove
+# overflow, an earlier layout of release 1.1 25, and run 16 ended the 30 with three
+# overflows. GLOBAL_ROUTE_ITERATIONS raises the count for release 1.1 and leaves
+# release 1.0's settings, and its digests, as they were.
 ROUTE_INPUTS = $(CTS_INPUTS) $(wildcard flow/route/*.tcl)
+GLOBAL_ROUTE_ITERATIONS ?=
 
 route: cts
-	@if $(call same_inputs,$(FLOW_DIGESTS)/route,$(ROUTE_INPUTS),,$(FLOW_DIGESTS)/cts) \
+	@if $(call same_inputs,$(FLOW_DIGESTS)/route,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_ITERATIONS),$(FLOW_DIGESTS)/cts) \
 	    && [ -f $(FLOW_RESULTS)/5_3_fillcell.odb ]; then \
 	  echo "route: inputs unchanged"; \
 	else \
@@ -179,13 +191,16 @@ swap: eco
 # which goes on as 5_route.odb. Release 1.0 goes from swap to final.
 ELECTRICAL_REPAIR ?=
 export ELECTRICAL_SLEW_MARGIN = 40
+export ELECTRICAL_CLOCK_SINK_SLEW = 25
+export ELECTRICAL_CLOCK_NET_SLEW = 35
+ELECTRICAL_SETTINGS = $(ELECTRICAL_SLEW_MARGIN) $(ELECTRICAL_CLOCK_SINK_SLEW) $(ELECTRICAL_CLOCK_NET_SLEW)
 ELECTRICAL_INPUTS = $(SWAP_INPUTS) $(wildcard flow/electrical/*.tcl)
 ELECTRICAL_SWAP := $(FLOW_RESULTS)/electrical
 
 .PHONY: electrical
 
 electrical: swap
-	@if $(call same_inputs,$(FLOW_DIGESTS)/electrical,$(ELECTRICAL_INPUTS),$(ELECTRICAL_SLEW_MARGIN),$(FLOW_DIGESTS)/swap) \
+	@if $(call same_inputs,$(FLOW_DIGESTS)/electrical,$(ELECTRICAL_INPUTS),$(ELECTRICAL_SETTINGS),$(FLOW_DIGESTS)/swap) \
 	    && [ -f $(ELECTRICAL_SWAP)/5_5_swap.odb ]; then \
 	  echo "electrical: inputs unchanged"; \
 	else \

@@ -52,7 +52,7 @@ ECO1_STAGES := synth floorplan place cts route eco swap electrical final
 
 $(addprefix eco1-,$(ECO1_STAGES)): eco1-%: eco1-sources cells
 	$(MAKE) --no-print-directory $* FLOW_WORK=$(ECO1_FLOW) FLOW_VARIANT=eco1 FLOW_DESIGN=eco/eco1/design.json \
-	  ELECTRICAL_REPAIR=1
+	  ELECTRICAL_REPAIR=1 PLACEMENT_DENSITY=0.58 GLOBAL_ROUTE_ITERATIONS=60
 
 # The project's own checks on release 1.1: four-state simulation of the patched RTL,
 # and the cell list, Vt mix, floorplan, scan chains and shift simulation of its layout

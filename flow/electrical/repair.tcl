@@ -178,11 +178,14 @@ global_route -start_incremental
 
 # Split clock leaf nets whose far sinks' slew the new routes raise, as the ECO stage
 # does on extracted parasitics. Run 15 routed the clock nets again without this, and
-# nine sinks of one leaf net under rspq.ring[1] saw up to 138 ps at TT.
+# nine sinks of one leaf net under rspq.ring[1] saw up to 138 ps at TT. Its global
+# route read 46.8 ps there, because the detailed router took 129 um of wire, 51 of
+# them on M3, for sinks 30 um from their buffer. So the thresholds here sit below
+# the ECO stage's, and on run 15's routes they would have split 27 of 1,961 leaf nets.
 set far [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin is_register_clock]
-      && [get_property $pin slew_max] > $::env(ECO_CLOCK_SINK_SLEW)} {
+      && [get_property $pin slew_max] > $::env(ELECTRICAL_CLOCK_SINK_SLEW)} {
     dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
@@ -197,7 +200,7 @@ dict for {name pins} $far {
     set sum_x [expr {$sum_x + [lindex $location 0]}]
     set sum_y [expr {$sum_y + [lindex $location 1]}]
   }
-  if {$worst <= $::env(ECO_CLOCK_NET_SLEW)} {
+  if {$worst <= $::env(ELECTRICAL_CLOCK_NET_SLEW)} {
     continue
   }
   set x [expr {$sum_x / [llength $pins] / $dbu}]
