@@ -543,7 +543,10 @@ electrical stage of its own after the swap stage (run 15), and ``make
 eco1-handoff`` writes its views, as ``make handoff`` does release 1.0's,
 under ``build/handoff_eco1``. It is not signed off yet, so its views are not
 for integration. Everything above is release 1.0's. What changes for chip
-integration once release 1.1 is signed off, with run 15's figures:
+integration once release 1.1 is signed off follows, with the figures of run
+15. Run 15 laid out release 1.1 before its last RTL change, the order hold
+of each queue, and run 16 lays it out again, so every figure below will
+change.
 
 .. list-table::
    :header-rows: 1
@@ -556,9 +559,10 @@ integration once release 1.1 is signed off, with run 15's figures:
        pin order and the outline to release 1.0's database, so the LEF's
        outline and pins stay as they are.
    * - Clock tree and scan
-     - Built anew. The repairs add 45 flip-flops, so the clock arrivals and
-       the scan chains' order differ from release 1.0's. The final database
-       has eight chains of 2,213 or 2,214 flops, 17,711 in all, with three
+     - Built anew. The repairs add 49 flip-flops, so the clock arrivals and
+       the scan chains' order differ from release 1.0's. Run 15's final
+       database had eight chains of 2,213 or 2,214 flops, 17,711 in all
+       before the order-hold change added four, with three
        lockup latches. The mean clock arrival at the registers of ``clk`` in
        function mode is 325.0 ps at SS, 246.8 ps at TT and 203.5 ps at FF,
        against release 1.0's 343.9 ps at SS.
@@ -571,9 +575,10 @@ integration once release 1.1 is signed off, with run 15's figures:
        earliest output change differs by up to 417.2 ps at SS, for the
        reason that `Timing models`_ gives.
    * - Order between the pseudo-channels
-     - A read that waits for its full ring holds back the other
-       pseudo-channel's younger reads that are not due, for up to 15 cycles.
-       Writes and due reads still pass (the interface specification, section
+     - Every read that waits for its full ring holds back the other
+       pseudo-channel's younger reads that are not due, for up to 15 cycles,
+       also while both rings are full and the two heads wait in turn. Writes
+       and due reads still pass (the interface specification, section
        Acceptance).
    * - Resets of one domain
      - A fabric reset holds the configuration copy and the time registers

@@ -1637,7 +1637,12 @@ flow, run anew from synthesis on the patched copy under ``build/eco1/flow``,
 with release 1.0's constraints, floorplan, power grid, scan, repair and swap
 scripts. The floorplan fixes the outline and the pin order, so release 1.1
 has release 1.0's ports, pins and outline. ``make eco1-final`` runs every
-stage, and ``make eco1-place`` and the like stop after one.
+stage, and ``make eco1-place`` and the like stop after one. Two settings
+differ from release 1.0's, both passed by ``eco/eco1/eco1.mk``. Global
+placement aims at a density of 0.58 instead of 0.62, and global routing may
+take 60 extra iterations to remove overflow instead of 30, because release
+1.1's netlist at 0.62 needed more than 30 and its incremental route after
+repair then failed.
 
 Release 1.1 adds one stage of its own, the electrical stage
 (``flow/electrical/``), between the swap and final stages. Release 1.0's

@@ -542,10 +542,14 @@ We argue below that no test written from the specifications can catch the
 other three, and that argument is reasoning, not proof. With the bench runs
 of several seeds, release 1.0's draw still gives 27 of 30 and every
 control-logic mutant. ECO 1's bench on release 1.1 (``make eco1-function``)
-catches 28 of 30 and every control-logic mutant. Its two survivors are in
-the data store's line-set decode, one that counts a unit as written on every
+caught 28 of 30 and 19 of the 20 in control logic, with the order hold of
+each queue and before ``write_head_order`` existed. Two survivors are in the
+data store's line-set decode, one that counts a unit as written on every
 drain and one that never counts it, of the kind that the table below argues
-no test can catch.
+no test can catch. The third makes ingress count a write at the head of
+pseudo-channel 0 as a read waiting for its ring. ``write_head_order`` was
+written for it, and it fails on copies with that fault at either
+pseudo-channel, built by hand. The mutants check has not run with it yet.
 
 .. list-table::
    :header-rows: 1
@@ -825,7 +829,8 @@ goal at every ``PC_SELECT``, the receive link behind two read-ahead releases, an
 domain. They are written from the specification and the interface specification and drive the ports only, except
 for the crossing model described below. Each runs alone by its name (``+test=fill_stream`` and so on), and
 ``+test=repairs`` runs all four in one run. The sign-off's bench runs ``fill_stream`` after ``late``,
-``crossing_resets`` after ``fabric_reset`` and ``release_burst`` after ``ahb`` (``+then=``). ``stream_goal`` runs
+``crossing_resets`` after ``fabric_reset`` and ``release_burst`` after ``ahb`` (``+then=``), and a fifth test of
+the order hold, ``write_head_order`` (below), after ``ring``. ``stream_goal`` runs
 four streams of 4,200 reads, about 48,500 cycles, which is more than the sign-off's bench allows for all its runs
 together (40 seconds), so it runs in ``make test-repairs`` only.
 
@@ -941,6 +946,33 @@ values written before the round, those of the round's writes, or the register re
 ``NOW`` must read the loaded time. Eight reads then check that the core uses that configuration. The test prints the
 rounds' outcomes, ``FIGURE crossing_resets_rounds`` and ``FIGURE crossing_resets_tears_sampled``, the count of
 ``clk`` or ``hclk`` edges that fell inside a window of the other domain's registers.
+
+Order behind a write that waits for its second beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_head_order`` checks the order between the pseudo-channels while a write waits at the head of its queue. For
+each pseudo-channel in turn, we fill its ring with 128 answered reads that are not due. We then send three reads of
+the other pseudo-channel and a write's first beat, and keep the second beat back for 24 cycles, as an emulator
+without a credit for it would. The interface allows idle cycles between the two beats, and the bench keeps the beat
+back while a test sets ``second_beat_held``. Then the second beat goes, with a read of the write's pseudo-channel and
+a younger read of the other right behind it, and six cycles later an advance beat makes the full ring's head due,
+which frees one slot.
+
+The test requires that the write stays off the host link until its second beat is sent, and that the three earlier
+reads reach the link at the idle forward latency of 6 cycles, each at most two cycles after the one before. The read
+behind the write waits for the freed slot for fewer than 15 cycles, so the younger read must reach the link after it
+(the interface specification, section Acceptance), however long the write waited before. The bench also requires
+that the read did wait for its ring, for 1 to 12 cycles, because otherwise the case shows nothing. On release 1.1 the
+read waits 8 cycles, and the younger read reaches the link 15 cycles after its beat.
+
+The test fails on a copy whose ingress counts a write at a queue's head as a read that waits for its ring, at either
+pseudo-channel. Such a copy spends the order hold's 15 cycles on the write's wait, so the read behind the write holds
+nothing, and the younger read passes it 6 cycles after its beat. Note that the three earlier reads pass at the idle
+latency on that copy too. Ingress takes the beat after a write's first beat as its second beat, so no read is
+younger than a first beat that waits, and the write alone never holds a read back.
+
+``write_head_order`` takes 1,762 cycles alone. The sign-off's bench runs it after ``ring``
+(``+test=ring +then=write_head_order``), which makes that run 6,658 cycles instead of 4,898.
 
 Results
 ~~~~~~~

@@ -57,7 +57,7 @@
       "+test=latency",
       "+test=workload",
       "+test=late +then=fill_stream",
-      "+test=ring",
+      "+test=ring +then=write_head_order",
       "+test=readahead +seeds=1,14,15,19 +then=readahead_lead",
       "+test=readahead_full",
       "+test=core_reset +seeds=1,12 +then=pending_hits",
