@@ -178,3 +178,14 @@ included. Each run has a record beside this file.
      - 0 router violations
      - 14,858
      - 99,136 in the final netlist (release 1.1)
+   * - 16
+     - 1f7a3b7 (frozen), with release 1.1's patch of commit 8172c16
+     - release 1.1 with the order hold of each queue, at a target density of
+       0.58: route stage to detailed routing, ECO stage begun
+     - -96.4 extracted after the route stage (release 1.1)
+     - -0.94
+     - -5.3 (FF) extracted after the route stage
+     - 0
+     - 0 router violations
+     - 15,659
+     - 102,156 at the clock tree (release 1.1)

@@ -1,0 +1,161 @@
+Run 16: release 1.1 with the order hold of each queue
+=====================================================
+
+Release 1.1's ingress now counts the order hold for each queue, so that
+every read that waits for its full ring holds the other pseudo-channel's
+younger reads (the specification, section Repairs). That changes the
+netlist, so run 16 lays release 1.1 out again from synthesis by release
+1.0's flow and release 1.1's electrical stage, which now splits clock leaf
+nets on its new global routes. Release 1.0's flow, database and sign-off are
+as in run 14. Every flow stage used eight threads.
+
+The order hold in the bench
+---------------------------
+
+``stream_goal`` case (b) at ``PC_SELECT`` 9 offers one stream at 0.4 reads a
+cycle with stamps 300 cycles ahead, where both rings stay full. We built
+ECO 1's bench at 8 streams with the copy before the change and with the
+changed copy, as ``make test-repairs`` builds them, and ran the test at
+seeds 1 to 4. Reads 3000 to 3999 gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - seed
+     - before: fills wasted of the measured lines' fills
+     - after
+   * - 1
+     - 146 of 202
+     - 0 of 62
+   * - 2
+     - 58 of 122
+     - 0
+   * - 3
+     - 138 of 202
+     - 0
+   * - 4
+     - 76 of 140
+     - 0
+
+The read rate was 0.349 or 0.350 in every run, the bound of the advance loop
+and the rings that the test plan derives, so case (b) now asks only for no
+wasted fill. ``make test-repairs`` then passed all 24 of its runs, with no
+fill wasted in ``stream_goal`` at 8, 16 or 24 streams and either
+``PC_SELECT``. ``signoff run signoff/vtmp_eco1.toml --only
+lock,design,bench,coverage,mutants`` passed its bench (16 of 16), coverage
+and mutants (28 of 30, 19 of 20 in control logic). The one survivor in
+control logic is new: it makes ingress count a write at the head of
+pseudo-channel 0 as a read waiting for its ring, and no run had a write
+waiting for its second beat at the head of a queue whose ring is full.
+
+Global routing
+--------------
+
+Synthesis gave 83,590 instances, with the four flops of the second order
+count and their logic, where run 15's netlist had 82,823 cells. The
+floorplan and placement ran as in run 15. The route stage's global routing
+then failed twice:
+
+#. With the flow's 30 extra iterations it ended with three overflows, one
+   track each on M4 at x = 37 to 48 um and y = 99 to 114 um. Release 1.0's
+   rebuild had needed 29 of the 30, and an earlier layout of release 1.1 25.
+#. With 60 iterations it routed without overflow after 38, and the route
+   stage's repair then inserted 26 buffers, resized 441 cells and moved
+   cells by up to 16.7 um. Its incremental route stopped with GRT-0116.
+
+So this layout sat at the edge of routability where release 1.0's placement
+packed it. Release 1.1 now places at a target density of 0.58 instead of
+the floorplan settings' 0.62, and keeps 60 iterations. Both reach the flow as
+make variables from ``eco/eco1/eco1.mk``, so release 1.0's settings and
+digests stay as they were. The first global route then needed 24 iterations,
+and the incremental route after repair passed::
+
+    Slack global route slow: setup WNS -207.8 TNS -15776.7, hold WNS -75.3 TNS -340.5 (ps)
+    Slack after repair slow: setup WNS -161.6 TNS -597.1, hold WNS 0.0 TNS 0.0 (ps)
+    Slack after repair fast: setup WNS 0.0 TNS 0.0, hold WNS -3.8 TNS -3.8 (ps)
+    Hold buffers after repair: 8755, 638.2 um2 of 14575.1 um2 of cells (4.38%)
+
+The setup repair itself ended at +0.1 ps. The incremental route of the
+changed nets took a few paths back to -161.6 ps, with -597 ps of TNS in all,
+which the ECO stage repairs on extracted parasitics after detailed routing.
+
+The electrical stage's clock split
+----------------------------------
+
+Run 15's sign-off failed on nine clock pins of one leaf net,
+``clknet_3_5__leaf__078809_``. On run 15's routed database that net has
+129 um of wire, 51 um of it on M3, for ten sinks 21 to 29 um from its
+``BUFx16f`` (23.4 fF of wire, 3.8 kOhm), and the report of the electrical
+stage now lists exactly those nine pins over 60 ps (140.1 ps at SS). We
+stripped that database's signal wires and routed it globally again, as the
+stage does. The global routes then read the same net at 46.8 ps, and other
+leaf nets as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - worst sink slew on global routes
+     - leaf nets, of 1,961
+   * - over 45 ps
+     - 2
+   * - over 40 ps
+     - 10
+   * - over 35 ps
+     - 27
+   * - over 30 ps
+     - 65
+   * - over 25 ps
+     - 142
+
+The detailed router's detour is what raised that net, and the global route
+cannot see it. The stage now splits every leaf net with a sink over 35 ps,
+at the centre of its sinks over 25 ps, which would have taken in the failing
+net with room to spare. A first probe with the ECO stage's thresholds (45 and
+30 ps) split two nets and ran clean.
+
+Keeping the clock nets' wires from the ECO stage and routing only the
+signals again would avoid the detour. We tried that on the platform's small
+``gcd`` design: with the clock wires kept and every signal routed again, the
+detailed router stopped with 4 violations that it did not take up again,
+where the full routing of the same design had none. So the stage routes the
+clock nets again, and splits them.
+
+Route and ECO stages
+--------------------
+
+At the target density of 0.58 placement gave 89,893 instances and the clock
+tree 102,156. The detailed routing of the route stage converged to no
+violation in 19 passes, in 1 h 46 min with a peak of 40.2 GB, and 1,125,359
+vias on 937,920 um of wire. The ECO stage then read, on extracted
+parasitics::
+
+    Slack routed slow: setup WNS -96.4 TNS -935.6, hold WNS 0.0 TNS 0.0 (ps)
+    Slack routed fast: setup WNS 0.0 TNS 0.0, hold WNS -5.3 TNS -68.3 (ps)
+
+It split 36 clock leaf nets (15 in run 14), inserted 111 buffers on 112
+slew violations, repaired setup at 99 endpoints and hold at 1,670 with 1,095
+hold buffers, and read::
+
+    Slack repaired slow: setup WNS -19.8 TNS -385.4, hold WNS 0.0 TNS 0.0 (ps)
+    Slack repaired fast: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0 (ps)
+
+before it stripped every wire and began its own detailed routing.
+
+.. image:: images/16-routed.png
+   :width: 100%
+
+The picture shows the route stage's database (``5_3_fillcell.odb``),
+coloured by unit as in run 15's record. The units sit where run 15 put them,
+a little more spread at the lower density.
+
+Still to run
+------------
+
+The ECO stage's detailed routing, the swap, electrical and final stages,
+the project's scripts and ``signoff run signoff/vtmp_eco1.toml --record`` on
+a clean clone, the release run, the hand-off views and the before-and-after
+table against run 10. The mutants check has not run with
+``write_head_order`` yet.
+
