@@ -187,5 +187,5 @@ included. Each run has a record beside this file.
      - -5.3 (FF) extracted after the route stage
      - 0
      - 0 router violations
-     - 15,659
+     - 14,575
      - 102,156 at the clock tree (release 1.1)
