@@ -141,7 +141,23 @@ hold buffers, and read::
     Slack repaired slow: setup WNS -19.8 TNS -385.4, hold WNS 0.0 TNS 0.0 (ps)
     Slack repaired fast: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0 (ps)
 
-before it stripped every wire and began its own detailed routing.
+before it stripped every wire and routed again. That detailed routing
+converged to no violation in 1 h 44 min (peak 39.1 GB, 1,134,789 vias), and
+on extracted parasitics the stage read::
+
+    Slack after ECO slow: setup WNS -55.5 TNS -923.7, hold WNS 0.0 TNS 0.0 (ps)
+    Slack after ECO fast: setup WNS 0.0 TNS 0.0, hold WNS -9.4 TNS -39.3 (ps)
+    Hold buffers after ECO: 9850, 718.1 um2 of 16033.5 um2 of cells (4.48%)
+
+Its database has 228,208 instances with fill, none off the list, SLVT 4.1%
+and hold buffers 4.9% of cell area as the cell-mix script counts them. The
+swap stage's 74 swaps, in nine setup rounds and one hold round, then left::
+
+    Slack after swaps slow: setup WNS -3.3 TNS -4.5, hold WNS 0.0 TNS 0.0 (ps)
+    Slack after swaps fast: setup WNS 0.0 TNS 0.0, hold WNS -1.0 TNS -1.0 (ps)
+
+The electrical stage, which repairs setup and hold again on its own global
+routes before it routes every net, had begun when the session ended.
 
 .. image:: images/16-routed.png
    :width: 100%
@@ -153,7 +169,7 @@ a little more spread at the lower density.
 Still to run
 ------------
 
-The ECO stage's detailed routing, the swap, electrical and final stages,
+The electrical and final stages,
 the project's scripts and ``signoff run signoff/vtmp_eco1.toml --record`` on
 a clean clone, the release run, the hand-off views and the before-and-after
 table against run 10. The mutants check has not run with

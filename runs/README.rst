@@ -181,11 +181,11 @@ included. Each run has a record beside this file.
    * - 16
      - 1f7a3b7 (frozen), with release 1.1's patch of commit 8172c16
      - release 1.1 with the order hold of each queue, at a target density of
-       0.58: route stage to detailed routing, ECO stage begun
-     - -96.4 extracted after the route stage (release 1.1)
-     - -0.94
-     - -5.3 (FF) extracted after the route stage
+       0.58: through the ECO and swap stages
+     - -3.3 after swaps (release 1.1)
+     - 0
+     - -1.0 (FF) after swaps
      - 0
      - 0 router violations
-     - 14,575
-     - 102,156 at the clock tree (release 1.1)
+     - 14,688
+     - 228,208 with fill after the ECO stage (release 1.1)
