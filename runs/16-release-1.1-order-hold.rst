@@ -157,7 +157,7 @@ swap stage's 74 swaps, in nine setup rounds and one hold round, then left::
     Slack after swaps fast: setup WNS 0.0 TNS 0.0, hold WNS -1.0 TNS -1.0 (ps)
 
 The electrical stage, which repairs setup and hold again on its own global
-routes before it routes every net, had begun when the session ended.
+routes before it routes every net, had begun but did not finish in this run.
 
 .. image:: images/16-routed.png
    :width: 100%
