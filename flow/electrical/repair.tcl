@@ -209,7 +209,14 @@ dict for {name pins} $far {
     $name [llength $pins] $worst $x $y]
   insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $name] -load_pins $pins \
     -location [list $x $y] -buffer_name electrical_clock_buffer_$split -net_name electrical_clock_net_$split
-  dict set clock_cells electrical_clock_buffer_$split [$block findInst electrical_clock_buffer_$split]
+
+  # insert_buffer appends a number to the name given, so take the buffer from the new net
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+  set buffer [$driver instance]
+  if {[get_name [get_lib_cells -of_objects $buffer]] ne $::env(ECO_CLOCK_BUFFER)} {
+    error "Electrical: no new clock buffer drives [get_full_name [lindex $pins 0]]"
+  }
+  dict set clock_cells [get_full_name $buffer] [sta::sta_to_db_inst $buffer]
   incr split
 }
 puts "Electrical: $split clock nets split"
