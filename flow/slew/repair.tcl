@@ -76,6 +76,21 @@ dict for {name net} $touched {
 puts "Slew ECO: wires of [dict size $touched] nets removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt
 
+# Clear the guides of every net that keeps its wires, since the database holds the
+# electrical stage's guides and the router routes every guided net again over its
+# wires (a first try reached 1.6 million violations in its first pass). Nets with a
+# non-default rule keep theirs. On the platform's gcd design, such a net without its
+# guide left four spacing violations at its buffers' pins that the router never cleared.
+set guided 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net getNonDefaultRule] ne "NULL"} {
+    incr guided
+  } else {
+    $net clearGuides
+  }
+}
+puts "Slew ECO: guides kept on $guided nets"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_12_slew_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
