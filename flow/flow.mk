@@ -217,9 +217,35 @@ electrical: swap
 	$(AUDIT) $(FLOW_RESULTS)/5_route.odb
 	-$(CELL_MIX) $(FLOW_RESULTS)/5_route.odb
 
+# Release 1.1 alone: slew and capacitance repair on the electrical stage's routed
+# database against extracted parasitics, routing only the nets that it touches, and the
+# swap script again on the result, which goes on as 5_route.odb
+export SLEW_ECO_MARGIN = 20
+SLEW_INPUTS = $(ELECTRICAL_INPUTS) $(wildcard flow/slew/*.tcl)
+SLEW_SWAP := $(FLOW_RESULTS)/slew
+
+.PHONY: slew
+
+slew: electrical
+	@if $(call same_inputs,$(FLOW_DIGESTS)/slew,$(SLEW_INPUTS),$(SLEW_ECO_MARGIN),$(FLOW_DIGESTS)/electrical) \
+	    && [ -f $(SLEW_SWAP)/5_5_swap.odb ]; then \
+	  echo "slew: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIGESTS)/slew && \
+	  $(ORFS) clean_finish && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/slew/repair.tcl) RUN_LOG_NAME_STEM=5_12_slew && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/slew/report.tcl) RUN_LOG_NAME_STEM=5_13_slew_report && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/swap/vt_swap.tcl) RUN_LOG_NAME_STEM=5_14_slew_swap \
+	    RESULTS_DIR=$(SLEW_SWAP) APPROVED_CELLS_FILE=$(abspath $(CELL_LIST)/approved.txt) && \
+	  cp $(SLEW_SWAP)/5_5_swap.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_DIGESTS)/slew.new $(FLOW_DIGESTS)/slew; \
+	fi
+	$(AUDIT) $(FLOW_RESULTS)/5_route.odb
+	-$(CELL_MIX) $(FLOW_RESULTS)/5_route.odb
+
 # Final report, netlist and GDS
-FINAL_AFTER := $(if $(ELECTRICAL_REPAIR),electrical,swap)
-FINAL_INPUTS = $(if $(ELECTRICAL_REPAIR),$(ELECTRICAL_INPUTS),$(SWAP_INPUTS)) $(wildcard flow/final/*.tcl)
+FINAL_AFTER := $(if $(ELECTRICAL_REPAIR),slew,swap)
+FINAL_INPUTS = $(if $(ELECTRICAL_REPAIR),$(SLEW_INPUTS),$(SWAP_INPUTS)) $(wildcard flow/final/*.tcl)
 
 final: $(FINAL_AFTER)
 	@if $(call same_inputs,$(FLOW_DIGESTS)/final,$(FINAL_INPUTS),,$(FLOW_DIGESTS)/$(FINAL_AFTER)) \

@@ -46,7 +46,7 @@ eco1-function: eco1-sources
 # make eco1-place and the like stop after a stage.
 ECO1_FLOW := $(abspath $(ECO1)/flow)
 ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/vtmp/eco1
-ECO1_STAGES := synth floorplan place cts route eco swap electrical final
+ECO1_STAGES := synth floorplan place cts route eco swap electrical slew final
 
 .PHONY: $(addprefix eco1-,$(ECO1_STAGES))
 
