@@ -1657,6 +1657,16 @@ alone and without breaking setup. It then legalises the new cells, routes
 every net in detail, extracts and runs the swap script once more on the
 result. Release 1.0's stages and their digests are unchanged by it.
 
+A global route cannot show a detour that the detailed router then takes, so
+release 1.1 ends with a slew stage (``flow/slew/``) between the electrical
+and final stages. It reads the electrical stage's extracted parasitics,
+repairs slew and capacitance with a 20% margin, and legalises only the new
+and resized cells. It then removes the wires of every net on such a cell,
+routes those nets globally and in detail, and leaves every other wire as it
+was. The router routes every net that has a guide, so the stage clears the
+guides of the nets that keep their wires, except nets with a non-default
+rule. The swap script then runs once more on the result.
+
 ECO 1 signs off with ``signoff/vtmp_eco1.toml``, level ``vtmp_eco1``. It
 includes release 1.0's locked limits and adds a ``[frozen]`` table, which
 starts from release 1.0's database and keeps the ports, the pins, the pin

@@ -156,22 +156,82 @@ swap stage's 74 swaps, in nine setup rounds and one hold round, then left::
     Slack after swaps slow: setup WNS -3.3 TNS -4.5, hold WNS 0.0 TNS 0.0 (ps)
     Slack after swaps fast: setup WNS 0.0 TNS 0.0, hold WNS -1.0 TNS -1.0 (ps)
 
-The electrical stage, which repairs setup and hold again on its own global
-routes before it routes every net, had begun but did not finish in this run.
-
-.. image:: images/16-routed.png
-   :width: 100%
-
 The picture shows the route stage's database (``5_3_fillcell.odb``),
 coloured by unit as in run 15's record. The units sit where run 15 put them,
 a little more spread at the lower density.
 
-Still to run
-------------
+.. image:: images/16-routed.png
+   :width: 100%
 
-The electrical and final stages,
-the project's scripts and ``signoff run signoff/vtmp_eco1.toml --record`` on
-a clean clone, the release run, the hand-off views and the before-and-after
-table against run 10. The mutants check has not run with
-``write_head_order`` yet.
+Electrical stage
+----------------
+
+The first attempt stopped after its repair with ``invalid command name
+"NULL"`` in the cut-rail check. ``insert_buffer`` appends a number to the
+buffer name that it is given, so the stage found no instance under the name
+of its first split. The stage now takes each split's buffer from the driver
+of its new net and fails if that is not the clock buffer. A copy of those
+lines on the platform's ``gcd`` design named ``electrical_clock_buffer_0126``
+and stopped with the stage's error when told to expect another cell.
+
+The second attempt moved four clock cells off a cut rail, removed the wires
+of 98,786 nets and routed every net globally again::
+
+    Slack new global routes slow: setup WNS -98.3 TNS -8443.9, hold WNS 0.0 TNS 0.0 (ps)
+    Slack new global routes fast: setup WNS 0.0 TNS 0.0, hold WNS -10.5 TNS -121.6 (ps)
+    Electrical: 51 clock nets split
+    [INFO RSZ-0034] Found 697 slew violations.
+    [INFO RSZ-0038] Inserted 1131 buffers in 651 nets.
+    [INFO RSZ-0094] Found 91 endpoints with setup violations.
+    [INFO RSZ-0046] Found 396 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 522 hold buffers.
+    Slack repaired, global-route parasitics slow: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0 (ps)
+    Slack repaired, global-route parasitics fast: setup WNS 0.0 TNS 0.0, hold WNS 0.0 TNS 0.0 (ps)
+
+The detailed routing converged to no violation in ten passes, in 1 h 50 min
+with a peak of 40.3 GB and 1,139,946 vias. On extracted parasitics the stage
+then read::
+
+    Slack after electrical repair slow: setup WNS -13.4 TNS -57.3, hold WNS 0.0 TNS 0.0 (ps)
+    Slack after electrical repair fast: setup WNS 0.0 TNS 0.0, hold WNS -1.7 TNS -1.7 (ps)
+    Register clock pins: worst slew 57.5 ps, 0 over 60 ps
+
+and its swap script closed both with seven swaps. So the split took every
+register clock pin under 60 ps, at the worst corner. But 28 pins on eight
+nets were over the slew limit of 320 ps, up to 715.1 ps::
+
+    data_store.macro[0].entry_data[2][24]$_DFFE_PP_/D  320.00  715.07 -395.07 (VIOLATED)
+    _096840_/A                                         320.00  580.83 -260.83 (VIOLATED)
+    data_store.macro[1].entry_data[1][24]$_DFFE_PP_/D  320.00  345.28  -25.28 (VIOLATED)
+
+Each of those nets is driven by a ``BUFx16f`` repeater 70 to 125 um
+across from its loads. The worst net, ``net24278``, has 58.1 fF of wire for four flop
+inputs about 125 um away, which is a detour of the detailed router that the
+global route did not show, the same kind of miss as run 15's clock net.
+
+The slew stage
+--------------
+
+Release 1.1 now ends with a slew stage after the electrical stage. It repairs
+slew and capacitance against extracted parasitics with a 20% margin,
+legalises the new cells, removes the wires of the nets on them and routes
+those nets alone. On run 16 it found 16 slew violations and inserted 8
+buffers in 16 nets. The detailed routing of those nets took four tries:
+
+#. In the repair session, after an extraction in the same session and with
+   the electrical stage's guides on every net, the router's first pass
+   reached 1.6 million violations at 30% and 44 GB, and we stopped it.
+#. With the guides cleared from every net that keeps its wires, the same
+   happened. On ``gcd`` the cause showed: an extraction in the session
+   leaves wires that the router reads as broken (``checkConnectivity
+   break`` on untouched nets), and without extraction that test routed to
+   no violation.
+#. Routing in a session of its own failed on ``gcd`` with DRT-0206, as run
+   09's ECO had.
+#. The repair session now reads the electrical stage's SPEF instead of
+   extracting, keeps the guides of the touched nets and of the 299 nets
+   with a non-default rule (on ``gcd`` such a net without its guide left
+   four spacing violations that the router never cleared), and routes in
+   the same session. Its first pass on run 16 ended with 1,275 violations
+   after 25 minutes, at a peak of 39.4 GB.
 

@@ -181,11 +181,12 @@ included. Each run has a record beside this file.
    * - 16
      - 1f7a3b7 (frozen), with release 1.1's patch of commit 8172c16
      - release 1.1 with the order hold of each queue, at a target density of
-       0.58: through the ECO and swap stages
-     - -3.3 after swaps (release 1.1)
+       0.58: through the electrical stage, 28 pins over the slew limit; the
+       slew stage's routing unfinished
+     - 0.0 after the electrical stage's swaps (release 1.1)
      - 0
-     - -1.0 (FF) after swaps
+     - 0.0 (FF) after the electrical stage's swaps
      - 0
      - 0 router violations
-     - 14,688
-     - 228,208 with fill after the ECO stage (release 1.1)
+     - 15,025
+     - 229,839 with fill after the electrical stage (release 1.1)
