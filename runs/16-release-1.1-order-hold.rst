@@ -233,5 +233,25 @@ buffers in 16 nets. The detailed routing of those nets took four tries:
    with a non-default rule (on ``gcd`` such a net without its guide left
    four spacing violations that the router never cleared), and routes in
    the same session. Its first pass on run 16 ended with 1,275 violations
-   after 25 minutes, at a peak of 39.4 GB.
+   after 25 minutes, at a peak of 39.4 GB, and its second with 938. The
+   third pass stopped::
+
+       [ERROR DRT-1231] Pin rx_steer.queue\[5\]\[143\]$_DFFE_PP_/D does not have access point
+
+   on a net that the stage had not touched.
+
+So release 1.1 has no final database of this RTL yet. The slew stage's
+routing needs either the wires of such nets removed too, as the kit's
+notes advise for DRT-1231, or a repair before the electrical stage's
+routing that leaves no long net to a detour, and either costs at least one
+more detailed routing. The violations that the slew stage's passes left
+were not read, because its first report was due after the fifth pass.
+
+Still to run
+------------
+
+The slew stage's routing, the final stage, the project's scripts and
+``signoff run signoff/vtmp_eco1.toml --record`` on a clean clone, the
+release run, the hand-off views and the before-and-after table against run
+10. The mutants check has not run with ``write_head_order`` yet.
 

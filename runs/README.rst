@@ -182,7 +182,7 @@ included. Each run has a record beside this file.
      - 1f7a3b7 (frozen), with release 1.1's patch of commit 8172c16
      - release 1.1 with the order hold of each queue, at a target density of
        0.58: through the electrical stage, 28 pins over the slew limit; the
-       slew stage's routing unfinished
+       slew stage's routing stopped with DRT-1231
      - 0.0 after the electrical stage's swaps (release 1.1)
      - 0
      - 0.0 (FF) after the electrical stage's swaps
