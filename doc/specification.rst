@@ -1661,11 +1661,11 @@ A global route cannot show a detour that the detailed router then takes, so
 release 1.1 ends with a slew stage (``flow/slew/``) between the electrical
 and final stages. It reads the electrical stage's extracted parasitics,
 repairs slew and capacitance with a 20% margin, and legalises only the new
-and resized cells. It then removes the wires of every net on such a cell,
-routes those nets globally and in detail, and leaves every other wire as it
-was. The router routes every net that has a guide, so the stage clears the
-guides of the nets that keep their wires, except nets with a non-default
-rule. The swap script then runs once more on the result.
+and resized cells. The nets on those cells get new global routes, and every
+other net keeps the electrical stage's. The stage then removes every signal
+wire and routes the whole block in detail again from those guides, because
+this router cannot route a few nets among kept wires. The swap script then
+runs once more on the result.
 
 ECO 1 signs off with ``signoff/vtmp_eco1.toml``, level ``vtmp_eco1``. It
 includes release 1.0's locked limits and adds a ``[frozen]`` table, which

@@ -218,8 +218,8 @@ electrical: swap
 	-$(CELL_MIX) $(FLOW_RESULTS)/5_route.odb
 
 # Release 1.1 alone: slew and capacitance repair on the electrical stage's routed
-# database against extracted parasitics, routing only the nets that it touches, and the
-# swap script again on the result, which goes on as 5_route.odb
+# database against its extracted parasitics, a full detailed routing on the same guides,
+# and the swap script again on the result, which goes on as 5_route.odb
 export SLEW_ECO_MARGIN = 20
 SLEW_INPUTS = $(ELECTRICAL_INPUTS) $(wildcard flow/slew/*.tcl)
 SLEW_SWAP := $(FLOW_RESULTS)/slew
@@ -234,8 +234,9 @@ slew: electrical
 	  rm -f $(FLOW_DIGESTS)/slew && \
 	  $(ORFS) clean_finish && \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/slew/repair.tcl) RUN_LOG_NAME_STEM=5_12_slew && \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/slew/report.tcl) RUN_LOG_NAME_STEM=5_13_slew_report && \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/swap/vt_swap.tcl) RUN_LOG_NAME_STEM=5_14_slew_swap \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/slew/route.tcl) RUN_LOG_NAME_STEM=5_13_slew_route && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/slew/report.tcl) RUN_LOG_NAME_STEM=5_14_slew_report && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/swap/vt_swap.tcl) RUN_LOG_NAME_STEM=5_15_slew_swap \
 	    RESULTS_DIR=$(SLEW_SWAP) APPROVED_CELLS_FILE=$(abspath $(CELL_LIST)/approved.txt) && \
 	  cp $(SLEW_SWAP)/5_5_swap.odb $(FLOW_RESULTS)/5_route.odb && \
 	  cp $(FLOW_DIGESTS)/slew.new $(FLOW_DIGESTS)/slew; \

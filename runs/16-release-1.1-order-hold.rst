@@ -240,17 +240,18 @@ buffers in 16 nets. The detailed routing of those nets took four tries:
 
    on a net that the stage had not touched.
 
-So release 1.1 has no final database of this RTL yet. The slew stage's
-routing needs either the wires of such nets removed too, as the kit's
-notes advise for DRT-1231, or a repair before the electrical stage's
-routing that leaves no long net to a detour, and either costs at least one
-more detailed routing. The violations that the slew stage's passes left
-were not read, because its first report was due after the fifth pass.
+So release 1.1 has no final database of this RTL yet. The violations that
+the slew stage's passes left were not read, because its first report was
+due after the fifth pass. The stage now keeps the repair session's steps,
+then removes every signal wire and routes the whole block again in a
+session of its own, from the electrical stage's guides and the new guides
+of the touched nets. On ``gcd``, with two buffers inserted, that routing
+converged to no violation in three passes. It has not run on this layout.
 
 Still to run
 ------------
 
-The slew stage's routing, the final stage, the project's scripts and
+The slew stage as it now stands, the final stage, the project's scripts and
 ``signoff run signoff/vtmp_eco1.toml --record`` on a clean clone, the
 release run, the hand-off views and the before-and-after table against run
 10. The mutants check has not run with ``write_head_order`` yet.

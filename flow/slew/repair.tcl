@@ -1,4 +1,4 @@
-# Slew and capacitance repair on the routed database, with every untouched wire kept
+# Slew and capacitance repair on the routed database against extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. cts slack.tcl]
@@ -7,10 +7,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Read the electrical stage's extracted parasitics, which the swaps leave valid. Never
-# extract in this session: extraction leaves the wires in a state that the detailed
-# router reads as broken (checkConnectivity breaks on untouched nets of the platform's
-# gcd design, and 1.6 million violations in the first pass here).
+# Read the electrical stage's extracted parasitics, which the swaps leave valid
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/electrical/5_4_eco_routed.spef
 }
@@ -37,10 +34,10 @@ set_case_analysis 0 [get_ports scan_en]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  } else {
+  if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
@@ -52,8 +49,9 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts "Slew ECO: [llength $changed] new or resized cells"
 
-# Wires of every net on a new, resized or moved cell go, so that the global router
-# routes them again. Every other net keeps its detailed wires.
+# Nets on a new, resized or moved cell get new global routes. Every other net keeps
+# the electrical stage's guides, so the detailed routing below starts from the same
+# routes.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -72,29 +70,20 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "Slew ECO: wires of [dict size $touched] nets removed"
+puts "Slew ECO: [dict size $touched] nets routed globally again"
+source $::env(PRE_DETAIL_ROUTE_TCL)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt
 
-# Clear the guides of every net that keeps its wires, because the database holds the
-# electrical stage's guides and the router routes every guided net again. Nets with a
-# non-default rule keep theirs. On the platform's gcd design, such a net without its
-# guide left four spacing violations at its buffers' pins that the router never cleared.
-set guided 0
+# Every signal wire goes, and route.tcl routes every net again from the guides. This
+# router cannot route a few nets among kept wires: in the repair session it took every
+# net's global route as well, and in a session of its own it stopped with DRT-0206, or
+# with DRT-1231 on a pin of a net that it had not touched.
+set stripped 0
 foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || [$net getNonDefaultRule] ne "NULL"} {
-    incr guided
-  } else {
-    $net clearGuides
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
   }
 }
-puts "Slew ECO: guides kept on $guided nets"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_12_slew_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
-  error "Slew ECO: nets left unrouted"
-}
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_12_slew.odb
+puts "Slew ECO: wires of $stripped nets removed"
+orfs_write_db $::env(RESULTS_DIR)/5_12_slew_placed.odb
