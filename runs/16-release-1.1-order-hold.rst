@@ -248,11 +248,40 @@ session of its own, from the electrical stage's guides and the new guides
 of the touched nets. On ``gcd``, with two buffers inserted, that routing
 converged to no violation in three passes. It has not run on this layout.
 
+Sign-off of the electrical stage's layout
+-----------------------------------------
+
+To see what else the layout would fail, we ran the final stage by hand on
+the electrical stage's database and ``signoff run signoff/vtmp_eco1.toml -j
+12`` (sign-off command 1.6d) on the result, without ``--record`` and with
+its output outside the build folder. It took 64 minutes. The project's own
+scripts did not run. Its verdict is **SIGNOFF FAIL**, with 28 checks
+passed::
+
+    FAIL  electrical   7 of 13 items passed, 2869 s
+            fail slew/func/SS: 28 pins over; worst data_store.macro[0].entry_data[2][24]$_DFFE_PP_/D 0.7151 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 2873 s
+    PASS  ir           2 of 2 items passed, 3148 s
+    PASS  mutants      2 of 2 items passed, 3215 s
+    PASS  clocks       16 of 16 items passed, 3669 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL vtmp_eco1 (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+The record check fails because the run was not recorded. The electrical
+check fails on the same 28 pins at every corner in both modes. Every other
+check passed. The clocks check, which failed run 15, passed with 47.0 ps of
+clock slew at TT and 42.7 ps of port skew. The worst setup slack was +0.8
+ps and the worst hold slack +0.9 ps, the worst drop 1.79% (12.6 mV) and the
+power 60.1 mW. The mutants check killed 28 of 30 and all 20 in control
+logic, so ``write_head_order`` kills the order-hold survivor, and only the
+two survivors in the data store's line-set decode remain. The goals passed,
+``readahead_lead`` with 0.4 reads a cycle, no fill wasted and 333 hits.
+
 Still to run
 ------------
 
 The slew stage as it now stands, the final stage, the project's scripts and
 ``signoff run signoff/vtmp_eco1.toml --record`` on a clean clone, the
 release run, the hand-off views and the before-and-after table against run
-10. The mutants check has not run with ``write_head_order`` yet.
+10.
 
