@@ -269,7 +269,7 @@ passed::
 
 The record check fails because the run was not recorded. The electrical
 check fails on the same 28 pins at every corner in both modes. Every other
-check passed. The clocks check, which failed run 15, passed with 47.0 ps of
+measured check passed. The clocks check, which failed run 15, passed with 47.0 ps of
 clock slew at TT and 42.7 ps of port skew. The worst setup slack was +0.8
 ps and the worst hold slack +0.9 ps, the worst drop 1.79% (12.6 mV) and the
 power 60.1 mW. The mutants check killed 28 of 30 and all 20 in control
