@@ -205,9 +205,19 @@ nets were over the slew limit of 320 ps, up to 715.1 ps::
     data_store.macro[1].entry_data[1][24]$_DFFE_PP_/D  320.00  345.28  -25.28 (VIOLATED)
 
 Each of those nets is driven by a ``BUFx16f`` repeater 70 to 125 um
-across from its loads. The worst net, ``net24278``, has 58.1 fF of wire for four flop
-inputs about 125 um away, which is a detour of the detailed router that the
-global route did not show, the same kind of miss as run 15's clock net.
+across from its loads. The worst net, ``net24278``, has 58.1 fF of wire for
+four flop inputs about 125 um away, which is a detour of the detailed router
+that the global route did not show, the same kind of miss as run 15's clock
+net. The loads are ``data_store`` registers at the left edge of the row of
+``fakeram_256x128`` macros, and the repeaters stand at its right edge or in
+its channels, so each of these nets crosses the macro row, where only M5 and
+above are free.
+
+.. image:: images/16-electrical.png
+   :width: 100%
+
+The picture shows the electrical stage's database after the final stage,
+coloured by unit as above.
 
 The slew stage
 --------------
