@@ -208,10 +208,9 @@ Each of those nets is driven by a ``BUFx16f`` repeater 70 to 125 um
 across from its loads. The worst net, ``net24278``, has 58.1 fF of wire for
 four flop inputs about 125 um away, which is a detour of the detailed router
 that the global route did not show, the same kind of miss as run 15's clock
-net. The loads are ``data_store`` registers at the left edge of the row of
-``fakeram_256x128`` macros, and the repeaters stand at its right edge or in
-its channels, so each of these nets crosses the macro row, where only M5 and
-above are free.
+net. The loads are ``data_store`` registers just left of the large macros, and
+the repeaters stand 70 to 125 um to their right, so these nets run across
+or beside the macros. Their routes were not traced layer by layer.
 
 .. image:: images/16-electrical.png
    :width: 100%
