@@ -255,7 +255,10 @@ due after the fifth pass. The stage now keeps the repair session's steps,
 then removes every signal wire and routes the whole block again in a
 session of its own, from the electrical stage's guides and the new guides
 of the touched nets. On ``gcd``, with two buffers inserted, that routing
-converged to no violation in three passes. It has not run on this layout.
+converged to no violation in three passes. On this layout we ran its repair
+session alone, outside make. It found the same 16 violations, inserted the
+same 8 buffers, routed 16 nets globally again, placed 89,535 fill cells and
+removed the wires of 100,487 nets. Its detailed routing has not run.
 
 Sign-off of the electrical stage's layout
 -----------------------------------------
